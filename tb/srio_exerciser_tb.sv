@@ -120,6 +120,7 @@ module srio_exerciser_tb;
 
   // PARTNER TO SCOREBOARD
   bit tid_used [32];
+  bit tid_used_write [32];   // by an NWRITE_R
 
   always @(posedge clk_link) begin
     srio_packet    packet;
@@ -131,6 +132,9 @@ module srio_exerciser_tb;
       answer = u_partner.answers.pop_front();
       if (packet.ftype == FTYPE_NREAD || (packet.ftype == FTYPE_NWRITE && packet.ttype == TTYPE_NWRITE_R)) begin
         tid_used[packet.tid[4:0]] = 1'b1;
+      end
+      if (packet.ftype == FTYPE_NWRITE && packet.ttype == TTYPE_NWRITE_R) begin
+        tid_used_write[packet.tid[4:0]] = 1'b1;
       end
       response_cycle = -1;
       if (u_partner.response_sent_cycle.exists(int'(packet.tid))) begin
@@ -678,6 +682,12 @@ module srio_exerciser_tb;
     script.push_back(sync_descriptor());
     script.push_back(send_descriptor(FTYPE_NREAD, TTYPE_NREAD, PARTNER_ID, 64, 32'h0080_0000, 31'h0000_3C3C, reads));
     script.push_back(send_descriptor(FTYPE_NWRITE, TTYPE_NWRITE_R, PARTNER_ID, 16, 32'h0090_0000, 31'h0000_0003, 4));
+
+    // Once the held TIDs are free again, NWRITE_R alone fills the table, so each TID answers a write once
+    script.push_back(sync_descriptor());
+    script.push_back(wait_descriptor(1200));
+    script.push_back(send_descriptor(FTYPE_NWRITE, TTYPE_NWRITE_R, PARTNER_ID, 8, 32'h0098_0000, 31'h0000_0021,
+                                     reads));
     script.push_back(halt_descriptor());
     run_script(script);
     wait_done(150);
@@ -685,6 +695,7 @@ module srio_exerciser_tb;
     check_status();
     foreach (tid_used[i]) begin
       check(tid_used[i], $sformatf("outstanding: TID %0d was never used", i));
+      check(tid_used_write[i], $sformatf("outstanding: TID %0d was never used by an NWRITE_R", i));
     end
 
     // Core reset with requests outstanding; the resent run bit starts the script again
