@@ -950,8 +950,11 @@ module srio_exerciser_tb;
   // RING RESET AFTER A COMMAND
   // The status held from a snapshot must not show through a ring reset, and a command for this node just
   // before the reset must not arm it. Data words stay on the ring throughout, so an armed node would answer.
+  // Then commands fill the ring during a second reset up to its last cycle. The pin rises at a falling edge,
+  // so the third rising edge is the first out of reset and takes a data word with only reset cycles before it.
   task automatic ring_reset_after_command();
     bit answered = 0;
+    bit answered_after = 0;
 
     u_ring.snapshot();
     @(negedge clk_ring);
@@ -970,6 +973,23 @@ module srio_exerciser_tb;
     u_ring.ring_in_ctrl = u_ring.CTRL_IDLE;
     repeat (2) @(negedge clk_ring);
     check(!answered, "ring: a data word was answered after a ring reset");
+
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    u_ring.ring_in_data = {1'b0, u_ring.NODE_ID, REG_ID};
+    u_ring.ring_in_ctrl = u_ring.CTRL_COMMAND;
+    repeat (8) @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    u_ring.ring_in_data = 16'h4321;
+    u_ring.ring_in_ctrl = u_ring.CTRL_DATA;
+    repeat (8) begin
+      @(negedge clk_ring);
+      answered_after |= u_ring.ring_out_ctrl == u_ring.CTRL_ANSWERED;
+    end
+    u_ring.ring_in_ctrl = u_ring.CTRL_IDLE;
+    repeat (2) @(negedge clk_ring);
+    check(!answered_after, "ring: a data word was answered after commands that came during a ring reset");
   endtask
 
   // RESETS IN MID-TRAFFIC
