@@ -894,6 +894,7 @@ module srio_exerciser_tb;
     bit           answered;
     int           writes = 70;
     int           wait_count;
+    int           retries;
 
     u_host.out_ready_percent = 0;
     configure(5'h1E);
@@ -944,6 +945,17 @@ module srio_exerciser_tb;
     wait_done(50);
     link_cycles(200);
     check(u_scoreboard.expected_records.size() == 0, "capture: records after the drain were not seen");
+
+    // Short writes for another device at the full link rate. No reason can capture them, so the checker
+    // takes them without room for record writes and every one is accepted.
+    retries = u_partner.retries_received;
+    for (int i = 0; i < 64; i++) begin
+      void'(u_partner.send_request(FTYPE_SWRITE, 4'd0, 32'h0140_0000 + 32'(i * 8), 8, 1, 8'h77));
+    end
+    wait_done(50);
+    check(u_partner.retries_received == retries,
+          $sformatf("capture: %0d packet-retry for short writes to another device, which nothing can capture",
+                    u_partner.retries_received - retries));
     check_status();
   endtask
 
