@@ -14,7 +14,8 @@ module srio_exerciser_tb;
   logic clk_core = 1'b0;
   logic clk_link = 1'b0;
   logic clk_ring = 1'b0;
-  logic scan_clk = 1'b0;   // held, no run uses test mode
+  logic scan_clk = 1'b0;            // held, no run pulses it
+  bit   ring_clock_held = 1'b0;     // clk_ring stays low while test_mode changes
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -29,7 +30,7 @@ module srio_exerciser_tb;
 
   initial begin
     #5.1;
-    forever #20.0 clk_ring = ~clk_ring;
+    forever #20.0 clk_ring = ~clk_ring & ~ring_clock_held;
   end
 
   // DESIGN
@@ -88,9 +89,14 @@ module srio_exerciser_tb;
   );
 
   // BENCH PIECES
+  // The partner sees the far end as in reset while the block is in test mode.
+  logic partner_far_reset_n;
+
+  assign partner_far_reset_n = rst_link_n & ~test_mode;
+
   link_partner u_partner (
     .clk         (clk_link),
-    .far_reset_n (rst_link_n),
+    .far_reset_n (partner_far_reset_n),
     .phy_tx_data (phy_tx_data),
     .phy_rx_data (phy_rx_data)
   );
@@ -1105,6 +1111,62 @@ module srio_exerciser_tb;
     expect_status(11, 16'h0020, 16'h0020, "LINK_TX_STATUS3 link up after the resets");
     expect_status(15, 16'h0200, 16'h0200, "LINK_RX_STATUS3 lanes aligned after the resets");
     expect_status(2, 16'h0100, 16'h0000, "ENGINE_STATUS2 stopped after run went to 0");
+
+    shift_mode();
+  endtask
+
+  // SHIFT MODE
+  // The core and link resets are asserted in functional mode and released in shift mode, where the pins act
+  // directly. With scan_clk stopped no register may move, although clk_core and clk_link run, so no
+  // functional clock passes a controller in shift. The tester's rules for scan_en, test_mode and clk_ring are
+  // kept throughout. What the registers load at scan_clk edges differs between the RTL, which has no chains,
+  // and the netlists, so no run pulses scan_clk.
+  bit shift_watch = 1'b0;
+
+  always @(host_in_ready or host_out_valid or phy_tx_data or ring_out_ctrl or ring_out_data) begin
+    if (shift_watch) begin
+      fail({"shift: an output moved with scan_clk stopped: ",
+            $sformatf("host_in_ready %0d, host_out_valid %0d, ring_out %0d:%04h, phy_tx_data %h", host_in_ready,
+                      host_out_valid, ring_out_ctrl, ring_out_data, phy_tx_data)});
+    end
+  end
+
+  task automatic shift_mode();
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    #320;
+    u_scoreboard.core_reset();
+
+    // Into shift mode
+    @(negedge clk_ring);
+    ring_clock_held = 1'b1;
+    scan_en = 1'b1;
+    #200;
+    test_mode = 1'b1;
+    #200;
+
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    check(!host_in_ready && !host_out_valid && phy_tx_data == '0,
+          $sformatf("shift: host_in_ready %0d, host_out_valid %0d, phy_tx_data %h at the end of the resets",
+                    host_in_ready, host_out_valid, phy_tx_data));
+    shift_watch = 1'b1;
+    #2000;
+    shift_watch = 1'b0;
+
+    // Back to functional mode, and a reset of every domain as at power-up
+    test_mode = 1'b0;
+    #200;
+    scan_en = 1'b0;
+    #200;
+    ring_clock_held = 1'b0;
+    u_partner.adopt_any_ackid = 1;
+    pulse_reset(1, 1, 1, 400.0);
+    check_defaults();
+    configure();
+    wait_link_up();
+    u_ring.snapshot();
+    expect_status(11, 16'h0020, 16'h0020, "LINK_TX_STATUS3 link up after shift mode");
   endtask
 
   // RUN SELECTION
