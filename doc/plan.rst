@@ -286,52 +286,51 @@ The die is therefore about 1.89 by 1.72 mm from the estimate. The first flat syn
 SRAM column
 -----------
 
-Seven SRAMs stand in one column against the east edge, under the keep-out. They are paired, MX below and R0 above, so each pair's pin edges face one shared channel and the backs abut. From the south they are the retry pair RS0 and RS1, the retry pair RS2 and RS3, RS4 alone (MX), and the two script store halves nearest clk_core. A retry pair shares its DIN and ADDR nets.
+Seven SRAMs stand in one column against the east edge, under the keep-out. They are paired, MX below and R0 above, so each pair's pin edges face one shared channel and the backs abut. From the south they are the retry pair RS0 and RS1, the retry pair RS2 and RS3, RS4 alone (MX), and the two script store halves nearest clk_core.
 
-Channel widths follow from track counts. Metal3 and Metal5 run east to west at 0.42 um pitch, which gives 4.8 tracks per um, and we load them to 70% (3.36 nets per um).
+Every pin of a macro lies on its 784 um edge, so every net of a macro runs east to west along its channel and leaves it at the channel's west mouth. The macros block Metal1 to Metal4, so nothing crosses the column north to south. The channel widths come from the nets at the mouths, counted on the first placement: both macros' read data, the shared write data, address and controls, and any net that the resizer split.
 
 .. list-table::
    :header-rows: 1
 
    * - channel
-     - nets
-     - width at 70% (um)
-     - chosen (um)
-     - load at 4.8 tracks/um
-     - load at 4.17 tracks/um
+     - nets at the mouth
+     - width (um)
+     - load
    * - RS0 and RS1
-     - 206
-     - 61.3
-     - 70
-     - 61%
-     - 71%
+     - 204
+     - 140
+     - 46%
    * - RS2 and RS3
-     - 206
-     - 61.3
-     - 70
-     - 61%
-     - 71%
+     - 218
+     - 140
+     - 49%
    * - RS4
      - 139
-     - 41.4
-     - 50
-     - 58%
-     - 67%
+     - 100
+     - 43%
    * - script pair
      - 267
-     - 79.5
-     - 90
-     - 62%
-     - 71%
+     - 160
+     - 52%
 
-The chosen widths leave room for the clock, scan and hold-cell nets, and the retry bank registers sit in the channels. The platform's routing tracks for Metal3 and Metal5 are set at 0.48 um pitch (4.17 tracks per um), which loads the same channels to 67 to 71%. The global route of the first placement decides whether a channel must widen.
+Metal3 and Metal5 run east to west at 0.42 um pitch, which gives 4.76 tracks per um. The global router keeps half of Metal3 and 85% of Metal5 after its layer adjustments, so a channel offers 3.2 tracks per um, and the load column counts against that. We keep the load near one half, because the mouths also take the bank registers' and hold cells' wiring and every net turns there.
 
-The column is 7 x 118.78 + 70 + 70 + 50 + 90 = 1,112 um high. Under the keep-out there are 1,719 - 400 - 30 = 1,289 um, so 177 um are left to widen channels. The column is 784 um wide, which leaves about 1,046 um of the core width to its west for logic.
+The column is 7 x 118.78 + 140 + 140 + 100 + 160 = 1,371 um high, within the 1,516 um under the keep-out. The 145 um between the column and the keep-out take no cells: logic there could reach the script channel only round the column's west end.
+
+Three rules keep nets from crossing the column, and the flow applies them after global placement:
+
+- Each read register goes beside its macro pin, with the gates between pin and register, because clock to A_DOUT leaves only 1.56 ns (core) or 2.03 ns (link) for wire and setup. The placer alone pulls these registers west to the bank mux, and the first placement missed by 0.97 ns on RS0's read path.
+- A net that reaches more than one channel gets one buffer at the mouth of each channel it enters. The retry store's write data, address and controls reach all five macros, and the bank registers' hold enable reaches three channels.
+- Each macro's tie cells stand at their pins, just outside the 5 um strip that is kept clear along each pin edge.
+
+The column is 784 um wide, which leaves about 1,300 um of the core width to its west for logic.
 
 Placement of the rest
 ---------------------
 
-- The capture store lies on the north edge west of the keep-out in R0, with its pins facing south to the checker. It needs 784 of the 1,461 um there.
+- The capture store lies on the north edge west of the keep-out in R0, with its pins facing south to the checker. It needs 784 of the 1,711 um there.
+- Each clock controller is placed beside its clock pin after global placement: the core controller in the 60 um gap between the capture store and the keep-out, and the link controller north of the clk_link pin. The placer alone pulls the core controller to the test pins on the west edge, 1,600 um from clk_core.
 - The PCS runs along the south edge above the PHY pins, with the link transmitter and receiver above it beside the retry channels.
 - The FIFOs lie between the link and core regions.
 - The script engine and checker fill the north half beside the script channel and under the capture store.

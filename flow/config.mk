@@ -68,3 +68,7 @@ export HOLD_SLACK_MARGIN      = 0.03
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# FINISHING
+# Decap cells placed as fill after routing break Metal1 spacing, so only the plain fill cells are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

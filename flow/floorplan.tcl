@@ -48,21 +48,23 @@ proc place_sram {inst x y orientation} {
 
 # SRAM COLUMN
 # Seven SRAMs stand against the east edge under the keep-out. Pairs face one shared channel (MX below, R0
-# above) and their backs abut. The channels come from the east-west track count of Metal3 and Metal5
-# (4.8 per um, loaded to 70%): 206 shared DIN and ADDR nets of a retry pair need 70 um, RS4's 139 nets 50 um
-# and the script pair's 267 nets 90 um.
+# above) and their backs abut. Every net of a macro runs east-west along its channel, so the channel width comes
+# from the nets at its mouth: 204 for a retry pair (shared DIN, ADDR and controls, and both macros' read data),
+# 218 where the link transmitter's repair buffers split some, 139 for RS4 and 267 for the script pair. Metal3 and
+# Metal5 give 4.76 tracks per um east to west, of which the router keeps 3.2 after its layer adjustments, and a
+# channel is loaded to about half of that, so the channels are 140, 140, 100 and 160 um.
 set sram_width [microns [[[sram *u_retry_store*u_sram_0*] getMaster] getWidth]]
 set column_west [expr {[microns [$core xMax]] - $sram_width}]
 set column_east [microns [$core xMax]]
 set y [microns [$core yMin]]
 set channels {}
 foreach {pattern orientation channel} {
-  *u_retry_store*u_sram_0* MX 70.0
+  *u_retry_store*u_sram_0* MX 140.0
   *u_retry_store*u_sram_1* R0 0.0
-  *u_retry_store*u_sram_2* MX 70.0
+  *u_retry_store*u_sram_2* MX 140.0
   *u_retry_store*u_sram_3* R0 0.0
-  *u_retry_store*u_sram_4* MX 50.0
-  *u_script_store*u_sram_0* MX 90.0
+  *u_retry_store*u_sram_4* MX 100.0
+  *u_script_store*u_sram_0* MX 160.0
   *u_script_store*u_sram_1* R0 0.0
 } {
   set y [place_sram [sram $pattern] $column_west $y $orientation]
@@ -74,6 +76,10 @@ foreach {pattern orientation channel} {
 if {[ord::microns_to_dbu $y] > $keepout_south} {
   error "floorplan: the SRAM column reaches [format %.2f $y] um, above the keep-out at [microns $keepout_south] um"
 }
+
+# Logic between the column and the keep-out could reach the script channel only round the column's west end,
+# since the macros block Metal1 to Metal4, so no cell is placed there.
+odb::dbBlockage_create $block [on_grid $column_west] [on_grid $y] [$core xMax] $keepout_south
 
 # CAPTURE STORE
 # It sits on the north edge west of the keep-out with its pins facing south to the checker. The 60 um gap
@@ -107,3 +113,4 @@ foreach inst [dict values $::srams] {
     odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 5.0]}] [$box xMax] [$box yMin]
   }
 }
+

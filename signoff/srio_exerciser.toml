@@ -32,3 +32,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
 reason = "scan flip-flops are swapped into the synthesized netlist and stitched after global placement"
+
+# MACRO PINS
+
+[[timing.macro_pin]]
+name = ["*/u_macro/A_DOUT*"]
+reason = "the kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, a limit that no wire meets, so the read-data pins are held to the range of their delay tables"
