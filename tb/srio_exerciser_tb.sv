@@ -679,6 +679,7 @@ module srio_exerciser_tb;
     logic [127:0] script [$];
     int           reads = 40;
     int           first;
+    int           delivered;
 
     u_partner.response_delay = 250;
     u_partner.drop_responses = 2;
@@ -720,6 +721,24 @@ module srio_exerciser_tb;
     u_ring.snapshot();
     expect_status(5, 16'hFFFF, 16'h0000, "CHECKER_STATUS1 mismatches after the core reset");
     expect_status(4, 16'hFFFF, 16'(u_scoreboard.checker_good), "CHECKER_STATUS0 good responses after the core reset");
+
+    // Core reset with TIMEOUT at its default, so the value sent again after the reset changes nothing. Every
+    // TID stays held for a full period of 65,536 cycles, and a read must wait at least 120 us for one.
+    u_ring.write(REG_CONTROL, 16'h0000);
+    u_ring.write(REG_TIMEOUT, 16'h0400);
+    link_cycles(200);
+    pulse_reset(1, 0, 0, 320);
+    u_scoreboard.core_reset();
+    script = {};
+    script.push_back(send_descriptor(FTYPE_NREAD, TTYPE_NREAD, PARTNER_ID, 8, 32'h00A8_0000, 31'h0000_0017));
+    script.push_back(halt_descriptor());
+    run_script(script, 8'd64);
+    delivered = u_partner.packets_delivered;
+    link_cycles(15000);
+    check(u_partner.packets_delivered == delivered,
+          "outstanding: a read was sent within 120 us of a core reset, while every TID must still be held");
+    u_ring.write(REG_TIMEOUT, 16'(timeout_units));
+    wait_done(50);
   endtask
 
   // RESETS
