@@ -56,6 +56,7 @@ export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY        = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # CLOCK TREE
