@@ -38,4 +38,15 @@ with the flow's estimated parasitics, not from sign-off.
      - not read
      - first_placement.rst
 
+   * - fp2, placement
+     - 454ce32
+     - detailed placement with one setup repair
+     - -0.00
+     - -0.00
+     - not measured (ideal clocks)
+     - 0 after 13 iterations (clock nets left out)
+     - not run
+     - 2,016,941 (design area at global placement)
+     - channels.rst
+
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).
