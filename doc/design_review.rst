@@ -4,7 +4,7 @@ SRIO link exerciser: design review
 
 The plan was worked through concrete cases before any design work: ordinary traffic, limits and errors, mode changes, area and pins against the floorplan, and every budget recomputed. Cases R1 to R15 failed against the first plan. Cases S1 to S6 came from a second pass over the fixed plan and the specification. Each row gives the failing case, its severity, the fix now in *SRIO link exerciser: plan* and *SRIO link exerciser: external interface*, and the run that covers it.
 
-The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the result on the RTL of 24 December 2026. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification.
+The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the result on the RTL of 24 December 2026. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification, and case S10 by the first global route.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +160,9 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - A record's slot is freed only when the host takes its last word on host out.
      - test=capture, checker unit bench
      - passed
+   * - S10
+     - The first placement does not route: about 22,000 tracks of overflow over the SRAM column. Nets that reach macros in more than one channel (the retry store's shared write data, address and controls, the bank registers' hold enable) and logic placed above the column can only cross the macros, which block Metal1 to Metal4, and the channels were sized without both macros' read data.
+     - serious
+     - Channels of 140, 140, 100 and 160 um from the nets at each mouth, no cells between the column and the keep-out, one buffer at the mouth of each channel that a net enters, and the read registers and tie cells beside their macro pins.
+     - global route of the placement (runs, channels)
+     - passed, no overflow
