@@ -583,7 +583,7 @@ The sources are ranked in this order: the second half of a started clock-compens
 Link initialization
 -------------------
 
-- The receiver locks each lane onto the comma K28.5 at any of the 20 bit offsets of the lane's field. A lane is in sync after 4 commas at the same offset. Four invalid characters within 64 consecutive characters always cause a loss of sync, and invalid characters 64 or more characters apart never do.
+- The receiver locks each lane onto the comma K28.5 at any of the 20 bit offsets of the lane's field. A lane is in sync after 4 commas at the same offset. Four invalid characters within 64 consecutive characters always cause a loss of sync, and invalid characters 64 or more characters apart never do. Only characters received in sync count, so the count starts empty each time the lane gains sync.
 - The lanes are aligned after two ||A|| columns in a row whose lane delays match the delays in use. The first ||A|| column after a change of skew sets the new delays, so three are needed then. Up to 4 characters of skew between lanes are removed. Alignment is lost when a lane loses sync or an /A/ is seen after deskew in some lanes and not in all of them.
 - The link is up once the lanes are aligned, two status symbols in a row have been received without error, and at least 15 status symbols have been sent since the link was last down. Until then the transmitter sends idle with a status symbol in column 0 of every eighth link cycle (every 16 columns), delayed by at most two link cycles for a clock-compensation sequence. With the link up, a status symbol goes out once 256 link cycles (512 columns) have passed without any control symbol and no packet is being sent.
 - Until the link is up, the receiver ignores every packet and control symbol, a link-request included. Whenever the link is down, the receiver is in its normal input state.
