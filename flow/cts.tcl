@@ -1,5 +1,185 @@
 # The port budgets count from the mean clock arrival, which exists only now that the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(SRIO_SDC_FILE)
+estimate_parasitics -placement
+
+# Walks a fast domain's tree from its controller's mux through the buffers. Gives the tree nets as
+# {net x y loads arrival} and the register clock pins as {x y arrival tap}.
+proc walk_clock_tree {controller} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match "$controller.u_clock_mux.*" [$inst getName]]} {
+      set mux $inst
+    }
+  }
+  set tree_nets {}
+  set registers {}
+  set queue [list [list [[$mux findITerm X] getNet] ""]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net tap
+    set queue [lrange $queue 1 end]
+    if {[string match clock_tap_* [$net getName]]} {
+      set tap [$net getName]
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output $tap]
+        }
+      } elseif {[get_property $pin is_register_clock]} {
+        lappend registers [list {*}[lrange [$iterm getAvgXY] 1 2] [get_property $pin arrival_max_rise] $tap]
+      }
+    }
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend tree_nets [list $net {*}[lrange [$driver getAvgXY] 1 2] $loads [get_property $pin arrival_max_rise]]
+  }
+  return [list $tree_nets $registers]
+}
+
+# FANOUT
+# Where the tree builder's levels collapse under a small tap, or trunk branches meet, one buffer can drive more
+# than the kit's fanout limit of 8. Its loads are then split along the wider side of their box into groups of 8,
+# each behind a buffer of its own.
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster sg13g2_buf_16]
+set split 1
+while {$split} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] <= 9} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group [lrange $loads $first [expr {$first + 7}]]
+      set name [$net getName]_fanout_[expr {$first / 8}]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}] \
+                          [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+    }
+    set split 1
+  }
+}
+global_connect
+estimate_parasitics -placement
+
+# EARLY TAPS
+# A tap with few sinks gets a shallow tree or none, so its sinks would arrive well ahead of the rest. Buffers
+# in series at its root bring its earliest sink to within 0.4 ns of the latest sink of the domain.
+foreach controller {u_core_occ u_link_occ} {
+  for {set round 0} {$round < 12} {incr round} {
+    lassign [walk_clock_tree $controller] tree_nets registers
+    set latest [tcl::mathfunc::max {*}[lmap register $registers {lindex $register 2}]]
+    set earliest {}
+    foreach register $registers {
+      lassign $register x y arrival tap
+      if {![dict exists $earliest $tap] || $arrival < [dict get $earliest $tap]} {
+        dict set earliest $tap $arrival
+      }
+    }
+    set early {}
+    dict for {tap arrival} $earliest {
+      if {$arrival < $latest - 0.4} {
+        lappend early $tap
+      }
+    }
+    if {![llength $early]} {
+      break
+    }
+    foreach tap $early {
+      set net [$block findNet $tap]
+      set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+      set name ${tap}_delay_$round
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation {*}[[$block findInst $tap] getLocation]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+    }
+    global_connect
+    puts "early taps: one more buffer at [llength $early] taps of $controller's tree"
+    estimate_parasitics -placement
+  }
+}
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins one of the 16 nearest tree nets of its domain with a free load, the one whose
+# arrival lies nearest 0.15 ns ahead of the 32 registers nearest to the pin. An early SRAM clock helps the
+# read path and the hold on the SRAM inputs, and 0.3 ns ahead is the most that the domain's skew allows.
+foreach {controller domain} {u_core_occ core u_link_occ link} {
+  lassign [walk_clock_tree $controller] tree_nets registers
+  foreach sram_pin $::clock_sram_pins {
+    lassign $sram_pin inst_name pin_name pin_domain
+    if {$pin_domain ne $domain} {
+      continue
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set by_distance [lsort -real -index 0 [lmap register $registers {
+      lassign $register rx ry arrival
+      list [expr {abs($rx - $x) + abs($ry - $y)}] $arrival
+    }]]
+    set near [lmap register [lrange $by_distance 0 31] {lindex $register 1}]
+    set mean [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
+    set free {}
+    foreach candidate $tree_nets {
+      lassign $candidate net nx ny loads arrival
+      if {[llength [$net getITerms]] <= 8} {
+        lappend free [list [expr {abs($nx - $x) + abs($ny - $y)}] $net $arrival]
+      }
+    }
+    set best {}
+    foreach candidate [lrange [lsort -real -index 0 $free] 0 15] {
+      lassign $candidate distance net arrival
+      set error [expr {abs($mean - 0.15 - $arrival)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $net $arrival $distance]
+      }
+    }
+    lassign $best error net arrival distance
+    $iterm connect $net
+    puts [format "SRAM clock: %s on %s at %.0f um, %.3f ns ahead of the registers around it" \
+            $inst_name [$net getName] [ord::dbu_to_microns $distance] [expr {$mean - $arrival}]]
+  }
+}
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
