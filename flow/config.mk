@@ -60,8 +60,11 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# clock_trunk.tcl builds each fast domain's trunk from its controller's mux to taps at the centres of groups of
+# sinks and adds the taps to CTS_ARGS, so the tree builder works below the taps only. CTS_ARGS replaces the
+# cluster size and buffer distance settings, so they are given here as flags.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 -distance_between_buffers 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export SRIO_SDC_FILE          = $(SDC_FILE)
