@@ -372,6 +372,14 @@ The root of clk_core is the core controller's mux at the north edge beside the k
 
 Skew within each fast domain is at most 0.6 ns, SRAM clock pins included. Clock nets keep the kit's fanout limit of 8.
 
+The flow builds each fast domain's tree in three parts:
+
+- The register sinks are split at the median, in x or in y, until every group has at most 512 sinks in a box of at most 800 um (width plus height). That gives about 20 groups a domain, and each group's centre is a tap.
+- A trunk of sg13g2_buf_16 runs from a buffer beside the controller's mux through the group centres to the taps, with a buffer every 800 um on paths that avoid the macros and the keep-out. The tree builder then works below the taps only, so it never balances one branch against another with delay chains.
+- The controller's own flops stay on the port clock behind one buffer and are not balanced against the registers. Each SRAM clock pin is taken off before the tree is built and then joined to the tree net of its domain that arrives about 0.15 ns ahead of its nearest registers. Clock nets with more than 8 loads are split, and a tap whose earliest sink is more than 0.4 ns ahead of the domain's latest gets series buffers at its root.
+
+The same scheme serves clk_link from the south edge. The tree builder run straight from the link controller's mux gave 16 to 17 buffer levels and about 5.5 ns of insertion.
+
 Budgets at the slow corner
 ==========================
 
