@@ -183,3 +183,5 @@ estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
+
+source [file join [file dirname [info script]] unique_names.tcl]
