@@ -34,7 +34,7 @@ LIBS_typ_1p20V_25C   := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_
 LIBS_fast_1p32V_m40C := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(KIT_LIBS)/sg13g2_sram/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
 
-CLOCK_TREE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+CLOCK_TREE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PHY_TIMING_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # PHY budgets, read from the locked limits so that they stay the specification's
@@ -128,6 +128,10 @@ own-checks-selftest:
 	  OWN_MAX_SKEW_NS=0 OWN_MAX_INSERTION_NS=0 OWN_BUILD=$(OWN_SELFTEST),clock_tree_limits,FAIL clock_skew_clk_core) \
 	$(call expect_failure,$(MAKE) --no-print-directory own-clock-tree OWN_MODES=tight_clock_slew \
 	  CLOCK_TREE_CORNERS=slow_1p08V_125C OWN_BUILD=$(OWN_SELFTEST) OWN_SDC_DIR=tests/cases/own_checks,clock_tree_slew,FAIL clock_slew_clk_core) \
+	spef=$(OWN_SPEF_DIR)/slow_1p08V_125C.spef; test $$spef -nt $(OWN_ODB) || spef=$(OWN_SELFTEST)/parasitics/nominal.spef; \
+	mkdir -p $(OWN_SELFTEST)/short_spef; awk '/^\*D_NET/ { nets++ } nets <= 100' $$spef > $(OWN_SELFTEST)/short_spef/slow_1p08V_125C.spef; \
+	$(call expect_failure,$(MAKE) --no-print-directory own-clock-tree OWN_MODES=func CLOCK_TREE_CORNERS=slow_1p08V_125C \
+	  OWN_BUILD=$(OWN_SELFTEST) OWN_SPEF_DIR=$(OWN_SELFTEST)/short_spef,clock_tree_spef,driven nets without parasitics) \
 	$(call expect_failure,$(MAKE) --no-print-directory own-phy-timing OWN_MODES=func PHY_TIMING_CORNERS=fast_1p32V_m40C \
 	  PHY_INPUT_DELAY="-5 7.9" PHY_OUTPUT_DELAY="-7 7.9" OWN_BUILD=$(OWN_SELFTEST),phy_timing,0 passed$(COMMA) 4 failed) \
 	$(call expect_failure,$(PYTHON_EXE) scripts/tm2_spacing.py $(OWN_SELFTEST)/close_tm2_lines.gds,tm2_spacing,FIGURE tm2_spacing_violations 2) \

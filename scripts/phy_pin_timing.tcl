@@ -104,6 +104,31 @@ sta::set_path_divider $divider
 read_spef $spef
 sta::set_path_divider /
 
+# A SPEF of another layout leaves nets of this one without parasitics, so no driver of a load may lack them.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set net [[sta::find_pin $name] net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      lappend unannotated $name
+      break
+    }
+  }
+  $pins finish
+}
+if {[llength $unannotated]} {
+  give_up "$spef leaves [llength $unannotated] driven nets without parasitics, such as [lindex $unannotated 0]"
+}
+
 # WORST SLACK PER DIRECTION
 foreach {direction side check} {input max setup input min hold output max setup output min hold} {
   set name "phy_${direction}_${check}_slack_${mode}_${role}_ns"

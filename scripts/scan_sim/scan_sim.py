@@ -86,7 +86,21 @@ lines.append("endtask")
 # NETLIST
 netlist = work / "final.v"
 script = work / "write_netlist.tcl"
-script.write_text(f"read_db {odb}\nwrite_verilog {netlist}\n")
+# The clock tree names some fanout buffers after the net they drive, which the database allows and Verilog does
+# not. Such nets are renamed in this session only, since the testbench refers to instances and ports alone.
+script.write_text(f"""read_db {odb}
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {{
+  set name [$net getName]
+  if {{[llength [$net getBTerms]] || [[ord::get_db_block] findInst $name] eq ""}} {{
+    continue
+  }}
+  $net rename "${{name}}_net"
+  incr renamed
+}}
+puts "renamed $renamed nets that share an instance's name"
+write_verilog {netlist}
+""")
 written = subprocess.run(["openroad", "-exit", "-no_splash", "-threads", "1", str(script)],
                          capture_output=True, text=True)
 if written.returncode or not netlist.is_file():
