@@ -36,8 +36,9 @@ synth: $(SRAM_VIEWS)
 floorplan place cts grt route: synth
 	$(ORFS) $@
 
-final: $(SRAM_VIEWS)
+final: synth
 	$(ORFS) finish
+	$(ORFS) gds
 
 # Restarts from a saved stage without looking at the ones before it: flow-redo-cts and flow-redo-grt take the
 # placed database as it stands, and flow-redo-3_3_place_gp reruns one step of placement.
