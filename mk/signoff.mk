@@ -15,8 +15,10 @@ own-signoff:
 	exit $$status
 
 # LAYOUT PICTURE
-# runs/placed_layout.png is written by this target from the placed database.
-PICTURE_STAGE ?= 3_place
+# runs/routed_layout.png is written by this target from the final database, runs/placed_layout.png with
+# PICTURE_STAGE=3_place.
+PICTURE_STAGE ?= 6_final
+PICTURE_PNG   ?= runs/$(if $(filter 3_place,$(PICTURE_STAGE)),placed,routed)_layout.png
 PICTURE_DIR    = $(BUILD)/picture
 
 picture:
@@ -24,5 +26,5 @@ picture:
 	echo "read_db $(FLOW_RESULTS)/$(PICTURE_STAGE).odb" > $(PICTURE_DIR)/def.tcl
 	echo "write_def $(PICTURE_DIR)/$(PICTURE_STAGE).def" >> $(PICTURE_DIR)/def.tcl
 	$(OPENROAD) -exit -no_init $(PICTURE_DIR)/def.tcl > $(PICTURE_DIR)/def.log
-	PICTURE_DEF=$(PICTURE_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=runs/placed_layout.png \
+	PICTURE_DEF=$(PICTURE_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(PICTURE_PNG) \
 	  $(PYTHON_EXE) scripts/layout_picture.py
