@@ -34,6 +34,12 @@ LIBS_typ_1p20V_25C   := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_
 LIBS_fast_1p32V_m40C := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(KIT_LIBS)/sg13g2_sram/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
 
+# Without sign-off's extraction the flow's nominal RC is scaled to the sign-off corners, max RC at slow and min RC
+# at fast, about 11% either way.
+RC_SCALE_slow_1p08V_125C := 1.11
+RC_SCALE_typ_1p20V_25C   := 1.00
+RC_SCALE_fast_1p32V_m40C := 0.89
+
 CLOCK_TREE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 PHY_TIMING_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -48,7 +54,7 @@ PHY_OUTPUT_DELAY := $(call PHY_BUDGET,phy_tx_*,output_ns)
 define own_openroad
 mkdir -p $(OWN_BUILD)/$(basename $(1)) && MODE=$(2) CORNER=$(3) ROLE=$(ROLE_$(3)) ODB_FILE=$(OWN_ODB) \
   SDC_FILES=$(OWN_SDC_DIR)/$(2).sdc LIB_FILES="$(LIBS_$(3))" SPEF_FILE=$(OWN_SPEF_DIR)/$(3).spef \
-  RCX_RULES=$(OWN_RCX_RULES) WORK_DIR=$(OWN_BUILD)/parasitics $(4) \
+  RCX_RULES=$(OWN_RCX_RULES) RC_SCALE=$(RC_SCALE_$(3)) WORK_DIR=$(OWN_BUILD)/parasitics $(4) \
   $(OPENROAD) -exit -no_splash -threads $(OWN_THREADS) scripts/$(1) > $(OWN_BUILD)/$(basename $(1))/$(2)_$(3).log 2>&1; \
   status=$$?; echo "== $(basename $(1)) $(2) $(3)"; grep -v '^\[INFO' $(OWN_BUILD)/$(basename $(1))/$(2)_$(3).log; \
   test $$status -eq 0
@@ -128,12 +134,12 @@ own-checks-selftest:
 	  OWN_MAX_SKEW_NS=0 OWN_MAX_INSERTION_NS=0 OWN_BUILD=$(OWN_SELFTEST),clock_tree_limits,FAIL clock_skew_clk_core) \
 	$(call expect_failure,$(MAKE) --no-print-directory own-clock-tree OWN_MODES=tight_clock_slew \
 	  CLOCK_TREE_CORNERS=slow_1p08V_125C OWN_BUILD=$(OWN_SELFTEST) OWN_SDC_DIR=tests/cases/own_checks,clock_tree_slew,FAIL clock_slew_clk_core) \
-	spef=$(OWN_SPEF_DIR)/slow_1p08V_125C.spef; test $$spef -nt $(OWN_ODB) || spef=$(OWN_SELFTEST)/parasitics/nominal.spef; \
+	spef=$(OWN_SPEF_DIR)/slow_1p08V_125C.spef; test $$spef -nt $(OWN_ODB) || spef=$(OWN_SELFTEST)/parasitics/slow_1p08V_125C.spef; \
 	mkdir -p $(OWN_SELFTEST)/short_spef; awk '/^\*D_NET/ { nets++ } nets <= 100' $$spef > $(OWN_SELFTEST)/short_spef/slow_1p08V_125C.spef; \
 	$(call expect_failure,$(MAKE) --no-print-directory own-clock-tree OWN_MODES=func CLOCK_TREE_CORNERS=slow_1p08V_125C \
 	  OWN_BUILD=$(OWN_SELFTEST) OWN_SPEF_DIR=$(OWN_SELFTEST)/short_spef,clock_tree_spef,driven nets without parasitics) \
 	$(call expect_failure,$(MAKE) --no-print-directory own-phy-timing OWN_MODES=func PHY_TIMING_CORNERS=fast_1p32V_m40C \
-	  PHY_INPUT_DELAY="-5 7.9" PHY_OUTPUT_DELAY="-7 7.9" OWN_BUILD=$(OWN_SELFTEST),phy_timing,0 passed$(COMMA) 4 failed) \
+	  PHY_INPUT_DELAY="-5 12" PHY_OUTPUT_DELAY="-7 12" OWN_BUILD=$(OWN_SELFTEST),phy_timing,0 passed$(COMMA) 4 failed) \
 	$(call expect_failure,$(PYTHON_EXE) scripts/tm2_spacing.py $(OWN_SELFTEST)/close_tm2_lines.gds,tm2_spacing,FIGURE tm2_spacing_violations 2) \
 	$(call expect_failure,$(MAKE) --no-print-directory own-utilization OWN_FLOORPLAN=$(OWN_SELFTEST)/floorplan_40.odb \
 	  OWN_BUILD=$(OWN_SELFTEST),utilization,FIGURE floorplan_utilization_pct 39) \

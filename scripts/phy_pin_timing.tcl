@@ -70,8 +70,9 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
 # PARASITICS
-# Sign-off's extraction is read when it is newer than the database. Otherwise the flow's rules give nominal
-# RC at every corner, extracted once into WORK_DIR.
+# Sign-off's extraction is read when it is newer than the database. Otherwise the flow's nominal rules are
+# extracted once a corner into WORK_DIR and scaled by RC_SCALE to that corner, because the long wires of the
+# clock trunks make insertion and skew follow the RC corner closely.
 proc fresh {file} {
   expr {[file readable $file] && [file mtime $file] >= [file mtime $::env(ODB_FILE)]}
 }
@@ -82,20 +83,23 @@ if {[info exists ::env(SPEF_FILE)]} {
 }
 if {[fresh $spef]} {
   puts "parasitics: $spef"
-} elseif {![info exists ::env(RCX_RULES)] || ![file readable $::env(RCX_RULES)] || ![info exists ::env(WORK_DIR)]} {
-  give_up "no parasitics: SPEF_FILE is missing or older than the database, and RCX_RULES or WORK_DIR is not given"
+} elseif {![info exists ::env(RCX_RULES)] || ![file readable $::env(RCX_RULES)] || ![info exists ::env(WORK_DIR)]
+          || ![info exists ::env(RC_SCALE)] || ![string is double -strict $::env(RC_SCALE)]} {
+  give_up "no parasitics: SPEF_FILE is missing or older than the database, and RCX_RULES, RC_SCALE or WORK_DIR is not given"
 } else {
-  set spef [file join $::env(WORK_DIR) nominal.spef]
+  set scale $::env(RC_SCALE)
+  set spef [file join $::env(WORK_DIR) $corner.spef]
   if {![fresh $spef]} {
     file mkdir $::env(WORK_DIR)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
     write_spef $spef
   }
   if {![file readable $spef] || [catch {exec grep -q {^\*D_NET} $spef}]} {
     give_up "extraction found no routed net in $::env(ODB_FILE)"
   }
-  puts "parasitics: $spef, nominal RC from $::env(RCX_RULES), since sign-off's are missing or older than the database"
+  puts "parasitics: $spef, RC of $::env(RCX_RULES) times $scale, since sign-off's are missing or older than the database"
 }
 
 # Signoff writes a flat layout's SPEF with its own divider, so take the file's.

@@ -1,0 +1,189 @@
+Project checks on the first routed layout
+=========================================
+
+Flow variant ``fp2`` is the first full layout of srio_exerciser: placement with the widened SRAM channels (commit
+454ce32), the clock trees on planned trunks, detailed route with no violation left, and 6_final.odb and 6_final.gds
+written at 05:47 and 05:55. We ran ``make own-checks FLOW_VARIANT=fp2`` on it with the check scripts as committed
+with this record. The timing checks read sign-off's parasitics (max RC at slow, nominal at typical, min RC at fast),
+which a sign-off run of the same layout had written shortly before. A first pass had used our own nominal
+extraction, and both are given.
+
+Before the final layout we rehearsed every check on the clock-tree and global-route databases of the same run, with
+the placer's and the global router's parasitic estimates for the timing scripts.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - database
+     - figure
+     - verdict
+   * - clock trees
+     - 6_final.odb
+     - clk_link skew 0.868 ns at slow, 0.685 ns at typical
+     - fail
+   * - PHY ports at the clock pin
+     - 6_final.odb
+     - receive hold -1.162 ns at slow, -0.566 ns at typical, -0.249 ns at fast
+     - fail
+   * - TopMetal2 spacing
+     - 6_final.gds
+     - 0 runs closer than 5 um (67 polygons, 4 with parts wider than 5 um)
+     - pass
+   * - utilization
+     - 2_floorplan.odb
+     - 51.52% (target 53%, accepted 51 to 55%)
+     - pass
+   * - scan shift
+     - 6_final.odb, netlist by write_verilog
+     - 8 of 8 chains flushed, no flop wrong
+     - pass
+   * - clock-tree slew
+     - 6_final.odb
+     - the SDC sets no clock-path transition limit
+     - not applicable
+
+The utilization counts 1,206,030 um2 of cells after scan replacement and 745,444 um2 of SRAM over a core of
+3,924,847 um2 less 136,722 um2 of keep-out. The scan chains hold 1,410 flops each in the core domain (chains 0 to
+3), 1,822, 1,821 and 1,821 in the link domain and 368 in the ring domain, and each repeated its input after exactly
+its length in 3,660 shift cycles. The simulation took six minutes.
+
+Clock trees
+-----------
+
+Insertion is the latest rising arrival at a sink, counted from the clock port with the 5% late derate. Skew is the
+spread of those arrivals over every register and SRAM clock pin of the domain, the controllers' own flops left out
+(5,643 sinks on clk_core, 5,469 on clk_link). Functional and capture modes give the same figures, because both pass
+the functional clock through the controllers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - corner
+     - insertion (ns)
+     - skew (ns)
+     - insertion, nominal RC (ns)
+     - skew, nominal RC (ns)
+   * - clk_core
+     - slow
+     - 2.597
+     - 0.554
+     - 2.488
+     - 0.505
+   * - clk_core
+     - typical
+     - 1.762
+     - 0.436
+     - 1.762
+     - 0.436
+   * - clk_core
+     - fast
+     - 1.271
+     - 0.359
+     - 1.337
+     - 0.394
+   * - clk_link
+     - slow
+     - 2.588
+     - **0.868**
+     - 2.479
+     - **0.804**
+   * - clk_link
+     - typical
+     - 1.780
+     - **0.685**
+     - 1.780
+     - **0.685**
+   * - clk_link
+     - fast
+     - 1.294
+     - 0.556
+     - 1.370
+     - **0.610**
+
+The limits are 2.7 ns of insertion and 0.6 ns of skew. clk_link's latest sinks are the retry bank registers of the
+lowest channel, and its earliest are in the link receiver and the PCS receiver (u_link_rx.crc[12],
+u_pcs_rx.decoded[11]). The late path runs through one trunk fanout buffer that drives seven taps, and the stage to
+the tap of the bank registers takes 0.61 ns at slow:
+
+.. code-block:: text
+
+     7    0.586    0.108    0.284    9.118 ^ clock_trunk_link_37_fanout_1_cell/X (sg13g2_buf_16)
+     1    0.018    0.062    0.612    9.730 ^ clock_tap_link_36_cell/X (sg13g2_buf_16)
+     8    0.191    0.094    0.151    9.881 ^ clkbuf_0_clock_tap_link_36/X (sg13g2_buf_16)
+
+The lines are from the slow corner with nominal RC. Splitting that fanout buffer's load, or driving tap 36 from its
+own trunk branch, would shorten the late side. clk_core's insertion at slow is 0.10 ns under its limit with
+sign-off's parasitics and 0.21 ns with nominal RC, so insertion follows the RC corner closely.
+
+PHY ports at the clock pin
+--------------------------
+
+The PHY budgets (input 0.5 to 2.8 ns, output 0.4 to 3.2 ns) are applied against clk_link at its port with the tree
+propagated, as design review case S3 asks. Slacks in ns, functional and capture alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - receive setup
+     - receive hold
+     - transmit setup
+     - transmit hold
+   * - slow
+     - 6.070
+     - **-1.162**
+     - 1.569
+     - 2.528
+   * - typical
+     - 5.672
+     - **-0.566**
+     - 2.708
+     - 1.715
+   * - fast
+     - 5.451
+     - **-0.249**
+     - 3.342
+     - 1.261
+
+The worst receive hold path runs from phy_rx_data[25] to the PHY receive register
+u_pcs_rx.g_lane[1].rx_word[5]. Receive data may change 0.5 ns after the edge at the pin, while the register's clock
+arrives a full insertion delay later, and the flow has not yet added the delay cells that S3 calls for. Sign-off's
+port budgets count from the mean clock arrival and do not see this. Transmit setup keeps 1.57 ns at slow.
+
+Fixes to the checks
+-------------------
+
+- Icarus refused the first netlist written from the clock-tree database::
+
+    final.v:241377: error: 'clknet_0_clock_tap_core_10_fanout_0' has already been declared in this scope.
+
+  The trunk hooks named fanout buffers after the net they drive, which the database accepts and Verilog does not.
+  The scan simulation now renames such nets in the session that writes its netlist. The flow renames the cells
+  itself from commit f1ff707 on, after fp2's clock tree was built.
+- Both timing scripts read any SPEF that is newer than the database. They now also fail when the SPEF leaves a net
+  with loads unannotated, which a SPEF of another layout does. The self-test cuts a SPEF after 100 nets to show it.
+- Without sign-off's parasitics the scripts extracted nominal RC for every corner, which read clk_core's insertion
+  at slow 0.11 ns lower than sign-off's extraction. They now scale the flow's nominal extraction to the corner
+  (1.11 at slow, 1.00 at typical, 0.89 at fast), which reads 2.649 ns there, slightly above sign-off's 2.597 ns.
+  At fast it reads clk_link's skew as 0.512 ns against sign-off's 0.556 ns, so there it errs the other way, and
+  sign-off's parasitics stay the ones to judge by.
+- The clock tree check also runs at the typical corner, where clk_link fails too.
+- The PHY self-test's bad budget of 7.9 ns left receive setup at +0.351 ns at fast on this layout, because the
+  capture edge comes one insertion delay after the pin. It is now 12 ns, more than a period, and all four
+  directions fail.
+
+``make own-checks-selftest FLOW_VARIANT=fp2`` fails every check on its bad input and passes the legal TopMetal2 and
+53% floorplan cases.
+
+Not checked
+-----------
+
+- The scan simulation has zero delay apart from 100 ps from clock to output, so it shows the chains' order and
+  connection, not shift timing, which sign-off times in shift mode.
+- Utilization is measured on the floorplan, where the target applies, not on the final layout.
+- The clock-tree slew scan did not run, because the SDC sets no clock-path transition limit.
