@@ -78,3 +78,26 @@ check-floorplan-selftest:
 	  grep -q "$$failure" $(SELFTEST)/check.log || { echo "check_floorplan missed: $$failure"; exit 1; }; \
 	done
 	@echo "check-floorplan-selftest: the broken layout failed as expected"
+
+# ROUTED REPAIR
+# The last slew, capacitance, fanout and hold misses are repaired on the routed database of FLOW_VARIANT, in a
+# variant of its own, which is then finished to GDS as usual.
+ECO_VARIANT  = $(FLOW_VARIANT)_eco
+ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/$(ECO_VARIANT)
+ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco
+eco: $(SRAM_VIEWS)
+	test -s $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	for file in 1_2_yosys.v 1_2_yosys.scan clock_period.txt 2_floorplan.odb srio_exerciser.scan_chains; do \
+	  cp $(FLOW_RESULTS)/$$file $(ECO_RESULTS)/; \
+	done
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds

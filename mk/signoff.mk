@@ -2,7 +2,8 @@
 .PHONY: signoff signoff-run own-signoff picture
 
 signoff: final
-	$(MAKE) --no-print-directory signoff-run own-signoff
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-run own-signoff FLOW_VARIANT=$(FLOW_VARIANT)_eco
 
 signoff-run:
 	signoff run signoff/srio_exerciser.toml -D variant=$(FLOW_VARIANT)

@@ -49,4 +49,35 @@ with the flow's estimated parasitics, not from sign-off.
      - 2,016,941 (design area at global placement)
      - channels.rst
 
+   * - fp2, clock tree
+     - 2d486c9
+     - clock tree on planned trunks, post-tree repair
+     - +0.003 after repair (-0.60 before)
+     - 0.0
+     - 267 hold buffers inserted
+     - not run
+     - not run
+     - 2,148,638 (design area, 55%)
+     - first_route.rst
+   * - fp2, global route
+     - 2d486c9
+     - global route with repair
+     - +0.01
+     - 0.0
+     - -0.547 left on one scan path (flow, two corners loaded)
+     - 0
+     - not run
+     - not read
+     - first_route.rst
+   * - fp2, detailed route and final
+     - f1ff707
+     - GDS
+     - +0.11 (flow); -0.439 func setup in sign-off
+     - 0.0 (flow)
+     - -0.207 at fast in sign-off
+     - 0
+     - 0 (router); deck in the sign-off record
+     - 2,167,065 (design area, 55%)
+     - first_route.rst, own_checks.rst
+
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).

@@ -36,7 +36,7 @@ reason = "scan flip-flops are swapped into the synthesized netlist, but the chai
 # MACRO PINS
 
 [[timing.macro_pin]]
-name = ["*/u_macro/A_DOUT*"]
+name = ["*.u_macro/A_DOUT*"]
 reason = "the kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, a limit that no wire meets, so the read-data pins are held to the range of their delay tables"
 
 # CROSSINGS

@@ -7,59 +7,73 @@ for replay in five SRAMs, and a checker verifies everything that comes back. It 
 SRAMs, four asynchronous clocks (clk_core 133 MHz, clk_link 125 MHz, clk_ring 25 MHz, scan_clk), two on-chip clock
 controllers and three modes (func, shift, capture).
 
-The design is **not signed off**. It has been carried through placement and clock tree synthesis. Global routing of
-that placement did not converge (about 20,000 tracks of overflow over the SRAM column), so detailed routing was not
-started, no GDS exists and the layout, timing and deck checks of sign-off have not run. The figures below come from
-commit 37fe9fe for the RTL and bench, and from flow variant `rtl` at commit e197f74 for the layout.
+The design is **not signed off**. It is placed, routed with no DRC violation left in the router and streamed to GDS
+(flow variant `fp2`), and the full `signoff run` has run on that layout. Its verdict is SIGNOFF FAIL: timing misses in
+functional and shift mode, clock skew and slew, and an error in our own configuration of the electrical check remain,
+each listed below and in `signoff/pending`. The figures below come from flow variant `fp2` (commits 454ce32 to
+f1ff707, sign-off configuration of commit 5d19ed1) unless a row says otherwise.
 
-![First placement of the full design](runs/placed_layout.png)
+![Routed layout of the full design](runs/routed_layout.png)
 
-*Placement of the full design (flow variant `rtl`, commit e197f74): the SRAM column on the east edge under the
-keep-out, the capture store on the north edge, the PHY pins along the south edge.*
+*Routed layout (flow variant `fp2`): the SRAM column on the east edge under the keep-out, with its channels and
+their read registers, the capture store on the north edge, the PHY pins along the south edge.*
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core, func and capture, slow corner | 7.518 ns, setup slack >= 0 | -0.97 ns WNS after placement (ideal clocks); after the clock tree the flow's final report reads -4.08 ns at the controller's own flops, while the tree hook's repair, with the constraints read again, reports +0.001 ns; the two are not yet reconciled | flow `rtl` at e197f74, `3_detailed_place.rpt`, `4_cts_final.rpt` |
-| clk_link, func and capture, slow corner | 8.0 ns | included in the figures above | same |
-| hold, fast corner | >= 0 | not measured on extracted parasitics | not run |
-| skew per fast domain | <= 0.6 ns | not measured on the final layout | `make own-clock-tree`, not run on this design |
-| insertion delay, controller included | <= 2.7 ns | about 5.5 ns at the first clock tree (not met) | flow `rtl` at e197f74, `4_cts_final.rpt` |
-| transmit and receive throughput | >= 7.9 Gb/s each way | 7.995 and 7.995 Gb/s (also at core-to-link FIFO depth 8) | bench `test=workload`, sign-off bench check |
+| clk_core and clk_link setup, func and capture, slow corner | slack >= 0 at 7.518 and 8.0 ns | func -0.439 ns (7 of 23,556 endpoints, retry bank register to bank mux register) | sign-off `slack`, fp2 |
+| hold, func, fast corner | >= 0 | -0.207 ns (2 endpoints, a scan path between two bank registers) | sign-off `slack`, fp2 |
+| shift mode timing | slack >= 0 | setup -5.44 ns (scan_en into the core controller's synchronizer), hold -0.80 ns (54 endpoints), output hold -0.51 ns, removal -0.10 ns | sign-off `slack`, fp2 |
+| skew per fast domain | <= 0.6 ns | clk_core 0.554 ns, clk_link 0.868 ns at slow (not met) | `make own-checks`, runs/own_checks.rst |
+| insertion delay, controller included | <= 2.7 ns | clk_core 2.597 ns, clk_link 2.588 ns at slow | `make own-checks` |
+| clock-pin slew, typical corner | <= 150 ps | 351 ps on 16 of 11,488 pins (retry bank registers) | sign-off `clocks` |
+| PHY ports against clk_link at its pin | slack >= 0 | receive hold -1.162 ns at slow (not met), transmit setup +1.569 ns | `make own-phy-timing` |
+| transmit and receive throughput | >= 7.9 Gb/s each way | 7.995 and 7.995 Gb/s (also at core-to-link FIFO depth 8) | bench `test=workload`, sign-off `bench` |
 | recovery response | <= 10 link cycles | 10 | bench `test=recovery` |
-| controller pulses | two full-rate pulses per capture request, none under half a period | 47,829 checks passed, 0 failed | `make occ-sim` |
-| static IR drop | <= 3% per rail | not measured | not run |
-| standard cells | about 32,000 planned, 64,000 ceiling | about 59,000 logic cells after flat synthesis | flow `rtl`, `synth_stat.txt` |
-| utilization at the floorplan | 53% | 53.3% on a 2,141.28 x 1,946.70 um die | flow `rtl`, `make own-utilization` |
-| coverage | 90% of lines and branches | 96.4% lines, 94.0% branches | `signoff run --only coverage` |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | 70% over all modules (21 of 30), control draw passed | `signoff run --only mutants` |
-| global route | no overflow | about 20,000 tracks of overflow, not converging | flow `rtl` at e197f74, runs/global_route.rst |
+| controller pulses | two full-rate pulses per capture request, none under half a period | 47,829 checks passed | `make occ-sim` |
+| static IR drop | <= 3% per rail | passed (ideal supplies on the TopMetal2 pins) | sign-off `ir` |
+| standard cells | about 32,000 planned, 64,000 ceiling | 120,770 cells in the synthesized netlist, about 59,000 without synthesis buffers | sign-off `size` (passed) |
+| utilization at the floorplan | 53% | 51.5% on a 2,141.28 x 1,946.70 um die | `make own-utilization` |
+| global route | no overflow | 0 (140 s) | flow `5_1_grt`, runs/channels.rst |
+| detailed route | no violation | 0 violations, 0 antenna violations | flow `5_2_route` |
+| coverage | 90% of lines and branches | 96.3% lines, 93.8% branches | sign-off `coverage` |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | 28 of 30 (93%), 17 of 20 (85%) | sign-off `mutants` |
+| scan shift through every chain | all chains flush | 8 of 8 chains, 11,472 flops, on the final netlist | `make own-scan-sim` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 violations | `make own-tm2-spacing` |
 
 ## Status
 
 Closed:
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), design review (`doc/design_review.rst`) and the Murphi
-  models of the link protocol (`doc/protocol_model.rst`, `make model`).
-- Every unit of the plan in RTL at full size, with unit benches (`make test-infra test-core test-checker test-pcs
-  test-link-rx test-link-tx`).
-- The top-level testbench and reference model: nine runs, all passing on the RTL.
-- Constraints for func, shift and capture; the early sign-off run (`signoff run --early`) passes on the placed database.
-- The ORFS flow with the project's floorplan, pin, power grid, scan and clock tree hooks through global placement.
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), design review (`doc/design_review.rst`, cases R1 to R15
+  and S1 to S10) and the Murphi models of the link protocol (`doc/protocol_model.rst`, `make model`).
+- Every unit of the plan in RTL at full size, with unit benches; the top-level testbench and reference model, nine
+  runs, all passing on the RTL and, in sign-off's `gatesim`, on the synthesized and final netlists.
+- Sign-off checks that pass on the routed layout: lock, design, size, structure, equiv, rtl, crossings, bench,
+  coverage, mutants, gatesim, placement, macros, grid, routing (its only item left is a stale pending row), antenna,
+  power, ir, lvs, corners, parasitics, sdc.
+- The floorplan: the SRAM channels were widened from the nets at their mouths, and nets that enter several channels
+  are buffered at each mouth (runs/channels.rst, review case S10).
+- Clock trees on planned trunks with the controllers' flops left unbalanced (insertion 2.6 ns against 5.5 ns on the
+  first tree).
 
-Open (each stands in `signoff/pending` or below with its figure):
-- Timing after the clock tree: the clock tree builder balanced the controllers' own flops against the whole tree, so
-  insertion is about 5.5 ns and the controller paths miss by 4 ns.
-- Global routing: the SRAM pair channels were sized for the shared DIN and ADDR nets only, and overflow once the read
-  data and the bank registers' buffers are counted (runs/global_route.rst, with the congestion map).
-- Detailed routing, GDS, DRC, LVS, extraction, power and IR drop have not run, so sign-off as a whole has not run.
-- The mutant check: 21 of 30 mutants over all modules were caught at commit 37fe9fe (85% needed). Checks for five
-  survivors were added afterwards (commit 35bc17f), four of them shown to fail on their mutant by hand; the sign-off
-  mutant check has not been run again since.
-- The project's own checks beyond sign-off (`make own-checks`) are written and each was seen to fail on a bad input,
-  but none has run on this design's final layout, which does not exist yet.
-- The PHY ports timed against clk_link at its pin (design review case S3) have only been measured on an early stand-in.
-- The design is about 27,000 cells over the plan's estimate; no function was cut or padded.
+Open (each stands in `signoff/pending` with its figure):
+- Functional setup: seven retry bank registers, which stand beside their macro pins, drive 784 um back to the bank
+  mux and miss by up to 0.44 ns, and their clock leaves reach them late and slowly (clock slew, port skew of
+  0.58 ns against 0.5 ns on `u_link_tx.retry_wr_data[3]`).
+- Functional hold at the fast corner on one scan path between bank registers (-0.21 ns), which the flow's two-corner
+  hold repair could not mend.
+- Shift mode: the flow times only the functional mode, so the scan_en tree to the core controller, the reset
+  removal paths and the paths that become scan_clk paths in shift mode are not repaired.
+- clk_link skew 0.868 ns at slow (limit 0.6 ns): one trunk buffer drives seven taps of the lowest channel.
+- PHY receive hold at the clock pin (review case S3): no delay cells are inserted yet.
+- The electrical check did not run on this layout: our `[[timing.macro_pin]]` entry named the SRAM pins with a `/`
+  where the flat names have a `.`; the entry is fixed. The flow's own report listed 3 slew, 7 fanout and 18
+  capacitance violations, which the routed repair stage (`make eco`, `flow/eco.tcl`) addresses.
+- The routed repair round has not yet completed on this layout and been signed off.
+- The DRC deck's result on this GDS is in the sign-off record below if it finished; see runs/signoff.rst.
+- Two mutants survive (the core controller's scan select, which only the scan shift simulation can see, and a ring
+  synchronizer reset whose only effect is one cycle less latency); three control mutants survive as well.
 - RTL freeze has not been declared.
 
 ## Tools
@@ -72,13 +86,15 @@ KLayout with its Python module, and for `make model` the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: sign-off of the sources, bench and mutants, the flow through global placement with its checks, the early sign-off run and the floorplan check |
-| `make signoff` | the full flow to GDS, `signoff run` and the project's own checks |
+| `make ci` | the test command of CI: sign-off of the sources, bench and mutants, the flow through placement with its checks, the early sign-off run and the floorplan check |
+| `make signoff` | the full flow to GDS, the routed repair, `signoff run` and the project's own checks |
 | `make bench`, `make bench RUN=workload`, `make bench-depth8` | the top-level testbench |
 | `make model` | the Murphi models (outside CI) |
 | `make occ-sim`, `make xprop-sim` | the controller simulation and the four-state reset simulation |
 | `make synth floorplan place cts grt route final` | the flow stages, each restartable (`FLOW_VARIANT`, `NUM_CORES`) |
-| `make own-checks` | skew, insertion, clock slew, PHY pin timing, TopMetal2 spacing, utilization and the scan shift simulation |
+| `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco` |
+| `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, utilization and the scan shift simulation |
+| `make picture` | the routed layout picture in runs/ |
 
 Results go to `build/`, which the flow creates. `runs/` holds the run table and the records of runs that decided
 something.
