@@ -74,5 +74,12 @@ net whose pins changed destroyed and routed again. The first try stopped in deta
 
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1865.115, 526.47) end=(1868.16, 527.1), layer Metal2 on net net479
 
-All such wires ended on SRAM pins, so the round now routes every net of a macro again as well (2,720 nets). It
-inserted 26 buffers for 2 slew, 6 fanout and 18 capacitance violations, 2 clock buffers and 5 hold buffers.
+All such wires ended on SRAM pins, so the second try routed every net of a macro again as well (2,720 nets). It
+inserted 26 buffers for 2 slew, 6 fanout and 18 capacitance violations, 2 clock buffers and 5 hold buffers, and
+stopped in detailed routing on the same error at the block pins (``ring_out_data[2]``, ``host_out_data[16]``,
+``phy_tx_data[23]`` and others). The third try also routed every port net again (3,075 nets), but its first
+iteration reported 287,756 violations at 70%, against 16,001 at 50% in the full route, so we stopped it as not
+converging. The stage is committed as it stands and has not produced a layout. Its nets to route again probably
+lack guides: the incremental global route covers only the nets whose pins changed, and the nets whose wires were
+destroyed for DRT-1010 alone keep none. The next try keeps the guides of every net (the routed database's guides
+written before the repair) or destroys every wire and routes the whole block again from the guides.

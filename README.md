@@ -69,9 +69,11 @@ Open (each stands in `signoff/pending` with its figure):
 - PHY receive hold at the clock pin (review case S3): no delay cells are inserted yet.
 - The electrical check did not run on this layout: our `[[timing.macro_pin]]` entry named the SRAM pins with a `/`
   where the flat names have a `.`; the entry is fixed. The flow's own report listed 3 slew, 7 fanout and 18
-  capacitance violations, which the routed repair stage (`make eco`, `flow/eco.tcl`) addresses.
-- The routed repair round has not yet completed on this layout and been signed off.
-- The DRC deck's result on this GDS is in the sign-off record below if it finished; see runs/signoff.rst.
+  capacitance violations.
+- The routed repair stage (`make eco`, `flow/eco.tcl`) repairs them and the functional hold miss in one round, but
+  its detailed route has not completed: the router stops on wires that it reads as non-orthogonal at SRAM and block
+  pins (DRT-1010), and the try that routes those nets again did not converge (runs/first_route.rst). `make signoff`
+  therefore stops at that stage.
 - Two mutants survive (the core controller's scan select, which only the scan shift simulation can see, and a ring
   synchronizer reset whose only effect is one cycle less latency); three control mutants survive as well.
 - RTL freeze has not been declared.
