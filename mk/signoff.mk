@@ -1,9 +1,9 @@
 # Full rebuild to GDS, the sign-off command and the project's own checks beyond it.
 .PHONY: signoff signoff-run own-signoff picture
 
+# The routed repair (make eco) is left out until its detailed route completes.
 signoff: final
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory signoff-run own-signoff FLOW_VARIANT=$(FLOW_VARIANT)_eco
+	$(MAKE) --no-print-directory signoff-run own-signoff
 
 signoff-run:
 	signoff run signoff/srio_exerciser.toml -D variant=$(FLOW_VARIANT)

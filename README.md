@@ -73,7 +73,7 @@ Open (each stands in `signoff/pending` with its figure):
 - The routed repair stage (`make eco`, `flow/eco.tcl`) repairs them and the functional hold miss in one round, but
   its detailed route has not completed: the router stops on wires that it reads as non-orthogonal at SRAM and block
   pins (DRT-1010), and the try that routes those nets again did not converge (runs/first_route.rst). `make signoff`
-  therefore stops at that stage.
+  therefore signs off the layout before repair.
 - Two mutants survive (the core controller's scan select, which only the scan shift simulation can see, and a ring
   synchronizer reset whose only effect is one cycle less latency); three control mutants survive as well.
 - RTL freeze has not been declared.
@@ -89,12 +89,12 @@ KLayout with its Python module, and for `make model` the Debian package `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: sign-off of the sources, bench and mutants, the flow through placement with its checks, the early sign-off run and the floorplan check |
-| `make signoff` | the full flow to GDS, the routed repair, `signoff run` and the project's own checks |
+| `make signoff` | the full flow to GDS, `signoff run` and the project's own checks |
 | `make bench`, `make bench RUN=workload`, `make bench-depth8` | the top-level testbench |
 | `make model` | the Murphi models (outside CI) |
 | `make occ-sim`, `make xprop-sim` | the controller simulation and the four-state reset simulation |
 | `make synth floorplan place cts grt route final` | the flow stages, each restartable (`FLOW_VARIANT`, `NUM_CORES`) |
-| `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco` |
+| `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco` (its detailed route does not yet complete) |
 | `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, utilization and the scan shift simulation |
 | `make picture` | the routed layout picture in runs/ |
 
