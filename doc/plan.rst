@@ -454,10 +454,18 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/``. It co
 Status
 ======
 
-RTL freeze: not declared.
+RTL freeze is declared at commit 37fe9fe, the last change to rtl/. The first routed layout (flow variant fp2) and
+its sign-off run call for no further RTL change: equivalence, the RTL comparison, crossings, structure and the gate
+simulations pass, and every miss that remains lies in the layout or its constraints. A later RTL change needs a
+reason from a report, a review or a failing test.
 
-The first placement of the full design did not route globally. Its overflow of about 20,000 tracks lies over and
-beside the SRAM column, because each pair channel also carries both macros' 64 read-data bits and the bank registers'
-buffers, which the channel table above does not count. The channels must be widened from the full net count before
-detailed routing. The clock trees also need rework: the first tree balanced the controllers' own flops against the
-register tree, which gave about 5.5 ns of insertion against the 2.7 ns budget.
+The widened channels route with no overflow, and the clock trees on planned trunks give 2.6 ns of insertion. The
+misses of the first routed layout and their causes:
+
+- Functional setup, -0.44 ns: the retry read registers beside their macro pins drive 784 um to the bank mux
+  unbuffered, and one trunk buffer drives seven taps of the lowest channel, which also gives 0.87 ns of clk_link
+  skew.
+- Functional hold at the fast corner, -0.21 ns, on one scan path between bank registers.
+- Shift mode: the flow repairs the functional mode only, so the scan enable tree and the paths that become scan_clk
+  paths in shift mode miss.
+- PHY receive hold at the clock pin (review case S3): the delay cells are not yet inserted.

@@ -5,7 +5,7 @@ ci: doc-check ci-signoff ci-flow ci-early check-floorplan check-floorplan-selfte
 	@echo "ci: all steps passed"
 
 ci-signoff:
-	signoff run signoff/srio_exerciser.toml --only lock,design,bench,mutants
+	signoff run signoff/srio_exerciser.toml --only lock,design,bench,coverage,mutants
 
 ci-early: ci-flow
 	signoff run signoff/srio_exerciser.toml --early $(PLACED_ODB)

@@ -56,6 +56,8 @@ Closed:
   are buffered at each mouth (runs/channels.rst, review case S10).
 - Clock trees on planned trunks with the controllers' flops left unbalanced (insertion 2.6 ns against 5.5 ns on the
   first tree).
+- RTL freeze, declared at commit 37fe9fe (the last change to rtl/): the routed layout's sign-off run calls for no
+  RTL change. Coverage runs in CI from here on (`make ci`).
 
 Open (each stands in `signoff/pending` with its figure):
 - Functional setup: seven retry bank registers, which stand beside their macro pins, drive 784 um back to the bank
@@ -76,7 +78,6 @@ Open (each stands in `signoff/pending` with its figure):
   therefore signs off the layout before repair.
 - Two mutants survive (the core controller's scan select, which only the scan shift simulation can see, and a ring
   synchronizer reset whose only effect is one cycle less latency); three control mutants survive as well.
-- RTL freeze has not been declared.
 
 ## Tools
 
@@ -88,7 +89,7 @@ KLayout with its Python module, and for `make model` the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: sign-off of the sources, bench and mutants, the flow through placement with its checks, the early sign-off run and the floorplan check |
+| `make ci` | the test command of CI: sign-off of the sources, bench, coverage and mutants, the flow through placement with its checks, the early sign-off run and the floorplan check |
 | `make signoff` | the full flow to GDS, `signoff run` and the project's own checks |
 | `make bench`, `make bench RUN=workload`, `make bench-depth8` | the top-level testbench |
 | `make model` | the Murphi models (outside CI) |
