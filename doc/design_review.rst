@@ -123,7 +123,7 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - serious
      - The 2.7 ns insertion limit comes from this budget. The PHY ports are also timed against clk_link at its pin with propagated insertion, at every corner, by our own timing script, and receive hold is fixed with delay cells.
      - make own-phy-timing, sign-off timing
-     - open
+     - open, receive hold -1.162 ns at the slow corner on the first routed layout (make own-phy-timing)
    * - S4
      - After a link reset alone the receiver expects ackID 0 while the partner continues its sequence, so every packet is refused.
      - serious
