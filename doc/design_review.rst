@@ -4,7 +4,7 @@ SRIO link exerciser: design review
 
 The plan was worked through concrete cases before any design work: ordinary traffic, limits and errors, mode changes, area and pins against the floorplan, and every budget recomputed. Cases R1 to R15 failed against the first plan. Cases S1 to S6 came from a second pass over the fixed plan and the specification. Each row gives the failing case, its severity, the fix now in *SRIO link exerciser: plan* and *SRIO link exerciser: external interface*, and the run that covers it.
 
-The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the result on the RTL of 24 December 2026. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification, and case S10 by the first global route.
+The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the result on the RTL of 24 December 2026. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification, case S10 by the first global route, and case S11 by the DRC deck on the first GDS.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +166,9 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - Channels of 140, 140, 100 and 160 um from the nets at each mouth, no cells between the column and the keep-out, one buffer at the mouth of each channel that a net enters, and the read registers and tie cells beside their macro pins.
      - global route of the placement (runs, channels)
      - passed, no overflow
+   * - S11
+     - The retry macros RS1 and RS2, and RS3 and RS4, abut back to back. Their edge Metal2 shapes then stand 50 nm apart, and the kit's deck finds 1,290 Metal2 spacing errors (M2.b) along each of the two seams.
+     - serious
+     - The backs stand 2 um apart, with a placement blockage between.
+     - DRC deck in sign-off on the next GDS
+     - open, the first GDS predates the fix

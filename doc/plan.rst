@@ -286,7 +286,7 @@ The die is therefore about 1.89 by 1.72 mm from the estimate. The first flat syn
 SRAM column
 -----------
 
-Seven SRAMs stand in one column against the east edge, under the keep-out. They are paired, MX below and R0 above, so each pair's pin edges face one shared channel and the backs abut. From the south they are the retry pair RS0 and RS1, the retry pair RS2 and RS3, RS4 alone (MX), and the two script store halves nearest clk_core.
+Seven SRAMs stand in one column against the east edge, under the keep-out. They are paired, MX below and R0 above, so each pair's pin edges face one shared channel, and neighbouring backs stand 2 um apart: abutted, the macros' edge Metal2 shapes come 50 nm apart and break the Metal2 spacing rule (M2.b). From the south they are the retry pair RS0 and RS1, the retry pair RS2 and RS3, RS4 alone (MX), and the two script store halves nearest clk_core.
 
 Every pin of a macro lies on its 784 um edge, so every net of a macro runs east to west along its channel and leaves it at the channel's west mouth. The macros block Metal1 to Metal4, so nothing crosses the column north to south. The channel widths come from the nets at the mouths, counted on the first placement: both macros' read data, the shared write data, address and controls, and any net that the resizer split.
 
@@ -316,7 +316,7 @@ Every pin of a macro lies on its 784 um edge, so every net of a macro runs east 
 
 Metal3 and Metal5 run east to west at 0.42 um pitch, which gives 4.76 tracks per um. The global router keeps half of Metal3 and 85% of Metal5 after its layer adjustments, so a channel offers 3.2 tracks per um, and the load column counts against that. We keep the load near one half, because the mouths also take the bank registers' and hold cells' wiring and every net turns there.
 
-The column is 7 x 118.78 + 140 + 140 + 100 + 160 = 1,371 um high, within the 1,516 um under the keep-out. The 145 um between the column and the keep-out take no cells: logic there could reach the script channel only round the column's west end.
+The column is 7 x 118.78 + 140 + 140 + 100 + 160 + 2 x 2 = 1,375 um high, within the 1,516 um under the keep-out. The 141 um between the column and the keep-out take no cells: logic there could reach the script channel only round the column's west end.
 
 Three rules keep nets from crossing the column, and the flow applies them after global placement:
 

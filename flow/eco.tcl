@@ -1,6 +1,6 @@
 # ROUTED REPAIR
 # One round on the routed database: slew, capacitance and fanout, clock nets over the fanout limit, and hold
-# with margin, timed on the routed wires. Only the nets whose pins changed lose their wires and are routed again.
+# with margin, timed on the routed wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -14,32 +14,14 @@ proc extract {} {
   read_spef $::env(RESULTS_DIR)/5_eco.spef
 }
 
-proc net_shapes {block} {
-  set shapes [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
-    }
-    dict set shapes [$net getName] [lsort $pins]
-  }
-  return $shapes
-}
-
 # BEFORE
 extract
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-set before [net_shapes $block]
 
 # REPAIR
 remove_fillers
-global_route -start_incremental
 repair_design
 
 set master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -78,41 +60,22 @@ repair_timing -hold -hold_margin 0.05 -repair_tns 100
 detailed_placement
 
 # REROUTE
-set after [net_shapes $block]
-set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
-}
-# The router reads the wires it left at the SRAM pins and the block pins as non-orthogonal and stops
-# (DRT-1010), so every net of a macro or a port is routed again too.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+# The router reads the wires that it left at SRAM and block pins as non-orthogonal and stops (DRT-1010) when it
+# routes a changed net beside them, so the whole block is routed again from a fresh global route.
+set nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr changed
+    incr nets
   }
 }
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr changed
-    }
-  }
-}
-puts "eco: $changed nets to route again"
-global_route -end_incremental
+puts "eco: wires of $nets nets removed"
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 30
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1

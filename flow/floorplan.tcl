@@ -56,19 +56,25 @@ proc place_sram {inst x y orientation} {
 set sram_width [microns [[[sram *u_retry_store*u_sram_0*] getMaster] getWidth]]
 set column_west [expr {[microns [$core xMax]] - $sram_width}]
 set column_east [microns [$core xMax]]
+# Macros that meet back to back put their edge Metal2 50 nm apart (M2.b), so their backs stand 2 um apart with
+# a placement blockage between.
 set y [microns [$core yMin]]
 set channels {}
+set back_gap 2.0
 foreach {pattern orientation channel} {
   *u_retry_store*u_sram_0* MX 140.0
-  *u_retry_store*u_sram_1* R0 0.0
+  *u_retry_store*u_sram_1* R0 back
   *u_retry_store*u_sram_2* MX 140.0
-  *u_retry_store*u_sram_3* R0 0.0
+  *u_retry_store*u_sram_3* R0 back
   *u_retry_store*u_sram_4* MX 100.0
   *u_script_store*u_sram_0* MX 160.0
   *u_script_store*u_sram_1* R0 0.0
 } {
   set y [place_sram [sram $pattern] $column_west $y $orientation]
-  if {$channel > 0} {
+  if {$channel eq "back"} {
+    odb::dbBlockage_create $block [on_grid $column_west] [on_grid $y] [on_grid $column_east] [on_grid [expr {$y + $back_gap}]]
+    set y [expr {$y + $back_gap}]
+  } elseif {$channel > 0} {
     lappend channels [list $y [expr {$y + $channel}]]
     set y [expr {$y + $channel}]
   }

@@ -111,13 +111,13 @@ if {!$placement_blocked} {
 
 # SRAMS
 # From the south: RS0 to RS4 of the retry store, then the two script store halves, with channels of 140, 140,
-# 100 and 160 um and backs abutting.
+# 100 and 160 um and backs 2 um apart.
 set um [[ord::get_db] getDbuPerMicron]
 set column {
   *u_retry_store*u_sram_0* MX 140
-  *u_retry_store*u_sram_1* R0 0
+  *u_retry_store*u_sram_1* R0 2
   *u_retry_store*u_sram_2* MX 140
-  *u_retry_store*u_sram_3* R0 0
+  *u_retry_store*u_sram_3* R0 2
   *u_retry_store*u_sram_4* MX 100
   *u_script_store*u_sram_0* MX 160
   *u_script_store*u_sram_1* R0 {}
