@@ -8,9 +8,9 @@ SRAMs, four asynchronous clocks (clk_core 133 MHz, clk_link 125 MHz, clk_ring 25
 controllers and three modes (func, shift, capture).
 
 The design is **not signed off**. It is placed, routed with no DRC violation left in the router and streamed to GDS
-(flow variant `fp2`), and the full `signoff run` has run on that layout. Its verdict is SIGNOFF FAIL: timing misses in
-functional and shift mode, clock skew and slew, and an error in our own configuration of the electrical check remain,
-each listed below and in `signoff/pending`. The figures below come from flow variant `fp2` (commits 454ce32 to
+(flow variant `fp2`), and the full `signoff run` has run on that layout. It cannot pass: timing misses in functional and shift
+mode, clock skew and slew, Metal2 spacing errors where two SRAMs meet back to back, and an error in our own
+configuration of the electrical check remain, each listed below and in `signoff/pending` (runs/signoff_fp2.rst). The figures below come from flow variant `fp2` (commits 454ce32 to
 f1ff707, sign-off configuration of commit 5d19ed1) unless a row says otherwise.
 
 ![Routed layout of the full design](runs/routed_layout.png)
@@ -37,6 +37,8 @@ their read registers, the capture store on the north edge, the PHY pins along th
 | utilization at the floorplan | 53% | 51.5% on a 2,141.28 x 1,946.70 um die | `make own-utilization` |
 | global route | no overflow | 0 (140 s) | flow `5_1_grt`, runs/channels.rst |
 | detailed route | no violation | 0 violations, 0 antenna violations | flow `5_2_route` |
+| DRC | no violation | 2,580 M2.b in the deck's back-end table, where two macros meet back to back; the other tables had not finished | sign-off `drc`, runs/signoff_fp2.rst |
+| LVS | every pin on its net | passed | sign-off `lvs` |
 | coverage | 90% of lines and branches | 96.3% lines, 93.8% branches | sign-off `coverage` |
 | mutants | 85% of 30 over all modules, 70% of 20 in control logic | 28 of 30 (93%), 17 of 20 (85%) | sign-off `mutants` |
 | scan shift through every chain | all chains flush | 8 of 8 chains, 11,472 flops, on the final netlist | `make own-scan-sim` |
@@ -69,6 +71,9 @@ Open (each stands in `signoff/pending` with its figure):
   removal paths and the paths that become scan_clk paths in shift mode are not repaired.
 - clk_link skew 0.868 ns at slow (limit 0.6 ns): one trunk buffer drives seven taps of the lowest channel.
 - PHY receive hold at the clock pin (review case S3): no delay cells are inserted yet.
+- DRC: the retry macros RS1 and RS2, and RS3 and RS4, met back to back, which put their edge Metal2 50 nm apart
+  (1,290 M2.b errors along each seam). The floorplan now stands the backs 2 um apart (review case S11); no layout
+  has been built with it yet.
 - The electrical check did not run on this layout: our `[[timing.macro_pin]]` entry named the SRAM pins with a `/`
   where the flat names have a `.`; the entry is fixed. The flow's own report listed 3 slew, 7 fanout and 18
   capacitance violations.
