@@ -80,4 +80,15 @@ with the flow's estimated parasitics, not from sign-off.
      - 2,167,065 (design area, 55%)
      - first_route.rst, own_checks.rst
 
+   * - fp4, placement
+     - ffc2f3d
+     - detailed placement with one setup repair (macro backs 2 um apart)
+     - -0.05
+     - not read
+     - not measured (ideal clocks)
+     - not run
+     - not run
+     - not read
+     - check-floorplan clean
+
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).
