@@ -74,12 +74,23 @@ net whose pins changed destroyed and routed again. The first try stopped in deta
 
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1865.115, 526.47) end=(1868.16, 527.1), layer Metal2 on net net479
 
-All such wires ended on SRAM pins, so the second try routed every net of a macro again as well (2,720 nets). It
-inserted 26 buffers for 2 slew, 6 fanout and 18 capacitance violations, 2 clock buffers and 5 hold buffers, and
-stopped in detailed routing on the same error at the block pins (``ring_out_data[2]``, ``host_out_data[16]``,
-``phy_tx_data[23]`` and others). The third try also routed every port net again (3,075 nets), but its first
-iteration reported 287,756 violations at 70%, against 16,001 at 50% in the full route, so we stopped it as not
-converging. The stage is committed as it stands and has not produced a layout. Its nets to route again probably
-lack guides: the incremental global route covers only the nets whose pins changed, and the nets whose wires were
-destroyed for DRT-1010 alone keep none. The next try keeps the guides of every net (the routed database's guides
-written before the repair) or destroys every wire and routes the whole block again from the guides.
+All such wires ended on SRAM pins, so the second try routed every net of a macro again as well (2,720 nets), and
+stopped on the same error at the block pins (``ring_out_data[2]``, ``host_out_data[16]``, ``phy_tx_data[23]``). The
+third try also routed every port net again (3,075 nets); its first iteration reported 287,756 violations at 70%,
+against 16,001 at 50% in the full route, so we stopped it as not converging. Those nets probably lacked guides,
+since the incremental global route covers only the nets whose pins changed.
+
+The fourth try (commit ffc2f3d) removes every wire after the repair and routes the whole block again from a fresh
+global route. It inserted 26 buffers for 2 slew, 6 fanout and 18 capacitance violations, 2 clock buffers and 5 hold
+buffers, and its detailed route ended with 0 violations in 36 minutes at six threads. Its own report after the
+reroute:
+
+.. code-block:: text
+
+   worst slack max 0.03
+   worst slack min -0.31
+   [INFO ANT-0002] Found 1 net violations.
+
+The reroute undid part of the repair: the new wires gave 7 slew and 9 fanout misses and one antenna violation,
+and hold reads -0.31 ns with both corners loaded. The layout (variant ``fp2_eco``, GDS written) has not been
+through sign-off. Repairing once more after the reroute, or keeping the repaired nets' guides, is the next step.

@@ -77,10 +77,11 @@ Open (each stands in `signoff/pending` with its figure):
 - The electrical check did not run on this layout: our `[[timing.macro_pin]]` entry named the SRAM pins with a `/`
   where the flat names have a `.`; the entry is fixed. The flow's own report listed 3 slew, 7 fanout and 18
   capacitance violations.
-- The routed repair stage (`make eco`, `flow/eco.tcl`) repairs them and the functional hold miss in one round, but
-  its detailed route has not completed: the router stops on wires that it reads as non-orthogonal at SRAM and block
-  pins (DRT-1010), and the try that routes those nets again did not converge (runs/first_route.rst). `make signoff`
-  therefore signs off the layout before repair.
+- The routed repair stage (`make eco`, `flow/eco.tcl`) repairs them and routes the whole block again, because the
+  router stops on its own wires at SRAM and block pins (DRT-1010) in an incremental route. Its first complete run
+  routed clean but left 7 slew and 9 fanout misses, one antenna violation and -0.31 ns of hold in the flow's own
+  report, and has not been through sign-off (runs/first_route.rst). `make signoff` therefore signs off the layout
+  before repair.
 - Two mutants survive (the core controller's scan select, which only the scan shift simulation can see, and a ring
   synchronizer reset whose only effect is one cycle less latency); three control mutants survive as well.
 
@@ -100,7 +101,7 @@ KLayout with its Python module, and for `make model` the Debian package `rumur`.
 | `make model` | the Murphi models (outside CI) |
 | `make occ-sim`, `make xprop-sim` | the controller simulation and the four-state reset simulation |
 | `make synth floorplan place cts grt route final` | the flow stages, each restartable (`FLOW_VARIANT`, `NUM_CORES`) |
-| `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco` (its detailed route does not yet complete) |
+| `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco` |
 | `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, utilization and the scan shift simulation |
 | `make picture` | the routed layout picture in runs/ |
 
