@@ -58,6 +58,8 @@ Closed:
   are buffered at each mouth (runs/channels.rst, review case S10).
 - Clock trees on planned trunks with the controllers' flops left unbalanced (insertion 2.6 ns against 5.5 ns on the
   first tree).
+- A clean checkout of commit 2f3604b rebuilt the design to GDS with `make final NUM_CORES=4` (variant `base`),
+  without the project's build folder.
 - RTL freeze, declared at commit 37fe9fe (the last change to rtl/): the routed layout's sign-off run calls for no
   RTL change. Coverage runs in CI from here on (`make ci`).
 
