@@ -32,14 +32,11 @@ switch $sdc_mode {
     set_case_analysis 0 $ring_clock_select
   }
   flow {
-    # The flow times the functional mode but leaves test_mode and scan_en free, so that their nets are
-    # buffered like any other. Their paths are left to the shift and capture constraints.
-    set_false_path -from [get_ports {test_mode scan_en}]
-    # Both controllers pass their functional clock
-    set_case_analysis 0 $core_clock_select
-    set_case_analysis 0 $link_clock_select
-    # The register ring runs on clk_ring
-    set_case_analysis 0 $ring_clock_select
+    # The flow leaves the clock selects free, so that every register sees its functional clock and scan_clk,
+    # and hold is repaired on the shift paths as well. The muxes never pass both kinds at once.
+    set_clock_groups -logically_exclusive -group scan_clk -group {clk_core clk_link clk_ring}
+    # test_mode is static in every mode
+    set_false_path -from [get_ports test_mode]
   }
   shift {
     # Scan shift: test_mode is high, and scan_en and the resets are timed against scan_clk
@@ -85,6 +82,8 @@ set ring_outputs [get_ports ring_out_*]
 set test_inputs  [get_ports {test_mode scan_en}]
 set reset_inputs [get_ports {rst_core_n rst_link_n rst_ring_n}]
 
+set scan_enable_sync [get_pins {u_core_occ.u_scan_en_sync.stage1*/D u_link_occ.u_scan_en_sync.stage1*/D}]
+
 if {$sdc_mode eq "shift"} {
 
   # SHIFT PORT BUDGETS
@@ -98,7 +97,6 @@ if {$sdc_mode eq "shift"} {
 
   # scan_en reaches each controller through a synchronizer in its functional clock. The bound is the pin budget
   # of 10 ns plus one link period, because the input delay counts into it.
-  set scan_enable_sync [get_pins {u_core_occ.u_scan_en_sync.stage1*/D u_link_occ.u_scan_en_sync.stage1*/D}]
   set_max_delay 18.0 -ignore_clock_latency -from [get_ports scan_en] -to $scan_enable_sync
   set_false_path -hold -from [get_ports scan_en] -to $scan_enable_sync
 
@@ -110,6 +108,12 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$outside -min 0.5 $phy_inputs
   set_output_delay {*}$outside -max 3.2 $phy_outputs
   set_output_delay {*}$outside -min 0.4 $phy_outputs
+  if {$sdc_mode eq "flow"} {
+    # The PHY clocks its data at the clk_link pin, not at our mean arrival. The flow budgets receive hold and
+    # transmit setup from the pin, which costs delay cells on every receive bit (design review S3).
+    set_input_delay -clock clk_link -min 0.5 $phy_inputs
+    set_output_delay -clock clk_link -max 3.2 $phy_outputs
+  }
 
   # HOST STREAMS
   set outside [at_mean_arrival clk_core]
@@ -151,12 +155,40 @@ if {$sdc_mode eq "shift"} {
   }
 }
 
+if {$sdc_mode eq "flow"} {
+
+  # SHIFT BUDGETS IN THE FLOW
+  # Every port also gets its shift budget against scan_clk, so that the flow repairs shift hold at the ports.
+  # The reset pins keep their functional bound, which counts their input delay, so they get none for setup.
+  set outside [at_mean_arrival scan_clk]
+  set data_inputs [concat $phy_inputs $host_inputs $ring_inputs [get_ports scan_in*]]
+  set data_outputs [concat $phy_outputs $host_outputs $ring_outputs [get_ports scan_out*]]
+  set_input_delay {*}$outside -max 10.0 -add_delay $data_inputs
+  set_input_delay {*}$outside -min 0.0 -add_delay $data_inputs
+  set_output_delay {*}$outside -max 10.0 -add_delay $data_outputs
+  set_output_delay {*}$outside -min 0.0 -add_delay $data_outputs
+  set_input_delay {*}$outside 0.0 $reset_inputs
+
+  # scan_en to the controllers' synchronizers, bounded as in shift. The clock groups cut scan_clk from the
+  # functional clocks, so the bound counts from input delays in those clocks. Other scan_en paths get a
+  # loose bound for the same reason.
+  set_input_delay -clock clk_core -max 10.0 -add_delay [get_ports scan_en]
+  set_input_delay -clock clk_link -max 10.0 -add_delay [get_ports scan_en]
+  set_max_delay 30.0 -ignore_clock_latency -from [get_ports scan_en]
+  set_max_delay 18.0 -ignore_clock_latency -from [get_ports scan_en] -to $scan_enable_sync
+  set_false_path -hold -from [get_ports scan_en] -to $scan_enable_sync
+}
+
 # RESETS
 switch $sdc_mode {
-  func - flow {
+  func {
     # The reset pins are asynchronous, bounded to a quarter of the scan_clk period
     set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
     set_false_path -hold -from $reset_inputs
+  }
+  flow {
+    # As in func, but removal stays timed against scan_clk, as in shift
+    set_max_delay 10.0 -ignore_clock_latency -from $reset_inputs
   }
   capture {
     # The tester holds every reset inactive through a capture

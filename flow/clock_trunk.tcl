@@ -270,13 +270,20 @@ foreach {port controller domain} {clk_core u_core_occ core clk_link u_link_occ l
       lappend groups {*}[split_sinks $group]
       continue
     }
+    # A trunk buffer takes at most three loads. One that drove seven taps (650 fF) put 0.7 ns into their
+    # branch and 0.87 ns of skew into clk_link.
     set target [centroid $group]
     set best {}
-    foreach entry $::trunk_nets {
-      lassign $entry source sx sy
-      set distance [expr {abs($sx - [lindex $target 0]) + abs($sy - [lindex $target 1])}]
-      if {[llength [$source getITerms]] <= 8 && ($best eq "" || $distance < [lindex $best 0])} {
-        set best [list $distance $source $sx $sy]
+    foreach limit {3 7} {
+      foreach entry $::trunk_nets {
+        lassign $entry source sx sy
+        set distance [expr {abs($sx - [lindex $target 0]) + abs($sy - [lindex $target 1])}]
+        if {[llength [$source getITerms]] <= $limit && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $source $sx $sy]
+        }
+      }
+      if {$best ne ""} {
+        break
       }
     }
     lassign $best distance source sx sy

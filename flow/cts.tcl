@@ -51,6 +51,82 @@ proc walk_clock_tree {controller} {
 # each behind a buffer of its own.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_buf_16]
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  return $loads
+}
+
+# Splits a clock net's loads along the wider side of their box into groups of at most size, each behind a
+# buffer of its own at the group's centre.
+proc split_clock_net {net size suffix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set loads [clock_loads $net]
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set name [$net getName]_${suffix}_[expr {$first / $size}]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}] \
+                        [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+  }
+}
+
+# Splits a leaf net's loads in two at the widest gap along the wider side of their box.
+proc halve_clock_net {net suffix} {
+  set loads [clock_loads $net]
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $index $loads]
+  set cut 1
+  set widest -1
+  for {set position 1} {$position < [llength $loads]} {incr position} {
+    set gap [expr {[lindex $loads $position $index] - [lindex $loads [expr {$position - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $position
+    }
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  foreach group [list [lrange $loads 0 [expr {$cut - 1}]] [lrange $loads $cut end]] half {0 1} {
+    set name [$net getName]_${suffix}_$half
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}] \
+                        [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+  }
+}
+
 set split 1
 while {$split} {
   set split 0
@@ -58,45 +134,59 @@ while {$split} {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] <= 9} {
       continue
     }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
-      }
-    }
-    if {[llength $loads] <= 8} {
+    if {[llength [clock_loads $net]] <= 8} {
       continue
     }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first 8} {
-      set group [lrange $loads $first [expr {$first + 7}]]
-      set name [$net getName]_fanout_[expr {$first / 8}]
-      set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}] \
-                          [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block $name]
-      $output setSigType CLOCK
-      foreach load $group {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $output
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $output
-    }
+    split_clock_net $net 8 fanout
     set split 1
   }
 }
 global_connect
 estimate_parasitics -placement
 
+# CLOCK SLEW
+# The tree builder can put read registers of two channels on one leaf net, whose wire then runs round an SRAM
+# and gave 350 ps of clock slew at typical on the first routed layout (limit 150 ps), where the placement
+# estimate showed 100 ps at slow. A leaf net wider than 150 um (width plus height) or slower than 0.16 ns at
+# the slow corner is halved at its widest gap behind two buffers.
+for {set round 0} {$round < 3} {incr round} {
+  set slow_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [clock_loads $net]] < 2} {
+      continue
+    }
+    set xs [lmap load [clock_loads $net] {lindex $load 1}]
+    set ys [lmap load [clock_loads $net] {lindex $load 2}]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set worst 0.0
+    set leaf 1
+    foreach load [clock_loads $net] {
+      set iterm [lindex $load 0]
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$leaf && ($worst > 0.16 || $spread > [ord::microns_to_dbu 150.0])} {
+      lappend slow_nets $net
+    }
+  }
+  if {![llength $slow_nets]} {
+    break
+  }
+  foreach net $slow_nets {
+    halve_clock_net $net slew$round
+  }
+  global_connect
+  puts "clock slew: [llength $slow_nets] clock nets halved"
+  estimate_parasitics -placement
+}
+
 # EARLY TAPS
 # A tap with few sinks gets a shallow tree or none, so its sinks would arrive well ahead of the rest. Buffers
-# in series at its root bring its earliest sink to within 0.4 ns of the latest sink of the domain.
+# in series at its root bring its earliest sink to within 0.3 ns of the latest sink of the domain.
 foreach controller {u_core_occ u_link_occ} {
   for {set round 0} {$round < 12} {incr round} {
     lassign [walk_clock_tree $controller] tree_nets registers
@@ -110,7 +200,7 @@ foreach controller {u_core_occ u_link_occ} {
     }
     set early {}
     dict for {tap arrival} $earliest {
-      if {$arrival < $latest - 0.4} {
+      if {$arrival < $latest - 0.3} {
         lappend early $tap
       }
     }

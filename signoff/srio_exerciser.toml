@@ -11,6 +11,12 @@ synth = "build/flow/results/ihp-sg13g2/srio_exerciser/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/srio_exerciser/$variant/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/srio_exerciser/$variant/6_final.gds"
 
+# DECKS
+# The kit's extra rules are left out, as a release run of over 10,000 cells does. On this 4.2 mm2 die they
+# kept the drc check running for over two hours.
+[decks]
+extra_rules = false
+
 # MODES
 
 [[mode]]
