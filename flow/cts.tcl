@@ -186,21 +186,27 @@ for {set round 0} {$round < 3} {incr round} {
 
 # EARLY TAPS
 # A tap with few sinks gets a shallow tree or none, so its sinks would arrive well ahead of the rest. Buffers
-# in series at its root bring its earliest sink to within 0.3 ns of the latest sink of the domain.
+# in series at its root bring its earliest sink to within 0.3 ns of the latest sink of the domain. A tap whose
+# own latest sink lies within one buffer (0.12 ns) of the domain's latest keeps its depth, or the loop would
+# chase a tap whose sinks spread by more than 0.3 ns.
 foreach controller {u_core_occ u_link_occ} {
   for {set round 0} {$round < 12} {incr round} {
     lassign [walk_clock_tree $controller] tree_nets registers
     set latest [tcl::mathfunc::max {*}[lmap register $registers {lindex $register 2}]]
     set earliest {}
+    set tap_latest {}
     foreach register $registers {
       lassign $register x y arrival tap
       if {![dict exists $earliest $tap] || $arrival < [dict get $earliest $tap]} {
         dict set earliest $tap $arrival
       }
+      if {![dict exists $tap_latest $tap] || $arrival > [dict get $tap_latest $tap]} {
+        dict set tap_latest $tap $arrival
+      }
     }
     set early {}
     dict for {tap arrival} $earliest {
-      if {$arrival < $latest - 0.3} {
+      if {$tap ne "" && $arrival < $latest - 0.3 && [dict get $tap_latest $tap] < $latest - 0.12} {
         lappend early $tap
       }
     }
@@ -227,6 +233,10 @@ foreach controller {u_core_occ u_link_occ} {
     puts "early taps: one more buffer at [llength $early] taps of $controller's tree"
     estimate_parasitics -placement
   }
+  lassign [walk_clock_tree $controller] tree_nets registers
+  set arrivals [lmap register $registers {lindex $register 2}]
+  puts [format "early taps: %s's registers from %.3f to %.3f ns" $controller \
+          [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # SRAM CLOCK PINS
