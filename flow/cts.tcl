@@ -91,42 +91,6 @@ proc split_clock_net {net size suffix} {
   }
 }
 
-# Splits a leaf net's loads in two at the widest gap along the wider side of their box.
-proc halve_clock_net {net suffix} {
-  set loads [clock_loads $net]
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set loads [lsort -integer -index $index $loads]
-  set cut 1
-  set widest -1
-  for {set position 1} {$position < [llength $loads]} {incr position} {
-    set gap [expr {[lindex $loads $position $index] - [lindex $loads [expr {$position - 1}] $index]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $position
-    }
-  }
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
-  foreach group [list [lrange $loads 0 [expr {$cut - 1}]] [lrange $loads $cut end]] half {0 1} {
-    set name [$net getName]_${suffix}_$half
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}] \
-                        [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    foreach load $group {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-  }
-}
-
 set split 1
 while {$split} {
   set split 0
@@ -145,50 +109,160 @@ global_connect
 estimate_parasitics -placement
 
 # CLOCK SLEW
-# The tree builder can put read registers of two channels on one leaf net, whose wire then runs round an SRAM
-# and gave 350 ps of clock slew at typical on the first routed layout (limit 150 ps), where the placement
-# estimate showed 100 ps at slow. A leaf net wider than 150 um (width plus height) or slower than 0.16 ns at
-# the slow corner is halved at its widest gap behind two buffers.
-for {set round 0} {$round < 3} {incr round} {
-  set slow_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [clock_loads $net]] < 2} {
+# The tree builder can put registers on both sides of an SRAM on one leaf net. Its wire then runs round the
+# macro, which gave 350 ps of clock slew at typical on the first routed layout (limit 150 ps) while the
+# placement estimate showed 100 ps. Such a net is cut at its widest gap, and each register of the smaller side
+# moves to the nearest leaf net of its domain on its own side that has a free load and arrives within 0.1 ns
+# of its own (0.2 ns within 200 um, where no closer one is found). The rest get a leaf buffer of their own.
+# Halving such nets behind new buffers instead added 0.3 ns of insertion.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc crosses_macro {points macro_boxes} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Leaf nets of the two fast domains drive registers and dummy loads only: {net x y arrival domain}
+set domain_of {}
+foreach controller {u_core_occ u_link_occ} {
+  lassign [walk_clock_tree $controller] tree_nets registers
+  foreach tree_net $tree_nets {
+    dict set domain_of [[lindex $tree_net 0] getName] $controller
+  }
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $domain_of [$net getName]] || [llength [clock_loads $net]] < 1} {
+    continue
+  }
+  set leaf 1
+  foreach load [clock_loads $net] {
+    if {[string match sg13g2_buf_* [[[[lindex $load 0] getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {!$leaf || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  lappend leaf_nets [list $net {*}[lrange [$driver getAvgXY] 1 2] [get_property $pin arrival_max_rise] \
+                          [dict get $domain_of [$net getName]]]
+}
+
+set moved 0
+set side_buffers 0
+set stranded {}
+foreach entry $leaf_nets {
+  lassign $entry net dx dy arrival domain
+  set loads [clock_loads $net]
+  set points [concat [list [list $dx $dy]] [lmap load $loads {lrange $load 1 2}]]
+  if {[llength $loads] < 2 || ![crosses_macro $points $macro_boxes]} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $index $loads]
+  set cut 1
+  set widest -1
+  for {set position 1} {$position < [llength $loads]} {incr position} {
+    set gap [expr {[lindex $loads $position $index] - [lindex $loads [expr {$position - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $position
+    }
+  }
+  set first [lrange $loads 0 [expr {$cut - 1}]]
+  set second [lrange $loads $cut end]
+  set movers [expr {[llength $first] <= [llength $second] ? $first : $second}]
+  foreach load $movers {
+    lassign $load iterm x y
+    set best {}
+    foreach {window reach} {0.1 100.0 0.2 200.0} {
+      foreach candidate $leaf_nets {
+        lassign $candidate other ox oy other_arrival other_domain
+        if {$other eq $net || $other_domain ne $domain || abs($other_arrival - $arrival) > $window ||
+            [llength [$other getITerms]] > 8} {
+          continue
+        }
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance > [ord::microns_to_dbu $reach] || ($best ne "" && $distance >= [lindex $best 0])} {
+          continue
+        }
+        if {[crosses_macro [list [list $ox $oy] [list $x $y]] $macro_boxes]} {
+          continue
+        }
+        set best [list $distance $other]
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      lappend stranded $load
       continue
     }
-    set xs [lmap load [clock_loads $net] {lindex $load 1}]
-    set ys [lmap load [clock_loads $net] {lindex $load 2}]
-    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set worst 0.0
-    set leaf 1
-    foreach load [clock_loads $net] {
-      set iterm [lindex $load 0]
-      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 0
-      }
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$leaf && ($worst > 0.16 || $spread > [ord::microns_to_dbu 150.0])} {
-      lappend slow_nets $net
-    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    incr moved
   }
-  if {![llength $slow_nets]} {
-    break
+
+  # Registers that found no such net get a leaf buffer of their own on their side, fed from the net that
+  # feeds the leaf buffer, so that they keep its depth.
+  if {![llength $stranded]} {
+    continue
   }
-  foreach net $slow_nets {
-    halve_clock_net $net slew$round
+  set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  if {[llength [$parent getITerms]] > 8} {
+    puts "clock slew: [llength $stranded] registers left on [$net getName], its parent net is full"
+    set stranded {}
+    continue
   }
-  global_connect
-  puts "clock slew: [llength $slow_nets] clock nets halved"
-  estimate_parasitics -placement
+  set name [$net getName]_side
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap load $stranded {lindex $load 1}]] / double([llength $stranded]))}] \
+                      [expr {round([tcl::mathop::+ {*}[lmap load $stranded {lindex $load 2}]] / double([llength $stranded]))}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach load $stranded {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $output
+  }
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $output
+  incr side_buffers
+  set stranded {}
 }
+global_connect
+puts "clock slew: $moved registers moved off leaf nets that cross an SRAM, $side_buffers side buffers"
+estimate_parasitics -placement
 
 # EARLY TAPS
 # A tap with few sinks gets a shallow tree or none, so its sinks would arrive well ahead of the rest. Buffers
-# in series at its root bring its earliest sink to within 0.3 ns of the latest sink of the domain. A tap whose
+# in series at its root bring its earliest sink to within 0.4 ns of the latest sink of the domain. A tap whose
 # own latest sink lies within one buffer (0.12 ns) of the domain's latest keeps its depth, or the loop would
-# chase a tap whose sinks spread by more than 0.3 ns.
+# chase a tap whose sinks spread by more than 0.4 ns.
 foreach controller {u_core_occ u_link_occ} {
   for {set round 0} {$round < 12} {incr round} {
     lassign [walk_clock_tree $controller] tree_nets registers
@@ -206,7 +280,7 @@ foreach controller {u_core_occ u_link_occ} {
     }
     set early {}
     dict for {tap arrival} $earliest {
-      if {$tap ne "" && $arrival < $latest - 0.3 && [dict get $tap_latest $tap] < $latest - 0.12} {
+      if {$tap ne "" && $arrival < $latest - 0.4 && [dict get $tap_latest $tap] < $latest - 0.12} {
         lappend early $tap
       }
     }
