@@ -68,7 +68,18 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 8 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export SRIO_SDC_FILE          = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 0.03
+# The SRAMs' input hold (1.0 ns at the slow corner) lost up to 0.15 ns from global to detailed route on the
+# second layout. A margin of 0.1 ns put so many hold buffers into the channels that global routing overflowed,
+# so hold is repaired with 0.05 ns to spare.
+export HOLD_SLACK_MARGIN      = 0.05
+
+# REPAIR
+# The read registers beside the retry macros drive 784 um to the bank mux. Estimated at global route their
+# nets stayed under the 300 fF limit and came out at up to 450 fF once routed, so slew and capacitance are
+# repaired with a margin. Buffer removal in timing repair joined loads up to a fanout of 13 (limit 8).
+export CAP_MARGIN          = 30
+export SLEW_MARGIN         = 20
+export SKIP_BUFFER_REMOVAL = 1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

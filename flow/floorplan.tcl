@@ -110,13 +110,18 @@ foreach channel $channels {
   $blockage setSoft
 }
 
-# A 5 um strip along each pin edge stays clear of cells, so every SRAM pin can be reached on Metal2.
+# A 5 um strip along each pin edge stays clear of cells, so every SRAM pin can be reached on Metal2. The strip
+# reaches 3 um past both ends: cells at the corners of the capture store's pin edge left under 1.8 um of PWell
+# between their NWell and the macro's (NW.b1).
+set corner [ord::microns_to_dbu 3.0]
 foreach inst [dict values $::srams] {
   set box [$inst getBBox]
+  set west [expr {max([$box xMin] - $corner, [$core xMin])}]
+  set east [expr {min([$box xMax] + $corner, [$core xMax])}]
   if {[$inst getOrient] eq "MX"} {
-    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [ord::microns_to_dbu 5.0]}]
+    odb::dbBlockage_create $block $west [$box yMax] $east [expr {[$box yMax] + [ord::microns_to_dbu 5.0]}]
   } else {
-    odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 5.0]}] [$box xMax] [$box yMin]
+    odb::dbBlockage_create $block $west [expr {[$box yMin] - [ord::microns_to_dbu 5.0]}] $east [$box yMin]
   }
 }
 

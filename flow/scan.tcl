@@ -9,7 +9,13 @@ proc replace_scan_flops {} {
     sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
   }
-  set scan_enable [[$block findBTerm scan_en] getNet]
+  # Scan flops shift only in test mode. Driven by scan_en alone they shifted whenever a tester left scan_en high
+  # after test_mode fell, which the RTL, with no chains, does not do.
+  set shift_enable [odb::dbNet_create $block scan_shift_enable]
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] scan_shift_enable_gate]
+  [$gate findITerm A] connect [[$block findBTerm scan_en] getNet]
+  [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+  [$gate findITerm X] connect $shift_enable
 
   set replaced 0
   set kept 0
@@ -31,7 +37,7 @@ proc replace_scan_flops {} {
     odb::dbInst_destroy $inst
     $twin rename $name
     set inst $twin
-    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCE] connect $shift_enable
     # Each flop shifts its own output until the chains are stitched after placement.
     set output [[$inst findITerm Q] getNet]
     if {$output eq "NULL"} {
