@@ -4,7 +4,7 @@ SRIO link exerciser: design review
 
 The plan was worked through concrete cases before any design work: ordinary traffic, limits and errors, mode changes, area and pins against the floorplan, and every budget recomputed. Cases R1 to R15 failed against the first plan. Cases S1 to S6 came from a second pass over the fixed plan and the specification. Each row gives the failing case, its severity, the fix now in *SRIO link exerciser: plan* and *SRIO link exerciser: external interface*, and the run that covers it.
 
-The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the result on the RTL of 24 December 2026. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification, case S10 by the first global route, and case S11 by the DRC deck on the first GDS.
+The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the result on the RTL of 24 December 2026. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification, case S10 by the first global route, case S11 by the DRC deck on the first GDS, and cases S12 and S13 by sign-off on the second layout.
 
 .. list-table::
    :header-rows: 1
@@ -171,4 +171,16 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - serious
      - The backs stand 2 um apart, with a placement blockage between.
      - DRC deck in sign-off on the next GDS
-     - open, the first GDS predates the fix
+     - passed on the second GDS (no M2.b)
+   * - S12
+     - The inserted scan flops take scan_en as their shift enable. A tester that lowers test_mode before scan_en, as the resets run does, leaves the flops shifting their chains for 200 ns under running functional clocks, which the RTL, with no chains, does not do. The layout's netlist then puts a garbled record on the host port.
+     - serious
+     - The scan flops' shift enable is scan_en AND test_mode, one gate at the root of the enable tree.
+     - gate simulation of test=resets in sign-off, on the placed and final netlists
+     - passed on the placed netlist of the third layout; failed on the second
+   * - S13
+     - Cells legalized against the lower corners of the capture store leave less than 1.8 um of PWell between their NWell and the macro's (NW.b1, two markers on the second GDS).
+     - minor
+     - The 5 um pin-edge strips of every SRAM reach 3 um past both ends.
+     - DRC deck in sign-off on the next GDS
+     - open

@@ -253,6 +253,14 @@ Crossings
 
 Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never with clock groups. A Gray bit must arrive before the pointer's next change, which comes one source period later. The faster source is clk_core, and 7.518 ns less 0.6 ns of skew and 0.226 ns of uncertainty leaves 6.69 ns, so the Gray buses are bounded at 6.0 ns. A bound of one destination period (8.0 ns) would let a late bit be overtaken by the next change. Qualified words are bounded at one destination period.
 
+The flow times one mode of its own. It leaves the three clock selects free, so every register sees both its
+functional clock and scan_clk, and declares scan_clk logically exclusive with the functional clocks, which the muxes
+guarantee. Hold is then repaired on the paths that become scan_clk paths in shift mode, such as the ring
+handshakes, and at the ports against their shift budgets. The groups cut scan_clk from the functional clocks, so
+the bound of scan_en into the controllers' synchronizers counts from input delays in those clocks. The PHY receive
+hold and transmit setup are budgeted from the clk_link pin rather than from the mean arrival (review case S3),
+which puts delay cells on every receive bit.
+
 Resets
 ======
 
@@ -265,7 +273,7 @@ The minimum reset length is 8 clk_ring cycles (320 ns). The longest chain that a
 Scan
 ====
 
-There are eight chains: 0 to 3 in the core domain, 4 to 6 in the link domain and 7 in the ring domain, balanced within each domain. No chain crosses a controller's domain and no chain ends on a synchronizer's first stage. Controller flops are not scanned. Flops become scan flops at the floorplan and are stitched by location after global placement by our own scripts. Clock gates are sg13g2_slgcp_1 behind ``clock_gate`` with scan_en as the test enable. The chain description is written out for hand-off.
+There are eight chains: 0 to 3 in the core domain, 4 to 6 in the link domain and 7 in the ring domain, balanced within each domain. No chain crosses a controller's domain and no chain ends on a synchronizer's first stage. Controller flops are not scanned. Flops become scan flops at the floorplan and are stitched by location after global placement by our own scripts. Clock gates are sg13g2_slgcp_1 behind ``clock_gate`` with scan_en as the test enable. The scan flops shift on scan_en AND test_mode, from one gate at the root of their enable tree, so that scan_en alone changes nothing outside test mode, as in the RTL (review case S12). The chain description is written out for hand-off.
 
 Floorplan
 =========
@@ -448,7 +456,7 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/``. It co
 - the four-state reset simulation (``make xprop-sim``),
 - the scan shift simulation through every chain (``make scan-sim``),
 - skew and insertion delay, utilization, the floorplan and scan rules, the TopMetal2 spacing rule,
-- the PHY ports against clk_link at its pin with propagated insertion (to be written),
+- the PHY ports against clk_link at its pin with propagated insertion (``make own-phy-timing``),
 - the documents (``make doc-check``).
 
 Status
@@ -459,13 +467,16 @@ its sign-off run call for no further RTL change: equivalence, the RTL comparison
 simulations pass, and every miss that remains lies in the layout or its constraints. A later RTL change needs a
 reason from a report, a review or a failing test.
 
-The widened channels route with no overflow, and the clock trees on planned trunks give 2.6 ns of insertion. The
-misses of the first routed layout and their causes:
+The widened channels route with no overflow. On the second layout (flow variant fp9) the flow's constraints time
+shift as well, the clock trees meet their skew and insertion limits at every corner (clk_core 0.445 ns and
+2.511 ns, clk_link 0.499 ns and 2.209 ns at slow), and the PHY receive hold at the pin is met. Its sign-off run
+fails, with these causes:
 
-- Functional setup, -0.44 ns: the retry read registers beside their macro pins drive 784 um to the bank mux
-  unbuffered, and one trunk buffer drives seven taps of the lowest channel, which also gives 0.87 ns of clk_link
-  skew.
-- Functional hold at the fast corner, -0.21 ns, on one scan path between bank registers.
-- Shift mode: the flow repairs the functional mode only, so the scan enable tree and the paths that become scan_clk
-  paths in shift mode miss.
-- PHY receive hold at the clock pin (review case S3): the delay cells are not yet inserted.
+- Gate simulation of the resets run: the scan flops shifted on scan_en alone outside test mode (review case S12).
+- Functional setup, -0.25 ns, and capacitance up to 450 fF: the read registers' nets to the bank mux were
+  estimated under their 300 fF limit at global route.
+- Hold on SRAM input pins, -0.12 ns at slow: lost between global and detailed route.
+- Clock-pin slew, 225 ps at typical on 19 pins: leaf nets that run round an SRAM.
+- Two NW.b1 markers at the capture store's lower corners (review case S13).
+
+Each has a fix in the flow that the third layout (fp15) carries; it has not been through sign-off.

@@ -187,3 +187,52 @@ Not checked
   connection, not shift timing, which sign-off times in shift mode.
 - Utilization is measured on the floorplan, where the target applies, not on the final layout.
 - The clock-tree slew scan did not run, because the SDC sets no clock-path transition limit.
+
+Second layout (variant fp9)
+---------------------------
+
+We ran ``make own-clock-tree own-phy-timing FLOW_VARIANT=fp9`` with the parasitics of the sign-off run in
+runs/signoff_fp9.rst (kept aside as build/fp9_parasitics, since the next run empties sign-off's folder) and one
+thread. The other own checks were not run on this layout. Worst of func and capture, which agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - limit
+   * - clk_core skew (ns)
+     - 0.445
+     - 0.280
+     - 0.189
+     - 0.6
+   * - clk_link skew (ns)
+     - 0.499
+     - 0.417
+     - 0.357
+     - 0.6
+   * - clk_core insertion (ns)
+     - 2.511
+     - 1.620
+     - 1.118
+     - 2.7
+   * - clk_link insertion (ns)
+     - 2.209
+     - 1.499
+     - 1.084
+     - 2.7
+   * - PHY receive hold at the pin (ns)
+     - +0.187
+     - +0.252
+     - +0.310
+     - >= 0
+   * - PHY transmit setup at the pin (ns)
+     - +1.561
+     - +2.697
+     - +3.332
+     - >= 0
+
+All 48 items pass. The PHY receive hold, -1.162 ns on fp2, is met by the delay cells that the flow's constraints
+now call for.

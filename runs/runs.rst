@@ -91,4 +91,75 @@ with the flow's estimated parasitics, not from sign-off.
      - not read
      - check-floorplan clean
 
+   * - fp5, placement
+     - 6a71da9
+     - detailed placement with one setup repair; flow constraints time shift
+     - +0.008 (-1.619 before repair)
+     - 0.0
+     - not measured (ideal clocks)
+     - not run
+     - not run
+     - 2,150,403 (design area at the tree, 55%)
+     - second_layout.rst
+   * - fp5, fp6, clock tree
+     - 6a71da9
+     - stopped in the tree step: the early-tap loop delayed every tap for 12 rounds
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - second_layout.rst
+   * - fp7, fp11, clock tree
+     - working tree between 66292e3 and 9c853e4
+     - clock tree with repair (experiments on fp5's placement)
+     - +0.03
+     - 0.0
+     - 388 to 391 hold buffers inserted, +0.032
+     - not run
+     - not run
+     - not read
+     - second_layout.rst
+   * - fp9, final
+     - 66292e3 with the tree script of fp7 less its halving (working tree, see the record)
+     - GDS
+     - +0.35 (flow); -0.253 func setup in sign-off
+     - 0.0 (flow)
+     - -0.121 at slow, -0.115 at fast in sign-off (SRAM input pins)
+     - 0
+     - 0 (router), 0 antenna
+     - 2,176,490 (design area, 55%)
+     - second_layout.rst
+   * - fp13, global route
+     - 81d5c45 settings with hold margin 0.1
+     - stopped at global route (GRT-0116 congestion)
+     - not read
+     - not read
+     - not read
+     - overflow
+     - not run
+     - not read
+     - second_layout.rst
+   * - fp14, global route
+     - 81d5c45 settings on fp12's tree
+     - global route with repair
+     - +0.072
+     - 0.0
+     - +0.051 after 41 hold buffers
+     - 0
+     - not read at the time of this record
+     - not read
+     - second_layout.rst
+   * - fp15
+     - 81d5c45
+     - in progress at the time of this record (placed netlist passes gate simulation)
+     - +0.025 at placement
+     - 0.0
+     - not read
+     - not run
+     - not run
+     - not read
+     - second_layout.rst
+
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).
