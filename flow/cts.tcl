@@ -114,6 +114,7 @@ estimate_parasitics -placement
 # placement estimate showed 100 ps. Such a net is cut at its widest gap, and each register of the smaller side
 # moves to the nearest leaf net of its domain on its own side that has a free load and arrives within 0.1 ns
 # of its own (0.2 ns within 200 um, where no closer one is found). The rest get a leaf buffer of their own.
+# On variant fp14, 14 registers still had up to 175 ps where their leaf buffer stood across the macro.
 # Halving such nets behind new buffers instead added 0.3 ns of insertion.
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -170,12 +171,26 @@ foreach net [$block getNets] {
 
 set moved 0
 set side_buffers 0
+set relocated 0
 set stranded {}
 foreach entry $leaf_nets {
   lassign $entry net dx dy arrival domain
   set loads [clock_loads $net]
-  set points [concat [list [list $dx $dy]] [lmap load $loads {lrange $load 1 2}]]
-  if {[llength $loads] < 2 || ![crosses_macro $points $macro_boxes]} {
+  set load_points [lmap load $loads {lrange $load 1 2}]
+  if {![crosses_macro [concat [list [list $dx $dy]] $load_points] $macro_boxes]} {
+    continue
+  }
+
+  # A leaf buffer on the far side of an SRAM from all its loads moves to their centre, so that only its input
+  # wire runs round the macro.
+  if {![crosses_macro $load_points $macro_boxes]} {
+    set driver [[$net getFirstOutput] getInst]
+    $driver setLocation [expr {round([tcl::mathop::+ {*}[lmap point $load_points {lindex $point 0}]] / double([llength $load_points]))}] \
+                        [expr {round([tcl::mathop::+ {*}[lmap point $load_points {lindex $point 1}]] / double([llength $load_points]))}]
+    incr relocated
+    continue
+  }
+  if {[llength $loads] < 2} {
     continue
   }
   set xs [lmap load $loads {lindex $load 1}]
@@ -255,7 +270,7 @@ foreach entry $leaf_nets {
   set stranded {}
 }
 global_connect
-puts "clock slew: $moved registers moved off leaf nets that cross an SRAM, $side_buffers side buffers"
+puts "clock slew: $moved registers moved off leaf nets that cross an SRAM, $side_buffers side buffers, $relocated leaf buffers moved to their loads"
 estimate_parasitics -placement
 
 # EARLY TAPS

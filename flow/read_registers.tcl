@@ -54,6 +54,7 @@ proc own_ties {inst} {
 }
 
 set registers 0
+set upsized 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -78,7 +79,16 @@ foreach macro [$block getInsts] {
         $tie setLocation $x $y
       }
     }
+
+    # The register then drives the 784 um back to the bank mux. Routed, that net reached 450 fF, over the
+    # 300 fF that a drive-1 flop may take, so the register gets drive 2 (600 fF).
+    set register [lindex $path end]
+    set stronger [string map {_1 _2} [[$register getMaster] getName]]
+    if {[string match *_1 [[$register getMaster] getName]] && [set master [[ord::get_db] findMaster $stronger]] ne "NULL"} {
+      $register swapMaster $master
+      incr upsized
+    }
     incr registers
   }
 }
-puts "read registers: $registers moved beside their pins"
+puts "read registers: $registers moved beside their pins, $upsized of them to drive 2"
