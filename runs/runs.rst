@@ -141,14 +141,14 @@ with the flow's estimated parasitics, not from sign-off.
      - not run
      - not read
      - second_layout.rst
-   * - fp14, global route
+   * - fp14, final
      - 81d5c45 settings on fp12's tree
-     - global route with repair
-     - +0.072
-     - 0.0
-     - +0.051 after 41 hold buffers
+     - GDS
+     - +0.31 (flow); -0.425 func setup in sign-off (timing group only)
+     - 0.0 (flow)
+     - every hold item met in sign-off
      - 0
-     - not read at the time of this record
+     - 0 (router), 0 antenna
      - not read
      - second_layout.rst
    * - fp15

@@ -110,6 +110,14 @@ The sign-off run on fp9 (runs/signoff_fp9.rst) found the read registers' nets up
      - as fp13 with HOLD_SLACK_MARGIN 0.05
      - 0 overflow; setup +0.072 ns, hold +0.051 ns after 41 hold buffers
 
+fp14 was routed to GDS (0 violations, 0 antenna) and timed by ``signoff run --only timing -D variant=fp14``:
+every hold item passes in every mode and corner, and port skew passes. Setup misses by -0.425 ns on the same two
+read register paths, the read registers' nets still reach 445 fF (limit 300 fF, 27 pins at slow), one SRAM input
+has 0.618 ns of slew at typical (limit 0.476 ns), and 14 clock pins have up to 175.2 ps (was 225.3 ps on 19).
+The capacitance margin did not help because the global route's estimate of these 784 um nets is about half of
+their routed capacitance. The read registers now get drive 2 (600 fF), and a clock leaf buffer that stands
+across an SRAM from all its loads moves to them (commit 2b6ed4b); variant fp16 checks both through the clock tree.
+
 fp15 is built from synthesis with these settings, the scan shift enable of review case S12 and the wider SRAM
 pin-edge strips of case S13. Its placed netlist passes every gate simulation run in sign-off (``signoff run
 --only gatesim -D stage=3_place``), where fp9's placed netlist failed test=resets.

@@ -10,9 +10,10 @@ controllers and three modes (func, shift, capture).
 The design is **not signed off**. Its latest complete layout, flow variant `fp9` (runs/second_layout.rst), is
 routed with no DRC violation left in the router and streamed to GDS, and the full `signoff run` on it ends in
 SIGNOFF FAIL (runs/signoff_fp9.rst): the gate simulation of the resets run fails on the layout's netlists, and
-timing, clock slew, electrical rules and DRC stay open, each listed below and in `signoff/pending`. The fixes for
-all of them are committed (up to commit 81d5c45) and are being built as variant `fp15`, which has not been through
-sign-off. The figures below come from variant `fp9` (commits 6a71da9 to 66292e3 with the working-tree clock tree
+timing, clock slew, electrical rules and DRC stay open, each listed below and in `signoff/pending`. Fixes are
+committed for each of them: those of commit 81d5c45 are being built as variant `fp15`, and those of commit 2b6ed4b
+(read registers of drive 2, clock leaf buffers moved to their loads) only through the clock tree, as `fp16`.
+Neither has been through sign-off. The figures below come from variant `fp9` (commits 6a71da9 to 66292e3 with the working-tree clock tree
 script described in its record, sign-off configuration of commit 6a71da9) unless a row says otherwise.
 
 ![Routed layout of the full design](runs/routed_layout.png)
@@ -75,12 +76,15 @@ Open (each stands in `signoff/pending` with its figure):
   lowering test_mode 200 ns before scan_en, failed on the placed, tree and final netlists. The shift enable is now
   scan_en AND test_mode (commit 81d5c45); the placed netlist of fp15 passes every gate simulation run.
 - Setup and electrical rules: the read registers beside the retry macros drive nets that stayed under 300 fF in the
-  global route's estimate and reach 450 fF routed. The flow now repairs with 30% capacitance and 20% slew margins
-  and without buffer removal (which had joined 13 loads behind one buffer).
-- Hold on SRAM input pins lost up to 0.15 ns between global and detailed route; the hold margin is now 0.05 ns (a
-  margin of 0.1 ns overflowed global routing, variant fp13).
-- Clock-pin slew: leaf nets that run round an SRAM. The tree script now moves such registers to a leaf of their own
-  domain on their side of the macro (63 moved in fp15) or gives them a leaf buffer of their own.
+  global route's estimate and reach 450 fF routed. Repair margins (30% capacitance, 20% slew) did not reach them
+  on variant fp14, where setup missed by -0.425 ns on the same two paths; the read registers now get drive 2
+  (600 fF), commit 2b6ed4b, not yet routed. Buffer removal in timing repair, which had joined 13 loads behind one
+  buffer, is off.
+- Hold on SRAM input pins lost up to 0.15 ns between global and detailed route. With a hold margin of 0.05 ns every
+  hold item passes on fp14 (a margin of 0.1 ns overflowed global routing, variant fp13).
+- Clock-pin slew: leaf nets that run round an SRAM. Moving registers to a leaf of their own domain on their side of
+  the macro brought it to 175 ps on 14 pins (fp14); a leaf buffer that stands across the macro from all its loads
+  now moves to them (commit 2b6ed4b).
 - DRC: 2 NW.b1 markers where cells stand at the lower corners of the capture store; the SRAM pin-edge strips now
   reach 3 um past each end.
 - `record`: runs/signoff.csv is written by a run with `--record` on the layout that this README reports, which has
