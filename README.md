@@ -18,9 +18,9 @@ script described in its record, sign-off configuration of commit 6a71da9) unless
 
 ![Routed layout of the full design](runs/routed_layout.png)
 
-*Routed layout (flow variant `fp2`, the first routed layout; fp9 keeps its floorplan but for 2 um between the
-backs of the retry macros): the SRAM column on the east edge under the keep-out, with its channels and their read
-registers, the capture store on the north edge, the PHY pins along the south edge.*
+*Routed layout (flow variant `fp9`): the SRAM column on the east edge under the keep-out, with its channels and
+their read registers, the capture store on the north edge west of the keep-out, the PHY pins along the south
+edge.*
 
 ## Targets
 
