@@ -193,7 +193,10 @@ Second layout (variant fp9)
 
 We ran ``make own-clock-tree own-phy-timing FLOW_VARIANT=fp9`` with the parasitics of the sign-off run in
 runs/signoff_fp9.rst (kept aside as build/fp9_parasitics, since the next run empties sign-off's folder) and one
-thread. The other own checks were not run on this layout. Worst of func and capture, which agree:
+thread, and ``make own-scan-sim own-tm2-spacing FLOW_VARIANT=fp9``. Utilization was not run again (the floorplan's
+area is unchanged). The scan shift simulation flushed all 8 chains (11,472 flops, no flop error, 7 minutes), and
+the TopMetal2 spacing rule found no violation among 67 polygons. Clock and PHY figures, worst of func and
+capture, which agree:
 
 .. list-table::
    :header-rows: 1

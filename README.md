@@ -48,8 +48,8 @@ edge.*
 | LVS | every pin on its net | passed | sign-off `lvs`, fp9 |
 | coverage | 90% of lines and branches | 96.3% lines, 93.8% branches | sign-off `coverage` |
 | mutants | 85% of 30 over all modules, 70% of 20 in control logic | passed (28 of 30, 17 of 20 on fp2's run) | sign-off `mutants` |
-| scan shift through every chain | all chains flush | 8 of 8 chains, 11,472 flops, on fp2's final netlist; not run on fp9 | `make own-scan-sim` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 violations on fp2; not run on fp9 | `make own-tm2-spacing` |
+| scan shift through every chain | all chains flush | 8 of 8 chains, 11,472 flops, no flop error | `make own-scan-sim`, fp9 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 violations | `make own-tm2-spacing`, fp9 |
 
 ## Status
 
