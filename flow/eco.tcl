@@ -74,6 +74,13 @@ dict for {name loads} $offenders {
   puts "eco: clock slew up to [format %.3f [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]] ns on\
         [llength $loads] pins of $name, new buffer on [$source getName]"
   incr slew_buffers
+  # A leaf buffer left without loads goes, with its net: the router stops on a driver that no guide visits
+  # (DRT-0222).
+  if {[llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
+    puts "eco: [$driver getName] drives nothing now and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
 }
 puts "eco: $slew_buffers clock buffers for the clock slew"
 global_connect

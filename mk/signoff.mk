@@ -1,12 +1,16 @@
 # Full rebuild to GDS, the sign-off command and the project's own checks beyond it.
 .PHONY: signoff signoff-run own-signoff picture
 
-# The routed repair (make eco) is left out until its detailed route completes.
+# The layout signed off is the routed repair (make eco) of FLOW_VARIANT, the variant FLOW_VARIANT_eco.
+# SIGNOFF_ARGS passes more options to the command, such as --record or -j.
+SIGNOFF_ARGS ?=
+
 signoff: final
-	$(MAKE) --no-print-directory signoff-run own-signoff
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-run own-signoff FLOW_VARIANT=$(FLOW_VARIANT)_eco
 
 signoff-run:
-	signoff run signoff/srio_exerciser.toml -D variant=$(FLOW_VARIANT)
+	signoff run signoff/srio_exerciser.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS)
 
 own-signoff:
 	status=0; \
