@@ -479,4 +479,10 @@ fails, with these causes:
 - Clock-pin slew, 225 ps at typical on 19 pins: leaf nets that run round an SRAM.
 - Two NW.b1 markers at the capture store's lower corners (review case S13).
 
-Each has a fix in the flow that the third layout (fp15) carries; it has not been through sign-off.
+Each has a fix in the flow. On the third layout (flow variant fp16, from commit 2b6ed4b) the gate simulations
+and DRC pass, the read registers' nets are within their limits, and the full sign-off run (runs/third_layout.rst)
+leaves setup -0.12 ns on 9 endpoints behind a chain of weak repair buffers, hold -0.009 ns on one scan input,
+clock-pin slew of 167 ps on 15 pins, two write-data registers at 322 and 311 fF, a scan output without a port
+buffer and one antenna ratio of 226. Skew is 0.543 ns in both fast domains and insertion 2.559 and 2.229 ns at slow.
+None of these calls for an RTL change. The routed repair stage (``make eco``) takes them up on the routed
+database; ``make signoff`` signs off its result.

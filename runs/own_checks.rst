@@ -239,3 +239,54 @@ capture, which agree:
 
 All 48 items pass. The PHY receive hold, -1.162 ns on fp2, is met by the delay cells that the flow's constraints
 now call for.
+
+Third layout (variant fp16)
+---------------------------
+
+We ran ``make own-clock-tree own-phy-timing FLOW_VARIANT=fp16 OWN_THREADS=1`` with the parasitics of the sign-off
+run on fp16 (runs/third_layout.rst, kept aside as build/fp16_parasitics), and ``make own-scan-sim own-tm2-spacing
+FLOW_VARIANT=fp16``. Utilization was not run again (the floorplan's area is unchanged). The scan shift simulation
+flushed all 8 chains (11,472 flops, no flop error), and the TopMetal2 spacing rule found no violation. Worst of
+func and capture, which agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - limit
+   * - clk_core skew (ns)
+     - 0.543
+     - 0.413
+     - 0.330
+     - 0.6
+   * - clk_link skew (ns)
+     - 0.543
+     - 0.434
+     - 0.365
+     - 0.6
+   * - clk_core insertion (ns)
+     - 2.559
+     - 1.722
+     - 1.234
+     - 2.7
+   * - clk_link insertion (ns)
+     - 2.229
+     - 1.515
+     - 1.095
+     - 2.7
+   * - PHY receive hold at the pin (ns)
+     - +0.202
+     - +0.253
+     - +0.305
+     - >= 0
+   * - PHY transmit setup at the pin (ns)
+     - +1.574
+     - +2.593
+     - +3.187
+     - >= 0
+
+All 48 items pass. Skew rose from 0.445 and 0.499 ns (fp9) to 0.543 ns in both domains, with the registers moved
+between leaf nets and the leaf buffers moved to their loads; the margin to 0.6 ns is 57 ps.

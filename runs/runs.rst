@@ -151,15 +151,35 @@ with the flow's estimated parasitics, not from sign-off.
      - 0 (router), 0 antenna
      - not read
      - second_layout.rst
-   * - fp15
+   * - fp15, final
      - 81d5c45
-     - in progress at the time of this record (placed netlist passes gate simulation)
-     - +0.025 at placement
+     - GDS
+     - +0.152 (flow); +0.008 in sign-off
      - 0.0
+     - -0.077 (flow); -0.047 in sign-off, 1 endpoint a corner
+     - 0
+     - 0 (router); no DRC marker in sign-off
+     - 2,182,360 (cells and SRAMs)
+     - third_layout.rst
+   * - fp16, final
+     - 2b6ed4b
+     - GDS
+     - +0.006 (flow)
+     - 0.0
+     - +0.002 (flow)
+     - 0
+     - 0 (router, after 5 antenna rounds)
+     - 2,181,550 (cells and SRAMs)
+     - third_layout.rst
+   * - fp15_eco
+     - 3bcb623
+     - routed repair, stopped before writing its database (script edited during the run)
+     - -0.08 (repair's extraction)
      - not read
-     - not run
-     - not run
+     - -0.08 (repair's extraction)
      - not read
-     - second_layout.rst
+     - 0 (router), 3 antenna nets
+     - not read
+     - third_layout.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).
