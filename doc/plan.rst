@@ -484,5 +484,6 @@ and DRC pass, the read registers' nets are within their limits, and the full sig
 leaves setup -0.12 ns on 9 endpoints behind a chain of weak repair buffers, hold -0.009 ns on one scan input,
 clock-pin slew of 167 ps on 15 pins, two write-data registers at 322 and 311 fF, a scan output without a port
 buffer and one antenna ratio of 226. Skew is 0.543 ns in both fast domains and insertion 2.559 and 2.229 ns at slow.
-None of these calls for an RTL change. The routed repair stage (``make eco``) takes them up on the routed
-database; ``make signoff`` signs off its result.
+None of these calls for an RTL change. The routed repair stage (``make eco``), which repairs on the placement
+estimate and routes the whole block again, did not converge on fp16 (setup -0.14 ns, new slew and antenna
+misses), so ``make signoff`` signs off the layout before it.

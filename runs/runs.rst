@@ -181,5 +181,15 @@ with the flow's estimated parasitics, not from sign-off.
      - 0 (router), 3 antenna nets
      - not read
      - third_layout.rst
+   * - fp16_eco
+     - b445ddf
+     - GDS; sign-off timing and antenna only
+     - +0.03 (repair's extraction); -0.143 in sign-off
+     - not read
+     - 0.00 (repair's extraction); -0.008 in sign-off
+     - not read
+     - 0 (router), 4 antenna nets in sign-off
+     - not read
+     - third_layout.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).

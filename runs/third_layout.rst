@@ -120,3 +120,40 @@ Two repair runs were made:
   outputs of drive 1 (limit 0.30 pF) and slew 0.77 ns on u_retry_store.u_sram_4 A_DIN[58] (limit 0.60 ns): the
   repairs are made on the placement estimate, and the new route undid part of them. No sign-off run was made
   on it.
+
+fp16_eco, second run (commit b445ddf), finished to GDS; its extraction at the end read setup +0.03 ns and hold
+0.00 ns, with 246 antenna diodes and 4 antenna nets left. ``signoff run signoff/srio_exerciser.toml -D
+variant=fp16_eco -j 10 --only timing,antenna --out build/so_fp16_eco`` (13 minutes; no full sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fp16
+     - fp16_eco
+   * - setup, slow
+     - -0.122 ns, 9 endpoints
+     - -0.143 ns, 9 endpoints (u_link_tx.link_active to the same bank registers)
+   * - hold, fast
+     - -0.009 ns, 1 endpoint
+     - -0.008 ns, the same endpoint
+   * - clock-pin slew, typical
+     - 167.4 ps, 15 pins
+     - 172.4 ps, 5 pins (u_retry_store.bank_data[0][284] the worst)
+   * - capacitance, slow
+     - 322.3 fF, 2 pins
+     - 353.1 fF on wire40602, a buffer that the repair added
+   * - slew on SRAM data inputs, slow
+     - within limits
+     - 1.665 ns on u_retry_store.u_sram_4 A_DIN[60] (limit 0.595 ns), 4 pins
+   * - antenna
+     - 1 net, ratio 226
+     - 4 nets, up to 222
+
+Diagnosis: the repair is made on the placement estimate and then the whole block is routed again, so the new
+route reshapes nets that the repair did not touch: the write-data nets to the retry SRAMs came out longer, clock
+pins over the limit went from 15 to 5 while the worst rose from 167.4 to 172.4 ps, and the setup and hold misses stayed. The
+routed repair as it stands does not converge on this block. What is left for it, from these runs: an incremental
+repair that keeps the untouched wires and times with sign-off's own parasitics, as the kit notes describe for a
+metal-only change; larger drive on the select chain behind u_link_tx.compensation_second; a port buffer at each
+scan output in the scan stitch; an antenna diode at the nets that the router's rounds leave.

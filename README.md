@@ -12,9 +12,9 @@ with `make final` from commit 2b6ed4b, is routed with no DRC violation left in t
 the full `signoff run --record` on it (sign-off configuration of commit b445ddf, runs/signoff.csv) ends in
 SIGNOFF FAIL: 24 checks pass, DRC is clean, gate simulation passes on every netlist; one antenna ratio, setup
 on 9 endpoints, hold on 1, clock-pin slew on 15 pins and two capacitance items remain, each listed below and in
-`signoff/pending`. The routed repair stage (`make eco`) now handles these kinds of miss and has built variant
-`fp16_eco`. Only the timing and antenna checks of sign-off have been run on that variant, and they are recorded in
-runs/third_layout.rst. The figures below come from variant `fp16` unless a row says otherwise.
+`signoff/pending`. The routed repair stage (`make eco`) built variant `fp16_eco` from it. Sign-off's timing and
+antenna checks on that variant found it no better (runs/third_layout.rst), so it is not the layout reported
+here. The figures below come from variant `fp16` unless a row says otherwise.
 
 ![Routed layout of the full design](runs/routed_layout.png)
 
@@ -82,8 +82,10 @@ Open (each stands in `signoff/pending` with its figure):
 - Antenna: one Metal2 net at a ratio of 226 (limit 200), left after the detailed route's five repair rounds.
 - The routed repair (`make eco`, the variant `FLOW_VARIANT_eco`) takes clock pins over 0.16 ns of slew at slow
   behind new buffers, repairs slew, capacitance, fanout and hold, and routes the block again. It repairs on the
-  placement estimate, so the new route undoes part of its work (runs/third_layout.rst). `make signoff` now signs
-  off its result. The full sign-off run has not been made on such a variant.
+  placement estimate, and the new route undoes part of its work: on fp16_eco, sign-off's timing and antenna
+  checks read setup -0.143 ns, hold -0.008 ns, clock-pin slew 172 ps on 5 pins, 1.665 ns of slew on an SRAM data
+  input and 4 antenna nets (runs/third_layout.rst). It does not converge as it stands, and `make signoff` leaves
+  it out. No full sign-off run was made on fp16_eco.
 - Two mutants survive (the core controller's scan select, which only the scan shift simulation can see, and a ring
   synchronizer reset whose only effect is one cycle less latency); three control mutants survive as well.
 - Clock skew is 0.543 ns in both fast domains on fp16 (limit 0.6 ns), 57 ps of margin.
