@@ -11,7 +11,8 @@ The design is **not signed off**. Its latest complete layout, flow variant `fp16
 with `make final` from commit 2b6ed4b, is routed with no DRC violation left in the router and streamed to GDS, and
 the full `signoff run --record` on it (sign-off configuration of commit b445ddf, runs/signoff.csv) ends in
 SIGNOFF FAIL: 24 checks pass, DRC is clean, gate simulation passes on every netlist; one antenna ratio, setup
-on 9 endpoints, hold on 1, clock-pin slew on 15 pins and two capacitance items remain, each listed below and in
+on 9 endpoints, hold on 1, clock-pin slew on 15 pins, two capacitance items and an unbuffered scan output remain,
+each listed below and in
 `signoff/pending`. The routed repair stage (`make eco`) built variant `fp16_eco` from it. Sign-off's timing and
 antenna checks on that variant found it no better (runs/third_layout.rst), so it is not the layout reported
 here. The figures below come from variant `fp16` unless a row says otherwise.
