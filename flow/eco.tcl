@@ -1,33 +1,170 @@
 # ROUTED REPAIR
-# One round on the routed database: slew, capacitance and fanout, clock nets over the fanout limit, and hold
-# with margin, timed on the routed wires.
+# One incremental round on the routed database, timed on the sign-off command's own parasitics of that layout
+# (ECO_SPEF_DIR): clock pins over the slew limit, antenna ratio and capacitance by sizing, setup by sizing,
+# a buffer at each output port that also feeds logic, and hold by delay cells. Cells that are not edited keep
+# their places, and only the nets whose pins changed or moved lose their wires and are routed again; every
+# other wire stays as the full route left it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set db [ord::get_db]
 
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_eco.spef
+foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  set spef $::env(ECO_SPEF_DIR)/$file.spef
+  if {![file exists $spef]} {
+    error "eco: no parasitics $spef"
+  }
+  read_spef -corner $corner $spef
 }
 
-# BEFORE
-extract
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+proc report_state {label} {
+  puts "eco: --- $label ---"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -slack_max 0.0
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -slack_max 0.0
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Names in the database may carry escaped brackets already.
+proc sta_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  return [get_pins [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} $name]]
+}
+
+# A report's instance name, found in the database with or without escaped brackets.
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc pin_inst {pin} {
+  set inst [find_inst [join [lrange [split $pin /] 0 end-1] /]]
+  if {$inst eq "NULL"} {
+    error "eco: a report names $pin, which the database lacks"
+  }
+  return $inst
+}
+
+report_state "before"
+
+# SNAPSHOT
+# Each cell's master, place and orientation, and the net on each of its pins and on each port, so that the nets
+# that an edit touched can be found afterwards.
+proc snapshot {} {
+  set cells [dict create]
+  set pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    dict set cells $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set pins $name/[[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      dict set pins [$bterm getName] [$net getName]
+    }
+  }
+  return [list $cells $pins]
+}
+
+# The nets whose pins changed or moved between two snapshots.
+proc touched_nets {before after} {
+  lassign $before cells0 pins0
+  lassign $after cells1 pins1
+  set nets [dict create]
+  dict for {pin net} $pins1 {
+    if {![dict exists $pins0 $pin] || [dict get $pins0 $pin] ne $net} {
+      dict set nets $net 1
+      if {[dict exists $pins0 $pin]} {
+        dict set nets [dict get $pins0 $pin] 1
+      }
+    }
+  }
+  dict for {pin net} $pins0 {
+    if {![dict exists $pins1 $pin]} {
+      dict set nets $net 1
+    }
+  }
+  set block [ord::get_db_block]
+  dict for {name state} $cells1 {
+    if {![dict exists $cells0 $name] || [dict get $cells0 $name] ne $state} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Legalises new and changed cells only: every cell that the snapshot holds unchanged is locked meanwhile.
+proc place_changed {before} {
+  lassign $before cells0
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells0 $name] &&
+        [dict get $cells0 $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+proc route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+remove_fillers
+set before [snapshot]
+global_route -start_incremental
 
 # CLOCK SLEW
-# A register or SRAM clock pin whose slew on the routed wires exceeds 0.16 ns at the slow corner (about 0.13 ns at typical, where
-# the specification allows 0.15 ns: slow reads 1.23 times typical on these nets) moves, with the other such
-# pins of its net, to a new buffer at their centre. The buffer hangs on the net that feeds the leaf buffer, so
-# that those pins keep their depth, where that net has a free load under the fanout limit of 8; else on the
-# leaf net itself, one buffer deeper.
-set slew_limit 0.16
-set master [[ord::get_db] findMaster sg13g2_buf_16]
+# A register clock pin whose slew exceeds 0.18 ns at the slow corner (the specification allows 0.15 ns at
+# typical, and slow reads 1.23 to 1.26 times typical on these nets) sits at the end of a long leaf wire: on the
+# third layout, leaf buffers stood in one channel of the retry SRAM column with their loads in the next channel,
+# up to 330 um away across an SRAM. No pin gets a deeper tree, since the latest clk_link pin of that layout was
+# such a pin and the skew had 57 ps to spare. For each leaf net with such pins:
+# - if all its clock pins are over, the leaf buffer moves, with the tree builder's dummy loads (clkload*), to
+#   the centre of their bounding box;
+# - else those pins move to a new buffer at the centre of their bounding box, on the net that feeds the leaf
+#   buffer where that net has a free load under the fanout limit of 8 (same depth), else on the net one level
+#   further up (one buffer less; on the third layout the leaf's parent drove 8 leaf buffers).
+# SRAM clock pins are not moved: moving one changes its lead on the registers beside it, which the plan holds
+# to 0.3 ns. A leaf buffer that also drives an SRAM clock pin stays where it is.
+set slew_limit 0.18
+set master [$db findMaster sg13g2_buf_16]
 set offenders {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
@@ -37,172 +174,283 @@ foreach net [$block getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    # Sinks only (register and SRAM clock pins): the tree's own buffers keep their places.
-    if {$iterm eq $driver || [lsearch -exact {CLK A_CLK} [[$iterm getMTerm] getName]] < 0} {
+    if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK"} {
       continue
     }
-    # Instance names in the database may carry escaped brackets already.
-    set pin [get_pins [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-    set slew [get_property $pin slew_max]
+    set slew [get_property [sta_pin $iterm] slew_max]
     if {$slew > $slew_limit} {
       dict lappend offenders [$net getName] [list $iterm $slew]
     }
   }
 }
+
+# The cell that drives a net, or NULL for a port.
+proc driving_inst {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+# The net that feeds a buffer's input, or NULL.
+proc feeding_net {inst} {
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    return NULL
+  }
+  return [$input getNet]
+}
+
+proc box_centre {iterms} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
 set slew_buffers 0
+set slew_moves 0
 dict for {name loads} $offenders {
   set net [$block findNet $name]
   set driver [[$net getFirstOutput] getInst]
-  set parent [[$driver findITerm A] getNet]
-  set points [lmap load $loads {lrange [[lindex $load 0] getAvgXY] 1 2}]
-  set buffer [odb::dbInst_create $block $master eco_clock_slew_$slew_buffers]
-  $buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}] \
-                      [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block eco_clock_slew_net_$slew_buffers]
-  $output setSigType CLOCK
-  foreach load $loads {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $output
+  set sinks [lmap iterm [$net getITerms] {
+    expr {[lsearch -exact {CLK A_CLK} [[$iterm getMTerm] getName]] >= 0 ? $iterm : [continue]}
+  }]
+  set over [lmap load $loads {lindex $load 0}]
+  set worst [format %.3f [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]]
+  set source NULL
+  if {[llength $over] < [llength $sinks]} {
+    set parent [feeding_net $driver]
+    if {$parent ne "NULL" && [llength [$parent getITerms]] <= 8} {
+      set source $parent
+      set depth "same depth"
+    } elseif {$parent ne "NULL" && [set grandparent [feeding_net [driving_inst $parent]]] ne "NULL" &&
+              [llength [$grandparent getITerms]] <= 8} {
+      set source $grandparent
+      set depth "one buffer less"
+    }
   }
-  set source $net
-  if {$parent ne "NULL" && [llength [$parent getITerms]] <= 8} {
-    set source $parent
-  }
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm X] connect $output
-  puts "eco: clock slew up to [format %.3f [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]] ns on\
-        [llength $loads] pins of $name, new buffer on [$source getName]"
-  incr slew_buffers
-  # A leaf buffer left without loads goes, with its net: the router stops on a driver that no guide visits
-  # (DRT-0222).
-  if {[llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
-    puts "eco: [$driver getName] drives nothing now and is removed"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-  }
-}
-puts "eco: $slew_buffers clock buffers for the clock slew"
-global_connect
-
-# REPAIR
-remove_fillers
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-
-set master [[ord::get_db] findMaster sg13g2_buf_16]
-set count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
-    set buffer [odb::dbInst_create $block $master eco_clock_buffer_$count]
-    set output [odb::dbNet_create $block eco_clock_net_$count]
-    $output setSigType CLOCK
-    lassign [[lindex $group 0] getAvgXY] found x y
-    $buffer setLocation $x $y
+  if {$source ne "NULL"} {
+    set buffer [odb::dbInst_create $block $master eco_clock_slew_$slew_buffers]
+    $buffer setLocation {*}[box_centre $over]
     $buffer setPlacementStatus PLACED
-    foreach iterm $group {
+    set output [odb::dbNet_create $block eco_clock_slew_net_$slew_buffers]
+    $output setSigType CLOCK
+    foreach iterm $over {
       $iterm disconnect
       $iterm connect $output
     }
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $output
-    incr count
+    puts "eco: clock slew up to $worst ns on [llength $over] of [llength $sinks] clock pins of $name:\
+          new buffer on [$source getName], $depth"
+    incr slew_buffers
+  } elseif {[llength $over] == [llength $sinks]} {
+    lassign [box_centre $over] x y
+    set moved [list $driver]
+    foreach iterm [$net getITerms] {
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend moved [$iterm getInst]
+      }
+    }
+    foreach inst $moved {
+      $inst setLocation $x $y
+    }
+    puts "eco: clock slew up to $worst ns on [llength $over] of [llength $sinks] clock pins of $name:\
+          [$driver getName] and [expr {[llength $moved] - 1}] dummy loads move to ([ord::dbu_to_microns $x],\
+          [ord::dbu_to_microns $y])"
+    incr slew_moves
+  } else {
+    puts "eco: clock slew up to $worst ns on [llength $over] of [llength $sinks] clock pins of $name\
+          left: no free load on the two nets above it"
   }
 }
-puts "eco: $count clock buffers for the fanout limit"
-global_connect
+puts "eco: clock slew: $slew_buffers new buffers, $slew_moves leaf buffers moved"
 
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05 -repair_tns 100
-detailed_placement
-
-# HOLD AT LOAD PINS
-# repair_timing can leave a few hold misses that it finds no buffer position for (RSZ-0064), such as a scan
-# hop between two retry bank registers whose Q also drives the bank mux. Each miss left gets a delay cell right
-# at its endpoint pin, so only that load is slowed. Misses are read from the timer's endpoint report, since
-# property queries on its path ends crashed after a round of edits.
-set added 0
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  sta::redirect_string_begin
-  report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.05 -format end
-  set report [sta::redirect_string_end]
-  set pins {}
-  set names {}
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name slack]} {
-      continue
-    }
-    if {[lsearch -exact $names $name] >= 0} {
-      continue
-    }
-    lappend names $name
-    # An output port (scan_out against its budget) takes the delay cell at the port itself.
-    set escaped [string map {[ \\[ ] \\]} $name]
-    if {[string first / $name] >= 0} {
-      set pin [get_pins $escaped]
-    } else {
-      set pin [sta::get_port_pin [get_ports $escaped]]
-    }
-    # A delay cell costs up to 1 ns of setup at the slow corner.
-    set setup [get_property $pin slack_max]
-    if {$setup < 1.2} {
-      puts "eco: hold at $name left, setup slack $setup"
-      continue
-    }
-    lappend pins [list $pin $slack]
+# CAPACITANCE
+# A driver over its capacitance limit at the slow corner takes the next drive of its function; the retry
+# write-data registers that feed the SRAMs' data inputs are such drivers.
+proc larger_drive {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+    return ""
   }
-  if {![llength $pins]} {
+  set drives {}
+  foreach cell [get_lib_cells -quiet ${stem}*] {
+    if {[regexp "^${stem}(\\d+)$" [get_property $cell name] -> d] && $d > $drive} {
+      lappend drives $d
+    }
+  }
+  if {![llength $drives]} {
+    return ""
+  }
+  return ${stem}[lindex [lsort -integer -unique $drives] 0]
+}
+
+proc resize {inst why} {
+  set old [[$inst getMaster] getName]
+  set new [larger_drive $old]
+  if {$new eq ""} {
+    puts "eco: [$inst getName] ($old) has no larger drive for $why"
+    return 0
+  }
+  replace_cell [get_cells [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} [$inst getName]]] $new
+  puts "eco: [$inst getName] $old -> $new for $why"
+  return 1
+}
+
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set report [sta::redirect_string_end]
+set resized 0
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit cap slack]} {
+    incr resized [resize [pin_inst $name] "$cap pF (limit $limit)"]
+  }
+}
+puts "eco: $resized drivers resized for capacitance"
+
+# ANTENNAS
+# A gate over the antenna ratio takes the next drive of its cell, whose larger input gate lowers the ratio
+# whatever the wires: on the third layout the router's repair put five diodes on one such net in five rounds and
+# left the ratio at the gate unchanged, since the long Metal2 piece at that gate reached none of them below
+# Metal3.
+proc antenna_victims {report} {
+  if {![check_antennas -report_file $report]} {
+    return {}
+  }
+  set text [read [set channel [open $report]]]
+  close $channel
+  set pin ""
+  set victims {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match *VIOLATED* $line] && [lsearch -exact $victims $pin] < 0} {
+      lappend victims $pin
+    }
+  }
+  if {![llength $victims]} {
+    error "eco: check_antennas found violations that $report does not name"
+  }
+  return $victims
+}
+
+foreach pin [antenna_victims $::env(REPORTS_DIR)/5_eco_antenna_in.log] {
+  resize [pin_inst $pin] "the antenna ratio at $pin"
+}
+
+# SETUP
+# Sizing only, on the sign-off parasitics: no cell moves far and no new net appears.
+repair_timing -setup -setup_margin 0.05 -sequence sizeup -verbose
+report_worst_slack -max
+
+# PORT BUFFERS
+# An output port whose net is driven by logic and also feeds logic (a scan chain's last register, say) gets a
+# buffer of its own, placed beside the port.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {![llength $loads] || ($driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]])} {
+    continue
+  }
+  set name [string map {\\[ [ \\] ]} [$bterm getName]]
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1} {
+    error "eco: port $name not found by the timer"
+  }
+  set port [sta::get_port_pin $port]
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 5000)}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $port -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+  puts "eco: port $name shared its net with [llength $loads] loads and gets a buffer"
+  incr port_buffers
+}
+puts "eco: $port_buffers port buffers"
+
+# HOLD
+# Misses with 0.02 ns to spare at the fast corner get a delay cell right at their endpoint pin (or output port),
+# so only that load is slowed, where the endpoint has setup slack for it (a delay cell costs up to 1 ns at slow).
+set added 0
+sta::redirect_string_begin
+report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.02 -format end
+set report [sta::redirect_string_end]
+set names {}
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name slack]} {
+    continue
+  }
+  if {[lsearch -exact $names $name] >= 0} {
+    continue
+  }
+  lappend names $name
+  set escaped [string map {[ \\[ ] \\]} $name]
+  if {[string first / $name] >= 0} {
+    set pin [get_pins $escaped]
+  } else {
+    set pin [sta::get_port_pin [get_ports $escaped]]
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup < 1.2} {
+    puts "eco: hold at $name ($slack ns) left, setup slack $setup"
+    continue
+  }
+  set cell [expr {$slack < -0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_pin_$added -net_name eco_hold_pin_net_$added
+  puts "eco: hold at $name ($slack ns): $cell at the pin"
+  incr added
+}
+puts "eco: $added delay cells at load pins"
+
+# PLACE AND ROUTE THE CHANGES
+place_changed $before
+set after [snapshot]
+set nets [touched_nets $before $after]
+puts "eco: [llength $nets] nets touched, wires of [destroy_wires $nets] removed: [lrange [lsort $nets] 0 40]"
+global_route -end_incremental
+route
+
+# ANTENNAS AFTER THE REROUTE
+# The same repair for gates that the new wires leave over the ratio, with their nets routed again, up to three
+# times.
+for {set round 0} {$round < 3} {incr round} {
+  set victims [antenna_victims $::env(REPORTS_DIR)/5_eco_antenna_$round.log]
+  if {![llength $victims]} {
     break
   }
-  foreach entry $pins {
-    lassign $entry pin slack
-    set cell [expr {$slack < -0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_pin_$added -net_name eco_hold_pin_net_$added
-    incr added
+  set before [snapshot]
+  global_route -start_incremental
+  set count 0
+  foreach pin $victims {
+    incr count [resize [pin_inst $pin] "the antenna ratio at $pin"]
   }
-  detailed_placement
-  puts "eco: hold round $round, [llength $pins] delay cells at load pins"
-}
-puts "eco: $added delay cells at load pins in all"
-
-# REROUTE
-# The router reads the wires that it left at SRAM and block pins as non-orthogonal and stops (DRT-1010) when it
-# routes a changed net beside them, so the whole block is routed again from a fresh global route.
-set nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr nets
+  if {!$count} {
+    global_route -end_incremental
+    break
   }
+  place_changed $before
+  set nets [touched_nets $before [snapshot]]
+  puts "eco: antenna round $round: wires of [destroy_wires $nets] nets removed"
+  global_route -end_incremental
+  route
 }
-puts "eco: wires of $nets nets removed"
-source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 30
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-}
-check_antennas
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antenna.log
 
 # FINISH
+report_state "after (changed nets keep their old parasitics or have none)"
 filler_placement $::env(FILL_CELLS)
 global_connect
-extract
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -80,10 +80,13 @@ check-floorplan-selftest:
 	@echo "check-floorplan-selftest: the broken layout failed as expected"
 
 # ROUTED REPAIR
-# The last slew, capacitance, fanout and hold misses are repaired on the routed database of FLOW_VARIANT, in a
-# variant of its own, which is then finished to GDS as usual.
+# The last clock-slew, setup, hold, capacitance, port-buffer and antenna misses are repaired on the routed
+# database of FLOW_VARIANT, in a variant of its own (FLOW_VARIANT_eco), which is then finished to GDS as usual.
+# The repair times the layout on the sign-off command's own extraction of it, made here first and made again
+# only when the final database's content has changed.
 ECO_VARIANT  = $(FLOW_VARIANT)_eco
 ECO_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/$(ECO_VARIANT)
+ECO_SPEF_OUT = $(BUILD)/eco_parasitics/$(FLOW_VARIANT)
 ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
@@ -91,13 +94,18 @@ ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: eco
 eco: $(SRAM_VIEWS)
 	test -s $(FLOW_RESULTS)/6_final.odb
+	sum=$$(md5sum < $(FLOW_RESULTS)/6_final.odb); \
+	if [ "$$sum" != "$$(cat $(ECO_SPEF_OUT)/final_odb.md5 2>/dev/null)" ]; then \
+	  signoff run signoff/srio_exerciser.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_SPEF_OUT) || exit 1; \
+	  echo "$$sum" > $(ECO_SPEF_OUT)/final_odb.md5; \
+	fi
 	mkdir -p $(ECO_RESULTS)
 	for file in 1_2_yosys.v 1_2_yosys.scan clock_period.txt 2_floorplan.odb srio_exerciser.scan_chains; do \
 	  cp $(FLOW_RESULTS)/$$file $(ECO_RESULTS)/; \
 	done
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_SPEF_DIR=$(ECO_SPEF_OUT)/parasitics $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds

@@ -1,12 +1,13 @@
 # Full rebuild to GDS, the sign-off command and the project's own checks beyond it.
 .PHONY: signoff signoff-run own-signoff picture
 
-# The layout signed off is FLOW_VARIANT's final one. The routed repair (make eco) is left out: on variant fp16
-# it did not converge (runs/third_layout.rst). SIGNOFF_ARGS passes more options, such as --record or -j.
+# The layout signed off is the routed repair of FLOW_VARIANT's final one (variant FLOW_VARIANT_eco, make eco).
+# SIGNOFF_ARGS passes more options, such as --record or -j.
 SIGNOFF_ARGS ?=
 
 signoff: final
-	$(MAKE) --no-print-directory signoff-run own-signoff
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-run own-signoff FLOW_VARIANT=$(FLOW_VARIANT)_eco
 
 signoff-run:
 	signoff run signoff/srio_exerciser.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS)

@@ -1,0 +1,77 @@
+Incremental routed repair of the third layout
+=============================================
+
+The routed repair stage (``make eco``, flow/eco.tcl) was rewritten after the runs of runs/third_layout.rst, whose
+diagnosis was that the old stage repaired on the placement estimate and then routed the whole block again, so
+that the new route undid its work. The stage now works as 'signoff help closing' describes for an ECO round on a
+routed block:
+
+- ``make eco FLOW_VARIANT=fp16`` first has the sign-off command extract the routed layout
+  (``signoff run ... --only parasitics --out build/eco_parasitics/fp16``; again only when the final database's
+  content changes), and the stage reads those parasitics for the slow and fast corners with ``read_spef -corner``.
+  With them the flow's timer read the same misses as sign-off on fp16: setup -0.12 ns on the same 9 endpoints,
+  hold -0.01 ns at u_checker.capture_write_data[45] SCD, 322 and 311 fF on the two write-data registers.
+- It removes the fillers, starts an incremental global route, makes the edits below, legalises only new and
+  changed cells (every other cell is LOCKED meanwhile), removes the wires of only the nets whose pins changed or
+  moved, ends the incremental global route and runs the detailed router on the routed database. Every other wire
+  stays as the full route left it.
+- Edits, each from a sign-off item of fp16:
+
+  - clock-pin slew: register clock pins over 0.18 ns at slow (sign-off's limit is 0.15 ns at typical; slow reads
+    1.23 to 1.26 times typical here). All pins of such a leaf net over: the leaf buffer moves to the centre of
+    their bounding box. Some over: they move to a new buffer on the net above the leaf buffer if it has a free
+    load under the fanout limit of 8, else one net further up. No pin is put deeper in the tree, since the latest
+    clk_link pin of fp16 (u_retry_store.bank_data[0][157], 2.229 ns at slow) was one of these pins and the skew
+    had 57 ps to spare.
+  - antenna: a gate over the ratio takes the next drive of its cell, whose larger input gate lowers the ratio.
+    fp16's net35558 already carried five diodes from the router's five repair rounds, stacked above
+    channel_buffer_42038804, and the ratio at that gate's Metal2 piece stayed at 225.99.
+  - capacitance: a driver over its limit takes the next drive (sg13g2_sdfrbpq_1 to _2 for the two write-data
+    registers).
+  - setup: ``repair_timing -setup -setup_margin 0.05 -sequence sizeup``, on sign-off's parasitics: 9 cells of the
+    select chain from u_link_tx.compensation_second resized, no new net.
+  - port buffer: an output port driven by logic whose net also feeds logic (scan_out[4], the last register of
+    chain 4) gets a buffer beside the port.
+  - hold: each endpoint within 0.02 ns of a hold miss at fast gets a delay cell at its pin.
+
+First incremental run (variant fp16_inc)
+----------------------------------------
+
+A development copy of the stage, which moved every leaf buffer with pins over the limit to the centre of the
+bounding box of all its clock pins, ran on fp16's final database at 8 threads in 16 minutes. 45 nets were
+touched. The detailed route on the routed database did not stop (the DRT-1010 error of runs/first_route.rst did
+not appear) and ended clean:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 9 instances: 9 up, 0 up match, 0 down, 0 VT
+   [INFO DRT-0199]   Number of violations = 465.
+   [INFO DRT-0199]   Number of violations = 233.
+   [INFO DRT-0199]   Number of violations = 226.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+After ``do-6_report do-gds``, ``signoff run signoff/srio_exerciser.toml -D variant=fp16_inc -j 6 --only
+timing,antenna --out build/so_fp16_inc`` (sign-off's timing and antenna checks only) read:
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed, 127 s
+           fail pending/*: nothing fails under the pending row srio_exerciser:antenna: remove the row
+   FAIL  electrical   28 of 29 items passed, 421 s
+           fail pending/*: nothing fails under the pending row srio_exerciser:electrical: remove the row
+   FAIL  slack        57 of 58 items passed, 427 s
+           fail pending/*: nothing fails under the pending row srio_exerciser:slack: remove the row
+   OPEN  clocks       24 of 27 items passed, 926 s
+           fail slew/func/typ_1p20V_25C: 190.11 ps (at most 150), u_retry_store.bank_data[0][164]$_DFFE_PP_/CLK; 5 of 11488 pins over
+   figures: period_ns=7.518 setup_slack_ns=0.094069 hold_slack_ns=0.031258 ...
+
+Setup went from -0.122 to +0.094 ns, hold from -0.009 to +0.031 ns; the antenna, capacitance and port-buffer
+items were gone. Three of the four clock leaf nets were mended (slew 0.033 to 0.041 ns at slow on the flow's
+reading of sign-off's parasitics). The fourth, clknet_3_5__leaf_clock_tap_link_38, drives two SRAM clock pins in
+the channel below SRAM 1 and five bank registers in the channel above SRAM 2; the centre of all seven lay inside
+SRAM 1, and legalisation put the buffer back in its old channel, so the five registers rose to 190.11 ps at
+typical (0.234 ns at slow). Fix: SRAM clock pins are never moved and a leaf buffer that drives one stays; those
+five pins take a new buffer in their own channel, on the tap net clock_tap_link_38 (one buffer less, since the
+leaf's parent already drives 8 leaf buffers).
