@@ -483,7 +483,12 @@ Each has a fix in the flow. On the third layout (flow variant fp16, from commit 
 and DRC pass, the read registers' nets are within their limits, and the full sign-off run (runs/third_layout.rst)
 leaves setup -0.12 ns on 9 endpoints behind a chain of weak repair buffers, hold -0.009 ns on one scan input,
 clock-pin slew of 167 ps on 15 pins, two write-data registers at 322 and 311 fF, a scan output without a port
-buffer and one antenna ratio of 226. Skew is 0.543 ns in both fast domains and insertion 2.559 and 2.229 ns at slow.
-None of these calls for an RTL change. The routed repair stage (``make eco``), which repairs on the placement
-estimate and routes the whole block again, did not converge on fp16 (setup -0.14 ns, new slew and antenna
-misses), so ``make signoff`` signs off the layout before it.
+buffer and one antenna ratio of 226. None of these calls for an RTL change.
+
+The routed repair stage (``make eco``) closes them on the routed database. It reads the sign-off command's own
+extraction of the layout, so that its timer sees the same misses, and changes only what those misses call for:
+sizing on the select chain, the two write-data registers and the gate over the antenna ratio, a port buffer on
+scan_out[4], a delay cell at the one hold endpoint, and clock leaf buffers moved or added so that no register
+clock pin sits at the end of a wire across an SRAM. Only the 44 nets it touches are routed again. On the result
+(flow variant fp16_eco) the full sign-off run ends in SIGNOFF PASS with setup +0.106 ns and hold +0.031 ns, and
+the skew is 0.512 ns (clk_core) and 0.558 ns (clk_link) at slow (runs/routed_repair.rst).

@@ -290,3 +290,57 @@ func and capture, which agree:
 
 All 48 items pass. Skew rose from 0.445 and 0.499 ns (fp9) to 0.543 ns in both domains, with the registers moved
 between leaf nets and the leaf buffers moved to their loads; the margin to 0.6 ns is 57 ps.
+
+Repaired third layout (variant fp16_eco, signed off)
+----------------------------------------------------
+
+We ran ``make own-clock-tree own-phy-timing FLOW_VARIANT=fp16_eco OWN_THREADS=1`` with the parasitics of the
+sign-off run on fp16_eco (runs/routed_repair.rst, kept aside as build/fp16_eco_parasitics), ``make own-scan-sim
+own-tm2-spacing own-utilization FLOW_VARIANT=fp16_eco`` and ``make occ-sim model``. The scan shift simulation
+flushed all 8 chains (11,472 flops, no flop error) through the new port buffer on scan_out[4], TopMetal2 spacing
+found no violation, utilization at the floorplan is 51.52%, the controller simulation passed 47,829 checks and
+the Murphi models passed. The four-state reset simulation (``make xprop-sim``) did not compile in Icarus Verilog
+13 on the RTL and is listed as open in the README. Worst of func and capture, which agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - limit
+   * - clk_core skew (ns)
+     - 0.512
+     - 0.313
+     - 0.214
+     - 0.6
+   * - clk_link skew (ns)
+     - 0.558
+     - 0.438
+     - 0.356
+     - 0.6
+   * - clk_core insertion (ns)
+     - 2.518
+     - 1.617
+     - 1.117
+     - 2.7
+   * - clk_link insertion (ns)
+     - 2.234
+     - 1.506
+     - 1.081
+     - 2.7
+   * - PHY receive hold at the pin (ns)
+     - +0.212
+     - +0.267
+     - +0.319
+     - >= 0
+   * - PHY transmit setup at the pin (ns)
+     - +1.582
+     - +2.599
+     - +3.191
+     - >= 0
+
+All 48 items pass. clk_core skew fell by 31 ps, since the TID-table registers that were its latest pins lost
+their long leaf wire. clk_link skew rose by 15 ps and leaves 42 ps of margin; its latest pin is
+u_retry_store.bank_data[0][166] at 2.234 ns.

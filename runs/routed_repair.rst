@@ -75,3 +75,63 @@ SRAM 1, and legalisation put the buffer back in its old channel, so the five reg
 typical (0.234 ns at slow). Fix: SRAM clock pins are never moved and a leaf buffer that drives one stays; those
 five pins take a new buffer in their own channel, on the tap net clock_tap_link_38 (one buffer less, since the
 leaf's parent already drives 8 leaf buffers).
+
+Repair of fp16 by make eco (variant fp16_eco)
+---------------------------------------------
+
+Run: ``make eco FLOW_VARIANT=fp16 NUM_CORES=8`` at commit 9ad7075 with that clock rule, on fp16's final database
+(flow commit 2b6ed4b). The stage took 17 minutes and the final report and GDS 12 more. It moved two leaf buffers
+to their registers, gave two groups of register clock pins a new buffer (one on clknet_3_6_0_clock_tap_link_37 at
+the same depth, one on clock_tap_link_38 with one buffer less), resized the two write-data registers, the
+antenna gate and 9 cells of the select chain, added the scan_out[4] port buffer and one delay cell, and touched
+44 nets. The detailed route again ended at 0 violations and 0 antenna nets.
+
+Sign-off run: ``signoff run signoff/srio_exerciser.toml -D variant=fp16_eco -j 12 --record``, sign-off
+configuration of commit 9c07551 (no pending row), 30 minutes:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 411 s
+   PASS  gatesim      18 of 18 items passed, 611 s
+   PASS  electrical   28 of 28 items passed, 784 s
+   PASS  slack        57 of 57 items passed, 813 s
+   PASS  clocks       27 of 27 items passed, 1044 s
+   PASS  lvs          10 of 10 items passed, 1737 s
+   PASS  drc          3 of 3 items passed, 1801 s
+   figures: ... setup_slack_ns=0.1056 hold_slack_ns=0.030898 ...
+   SIGNOFF PASS srio_exerciser: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (sign-off)
+     - fp16
+     - fp16_eco
+   * - setup, slow
+     - -0.122 ns, 9 endpoints
+     - +0.106 ns (SRAM 0 A_DOUT[53] to bank_data[0][53])
+   * - hold, fast
+     - -0.009 ns, 1 endpoint
+     - +0.031 ns (a scan hop in the TID table)
+   * - clock-pin slew, typical
+     - 167.4 ps, 15 pins over 150 ps
+     - 138.5 ps, none over
+   * - capacitance, slow
+     - 322.3 fF, 2 pins over 300 fF
+     - 275.8 fF, none over
+   * - port buffers
+     - scan_out[4] without one
+     - none missing
+   * - antenna
+     - 1 net at 225.99
+     - none
+   * - DRC, LVS, gate simulation
+     - pass
+     - pass
+
+The project's own checks on fp16_eco, with that run's parasitics, are in runs/own_checks.rst. Skew in clk_link
+rose from 0.543 to 0.558 ns at slow (limit 0.6 ns), and the latest clk_link pin is now
+u_retry_store.bank_data[0][166] at 2.234 ns, so the margin is 42 ps.
+
+Not done: ``make signoff`` was not run end to end from a clean checkout at this commit. fp16 itself was built
+from commit 2b6ed4b by ``make final``, and the repair and sign-off above are the steps that ``make signoff`` adds.

@@ -181,7 +181,7 @@ with the flow's estimated parasitics, not from sign-off.
      - 0 (router), 3 antenna nets
      - not read
      - third_layout.rst
-   * - fp16_eco
+   * - fp16_eco, full reroute (its database was later replaced)
      - b445ddf
      - GDS; sign-off timing and antenna only
      - +0.03 (repair's extraction); -0.143 in sign-off
@@ -191,5 +191,26 @@ with the flow's estimated parasitics, not from sign-off.
      - 0 (router), 4 antenna nets in sign-off
      - not read
      - third_layout.rst
+
+   * - fp16_inc, incremental repair (development copy of the stage)
+     - 9ad7075 (all but the clock rule)
+     - GDS; sign-off timing and antenna only
+     - +0.06 (repair, before routing); +0.094 in sign-off
+     - 0.0
+     - +0.03 (repair, before routing); +0.031 in sign-off
+     - not read (incremental route of 45 nets)
+     - 0 (router), 0 antenna nets
+     - 2,181,756 (cells and SRAMs)
+     - routed_repair.rst
+   * - fp16_eco, incremental repair
+     - 9ad7075
+     - GDS; full sign-off, SIGNOFF PASS
+     - +0.19 (flow's final report); +0.106 in sign-off
+     - 0.0
+     - +0.031 in sign-off
+     - not read (incremental route of 44 nets)
+     - 0 (router); DRC, LVS and antenna pass in sign-off
+     - 2,181,801 (cells and SRAMs)
+     - routed_repair.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).

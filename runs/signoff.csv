@@ -2,16 +2,16 @@ name,figure,value
 srio_exerciser,bench_recovery_cycles,10
 srio_exerciser,bench_rx_gbps,7.995
 srio_exerciser,bench_tx_gbps,7.995
-srio_exerciser,cell_area_um2,1.4361e+06
+srio_exerciser,cell_area_um2,1.43636e+06
 srio_exerciser,core_area_um2,3.92485e+06
 srio_exerciser,die_area_um2,4.16843e+06
 srio_exerciser,excepted_endpoints,3722
 srio_exerciser,exceptions,39
-srio_exerciser,hold_slack_ns,-0.008847
+srio_exerciser,hold_slack_ns,0.030898
 srio_exerciser,max_delays_ns,89.518
 srio_exerciser,period_ns,7.518
-srio_exerciser,power_mw,157.3
-srio_exerciser,setup_slack_ns,-0.122219
+srio_exerciser,power_mw,157.255
+srio_exerciser,setup_slack_ns,0.105598
 srio_exerciser,synth_cells,120769
 srio_exerciser,timed_endpoints,87544
-srio_exerciser,wire_length_um,4.73326e+06
+srio_exerciser,wire_length_um,4.73177e+06

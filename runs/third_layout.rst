@@ -157,3 +157,6 @@ routed repair as it stands does not converge on this block. What is left for it,
 repair that keeps the untouched wires and times with sign-off's own parasitics, as the kit notes describe for a
 metal-only change; larger drive on the select chain behind u_link_tx.compensation_second; a port buffer at each
 scan output in the scan stitch; an antenna diode at the nets that the router's rounds leave.
+
+The variant folder fp16_eco now holds the incremental repair of fp16, which replaced this database and was
+signed off (runs/routed_repair.rst).

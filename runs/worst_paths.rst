@@ -91,3 +91,75 @@ The flow times the functional mode only and leaves scan_en and test_mode free, s
 paths. scan_en reaches the core controller at the north-east corner through the scan enable tree of about 11,500
 pins. In shift mode every register runs on scan_clk, so the register ring's handshake into the core and link
 domains becomes a scan_clk path with a hold check. Both need the shift constraints in the flow's repair.
+
+Worst paths of the signed-off layout
+====================================
+
+Run: ``signoff run signoff/srio_exerciser.toml -D variant=fp16_eco -j 12 --record`` on the repaired third layout
+(runs/routed_repair.rst), sign-off configuration of commit 9c07551. Capture mode gives the same figures as func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - slack (ns)
+     - from
+     - to
+   * - func
+     - slow
+     - setup
+     - +0.106
+     - u_retry_store.u_sram_0 A_DOUT[53]
+     - u_retry_store.bank_data[0][53]
+   * - func
+     - fast
+     - hold
+     - +0.031
+     - u_checker.u_tid_table.seed[10][22]
+     - u_checker.u_tid_table.seed[13][25] (SCD)
+   * - func
+     - fast
+     - removal
+     - +0.395
+     - u_link_reset.u_release.q
+     - u_link_rx.freed_seen[0] (RESET_B)
+   * - func
+     - fast
+     - output hold
+     - +0.164
+     - u_link_tx.retry_count[5]
+     - scan_out[4]
+   * - shift
+     - slow
+     - setup
+     - +2.803
+     - u_core_occ.state[0]
+     - u_core_occ.state[0]
+   * - shift
+     - fast
+     - hold
+     - +0.031
+     - u_checker.u_tid_table.seed[10][22]
+     - u_checker.u_tid_table.seed[13][25] (SCD)
+   * - shift
+     - fast
+     - output hold
+     - +0.058
+     - u_link_tx.retry_count[5]
+     - scan_out[4]
+
+The worst setup path now starts at an SRAM read. The read data crosses from the macro's pin edge through five
+wire buffers to the bank register in the next channel, and the launch clock reaches SRAM 0 through the tap
+clock_tap_link_38, which since the repair also drives the new buffer of five bank registers in the channel above:
+
+.. code-block:: text
+
+     2  151.2321    0.0889    0.5363    1.7947 ^ clock_tap_link_38_cell/X (sg13g2_buf_16)
+     8  178.4152    0.0898    0.1932    1.9879 ^ clkbuf_0_clock_tap_link_38/X (sg13g2_buf_16)
+     2   36.1708    0.0373    0.1452    2.1331 ^ clkbuf_3_5__f_clock_tap_link_38/X (sg13g2_buf_16)
+                    0.0500    0.0038    2.1370 ^ u_retry_store.u_sram_0.u_macro/A_CLK (RM_IHPSG13_1P_256x64_c2_bm_bist)
+     2   17.4278    0.0848    5.4772    7.6142 ^ u_retry_store.u_sram_0.u_macro/A_DOUT[53] (RM_IHPSG13_1P_256x64_c2_bm_bist)
+   ...
+                                        0.1056   slack (MET)
