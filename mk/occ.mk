@@ -24,10 +24,13 @@ OCC_SOURCES := tests/occ/occ_tb.sv tests/occ/occ_bench.sv rtl/sync_2ff.sv rtl/cl
 occ-sim:
 	$(call icarus_run,occ_sim,occ_tb,$(OCC_SOURCES) $(KIT_CELL_MODELS))
 
-# The whole top with the kit's cell and SRAM models. Packages are compiled first.
-XPROP_RTL     := $(sort $(wildcard rtl/*.sv))
-XPROP_SOURCES := $(filter %_pkg.sv,$(XPROP_RTL)) tests/xprop/xprop_tb.sv $(filter-out %_pkg.sv,$(XPROP_RTL))
+# FOUR-STATE RESET SIMULATION
+# Icarus cannot elaborate the RTL, so the check runs on the synthesized netlist of FLOW_VARIANT, where X also
+# passes through the real gates. The routed netlist is avoided by default because its clock tree has no delay in
+# Icarus and the kit's flops then race their own clock buffers.
+XPROP_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 
 .PHONY: xprop-sim
 xprop-sim:
-	$(call icarus_run,xprop_sim,xprop_tb,-DFUNCTIONAL $(XPROP_SOURCES) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS))
+	@test -s $(XPROP_NETLIST) || { echo "xprop_sim: netlist $(XPROP_NETLIST) missing, run make synth FLOW_VARIANT=$(FLOW_VARIANT)"; exit 1; }
+	$(call icarus_run,xprop_sim,xprop_tb,-DFUNCTIONAL tests/xprop/xprop_tb.sv $(XPROP_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS))

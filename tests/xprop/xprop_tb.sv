@@ -52,7 +52,7 @@ module xprop_tb;
       passed++;
     end else begin
       failed++;
-      if (failed <= 20) $display("FAIL at %0.3f ns: %s is %b", $realtime, name, value);
+      if (failed <= 20) $display("FAIL at %0.3f ns: %s unknown (%b)", $realtime, name, value);
     end
   endtask
 
@@ -71,6 +71,7 @@ module xprop_tb;
   always @(posedge clk_ring) begin
     if (watching) begin
       check_known(80'(ring_out_ctrl), "ring_out_ctrl");
+      // Tied low in the synthesized netlist, since the chains are stitched after placement
       check_known(80'(scan_out), "scan_out");
     end
   end
