@@ -299,8 +299,11 @@ sign-off run on fp16_eco (runs/routed_repair.rst, kept aside as build/fp16_eco_p
 own-tm2-spacing own-utilization FLOW_VARIANT=fp16_eco`` and ``make occ-sim model``. The scan shift simulation
 flushed all 8 chains (11,472 flops, no flop error) through the new port buffer on scan_out[4], TopMetal2 spacing
 found no violation, utilization at the floorplan is 51.52%, the controller simulation passed 47,829 checks and
-the Murphi models passed. The four-state reset simulation (``make xprop-sim``) did not compile in Icarus Verilog
-13 on the RTL and is listed as open in the README. Worst of func and capture, which agree:
+the Murphi models passed. The four-state reset simulation (``make xprop-sim``), which did not compile in Icarus
+Verilog 13 on the RTL, now runs on the synthesized netlist: 5,740 checks with no unknown output, and 2,559
+failures with the ring reset left unasserted (``INJECT_FAULT=1``). Run on the routed netlist outside make, it
+found scan_out bits 0, 1, 3, 5 and 6 unknown in func mode, since those chains end on data registers without
+reset. Worst of func and capture, which agree:
 
 .. list-table::
    :header-rows: 1

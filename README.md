@@ -39,6 +39,7 @@ edge.*
 | recovery response | <= 10 link cycles | 10 | bench `test=recovery` |
 | gate simulation | every run on the synthesized and final netlists | 18 of 18 runs pass | sign-off `gatesim`, fp16_eco |
 | controller pulses | two full-rate pulses per capture request, none under half a period | 47,829 checks passed | `make occ-sim` |
+| known control outputs after reset | no unknown | 5,740 checks, none unknown (synthesized netlist) | `make xprop-sim`, fp16_eco |
 | static IR drop | <= 3% per rail | 0.17% (VSS), 0.16% (VDD), ideal supplies on the TopMetal2 pins | sign-off `ir`, fp16_eco |
 | power | reported | 157.3 mW on test=workload at typical | sign-off `power`, fp16_eco |
 | standard cells | about 32,000 planned, 64,000 ceiling | 120,769 cells in the synthesized netlist, about 56,500 logic cells without synthesis buffers | sign-off `size` (passed) |
@@ -66,7 +67,8 @@ Closed:
   setup, hold, clock-slew, capacitance, port-buffer and antenna items that the full route had left
   (runs/routed_repair.rst).
 - The project's own checks on fp16_eco: skew, insertion, PHY pin timing, scan shift, TopMetal2 spacing,
-  utilization, the controller simulation and the Murphi models pass (runs/own_checks.rst).
+  utilization, the controller simulation, the four-state reset simulation and the Murphi models pass
+  (runs/own_checks.rst).
 - A clean checkout of commit 2f3604b rebuilt the design to GDS with `make final NUM_CORES=4` (variant `base`),
   without the project's build folder.
 - RTL freeze, declared at commit 37fe9fe (the last change to rtl/). Coverage runs in CI (`make ci`).
@@ -76,9 +78,12 @@ Open:
   `make final` at commit 2b6ed4b (flow inputs unchanged since), `make eco`, `signoff run` and the own checks. The
   signed-off layout needs `FLOW_VARIANT=fp16 NUM_CORES=8`, since the flow repeats exactly only at one thread
   count.
-- The four-state reset simulation (`make xprop-sim`) does not compile: Icarus Verilog 13 rejects a variable
-  part-select in rtl/pcs_rx.sv and stops on an internal assertion in rtl/link_tx.sv. It has never run, so
-  `make signoff`'s own-check step fails on it.
+- The four-state reset simulation (`make xprop-sim`) runs on the synthesized netlist, since Icarus Verilog 13
+  cannot elaborate the RTL (a variable part-select in rtl/pcs_rx.sv, an internal assertion at rtl/link_tx.sv). On
+  fp16_eco it passes (5,740 checks, no unknown output) and fails as it should when the ring reset is never
+  asserted. In that netlist scan_out is still tied low, so its check there cannot fail. A run on the routed
+  netlist (not a make target) left scan_out bits 0, 1, 3, 5 and 6 unknown in func mode, because those chains end
+  on data registers without reset; scan_out is then unknown outside shift until the chain is flushed.
 - Clock skew in clk_link is 0.558 ns at slow (limit 0.6 ns), 42 ps of margin.
 - Two mutants survive (the core controller's scan select, which only the scan shift simulation can see, and a ring
   synchronizer reset whose only effect is one cycle less latency); three control mutants survive as well.
