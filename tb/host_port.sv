@@ -19,6 +19,9 @@ module host_port
 
   int      in_gap_percent = 0;
   int      out_ready_percent = 100;
+  int      out_ready_run = 0;       // above 0, ready alternates between runs of this many cycles high and low
+  longint  cycle = 0;
+  longint  words_taken = 0;
   record_t records [$];
   logic [63:0] partial [$];
   bit      held_valid = 0;
@@ -74,6 +77,8 @@ module host_port
 
   // HOST OUT
   always @(posedge clk) begin
+    bit ready;
+
     if (!core_reset_n) begin
       reset_cycles++;
       // From a random start the clock controller passes its first edge up to five cycles late, and a reset
@@ -87,6 +92,7 @@ module host_port
       reset_cycles = 0;
       powered_up = 1;
       if (host_out_valid && host_out_ready) begin
+        words_taken++;
         partial.push_back(host_out_data);
         check(host_out_last == (partial.size() == 4), $sformatf("host: last is %0d on word %0d of a record",
                                                                  host_out_last, partial.size() - 1));
@@ -102,7 +108,12 @@ module host_port
       held_valid = host_out_valid && !host_out_ready;
       held_word = {host_out_last, host_out_data};
     end
-    host_out_ready <= #1 ($urandom_range(0, 99) < out_ready_percent);
+    cycle++;
+    ready = ($urandom_range(0, 99) < out_ready_percent);
+    if (out_ready_run > 0) begin
+      ready = ((cycle / out_ready_run) % 2 == 0);
+    end
+    host_out_ready <= #1 ready;
   end
 
 endmodule

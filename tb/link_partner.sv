@@ -60,6 +60,8 @@ module link_partner
   bit         hold_restarts = 0;          // keep restart-from-retry back until the far end is reset
   bit         acks_before_response = 0;   // at a link-request, send the acknowledgements still held first
   bit         exerciser_framing = 1;      // far end starts packets in column 1 and ends each with end-of-packet
+  bit         idle_commas_only = 0;       // every idle column ||K||
+  bit         idle_without_commas = 0;    // ||R|| in place of ||K||, ||A|| as usual
 
   // STATE
   longint cycle = 0;
@@ -841,12 +843,17 @@ module link_partner
   function automatic void idle_column(output logic [31:0] data, output logic [3:0] k);
     logic [7:0] character;
 
-    if (idle_since_a >= next_a_gap) begin
+    if (idle_commas_only) begin
+      character = CHAR_K;
+    end else if (idle_since_a >= next_a_gap) begin
       character = CHAR_A;
       idle_since_a = 0;
       next_a_gap = 16 + $urandom_range(0, 15);
     end else begin
       character = $urandom_range(0, 1) ? CHAR_K : CHAR_R;
+      if (idle_without_commas) begin
+        character = CHAR_R;
+      end
       idle_since_a++;
     end
     data = {4{character}};

@@ -21,6 +21,7 @@ module partner_pcs
   longint cycle = 0;
   longint mark_pin_cycle = -1;
   int     lane_delay [4] = '{0, 0, 0, 0};
+  int     lane_invalid [4] = '{0, 0, 0, 0};   // characters still to be sent invalid in one lane
 
   logic [99:0] history [4];
   logic        tx_disparity [4];
@@ -63,7 +64,14 @@ module partner_pcs
       for (int c = 0; c < 2; c++) begin
         logic [9:0] code;
 
-        code = encode(tx_data[63 - 32*c - 8*l -: 8], tx_k[7 - 4*c - l], tx_disparity[l]);
+        if (lane_invalid[l] > 0) begin
+          // A balanced group outside the code table at either disparity. It forms no comma with its neighbours,
+          // so a run of them keeps the lane's bit offset and disparity.
+          code = tx_disparity[l] ? 10'b110000_1110 : 10'b001111_0001;
+          lane_invalid[l]--;
+        end else begin
+          code = encode(tx_data[63 - 32*c - 8*l -: 8], tx_k[7 - 4*c - l], tx_disparity[l]);
+        end
         if (tx_corrupt[7 - 4*c - l]) begin
           code = INVALID_CODE;
         end

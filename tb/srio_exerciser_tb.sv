@@ -1,4 +1,5 @@
 module srio_exerciser_tb;
+  import code_8b10b_pkg::*;
   import srio_model_pkg::*;
   import exerciser_model_pkg::*;
   import partner_pkg::*;
@@ -153,6 +154,51 @@ module srio_exerciser_tb;
     end
     while (u_host.records.size() > 0) begin
       u_scoreboard.take_record(u_host.records.pop_front());
+    end
+  end
+
+  // LINK START
+  // Every link reset in functional mode must start link initialization from the same state, so the first
+  // status symbol comes as many link cycles after phy_tx_data leaves zero as it did after power-up.
+  int link_start_status = -1;      // at power-up
+  int link_start_cycles = -1;      // since phy_tx_data left zero
+  bit link_start_armed = 1'b0;
+  int link_starts = 0;
+
+  function automatic bit status_column(input logic [9:0] field);
+    logic negative = 1'b0;
+    logic positive = 1'b1;
+    logic [9:0] code;
+
+    code = from_wire(field);
+    return code == encode(CHAR_SC, 1'b1, negative) || code == encode(CHAR_SC, 1'b1, positive);
+  endfunction
+
+  always @(posedge rst_link_n) begin
+    link_start_armed = !test_mode;
+    link_start_cycles = -1;
+  end
+
+  always @(posedge clk_link) begin
+    if (!rst_link_n || test_mode) begin
+      link_start_armed = 1'b0;
+    end else if (link_start_armed) begin
+      if (link_start_cycles >= 0 || phy_tx_data != '0) begin
+        link_start_cycles++;
+      end
+      if (link_start_cycles >= 0 && status_column(phy_tx_data[9:0])) begin
+        link_start_armed = 1'b0;
+        link_starts++;
+        if (link_start_status < 0) begin
+          link_start_status = link_start_cycles;
+        end
+        check(link_start_cycles == link_start_status,
+              $sformatf("link start: first status symbol %0d link cycles after phy_tx_data left zero, %0d after power-up",
+                        link_start_cycles, link_start_status));
+      end else if (link_start_cycles > 64) begin
+        link_start_armed = 1'b0;
+        fail("link start: no status symbol within 64 link cycles after phy_tx_data left zero");
+      end
     end
   end
 
@@ -852,6 +898,8 @@ module srio_exerciser_tb;
     partner_entry entry;
     int           refusals_seen;
     int           injected [3];
+    int           link_requests;
+    int           wait_count;
 
     foreach (kinds[k]) begin
       script.push_back(send_descriptor(FTYPE_NWRITE, TTYPE_NWRITE, PARTNER_ID, 128, 32'h00C0_0000 + 32'(k * 4096),
@@ -908,6 +956,33 @@ module srio_exerciser_tb;
     wait_done(100);
     u_ring.snapshot();
     expect_status(15, 16'h03E0, 16'h03E0, "LINK_RX_STATUS3 lane sync and alignment after the slip");
+
+    // Error count of a lane that regains sync
+    // A run of invalid characters takes lane 3 out of sync, and eight cycles of ||K|| bring it back. The count
+    // starts empty then, so one more invalid character soon after must not drop it again. The partner
+    // withholds commas from then on, so a lane out of sync could not return and the link would stay down.
+    link_requests = u_partner.link_requests_received;
+    link_cycles(1);
+    u_partner.u_pcs.lane_invalid[3] = 16;
+    link_cycles(8);
+    u_partner.idle_commas_only = 1;
+    link_cycles(8);
+    u_partner.idle_commas_only = 0;
+    u_partner.idle_without_commas = 1;
+    link_cycles(4);
+    u_partner.u_pcs.lane_invalid[3] = 1;
+    wait_count = 0;
+    while (u_partner.link_requests_received == link_requests && wait_count < 3000) begin
+      link_cycles(1);
+      wait_count++;
+    end
+    note($sformatf("errors: link-request %0d link cycles after the invalid character", wait_count));
+    check(u_partner.link_requests_received > link_requests,
+          "errors: no link-request with commas withheld after lane 3 regained sync and saw one invalid character");
+    u_partner.idle_without_commas = 0;
+    link_cycles(3000);
+    u_ring.snapshot();
+    expect_status(15, 16'h03E0, 16'h03E0, "LINK_RX_STATUS3 lane sync and alignment after the invalid run");
   endtask
 
   // CAPTURE AND HOST ACCESSES
@@ -920,6 +995,8 @@ module srio_exerciser_tb;
     int           writes = 70;
     int           wait_count;
     int           retries;
+    longint       first_word;
+    longint       drain_start;
 
     u_host.out_ready_percent = 0;
     configure(5'h1E);
@@ -950,6 +1027,25 @@ module srio_exerciser_tb;
 
     wait_done(100);
     u_scoreboard.store_full(64);
+
+    // Drain rate under back-pressure
+    // The host is ready half the time in runs of three cycles. Words that come while it waits are held for
+    // it, so it still takes a record every eight cycles, the drain's own rate.
+    u_host.out_ready_run = 3;
+    first_word = u_host.words_taken;
+    while (u_host.words_taken == first_word) begin
+      @(posedge clk_core);
+    end
+    drain_start = u_host.cycle;
+    while (u_host.words_taken < first_word + 129 && u_host.cycle < drain_start + 2000) begin
+      @(posedge clk_core);
+    end
+    note($sformatf("capture: 32 records drained in %0d clk_core cycles", u_host.cycle - drain_start));
+    check(u_host.cycle - drain_start <= 32 * 8 + 8,
+          $sformatf("capture: 32 records took %0d clk_core cycles with the host ready in runs of three, not 256",
+                    u_host.cycle - drain_start));
+    u_host.out_ready_run = 0;
+
     u_host.out_ready_percent = 35;
     wait_count = 0;
     while (u_scoreboard.expected_records.size() > 0 && wait_count < 400) begin
@@ -1037,6 +1133,7 @@ module srio_exerciser_tb;
     bit           kinds [$][3];
     int           matched;
     int           partner_before;
+    int           starts;
     logic [15:0]  data;
 
     kinds = '{'{1, 0, 0}, '{0, 1, 0}, '{0, 0, 1}, '{1, 1, 1}, '{1, 1, 0}, '{1, 0, 0}, '{0, 1, 0}, '{0, 1, 1},
@@ -1130,6 +1227,22 @@ module srio_exerciser_tb;
     expect_status(11, 16'h0020, 16'h0020, "LINK_TX_STATUS3 link up after the resets");
     expect_status(15, 16'h0200, 16'h0200, "LINK_RX_STATUS3 lanes aligned after the resets");
     expect_status(2, 16'h0100, 16'h0000, "ENGINE_STATUS2 stopped after run went to 0");
+
+    // Link reset with the port disabled
+    // With port_enable at 0 a status symbol falls due and is never sent. The reset must drop it, which
+    // LINK START checks, and the value sent again after the reset keeps the link down until it is enabled.
+    u_ring.write(REG_LINK_CONTROL, 16'h0000);
+    link_cycles(200);
+    starts = link_starts;
+    pulse_reset(0, 1, 0, 320.0);
+    link_cycles(100);
+    check(link_starts == starts + 1, "resets: no status symbol after the link reset with the port disabled");
+    note($sformatf("resets: %0d link starts, first status symbol %0d link cycles after phy_tx_data left zero",
+                   link_starts, link_start_status));
+    link_cycles(400);
+    check(!u_partner.link_up, "resets: the link came up with port_enable sent again as 0");
+    u_ring.write(REG_LINK_CONTROL, 16'h0001);
+    wait_link_up();
 
     shift_mode();
   endtask
