@@ -13,7 +13,9 @@ flow variant `fp16_eco`, the routed repair of the third layout. The layout `fp16
 from the repair stage. The repair (`make eco FLOW_VARIANT=fp16 NUM_CORES=8`, commit 9ad7075) sized 12 cells,
 moved or added 4 clock buffers, added a port buffer and a delay cell, and rerouted only the 44 nets it touched
 (runs/routed_repair.rst). The sign-off run used the configuration of commit 9c07551 with `--record`
-(runs/signoff.csv). The figures below come from that run and from the project's own checks on `fp16_eco`.
+(runs/signoff.csv). The figures below come from that run and from the project's own checks on `fp16_eco`. The
+bench gained checks afterwards (commit 3ab6cf9), so sign-off's bench, coverage, mutants and gatesim checks were
+run again on fp16_eco at that commit, and all four pass.
 
 ![Routed layout of the full design](runs/routed_layout.png)
 
@@ -49,7 +51,7 @@ edge.*
 | DRC (main rules; the kit's extra rules are left out, as at a release of over 10,000 cells) | no violation | none | sign-off `drc`, fp16_eco |
 | LVS | every pin on its net | passed, 494,587 instances and 82,211 nets compared | sign-off `lvs`, fp16_eco |
 | coverage | 90% of lines and branches | 96.9% lines, 95.2% branches | sign-off `coverage` |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | passed, 93.3% and 85% | sign-off `mutants`, fp16_eco run |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | passed, 93.3% and 95% | sign-off `mutants` at commit 3ab6cf9 (`--only bench,coverage,mutants,gatesim`) |
 | scan shift through every chain | all chains flush | 8 of 8 chains, 11,472 flops, no flop error | `make own-scan-sim`, fp16_eco |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 violations | `make own-tm2-spacing`, fp16_eco |
 
@@ -85,8 +87,12 @@ Open:
   netlist (not a make target) left scan_out bits 0, 1, 3, 5 and 6 unknown in func mode, because those chains end
   on data registers without reset; scan_out is then unknown outside shift until the chain is flushed.
 - Clock skew in clk_link is 0.558 ns at slow (limit 0.6 ns), 42 ps of margin.
-- Two mutants survive (the core controller's scan select, which only the scan shift simulation can see, and a ring
-  synchronizer reset whose only effect is one cycle less latency); three control mutants survive as well.
+- Three mutants survive sign-off's draw. Two are over all modules: the core controller's clock-mux select stuck
+  at 0, which only the scan shift simulation can see, and a ring synchronizer stage without reset, whose only
+  effect is one cycle less latency. One is in control logic: u_link_tx.status_due without reset. In the netlist
+  that flop still takes a zero from its held counter at the first clock edge of every reset, so no reset with a
+  running clock shows it. The bench's new link-start check catches an RTL copy in which the flag holds its value
+  through reset, but not sign-off's netlist mutant.
 
 ## Tools
 
