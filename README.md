@@ -93,6 +93,8 @@ Open:
   that flop still takes a zero from its held counter at the first clock edge of every reset, so no reset with a
   running clock shows it. The bench's new link-start check catches an RTL copy in which the flag holds its value
   through reset, but not sign-off's netlist mutant.
+- The capture run's drain check (32 records in at most 264 clk_core cycles with the host ready in runs of three)
+  holds this design's drain rate under back-pressure, which the specification does not state.
 
 ## Tools
 
