@@ -453,8 +453,8 @@ The workload figures count characters other than idle and clock compensation, se
 Sign-off is the installed ``signoff`` command, configured in ``signoff/``. It covers the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in every mode at the slow and fast corners, port budgets, electrical rules, the power grid and IR drop, DRC and LVS. Our own scripts cover the rest:
 
 - the controller simulation (``make occ-sim``),
-- the four-state reset simulation (``make xprop-sim``),
-- the scan shift simulation through every chain (``make scan-sim``),
+- the four-state reset simulation on the synthesized netlist (``make xprop-sim``),
+- the scan shift simulation through every chain on the routed netlist (``make own-scan-sim``),
 - skew and insertion delay, utilization, the floorplan and scan rules, the TopMetal2 spacing rule,
 - the PHY ports against clk_link at its pin with propagated insertion (``make own-phy-timing``),
 - the documents (``make doc-check``).
