@@ -76,10 +76,12 @@ Closed:
 - RTL freeze, declared at commit 37fe9fe (the last change to rtl/). Coverage runs in CI (`make ci`).
 
 Open:
-- `make signoff` has not been run end to end from a clean checkout at this commit. Its steps were run one by one:
-  `make final` at commit 2b6ed4b (flow inputs unchanged since), `make eco`, `signoff run` and the own checks. The
-  signed-off layout needs `FLOW_VARIANT=fp16 NUM_CORES=8`, since the flow repeats exactly only at one thread
-  count.
+- `make signoff` has not been run end to end from a clean checkout. A clean clone of commit 6c066e9 (flow inputs
+  as at this commit) ran `make place` and `make final` with `FLOW_VARIANT=fp16 NUM_CORES=8`, without the project's
+  build folder: its 6_final.odb and 6_final.v are byte-identical to those of the fp16 that was repaired and signed
+  off, as are the databases from the floorplan to the clock tree. The repair, the sign-off run and the own checks
+  were not repeated on that clone. The signed-off layout needs `FLOW_VARIANT=fp16 NUM_CORES=8`, since the flow
+  repeats exactly only at one thread count.
 - The four-state reset simulation (`make xprop-sim`) runs on the synthesized netlist, since Icarus Verilog 13
   cannot elaborate the RTL (a variable part-select in rtl/pcs_rx.sv, an internal assertion at rtl/link_tx.sv). On
   fp16_eco it passes (5,740 checks, no unknown output) and fails as it should when the ring reset is never
