@@ -136,7 +136,7 @@ u_retry_store.bank_data[0][166] at 2.234 ns, so the margin is 42 ps.
 Not done: ``make signoff`` was not run end to end from a clean checkout. fp16 itself was built from commit
 2b6ed4b by ``make final``, and the repair and sign-off above are the steps that ``make signoff`` adds. A clean clone
 of commit 6c066e9, whose flow inputs equal 2b6ed4b's apart from the repair stage, rebuilt fp16 with ``make place``
-and ``make final`` at 8 threads in 2 hours 20 minutes. Its databases from the floorplan to the clock tree, its
+and ``make final`` at 8 threads in about two and a half hours. Its databases from the floorplan to the clock tree, its
 6_final.odb and its 6_final.v have the same MD5 sums as fp16's, and its detailed route reported the same
 violation counts and antenna rounds. Its 5_1_grt.odb differs in bytes while the global-route log is the same
 apart from the paths and the database's checksum. The repair and sign-off were not run on the clone.
