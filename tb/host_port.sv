@@ -28,6 +28,7 @@ module host_port
   logic [64:0] held_word;
   int      reset_cycles = 0;
   bit      powered_up = 0;
+  bit      ignore_out = 0;          // words on host out are not taken, as in shift mode
 
   initial begin
     host_in_data = '0;
@@ -86,6 +87,10 @@ module host_port
       if (reset_cycles > (powered_up ? 3 : 8)) begin
         check(!host_in_ready && !host_out_valid, "host: ready or valid during core reset");
       end
+      partial = {};
+      held_valid = 0;
+    end else if (ignore_out) begin
+      reset_cycles = 0;
       partial = {};
       held_valid = 0;
     end else begin

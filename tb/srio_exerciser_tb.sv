@@ -15,7 +15,7 @@ module srio_exerciser_tb;
   logic clk_core = 1'b0;
   logic clk_link = 1'b0;
   logic clk_ring = 1'b0;
-  logic scan_clk = 1'b0;            // held, no run pulses it
+  logic scan_clk = 1'b0;            // pulsed only in shift mode, at 40 ns
   bit   ring_clock_held = 1'b0;     // clk_ring stays low while test_mode changes
 
   initial begin
@@ -1251,8 +1251,8 @@ module srio_exerciser_tb;
   // The core and link resets are asserted in functional mode and released in shift mode, where the pins act
   // directly. With scan_clk stopped no register may move, although clk_core and clk_link run, so no
   // functional clock passes a controller in shift. The tester's rules for scan_en, test_mode and clk_ring are
-  // kept throughout. What the registers load at scan_clk edges differs between the RTL, which has no chains,
-  // and the netlists, so no run pulses scan_clk.
+  // kept throughout.
+  localparam int SHIFT_PULSES = 2048;   // above the longest chain
   bit shift_watch = 1'b0;
 
   always @(host_in_ready or host_out_valid or phy_tx_data or ring_out_ctrl or ring_out_data) begin
@@ -1264,6 +1264,8 @@ module srio_exerciser_tb;
   end
 
   task automatic shift_mode();
+    int shift_pulses;
+
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     #320;
@@ -1285,6 +1287,36 @@ module srio_exerciser_tb;
     shift_watch = 1'b1;
     #2000;
     shift_watch = 1'b0;
+
+    // Shift pulses
+    // Every domain must take the same scan_clk edges, so the core's host_in_ready and the link's phy_tx_data
+    // leave their reset values together or not at all. What a register loads in shift differs: the RTL
+    // loads its functional input, the synthesized netlist holds its value, and the final netlist shifts its
+    // chain. With scan_in at 1 the chains turn both outputs to 1 within the longest chain. The host port
+    // ignores what the chains put on the host out stream meanwhile.
+    u_host.ignore_out = 1'b1;
+    scan_in = '1;
+    #20;
+    shift_pulses = 0;
+    while (!(host_in_ready && phy_tx_data != '0) && shift_pulses < SHIFT_PULSES) begin
+      scan_clk = 1'b1;
+      #20;
+      scan_clk = 1'b0;
+      #20;
+      shift_pulses++;
+    end
+    check(host_in_ready == (phy_tx_data != '0),
+          $sformatf("shift: after %0d scan_clk pulses host_in_ready is %0d and phy_tx_data %h", shift_pulses,
+                    host_in_ready, phy_tx_data));
+    note($sformatf("shift: %0d scan_clk pulses, host_in_ready %0d", shift_pulses, host_in_ready));
+
+    // Every domain is reset before test_mode falls, because the chains may have left any state
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #200;
+    u_scoreboard.core_reset();
+    u_host.ignore_out = 1'b0;
 
     // Back to functional mode, and a reset of every domain as at power-up
     test_mode = 1'b0;
