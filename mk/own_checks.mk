@@ -64,11 +64,12 @@ CLOCK_TREE_LIMITS := CLOCKS="clk_core clk_link" CONTROLLERS="u_core_occ u_link_o
                      MAX_SKEW_NS=$(OWN_MAX_SKEW_NS) MAX_INSERTION_NS=$(OWN_MAX_INSERTION_NS)
 PHY_PORTS := PHY_CLOCK=clk_link PHY_INPUTS="phy_rx_data*" PHY_OUTPUTS="phy_tx_data*"
 
-.PHONY: own-checks own-clock-tree own-phy-timing own-tm2-spacing own-utilization own-scan-sim own-checks-selftest
+.PHONY: own-checks own-clock-tree own-phy-timing own-tm2-spacing own-antenna-strict own-utilization own-scan-sim \
+  own-checks-selftest
 
 own-checks:
 	@failed=""; \
-	for check in own-clock-tree own-phy-timing own-tm2-spacing own-utilization own-scan-sim; do \
+	for check in own-clock-tree own-phy-timing own-tm2-spacing own-antenna-strict own-utilization own-scan-sim; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks failed:$$failed"; exit 1; fi; \
@@ -93,6 +94,27 @@ own-phy-timing:
 own-tm2-spacing:
 	@echo "== tm2_spacing $(OWN_GDS)"
 	@$(PYTHON_EXE) scripts/tm2_spacing.py $(OWN_GDS)
+
+# ANTENNAS WITHOUT DIODE CREDIT
+# The kit's deck credits every gate on a net with the net's junctions, even where only a higher metal joins the
+# driver to it. A copy edited at run time gives credit only for a diode over 0.16 um2 and fails every gate over a
+# ratio of 200.
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_BUILD     = $(OWN_BUILD)/antenna_strict
+ANTENNA_TOP      ?= srio_exerciser
+
+own-antenna-strict:
+	@mkdir -p $(ANTENNA_BUILD)
+	@echo "== antenna_strict $(OWN_GDS)"
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(ANTENNA_BUILD)/strict.drc
+	@grep -q '"put(.has_diode., 0)"' $(ANTENNA_BUILD)/strict.drc && grep -q 'area(d) > 0.16 ? 0 : area' $(ANTENNA_BUILD)/strict.drc \
+	  || { echo "FAIL the kit's antenna deck did not take the edit"; exit 1; }
+	@rm -f $(ANTENNA_BUILD)/antenna.lyrdb
+	@klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(OWN_GDS) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(ANTENNA_BUILD)/antenna.lyrdb -rd threads=$(OWN_THREADS) > $(ANTENNA_BUILD)/klayout.log 2>&1 \
+	  || { tail -5 $(ANTENNA_BUILD)/klayout.log; echo "FAIL klayout stopped"; exit 1; }
+	@python3 scripts/antenna_report.py $(ANTENNA_BUILD)/antenna.lyrdb
 
 # FLOORPLAN UTILIZATION
 own-utilization:
@@ -129,6 +151,8 @@ own-checks-selftest:
 	@UTILIZATION=53 OUTPUT=$(OWN_SELFTEST)/floorplan_53.odb $(OPENROAD) -exit -no_splash -threads 1 \
 	  tests/cases/own_checks/small_floorplan.tcl > $(OWN_SELFTEST)/floorplan_53.build.log 2>&1
 	@python3 tests/cases/own_checks/break_chains.py $(OWN_CHAINS) $(OWN_SELFTEST)/broken.scan_chains
+	@$(PYTHON_EXE) tests/cases/own_checks/antenna_gate.py $(OWN_SELFTEST)/antenna_bad.gds bad
+	@$(PYTHON_EXE) tests/cases/own_checks/antenna_gate.py $(OWN_SELFTEST)/antenna_good.gds good
 	@failed=0; \
 	$(call expect_failure,$(MAKE) --no-print-directory own-clock-tree OWN_MODES=func CLOCK_TREE_CORNERS=slow_1p08V_125C \
 	  OWN_MAX_SKEW_NS=0 OWN_MAX_INSERTION_NS=0 OWN_BUILD=$(OWN_SELFTEST),clock_tree_limits,FAIL clock_skew_clk_core) \
@@ -145,6 +169,11 @@ own-checks-selftest:
 	  OWN_BUILD=$(OWN_SELFTEST),utilization,FIGURE floorplan_utilization_pct 39) \
 	$(call expect_failure,$(MAKE) --no-print-directory own-scan-sim OWN_CHAINS=$(OWN_SELFTEST)/broken.scan_chains \
 	  OWN_BUILD=$(OWN_SELFTEST),scan_sim,6 passed$(COMMA) 2 failed) \
+	$(call expect_failure,$(MAKE) --no-print-directory own-antenna-strict OWN_GDS=$(OWN_SELFTEST)/antenna_bad.gds \
+	  ANTENNA_TOP=antenna_gate OWN_BUILD=$(OWN_SELFTEST)/bad,antenna_strict,FIGURE antenna_strict_items 7) \
+	if ! $(MAKE) --no-print-directory own-antenna-strict OWN_GDS=$(OWN_SELFTEST)/antenna_good.gds ANTENNA_TOP=antenna_gate \
+	  OWN_BUILD=$(OWN_SELFTEST)/good > $(OWN_SELFTEST)/antenna_good.log 2>&1; then \
+	  echo "selftest: antenna_strict failed a gate with a short net"; failed=1; fi; \
 	if ! $(PYTHON_EXE) scripts/tm2_spacing.py $(OWN_SELFTEST)/legal_tm2_lines.gds > $(OWN_SELFTEST)/tm2_legal.log 2>&1; then \
 	  echo "selftest: tm2_spacing failed lines at the legal limit"; failed=1; fi; \
 	if ! $(MAKE) --no-print-directory own-utilization OWN_FLOORPLAN=$(OWN_SELFTEST)/floorplan_53.odb OWN_BUILD=$(OWN_SELFTEST) \
