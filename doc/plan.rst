@@ -456,6 +456,7 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/``. It co
 - the four-state reset simulation on the synthesized netlist (``make xprop-sim``),
 - the scan shift simulation through every chain on the routed netlist (``make own-scan-sim``),
 - skew and insertion delay, utilization, the floorplan and scan rules, the TopMetal2 spacing rule,
+- antennas in the final GDS with diode credit only for a diode over 0.16 um2 (``make own-antenna-strict``),
 - the PHY ports against clk_link at its pin with propagated insertion (``make own-phy-timing``),
 - the documents (``make doc-check``).
 

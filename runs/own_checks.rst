@@ -347,3 +347,31 @@ reset. Worst of func and capture, which agree:
 All 48 items pass. clk_core skew fell by 31 ps, since the TID-table registers that were its latest pins lost
 their long leaf wire. clk_link skew rose by 15 ps and leaves 42 ps of margin; its latest pin is
 u_retry_store.bank_data[0][166] at 2.234 ns.
+
+Antennas without diode credit
+-----------------------------
+
+Sign-off's antenna check applies the kit's rules, which credit every gate on a net with the junctions that the
+net holds, also where only a higher metal joins the driver to the gate. ``make own-antenna-strict`` runs a copy of
+the kit's antenna deck, edited at run time so that only a diode over 0.16 um2 protects a gate, on the final GDS
+and fails every gate over a ratio of 200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - run
+     - result
+   * - fp16_eco (signed off)
+     - ``make own-antenna-strict FLOW_VARIANT=fp16_eco``, 2 threads, 34 minutes
+     - 0 gates over the limit, 31 rules read, pass
+   * - fp16 (before the routed repair)
+     - the same edited deck run by hand on its 6_final.gds, 2 threads, 34 minutes
+     - 3 gate fingers of one cell over the limit at a Metal2 ratio of 226.0, fail
+   * - self-test, one gate with 120 um2 of Metal1 and none without
+     - part of ``make own-checks-selftest``
+     - 7 items on the bad case (one a metal level), 0 on the good one
+
+The fp16 gate is the one that sign-off's antenna check failed at 225.99, which the repair sized up to buf_8. The
+deck found no other gate on either layout.
+

@@ -14,8 +14,8 @@ from the repair stage. The repair (`make eco FLOW_VARIANT=fp16 NUM_CORES=8`, com
 moved or added 4 clock buffers, added a port buffer and a delay cell, and rerouted only the 44 nets it touched
 (runs/routed_repair.rst). The sign-off run used the configuration of commit 9c07551 with `--record`
 (runs/signoff.csv). The figures below come from that run and from the project's own checks on `fp16_eco`. The
-bench gained checks afterwards (commit 3ab6cf9), so sign-off's bench, coverage, mutants and gatesim checks were
-run again on fp16_eco at that commit, and all four pass.
+bench gained checks afterwards (last at commit 0323c57), so sign-off's bench, coverage, mutants and gatesim checks
+were run again on fp16_eco at that commit, and all four pass.
 
 ![Routed layout of the full design](runs/routed_layout.png)
 
@@ -36,7 +36,7 @@ edge.*
 | port skew | within 500 ps of the mean | 0.269 ns worst (clk_link, slow) | sign-off `clocks`, fp16_eco |
 | PHY ports against clk_link at its pin | slack >= 0 | receive hold +0.212 ns, transmit setup +1.582 ns at slow | `make own-phy-timing`, fp16_eco |
 | electrical rules | none over | none; worst capacitance 275.8 fF (limit 300), every port buffered | sign-off `electrical`, fp16_eco |
-| antenna | ratio <= 200 | no net over | sign-off `antenna`, fp16_eco |
+| antenna | ratio <= 200 | no net over; no gate over with diode credit only for diodes over 0.16 um2 | sign-off `antenna`, and `make own-antenna-strict`, fp16_eco |
 | transmit and receive throughput | >= 7.9 Gb/s each way | 7.995 and 7.995 Gb/s (also at core-to-link FIFO depth 8) | bench `test=workload`, sign-off `bench` |
 | recovery response | <= 10 link cycles | 10 | bench `test=recovery` |
 | gate simulation | every run on the synthesized and final netlists | 18 of 18 runs pass | sign-off `gatesim`, fp16_eco |
@@ -51,7 +51,7 @@ edge.*
 | DRC (main rules; the kit's extra rules are left out, as at a release of over 10,000 cells) | no violation | none | sign-off `drc`, fp16_eco |
 | LVS | every pin on its net | passed, 494,587 instances and 82,211 nets compared | sign-off `lvs`, fp16_eco |
 | coverage | 90% of lines and branches | 96.9% lines, 95.2% branches | sign-off `coverage` |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | passed, 93.3% and 95% | sign-off `mutants` at commit 3ab6cf9 (`--only bench,coverage,mutants,gatesim`) |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | passed, 96.7% (29 of 30, 1 proved equivalent) and 95% (19 of 20) | sign-off `mutants` at commit 0323c57 (`--only bench,coverage,mutants,gatesim --record`), fp16_eco |
 | scan shift through every chain | all chains flush | 8 of 8 chains, 11,472 flops, no flop error | `make own-scan-sim`, fp16_eco |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 violations | `make own-tm2-spacing`, fp16_eco |
 
@@ -69,8 +69,9 @@ Closed:
   setup, hold, clock-slew, capacitance, port-buffer and antenna items that the full route had left
   (runs/routed_repair.rst).
 - The project's own checks on fp16_eco: skew, insertion, PHY pin timing, scan shift, TopMetal2 spacing,
-  utilization, the controller simulation, the four-state reset simulation and the Murphi models pass
-  (runs/own_checks.rst).
+  antennas without diode credit, utilization, the controller simulation, the four-state reset simulation and the
+  Murphi models pass (runs/own_checks.rst). The antenna deck without diode credit flags the one gate of fp16
+  that sign-off's antenna check failed before the repair, and no gate of fp16_eco.
 - A clean checkout of commit 2f3604b rebuilt the design to GDS with `make final NUM_CORES=4` (variant `base`),
   without the project's build folder.
 - RTL freeze, declared at commit 37fe9fe (the last change to rtl/). Coverage runs in CI (`make ci`).
@@ -89,12 +90,18 @@ Open:
   netlist (not a make target) left scan_out bits 0, 1, 3, 5 and 6 unknown in func mode, because those chains end
   on data registers without reset; scan_out is then unknown outside shift until the chain is flushed.
 - Clock skew in clk_link is 0.558 ns at slow (limit 0.6 ns), 42 ps of margin.
-- Three mutants survive sign-off's draw. Two are over all modules: the core controller's clock-mux select stuck
-  at 0, which only the scan shift simulation can see, and a ring synchronizer stage without reset, whose only
-  effect is one cycle less latency. One is in control logic: u_link_tx.status_due without reset. In the netlist
-  that flop still takes a zero from its held counter at the first clock edge of every reset, so no reset with a
-  running clock shows it. The bench's new link-start check catches an RTL copy in which the flag holds its value
-  through reset, but not sign-off's netlist mutant.
+- Two mutants survive sign-off's draw (commit 0323c57). Over all modules, the first stage of the ring's
+  core-reset synchronizer without reset lets the ring resend its defaults to the core one clk_ring cycle (40 ns)
+  earlier after a ring-only reset. The specification gives only upper bounds for that resend (32 clk_ring cycles
+  for a written value, 8 for a snapshot), and both hold, so no check that the specification supports can see it.
+  In control logic, u_link_tx.status_due without reset survives: in the netlist that flop still takes a zero from
+  its held counter at the first clock edge of every reset, so no reset with a running clock shows it. The bench's
+  link-start check catches an RTL copy in which the flag holds its value through reset, but not sign-off's
+  netlist mutant.
+- The resets run's scan_clk check (commit 0323c57), which caught the core controller's clock-mux select stuck at
+  0, needs the core and link outputs to leave their reset values together. It passes on the synthesized netlist
+  only because that netlist's scan flops hold their values in shift, and on the final netlist it stops after 58
+  pulses, before a full flush; the chains themselves are checked by the scan shift simulation.
 - The capture run's drain check (32 records in at most 264 clk_core cycles with the host ready in runs of three)
   holds this design's drain rate under back-pressure, which the specification does not state.
 
@@ -115,7 +122,7 @@ KLayout with its Python module, and for `make model` the Debian package `rumur`.
 | `make occ-sim`, `make xprop-sim` | the controller simulation and the four-state reset simulation |
 | `make synth floorplan place cts grt route final` | the flow stages, each restartable (`FLOW_VARIANT`, `NUM_CORES`) |
 | `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco`, on sign-off's extraction of it |
-| `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, utilization and the scan shift simulation |
+| `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, antennas without diode credit, utilization and the scan shift simulation |
 | `make picture` | the routed layout picture in runs/ |
 
 Results go to `build/`, which the flow creates. `runs/` holds the run table and the records of runs that decided
