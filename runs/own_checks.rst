@@ -369,9 +369,10 @@ and fails every gate over a ratio of 200.
      - the same edited deck run by hand on its 6_final.gds, 2 threads, 34 minutes
      - 3 gate fingers of one cell over the limit at a Metal2 ratio of 226.0, fail
    * - self-test, one gate with 120 um2 of Metal1 and none without
-     - part of ``make own-checks-selftest``
+     - part of ``make own-checks-selftest FLOW_VARIANT=fp16_eco``
      - 7 items on the bad case (one a metal level), 0 on the good one
 
 The fp16 gate is the one that sign-off's antenna check failed at 225.99, which the repair sized up to buf_8. The
-deck found no other gate on either layout.
-
+deck found no other gate on either layout. The whole self-test (``make own-checks-selftest FLOW_VARIANT=fp16_eco
+OWN_SPEF_DIR=build/fp16_eco_parasitics``, 11 minutes) then ran at commit 8d57a9a: every check failed its bad input
+for the reason planted there, and the legal cases of the TopMetal2 spacing, utilization and antenna checks passed.
