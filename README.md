@@ -14,8 +14,9 @@ from the repair stage. The repair (`make eco FLOW_VARIANT=fp16 NUM_CORES=8`, com
 moved or added 4 clock buffers, added a port buffer and a delay cell, and rerouted only the 44 nets it touched
 (runs/routed_repair.rst). The sign-off run used the configuration of commit 9c07551 with `--record`
 (runs/signoff.csv). The figures below come from that run and from the project's own checks on `fp16_eco`. The
-bench gained checks afterwards (last at commit 0323c57), so sign-off's bench, coverage, mutants and gatesim checks
-were run again on fp16_eco at that commit, and all four pass.
+bench gained checks afterwards (last at commit 0323c57). The whole command was run again on fp16_eco at commit
+8d57a9a, with that bench: SIGNOFF PASS, 30 checks passed (record included), 4 not applicable, every recorded
+figure unchanged (runs/release_signoff.rst).
 
 ![Routed layout of the full design](runs/routed_layout.png)
 
@@ -58,8 +59,9 @@ edge.*
 ## Status
 
 Closed:
-- Sign-off: SIGNOFF PASS on fp16_eco, with no pending row. Every check that applies passes, among them slack,
-  clocks, electrical, antenna, drc, lvs, gatesim, mutants, coverage, crossings, equiv, ir and power.
+- Sign-off: SIGNOFF PASS on fp16_eco, with no pending row, last at commit 8d57a9a. Every check that applies
+  passes, among them slack, clocks, electrical, antenna, drc, lvs, gatesim, mutants, coverage, crossings, equiv,
+  ir and power.
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), design review (`doc/design_review.rst`, cases R1 to R15
   and S1 to S13) and the Murphi models of the link protocol (`doc/protocol_model.rst`, `make model`).
 - Every unit of the plan in RTL at full size, with unit benches; the top-level testbench and reference model, nine
