@@ -493,3 +493,7 @@ scan_out[4], a delay cell at the one hold endpoint, and clock leaf buffers moved
 clock pin sits at the end of a wire across an SRAM. Only the 44 nets it touches are routed again. On the result
 (flow variant fp16_eco) the full sign-off run ends in SIGNOFF PASS with setup +0.106 ns and hold +0.031 ns, and
 the skew is 0.512 ns (clk_core) and 0.558 ns (clk_link) at slow (runs/routed_repair.rst).
+
+``make signoff FLOW_VARIANT=fp16 NUM_CORES=8`` from a clean checkout of commit c302d0d rebuilt the same layout,
+byte for byte in its databases and netlists, and ended in SIGNOFF PASS with every project check passing
+(runs/release_signoff.rst).

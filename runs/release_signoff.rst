@@ -24,3 +24,55 @@ copies in signoff/.
 
 Every figure equals the recorded one to the six digits that runs/signoff.csv keeps. The mutant check caught 29 of 30 over all modules (1 more proved
 equivalent) and 19 of 20 in control logic, against 28 and 19 before the new check.
+
+Clean rebuild with make signoff
+-------------------------------
+
+A fresh clone of commit c302d0d, with its own empty build folder, ran the documented command
+``make signoff FLOW_VARIANT=fp16 NUM_CORES=8 SIGNOFF_ARGS="-j 8"``. The flow inputs (rtl/, flow/, constraints/,
+mk/flow.mk) are the same at c302d0d and at this record's commit. The run started at 03:30 and took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - synthesis, floorplan, placement, clock trees, global route
+     - 58 minutes
+   * - detailed route (five antenna rounds)
+     - 1 hour 45 minutes
+   * - fill, final report and GDS
+     - 11 minutes
+   * - routed repair (``make eco``: sign-off's extraction, repair, reroute of the touched nets, GDS)
+     - 33 minutes
+   * - ``signoff run``
+     - 36 minutes
+   * - own checks, controller and four-state reset simulations, Murphi models
+     - 20 minutes
+
+The sign-off run ended as on the main build:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        57 of 57 items passed, 777 s
+   PASS  drc          3 of 3 items passed, 2066 s
+   PASS  lvs          10 of 10 items passed, 2120 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... setup_slack_ns=0.1056 hold_slack_ns=0.030898 timed_endpoints=87544 ...
+   SIGNOFF PASS srio_exerciser: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's checks that ``make signoff`` runs after the command all passed, with the figures of the main build:
+skew 0.512 ns (clk_core) and 0.558 ns (clk_link) and insertion 2.518 and 2.234 ns at slow, PHY receive hold
++0.212 ns and transmit setup +1.582 ns at slow, TopMetal2 spacing 0 violations, utilization 51.52%, all 8 scan
+chains flushed with no flop error, 47,829 controller checks, 5,740 four-state checks, and both Murphi models. The
+whole command took 4 hours 24 minutes (``real 263m34``) and ended with exit status 0. The antenna deck without
+diode credit (``make own-antenna-strict``) is newer than c302d0d and did not run in the clone.
+
+The clone's fp16 6_final.odb and 6_final.v, and its fp16_eco 1_2_yosys.v, 6_final.odb and 6_final.v, have the
+same MD5 sums as those of the main build. The GDS files differ only in the dates of their library and cell
+headers: with those fields zeroed, both pairs hash alike. The layout that the clean rebuild signed off is
+therefore the one that the sign-off at commit 8d57a9a passed with the newer bench.
+
+The clone used the bench of c302d0d, in which the core controller's clock-mux select mutant still survived (28 of
+30 caught over all modules); the newer bench was not run on the clone.

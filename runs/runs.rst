@@ -212,5 +212,15 @@ with the flow's estimated parasitics, not from sign-off.
      - 0 (router); DRC, LVS and antenna pass in sign-off
      - 2,181,801 (cells and SRAMs)
      - routed_repair.rst
+   * - fp16 and fp16_eco again, ``make signoff`` in a clean clone
+     - c302d0d
+     - GDS; full sign-off, SIGNOFF PASS; own checks pass
+     - +0.106 in sign-off
+     - 0.0
+     - +0.031 in sign-off
+     - 0 (as fp16)
+     - 0 (router); DRC, LVS and antenna pass in sign-off
+     - 2,181,801 (cells and SRAMs)
+     - release_signoff.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).

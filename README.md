@@ -74,17 +74,15 @@ Closed:
   antennas without diode credit, utilization, the controller simulation, the four-state reset simulation and the
   Murphi models pass (runs/own_checks.rst). The antenna deck without diode credit flags the one gate of fp16
   that sign-off's antenna check failed before the repair, and no gate of fp16_eco.
-- A clean checkout of commit 2f3604b rebuilt the design to GDS with `make final NUM_CORES=4` (variant `base`),
-  without the project's build folder.
+- `make signoff FLOW_VARIANT=fp16 NUM_CORES=8` from a clean checkout of commit c302d0d, with an empty build folder,
+  rebuilt the design to GDS, repaired it, ran `signoff run` (SIGNOFF PASS, 30 checks passed, 4 not applicable)
+  and the project's checks (all pass) in 4 hours 24 minutes (runs/release_signoff.rst). Its final databases and
+  netlists are byte-identical to those of fp16 and fp16_eco in the main build, and its GDS differs only in header
+  dates. Flow inputs are unchanged since c302d0d. The signed-off layout needs `FLOW_VARIANT=fp16 NUM_CORES=8`,
+  since the flow repeats exactly only at one thread count.
 - RTL freeze, declared at commit 37fe9fe (the last change to rtl/). Coverage runs in CI (`make ci`).
 
 Open:
-- `make signoff` has not been run end to end from a clean checkout. A clean clone of commit 6c066e9 (flow inputs
-  as at this commit) ran `make place` and `make final` with `FLOW_VARIANT=fp16 NUM_CORES=8`, without the project's
-  build folder: its 6_final.odb and 6_final.v are byte-identical to those of the fp16 that was repaired and signed
-  off, as are the databases from the floorplan to the clock tree. The repair, the sign-off run and the own checks
-  were not repeated on that clone. The signed-off layout needs `FLOW_VARIANT=fp16 NUM_CORES=8`, since the flow
-  repeats exactly only at one thread count.
 - The four-state reset simulation (`make xprop-sim`) runs on the synthesized netlist, since Icarus Verilog 13
   cannot elaborate the RTL (a variable part-select in rtl/pcs_rx.sv, an internal assertion at rtl/link_tx.sv). On
   fp16_eco it passes (5,740 checks, no unknown output) and fails as it should when the ring reset is never
