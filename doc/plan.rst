@@ -492,8 +492,13 @@ sizing on the select chain, the two write-data registers and the gate over the a
 scan_out[4], a delay cell at the one hold endpoint, and clock leaf buffers moved or added so that no register
 clock pin sits at the end of a wire across an SRAM. Only the 44 nets it touches are routed again. On the result
 (flow variant fp16_eco) the full sign-off run ends in SIGNOFF PASS with setup +0.106 ns and hold +0.031 ns, and
-the skew is 0.512 ns (clk_core) and 0.558 ns (clk_link) at slow (runs/routed_repair.rst).
+the skew is 0.512 ns (clk_core) and 0.558 ns (clk_link) at slow (runs/routed_repair.rst). Timed with the flow's
+own cell Liberty, which sign-off reads too, instead of the kit's later revision, the skew is 0.507 and 0.556 ns
+(runs/own_checks.rst).
 
 ``make signoff FLOW_VARIANT=fp16 NUM_CORES=8`` from a clean checkout of commit c302d0d rebuilt the same layout,
 byte for byte in its databases and netlists, and ended in SIGNOFF PASS with every project check passing
 (runs/release_signoff.rst).
+
+The hand-off views of fp16_eco are written by ``make handoff`` and described, with what the chip must provide, in
+*SRIO link exerciser: integration notes*.

@@ -21,17 +21,21 @@ OWN_UTILIZATION_MIN  := 51
 OWN_UTILIZATION_MAX  := 55
 
 # CORNERS
+# The standard cells are timed with the flow's own Liberty, which sign-off reads too. The kit's copy under
+# libs.ref is a later revision with other table values. The SRAM views are the kit's, whose capacitance limit
+# is in the library's unit.
+FLOW_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_CELL := RM_IHPSG13_1P_256x64_c2_bm_bist
 
 ROLE_slow_1p08V_125C := slow
 ROLE_typ_1p20V_25C   := typical
 ROLE_fast_1p32V_m40C := fast
-LIBS_slow_1p08V_125C := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+LIBS_slow_1p08V_125C := $(FLOW_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(KIT_LIBS)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
-LIBS_typ_1p20V_25C   := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+LIBS_typ_1p20V_25C   := $(FLOW_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
                         $(KIT_LIBS)/sg13g2_sram/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
-LIBS_fast_1p32V_m40C := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+LIBS_fast_1p32V_m40C := $(FLOW_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(KIT_LIBS)/sg13g2_sram/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
 
 # Without sign-off's extraction the flow's nominal RC is scaled to the sign-off corners, max RC at slow and min RC

@@ -2,12 +2,13 @@
 .PHONY: signoff signoff-run own-signoff picture
 
 # The layout signed off is the routed repair of FLOW_VARIANT's final one (variant FLOW_VARIANT_eco, make eco).
+# Its hand-off views are written first, since sign-off's rebuilt check compares them with the committed ones.
 # SIGNOFF_ARGS passes more options, such as --record or -j.
 SIGNOFF_ARGS ?=
 
 signoff: final
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory signoff-run own-signoff FLOW_VARIANT=$(FLOW_VARIANT)_eco
+	$(MAKE) --no-print-directory handoff signoff-run own-signoff FLOW_VARIANT=$(FLOW_VARIANT)_eco
 
 signoff-run:
 	signoff run signoff/srio_exerciser.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS)

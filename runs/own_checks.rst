@@ -348,6 +348,67 @@ All 48 items pass. clk_core skew fell by 31 ps, since the TID-table registers th
 their long leaf wire. clk_link skew rose by 15 ps and leaves 42 ps of margin; its latest pin is
 u_retry_store.bank_data[0][166] at 2.234 ns.
 
+Cell libraries of the timing checks (fp16_eco)
+----------------------------------------------
+
+The clock-tree and PHY checks above read the kit's standard-cell Liberty under libs.ref, revision 0.1.4. The flow
+and sign-off read the copy in the flow's platform, revision 0.1.3, whose delay tables differ. The checks now read
+the flow's copy, so that they time the cells as sign-off does, and the SRAM views stay the kit's. We ran ``make
+own-clock-tree own-phy-timing FLOW_VARIANT=fp16_eco`` again on sign-off's extraction of fp16_eco (made by ``make
+handoff``). All 48 items pass. Worst of func and capture, which agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - before (slow)
+   * - clk_core skew (ns)
+     - 0.507
+     - 0.309
+     - 0.211
+     - 0.512
+   * - clk_link skew (ns)
+     - 0.556
+     - 0.435
+     - 0.352
+     - 0.558
+   * - clk_core insertion (ns)
+     - 2.490
+     - 1.594
+     - 1.098
+     - 2.518
+   * - clk_link insertion (ns)
+     - 2.208
+     - 1.485
+     - 1.063
+     - 2.234
+   * - PHY receive setup at the pin (ns)
+     - +3.967
+     - +4.382
+     - +4.605
+     - not recorded
+   * - PHY receive hold at the pin (ns)
+     - +0.242
+     - +0.290
+     - +0.337
+     - +0.212
+   * - PHY transmit setup at the pin (ns)
+     - +1.611
+     - +2.623
+     - +3.212
+     - +1.582
+   * - PHY transmit hold at the pin (ns)
+     - +2.601
+     - +1.758
+     - +1.285
+     - not recorded
+
+clk_link keeps 44 ps of skew margin at slow. The later revision had made every figure slightly worse, so the
+earlier results were on the safe side.
+
 Antennas without diode credit
 -----------------------------
 

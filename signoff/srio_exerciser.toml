@@ -82,3 +82,14 @@ scheme = "reset"
 from = ["u_core_reset.u_release.q", "u_link_reset.u_release.q", "u_ring_reset.u_release.q"]
 modes = ["func"]
 reason = "a domain's synchronized reset reaches the other domains only through their far-reset synchronizers"
+
+# HAND-OFF VIEWS
+# The abstract and the functional timing models are committed under views/ and written again by make handoff.
+
+[[rebuilt]]
+committed = "views/srio_exerciser.lef"
+built = "build/handoff/srio_exerciser.lef"
+
+[[rebuilt]]
+committed = "views/srio_exerciser_*.lib"
+built = "build/handoff/srio_exerciser_*.lib"

@@ -1,0 +1,183 @@
+======================================
+SRIO link exerciser: integration notes
+======================================
+
+Design
+======
+
+``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``fp16_eco``, which is the layout ``fp16`` built by ``make final FLOW_VARIANT=fp16 NUM_CORES=8`` from commit 2b6ed4b and repaired on its routed database by ``make eco`` at commit 9ad7075. It is signed off in functional, shift and capture modes at the slow, typical and fast corners. Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
+
+Every figure below names one of these runs on ``fp16_eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - record
+   * - sign-off 9c07551
+     - ``signoff run signoff/srio_exerciser.toml -D variant=fp16_eco --record`` with the sign-off configuration of
+       commit 9c07551
+     - *Incremental routed repair of the third layout*
+   * - sign-off 8d57a9a
+     - the same command without ``--record`` at commit 8d57a9a, figures unchanged
+     - *Sign-off of the head and the clean rebuild*
+   * - own checks
+     - ``make own-clock-tree own-phy-timing`` on sign-off's extraction of fp16_eco with the flow's cell libraries,
+       and ``make own-scan-sim``
+     - *Project checks on the first routed layout*, sections "Cell libraries of the timing checks" and "Repaired
+       third layout"
+
+Hand-off views
+==============
+
+``make handoff FLOW_VARIANT=fp16_eco`` writes the views to ``build/handoff/``. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the modes are func, shift and capture. The abstract and the three timing models are also committed under ``views/`` as generated files (``make handoff-views`` copies them there), and sign-off's rebuilt check compares them with the ones just built.
+
+======================  ==================================  ==================================================================
+view                    file                                how it is made
+======================  ==================================  ==================================================================
+layout                  srio_exerciser.gds                  the flow's 6_final.gds of fp16_eco, with filler cells
+abstract                srio_exerciser.lef                  ``write_abstract_lef -bloat_occupied_layers`` on 6_final.odb, with
+                                                            the keep-out cut out of every layer's obstruction
+netlist                 srio_exerciser.v                    the flow's 6_final.v
+netlist with supplies   srio_exerciser.pg.v                 ``write_verilog -include_pwr_gnd``, every instance kept, for chip LVS
+parasitics              srio_exerciser_<corner>.spef        the sign-off command's own extraction of 6_final.odb, maximum RC at
+                                                            slow, nominal at typical, minimum RC at fast
+timing models           srio_exerciser_<corner>.lib         OpenSTA ``write_timing_model`` in functional mode with propagated
+                                                            clocks and that corner's SPEF
+constraints             srio_exerciser_<mode>_<corner>.sdc  constraints/<mode>.sdc read with propagated clocks and that corner's
+                                                            SPEF, written flat by ``write_sdc``, so no project script is needed
+scan chains             srio_exerciser.scan_chains          written when the chains were stitched after global placement of fp16
+manifest                manifest.txt                        the commit, the layout and the MD5 sum of every file
+======================  ==================================  ==================================================================
+
+The constraints are written per corner because the port delays refer to the clock pin of the register nearest the mean clock arrival at that corner (``-reference_pin``). The chain description has one header line per chain (``chain N domain D scan_in[N] scan_out[N] length L``) followed by the chain's flops in shift order from ``scan_in``.
+
+Outline and keep-out
+====================
+
+The die is 2,141.28 by 1,946.70 um (4.17 mm^2) with its origin at the lower left, and the core lies 30.24 um inside every edge to hold the power ring. The block was built and signed off in R0, and every coordinate here is in that orientation. It is meant to sit with its south edge towards the SerDes quad, its west edge towards the DMA and the register ring, and its north-east corner on the chip's PLL. The east edge has no pins.
+
+The keep-out is the 400 x 400 um square at x 1,741.28 to 2,141.28 and y 1,546.70 to 1,946.70. The block's database holds a placement blockage and routing obstructions on Metal1 to TopMetal2 there, and no cell, wire or strap of the block enters it. The abstract leaves the square free and obstructs every layer from Metal1 to TopMetal2 over the rest of the outline, so the chip places its PLL and loop filter in the square and routes nothing across the block.
+
+Pins
+====
+
+Pins sit at the outline on the routing track grid, 0.30 x 1.00 um on Metal2 on the north and south edges and 1.00 x 0.30 um on Metal3 on the west edge. The abstract gives every pin, and the table gives each group's span.
+
+======================================  =====  ======  ===============================  ==========
+group                                   edge   layer   span (um)                        pitch (um)
+======================================  =====  ======  ===============================  ==========
+phy_tx_data[79:0], phy_rx_data[79:0]    south  Metal2  x 199.68 to 1,121.28             5.76
+clk_link                                south  Metal2  x 660.48, between lanes 1 and 2
+clk_core                                north  Metal2  x 1,711.20, 30 um west of the
+                                                       keep-out
+host out, with host_out_ready           west   Metal3  y 1,070.58 to 1,403.22           5.04
+host in, with host_in_ready             west   Metal3  y 1,408.26 to 1,740.90           5.04
+ring out, clk_ring, ring in, resets     west   Metal3  y 700.98 to 897.54               5.04
+test_mode, scan_en, scan_clk, scan      west   Metal3  y 233.52 to 324.24               5.04
+======================================  =====  ======  ===============================  ==========
+
+The PHY lanes run from lane 0 in the west to lane 3, and each lane puts its 20 transmit bits and then its 20 receive bits side by side. The whole PHY group lies west of the SRAM column, which starts at x 1,326.56. On the west edge the ring group runs from ring_out_data up through ring_out_ctrl, clk_ring, ring_in_data and ring_in_ctrl to rst_core_n, rst_link_n and rst_ring_n, and the test group puts scan_in[i] and scan_out[i] side by side above test_mode, scan_en and scan_clk.
+
+Power
+=====
+
+The block has one supply pair, VDD (1.2 V nominal, 1.08 V at slow and 1.32 V at fast) and VSS. The array supply VDDARRAY! of every SRAM is joined to VDD inside the block.
+
+==========  =============================================  ==========  ===================  ==========
+layer       shapes                                         width (um)  pitch per net (um)   pins
+==========  =============================================  ==========  ===================  ==========
+Metal1      rails along the cell rows                      0.44        7.56                 no
+Metal5      stripes over the SRAMs to their Metal4 pins    2.0         20                   no
+TopMetal1   vertical straps, ring sides east and west      4.0, 10.0   60                   no
+TopMetal2   horizontal straps, ring sides north and south  4.0, 10.0   60                   VDD, VSS
+==========  =============================================  ==========  ===================  ==========
+
+The VDD straps on TopMetal2 start at y 78.24 and the VSS straps at y 48.24, 4 um wide and 60 um apart, so the two nets alternate every 30 um. Every strap runs from x 1.24 to x 2,140.04, except those north of y 1,546.70, which stop at x 1,739.28, 2 um short of the keep-out. The ring is 10 um wide with VDD outside, 1.24 um from the outline, and VSS 5 um inside it.
+
+TopMetal2 is the kit's top metal and the abstract obstructs it over the block, so the chip joins VDD and VSS at the strap ends, on the west edge and on the east edge below the keep-out. Where a chip TopMetal2 line runs beside the ring for over 50 um it must keep 5 um from it, because the ring is wider than 5 um (TM2.bR), which puts such lines at least 3.76 um outside the outline.
+
+The specification's static IR-drop limit of 3% per rail is the block's share, counted from its TopMetal2 pins. The block uses 0.16% on VDD (1.87 mV) and 0.17% on VSS (2.00 mV) with the activity of the sustained workload, 157.3 mW at the typical corner (sign-off 8d57a9a). That analysis put ideal supplies on every TopMetal2 pin shape along its whole length, so the drop of the chip's grid up to and along the straps adds to the block's. The chip's own budget must hold that drop beside the block's 3%.
+
+Clocks
+======
+
+The four clocks are mutually asynchronous, and every crossing between them is inside the block, so the chip needs no phase relation between any two of them.
+
+==========  =======================  ===========================  ========================  =======================  =======================
+clock       pin                      reaches its registers        insertion (ns)            skew (ns)                mean arrival (ns)
+                                     through                      slow / typ / fast         slow / typ / fast        slow / typ / fast
+==========  =======================  ===========================  ========================  =======================  =======================
+clk_core    north, x 1,711.20        core controller beside the   2.490 / 1.594 / 1.098     0.507 / 0.309 / 0.211    2.232 / 1.433 / 0.980
+                                     pin, whose mux is the root
+clk_link    south, x 660.48          link controller north of     2.208 / 1.485 / 1.063     0.556 / 0.435 / 0.352    1.767 / 1.121 / 0.759
+                                     the pin
+clk_ring    west, y 791.70           ring test mux                not measured              not measured             0.856 / 0.540 / 0.361
+scan_clk    west, y 243.60           both controllers and the     not measured              not measured             2.600 / 1.667 / 1.147
+                                     ring test mux                                                                   in shift
+==========  =======================  ===========================  ========================  =======================  =======================
+
+Insertion is the latest arrival at a register or SRAM clock pin, counted from the port with the 5% late derate and the controller included, and skew is the spread of those arrivals (own checks). The limits are 2.7 ns and 0.6 ns, and clk_link keeps 44 ps of skew margin. The mean arrival is sign-off's, in functional mode (sign-off 8d57a9a). Clock-pin slew inside the block is at most 138.5 ps at typical against a limit of 150 ps (sign-off 9c07551).
+
+The PHY budgets are met against the mean arrival (sign-off) and also against clk_link at the block pin (own checks). At the pin the worst slacks over the corners are +3.967 ns receive setup, +0.242 ns receive hold and +1.611 ns transmit setup at slow, and +1.285 ns transmit hold at fast. A SerDes word clock that reaches the block pin late against the SerDes' own reference edge uses the receive hold margin, 0.24 ns at slow, and an early one uses receive setup and transmit hold margin.
+
+The host and ring budgets count from the mean arrival. The DMA's registers must therefore see clk_core about 2.23 ns (slow) after the block's clk_core pin, and the neighbouring ring nodes clk_ring about 0.86 ns after the block's clk_ring pin. Otherwise the chip times these ports with the timing models, which carry the block's own insertion. An early chip clock costs hold first, because the minimum input delays are 0.
+
+Port timing
+===========
+
+Functional and capture budgets are those of *SRIO link exerciser: external interface*, section "Ports". The constraints add the points below.
+
+- Port delays count from the mean clock arrival at the port registers. The PHY ports are also met against clk_link at its pin, as above.
+- The ring ports are timed against scan_clk in capture, since the ring registers run on it there.
+- Outside shift, scan_in[i] and scan_out[i] are budgeted at a quarter of their chain's clock period, 1.88 ns (chains 0 to 3, clk_core), 2.0 ns (4 to 6, clk_link) and 10 ns (7, clk_ring).
+- In shift every port, the resets included, has 0 to 10 ns each way against scan_clk, and scan_en reaches the controllers' synchronizers within 18 ns.
+- Setup uncertainty is 3% of the period and hold uncertainty 50 ps, with derates of 0.95 early and 1.05 late on cell and net delays. Every input, the clock pins included, is driven by sg13g2_buf_4 and every output drives 20 fF.
+
+Every output comes from a flop through a port buffer. The signed-off slack is +0.106 ns setup in functional and capture modes at slow, +0.031 ns hold at fast, and +2.803 ns setup in shift (sign-off 9c07551).
+
+Resets
+======
+
+rst_core_n, rst_link_n and rst_ring_n are asynchronous, active low and released through a two-flop synchronizer in their own domain's clock. Each must be held for at least 320 ns (8 clk_ring cycles) with all clocks running, and they may be asserted and released in any order. The chip needs no synchronizer of its own. In functional mode each pin reaches its logic within 10 ns without a hold check. In test mode the synchronizers are bypassed, the pins are timed against scan_clk in shift and must stay high through a capture. What each reset does at the ports is in *SRIO link exerciser: external interface*, section "Resets". Note that the receiver's expected ackID is cleared only when all three pins are low together, as at power-up.
+
+Test
+====
+
+The test pins are test_mode, scan_en, scan_clk, scan_in[7:0] and scan_out[7:0]. test_mode and scan_en must be held low in mission mode. The eight chains, from the chain description, hold 11,472 flops.
+
+=======  ======  ==========
+chain    domain  length
+=======  ======  ==========
+0 to 3   core    1,410 each
+4        link    1,822
+5, 6     link    1,821 each
+7        ring    368
+=======  ======  ==========
+
+A load through the longest chain takes 1,822 scan_clk cycles, 72.9 us at 25 MHz. A capture request is the falling edge of scan_en in test mode. Each controller then gives exactly two pulses of its functional clock, and the ring domain captures on scan_clk. The chip must therefore keep clk_core and clk_link running at their functional rates from the PLL and the SerDes during capture and whenever scan_en or test_mode changes, and hold clk_ring low while test_mode changes. The tester's rules are in *SRIO link exerciser: external interface*, section "Test mode". The controllers' flops are not scanned.
+
+The shift simulation flushed all 8 chains on the routed netlist with no flop in error (own checks), and ``make occ-sim`` passed 47,829 checks of the controllers' pulses. In functional mode scan_out bits 0, 1, 3, 5 and 6 stay unknown until their chains are flushed, because those chains end on data registers without reset (a four-state run on the routed netlist, own checks). A chip test must not compare them before a load.
+
+SRAMs
+=====
+
+All eight macros are RM_IHPSG13_1P_256x64_c2_bm_bist behind the wrapper ``sram_256x64``. Their BIST inputs are tied inactive, A_DLY is tied high and the bit mask is all ones, so no memory test port reaches the block's pins. The arrays are not in the scan chains. They can be reached only through the block's function (script load on host in, capture drain on host out, replay on the link), for which this project has no test program.
+
+Limits of the views
+===================
+
+- The timing models cover functional mode only. Shift and capture are timed flat, with the netlist, the SPEF and that mode's constraints.
+- The flat constraints keep ``-reference_pin`` on every port delay. A chip timer that cannot read it must use the models.
+- The kit gives the SRAM's fast view at -55 C only, and the fast corner pairs it with the standard cells at -40 C.
+- The GDS holds filler cells but no metal or active density fill, so density is left to the chip's fill. Sign-off's DRC ran the kit's main rules without its extra rules.
+- Each signal pin of the abstract carries the gate area (inputs) or diffusion area (outputs) of the port buffer behind it, taken from the kit's cell abstracts. It carries no partial metal area for the block's wire from the pin to that buffer. The block's wires were checked alone (sign-off 9c07551, and ``make own-antenna-strict`` on the final GDS), and the chip's wire up to the pin was not part of those checks.
+
+Not checked
+===========
+
+- No chip-level run has read these views: no chip placement, LVS, DRC, antenna check or timing with the models.
+- The timing models were not compared with flat timing of the block at the chip's boundary conditions.
+- IR drop was analysed static only, with ideal supplies on the TopMetal2 pins. No dynamic or electromigration check was signed off.
+- No test patterns were generated and no fault coverage was measured.
