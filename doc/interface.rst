@@ -986,7 +986,7 @@ Test mode
      - 0
      - two pulses of clk_core and of clk_link per request, the ring domain by scan_clk
 
-There are eight chains. Chains 0 to 3 hold core flops, 4 to 6 link flops and 7 ring flops. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the hand-off chain description gives each chain's order and length. The reset synchronizers are bypassed in test mode, so the reset pins act directly.
+There are eight chains. Chains 0 to 3 hold core flops, 4 to 6 link flops and 7 ring flops. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the hand-off chain description gives each chain's order and length. The reset synchronizers are bypassed in test mode, so the reset pins act directly. In every mode ``scan_out[i]`` shows the last flop of chain i. Some chains end on a data register without reset, so scan_out has no defined value after reset until a load in shift mode.
 
 Clock controllers
 -----------------
