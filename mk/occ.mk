@@ -25,12 +25,41 @@ occ-sim:
 	$(call icarus_run,occ_sim,occ_tb,$(OCC_SOURCES) $(KIT_CELL_MODELS))
 
 # FOUR-STATE RESET SIMULATION
-# Icarus cannot elaborate the RTL, so the check runs on the synthesized netlist of FLOW_VARIANT, where X also
-# passes through the real gates. The routed netlist is avoided by default because its clock tree has no delay in
-# Icarus and the kit's flops then race their own clock buffers.
-XPROP_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+# Icarus cannot elaborate the RTL, so the check runs on a netlist of FLOW_VARIANT, by default the routed one.
+# Icarus runs the clock tree's buffers in zero time, so a flop's output could reach the next flop ahead of that
+# flop's clock edge. The recipe writes a copy of the kit's cell models that delays every flop and latch output by
+# 100 ps, as the scan shift simulation does.
+# XPROP_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v runs the synthesized netlist instead. Its scan_out is tied low, since
+# the chains are stitched after placement, so the shift phase passes there without testing anything.
+# INJECT_FAULT=1 never asserts the ring reset, and INJECT_SCAN_FAULT=1 shifts unknown bits into the longest chain.
+XPROP_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+XPROP_CHAINS  ?= $(FLOW_RESULTS)/srio_exerciser.scan_chains
+XPROP_CELLS    = $(INFRA_BUILD)/xprop_stdcell_delayed_q.v
+XPROP_DEFINES  = -DFUNCTIONAL -DSCAN_CHAINS=\"$(XPROP_CHAINS)\" $(if $(INJECT_SCAN_FAULT),-DINJECT_SCAN_FAULT)
 
 .PHONY: xprop-sim
 xprop-sim:
-	@test -s $(XPROP_NETLIST) || { echo "xprop_sim: netlist $(XPROP_NETLIST) missing, run make synth FLOW_VARIANT=$(FLOW_VARIANT)"; exit 1; }
-	$(call icarus_run,xprop_sim,xprop_tb,-DFUNCTIONAL tests/xprop/xprop_tb.sv $(XPROP_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS))
+	@test -s $(XPROP_NETLIST) || { echo "xprop_sim: netlist $(XPROP_NETLIST) missing, build FLOW_VARIANT=$(FLOW_VARIANT) first"; exit 1; }
+	@test -s $(XPROP_CHAINS) || { echo "xprop_sim: chain description $(XPROP_CHAINS) missing"; exit 1; }
+	@mkdir -p $(INFRA_BUILD)
+	@awk '/^module /{cell = $$2} cell ~ /^sg13g2_(s?df|dl)/ {sub(/^[ \t]*buf \(Q/, "\tbuf #0.1 (Q")} {print}' \
+	  $(KIT_CELL_DIR)/sg13g2_stdcell.v > $(XPROP_CELLS)
+	@grep -q 'buf #0.1 (Q,' $(XPROP_CELLS) || { echo "xprop_sim: no flop output delayed in $(XPROP_CELLS)"; exit 1; }
+	$(call icarus_run,xprop_sim,xprop_tb,$(XPROP_DEFINES) tests/xprop/xprop_tb.sv $(XPROP_NETLIST) $(KIT_CELL_DIR)/sg13g2_udp.v $(XPROP_CELLS) $(KIT_SRAM_MODELS))
+
+# Each planted fault must fail the run for its own reason
+XPROP_SELFTEST = $(INFRA_BUILD)/xprop_selftest
+
+.PHONY: xprop-sim-selftest
+xprop-sim-selftest:
+	@mkdir -p $(XPROP_SELFTEST)
+	@failed=0; \
+	for case in "INJECT_FAULT host_in_ready unknown" "INJECT_SCAN_FAULT scan_out after the load unknown"; do \
+	  fault=$${case%% *}; reason=$${case#* }; \
+	  if $(MAKE) --no-print-directory xprop-sim $$fault=1 INFRA_BUILD=$(XPROP_SELFTEST)/$$fault \
+	    > $(XPROP_SELFTEST)/$$fault.log 2>&1; then echo "xprop-sim-selftest: $$fault passed"; failed=1; \
+	  elif ! grep -q "$$reason" $(XPROP_SELFTEST)/$$fault.log; then \
+	    echo "xprop-sim-selftest: $$fault failed without '$$reason'"; failed=1; \
+	  else echo "xprop-sim-selftest: $$fault failed as it must"; fi; \
+	done; \
+	exit $$failed
