@@ -158,7 +158,7 @@ chain    domain  length
 
 A load through the longest chain takes 1,822 scan_clk cycles, 72.9 us at 25 MHz. A capture request is the falling edge of scan_en in test mode. Each controller then gives exactly two pulses of its functional clock, and the ring domain captures on scan_clk. The chip must therefore keep clk_core and clk_link running at their functional rates from the PLL and the SerDes during capture and whenever scan_en or test_mode changes, and hold clk_ring low while test_mode changes. The tester's rules are in *SRIO link exerciser: external interface*, section "Test mode". The controllers' flops are not scanned.
 
-The shift simulation flushed all 8 chains on the routed netlist with no flop in error (own checks), and ``make occ-sim`` passed 47,829 checks of the controllers' pulses. In functional mode scan_out bits 0, 1, 3, 5 and 6 stay unknown until their chains are flushed, because those chains end on data registers without reset (a four-state run on the routed netlist, own checks). A chip test must not compare them before a load.
+The shift simulation flushed all 8 chains on the routed netlist with no flop in error (own checks), and ``make occ-sim`` passed 47,829 checks of the controllers' pulses. After reset scan_out bits 0, 1, 3, 5 and 6 stay unknown until their chains are loaded, because those chains end on data registers without reset. The four-state simulation on the routed netlist (``make xprop-sim``) shows this and finds every scan_out bit known after a load. A chip test must not compare scan_out before a load.
 
 SRAMs
 =====

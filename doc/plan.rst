@@ -453,7 +453,7 @@ The workload figures count characters other than idle and clock compensation, se
 Sign-off is the installed ``signoff`` command, configured in ``signoff/``. It covers the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in every mode at the slow and fast corners, port budgets, electrical rules, the power grid and IR drop, DRC and LVS. Our own scripts cover the rest:
 
 - the controller simulation (``make occ-sim``),
-- the four-state reset simulation on the synthesized netlist (``make xprop-sim``),
+- the four-state reset simulation on the routed netlist, with a load of every chain in shift (``make xprop-sim``),
 - the scan shift simulation through every chain on the routed netlist (``make own-scan-sim``),
 - skew and insertion delay, utilization, the floorplan and scan rules, the TopMetal2 spacing rule,
 - antennas in the final GDS with diode credit only for a diode over 0.16 um2 (``make own-antenna-strict``),

@@ -48,7 +48,7 @@ edge.*
 | recovery response | <= 10 link cycles | 10 | bench `test=recovery` |
 | gate simulation | every run on the synthesized and final netlists | 18 of 18 runs pass | sign-off `gatesim`, fp16_eco |
 | controller pulses | two full-rate pulses per capture request, none under half a period | 47,829 checks passed | `make occ-sim` |
-| known control outputs after reset | no unknown | 5,740 checks, none unknown (synthesized netlist) | `make xprop-sim`, fp16_eco |
+| known control outputs after reset | no unknown | 5,740 checks after reset and 17 scan_out checks after a load in shift, none unknown (routed netlist) | `make xprop-sim`, fp16_eco |
 | static IR drop | <= 3% per rail | 0.17% (VSS), 0.16% (VDD), ideal supplies on the TopMetal2 pins | sign-off `ir`, fp16_eco |
 | power | reported | 157.3 mW on test=workload at typical | sign-off `power`, fp16_eco |
 | standard cells | about 32,000 planned, 64,000 ceiling | 120,769 cells in the synthesized netlist, about 56,500 logic cells without synthesis buffers | sign-off `size` (passed) |
@@ -86,15 +86,18 @@ Closed:
   netlists are byte-identical to those of fp16 and fp16_eco in the main build, and its GDS differs only in header
   dates. Flow inputs are unchanged since c302d0d. The signed-off layout needs `FLOW_VARIANT=fp16 NUM_CORES=8`,
   since the flow repeats exactly only at one thread count.
+- The four-state reset simulation (`make xprop-sim`) runs on a netlist, since Icarus Verilog 13 cannot elaborate
+  the RTL (a variable part-select in rtl/pcs_rx.sv, an internal assertion at rtl/link_tx.sv). It now runs on the
+  routed netlist, with a copy of the kit's cell models that delays every flop output by 100 ps, because Icarus
+  runs the clock tree in zero time. On fp16_eco the control outputs are known after reset, and every scan_out bit
+  is known after a load in shift (5,757 checks). Before a load scan_out bits 0, 1, 3, 5 and 6 are unknown, as the
+  specification now states, because those chains end on data registers without reset. `make xprop-sim-selftest`
+  sees a missing ring reset and unknown bits shifted into the longest chain fail.
 - RTL freeze, declared at commit 37fe9fe (the last change to rtl/). Coverage runs in CI (`make ci`).
 
 Open:
-- The four-state reset simulation (`make xprop-sim`) runs on the synthesized netlist, since Icarus Verilog 13
-  cannot elaborate the RTL (a variable part-select in rtl/pcs_rx.sv, an internal assertion at rtl/link_tx.sv). On
-  fp16_eco it passes (5,740 checks, no unknown output) and fails as it should when the ring reset is never
-  asserted. In that netlist scan_out is still tied low, so its check there cannot fail. A run on the routed
-  netlist (not a make target) left scan_out bits 0, 1, 3, 5 and 6 unknown in func mode, because those chains end
-  on data registers without reset; scan_out is then unknown outside shift until the chain is flushed.
+- The four-state reset simulation checks the outputs only after the resets are released, not while they are
+  asserted, and does not simulate the return from test mode.
 - Clock skew in clk_link is 0.556 ns at slow (limit 0.6 ns), 44 ps of margin.
 - No chip-level tool has used the hand-off views: no chip placement, LVS, DRC, antenna check or timing with
   them. The timing models were read back by OpenSTA and the abstract by OpenROAD, but the models were not
@@ -129,7 +132,7 @@ KLayout with its Python module, and for `make model` the Debian package `rumur`.
 | `make signoff FLOW_VARIANT=fp16 NUM_CORES=8` | the full flow to GDS, the routed repair, `signoff run` on the repaired variant and the project's own checks |
 | `make bench`, `make bench RUN=workload`, `make bench-depth8` | the top-level testbench |
 | `make model` | the Murphi models (outside CI) |
-| `make occ-sim`, `make xprop-sim` | the controller simulation and the four-state reset simulation |
+| `make occ-sim`, `make xprop-sim`, `make xprop-sim-selftest` | the controller simulation, the four-state reset simulation and its planted faults |
 | `make synth floorplan place cts grt route final` | the flow stages, each restartable (`FLOW_VARIANT`, `NUM_CORES`) |
 | `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco`, on sign-off's extraction of it |
 | `make handoff FLOW_VARIANT=fp16_eco`, `make handoff-views` | the hand-off views in build/handoff, and the copy of the abstract and timing models in views/ |
