@@ -76,3 +76,33 @@ therefore the one that the sign-off at commit 8d57a9a passed with the newer benc
 
 The clone used the bench of c302d0d, in which the core controller's clock-mux select mutant still survived (28 of
 30 caught over all modules); the newer bench was not run on the clone.
+
+Release run with the hand-off views
+-----------------------------------
+
+``make handoff FLOW_VARIANT=fp16_eco`` now writes the views of the signed-off layout to build/handoff, and the
+abstract and the three functional timing models are committed in views/. Sign-off's ``rebuilt`` check compares
+the committed files with those just built, so the configuration gained two ``[[rebuilt]]`` entries. With the views
+built at commit 8d5bd55 (the manifest names that commit with no local change), we ran the release form of the
+command on the same layout: ``signoff run signoff/srio_exerciser.toml -D variant=fp16_eco --release -j 6 --out
+build/so_release`` (49 minutes, beside the own checks at 2 threads and a clean rebuild at 8).
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  slack        57 of 57 items passed, 925 s
+   PASS  lvs          10 of 10 items passed, 2053 s
+   PASS  gatesim      18 of 18 items passed, 2355 s
+   PASS  drc          3 of 3 items passed, 2639 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 2711 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... setup_slack_ns=0.1056 hold_slack_ns=0.030898 timed_endpoints=87544 ...
+   SIGNOFF PASS srio_exerciser: 31 passed; not applicable: frozen, levels, faults
+
+Every recorded figure is unchanged, and the mutant survivors are the two listed in the README. ``rebuilt`` is
+the one check that moved from not applicable to passed. The views were read back once by hand: OpenROAD read the
+abstract with the kit's technology LEF (357 pins, 14 obstruction shapes), and OpenSTA read the three Liberty
+files without an error. No chip-level tool has used them.

@@ -222,5 +222,15 @@ with the flow's estimated parasitics, not from sign-off.
      - 0 (router); DRC, LVS and antenna pass in sign-off
      - 2,181,801 (cells and SRAMs)
      - release_signoff.rst
+   * - fp16_eco, hand-off views and ``signoff run --release``
+     - 8d5bd55
+     - full sign-off, SIGNOFF PASS (31 passed, rebuilt included)
+     - +0.106 in sign-off
+     - 0.0
+     - +0.031 in sign-off
+     - 0 (as fp16)
+     - 0 (router); DRC, LVS and antenna pass in sign-off
+     - 2,181,801 (cells and SRAMs)
+     - release_signoff.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).

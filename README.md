@@ -16,7 +16,9 @@ moved or added 4 clock buffers, added a port buffer and a delay cell, and rerout
 (runs/signoff.csv). The figures below come from that run and from the project's own checks on `fp16_eco`. The
 bench gained checks afterwards (last at commit 0323c57). The whole command was run again on fp16_eco at commit
 8d57a9a, with that bench: SIGNOFF PASS, 30 checks passed (record included), 4 not applicable, every recorded
-figure unchanged (runs/release_signoff.rst).
+figure unchanged. Its release form (`--release`), with the hand-off views built, passed at commit 8d5bd55: 31
+checks passed (the views' `rebuilt` check included), 3 not applicable, every recorded figure unchanged
+(runs/release_signoff.rst).
 
 The hand-off views of the signed-off layout (GDS, abstract LEF, netlists, SPEF and timing models at three
 corners, the constraints of each mode and the scan chain description) are written by `make handoff
@@ -65,9 +67,15 @@ edge.*
 ## Status
 
 Closed:
-- Sign-off: SIGNOFF PASS on fp16_eco, with no pending row, last at commit 8d57a9a. Every check that applies
-  passes, among them slack, clocks, electrical, antenna, drc, lvs, gatesim, mutants, coverage, crossings, equiv,
-  ir and power.
+- Sign-off: SIGNOFF PASS on fp16_eco, with no pending row, last with `--release` at commit 8d5bd55. Every check
+  that applies passes, among them slack, clocks, electrical, antenna, drc, lvs, gatesim, mutants, coverage,
+  crossings, equiv, ir, power and rebuilt.
+- Hand-off views: `make handoff FLOW_VARIANT=fp16_eco` writes the GDS, an abstract LEF (the keep-out left free,
+  gate and diffusion areas on every signal pin), the netlist with and without supply pins, sign-off's SPEF and a
+  functional timing model at the slow, typical and fast corners, flat constraints of every mode at each corner,
+  the scan chain description and a manifest. The abstract and the timing models are committed in views/ and
+  sign-off's `rebuilt` check found them equal to the ones built at 8d5bd55. The integration notes
+  (`doc/integration.rst`) give the outline, pins, power, clocks, budgets, resets, test and the views' limits.
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), design review (`doc/design_review.rst`, cases R1 to R15
   and S1 to S13) and the Murphi models of the link protocol (`doc/protocol_model.rst`, `make model`).
 - Every unit of the plan in RTL at full size, with unit benches; the top-level testbench and reference model, nine
