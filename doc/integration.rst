@@ -38,7 +38,8 @@ view                    file                                how it is made
 ======================  ==================================  ==================================================================
 layout                  srio_exerciser.gds                  the flow's 6_final.gds of fp16_eco, with filler cells
 abstract                srio_exerciser.lef                  ``write_abstract_lef -bloat_occupied_layers`` on 6_final.odb, with
-                                                            the keep-out cut out of every layer's obstruction
+                                                            the keep-out cut out of every layer's obstruction and
+                                                            antenna areas added to every signal pin
 netlist                 srio_exerciser.v                    the flow's 6_final.v
 netlist with supplies   srio_exerciser.pg.v                 ``write_verilog -include_pwr_gnd``, every instance kept, for chip LVS
 parasitics              srio_exerciser_<corner>.spef        the sign-off command's own extraction of 6_final.odb, maximum RC at
@@ -172,7 +173,7 @@ Limits of the views
 - The flat constraints keep ``-reference_pin`` on every port delay. A chip timer that cannot read it must use the models.
 - The kit gives the SRAM's fast view at -55 C only, and the fast corner pairs it with the standard cells at -40 C.
 - The GDS holds filler cells but no metal or active density fill, so density is left to the chip's fill. Sign-off's DRC ran the kit's main rules without its extra rules.
-- Each signal pin of the abstract carries the gate area (inputs) or diffusion area (outputs) of the port buffer behind it, taken from the kit's cell abstracts. It carries no partial metal area for the block's wire from the pin to that buffer. The block's wires were checked alone (sign-off 9c07551, and ``make own-antenna-strict`` on the final GDS), and the chip's wire up to the pin was not part of those checks.
+- Each signal pin of the abstract carries the metal area of the block's wire behind it on each layer (ANTENNAPARTIALMETALAREA), and the gate area (inputs) or diffusion area (outputs and antenna diodes) of the cells on its net, taken from the kit's cell abstracts. Cut areas are not given. The block's wires were checked alone (sign-off 9c07551, and ``make own-antenna-strict`` on the final GDS), and the chip's wire up to the pin was not part of those checks.
 
 Not checked
 ===========

@@ -34,8 +34,8 @@ set lines [split [read $input] "\n"]
 close $input
 
 # PIN ANTENNA AREAS
-# Each pin gets the gate and diffusion area of the cells on its net, from the kit's cell abstracts, so that the
-# chip's router can check the wire it brings to the pin.
+# Each pin gets the metal of the block's wire behind it and the gate and diffusion area of the cells on its net,
+# from the kit's cell abstracts, so that the chip's router can check the wire it brings to the pin.
 set cell_area {}
 set input [open $::env(CELL_LEF)]
 foreach line [split [read $input] "\n"] {
@@ -47,6 +47,31 @@ foreach line [split [read $input] "\n"] {
   }
 }
 close $input
+
+# Metal of the block's own wire from a pin to its cells, by layer
+proc wire_area {net} {
+  set areas {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $areas
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      if {![dict exists $areas $layer]} {
+        dict set areas $layer 0.0
+      }
+      dict set areas $layer [expr {[dict get $areas $layer] + [$shape getDX] * [$shape getDY] / 1.0e6}]
+    }
+  }
+  return $areas
+}
 
 set pin_area {}
 foreach bterm [$block getBTerms] {
@@ -64,7 +89,7 @@ foreach bterm [$block getBTerms] {
       set diff [expr {$diff + [dict get $cell_area $key DIFF]}]
     }
   }
-  dict set pin_area [$bterm getName] [list $gate $diff]
+  dict set pin_area [$bterm getName] [list $gate $diff [wire_area $net]]
 }
 
 set cut 0
@@ -76,8 +101,11 @@ foreach line $lines {
     set current $pin
   }
   if {[regexp {^\s+USE SIGNAL ;} $line] && [dict exists $pin_area $current]} {
-    lassign [dict get $pin_area $current] gate diff
+    lassign [dict get $pin_area $current] gate diff metal
     puts $output $line
+    dict for {layer area} $metal {
+      puts $output [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $area $layer]
+    }
     if {$diff > 0} {
       puts $output [format "    ANTENNADIFFAREA %.4f ;" $diff]
     }

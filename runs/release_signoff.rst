@@ -106,3 +106,9 @@ Every recorded figure is unchanged, and the mutant survivors are the two listed 
 the one check that moved from not applicable to passed. The views were read back once by hand: OpenROAD read the
 abstract with the kit's technology LEF (357 pins, 14 obstruction shapes), and OpenSTA read the three Liberty
 files without an error. No chip-level tool has used them.
+
+After that run the abstract gained each pin's partial metal area by layer, the metal of the block's wire from the
+pin to its cells. ``make handoff`` was run again on the same layout and ``make handoff-views`` copied the new
+abstract; the timing models came out byte-identical. ``signoff run ... --only rebuilt`` then passed 4 of 4, and
+OpenROAD read the new abstract without a warning. The rest of the release run was not repeated, since no other
+input of it changed.

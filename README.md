@@ -71,7 +71,7 @@ Closed:
   that applies passes, among them slack, clocks, electrical, antenna, drc, lvs, gatesim, mutants, coverage,
   crossings, equiv, ir, power and rebuilt.
 - Hand-off views: `make handoff FLOW_VARIANT=fp16_eco` writes the GDS, an abstract LEF (the keep-out left free,
-  gate and diffusion areas on every signal pin), the netlist with and without supply pins, sign-off's SPEF and a
+  gate, diffusion and partial metal areas on every signal pin), the netlist with and without supply pins, sign-off's SPEF and a
   functional timing model at the slow, typical and fast corners, flat constraints of every mode at each corner,
   the scan chain description and a manifest. The abstract and the timing models are committed in views/ and
   sign-off's `rebuilt` check found them equal to the ones built at 8d5bd55. The integration notes
@@ -109,8 +109,8 @@ Open:
 - Clock skew in clk_link is 0.556 ns at slow (limit 0.6 ns), 44 ps of margin.
 - No chip-level tool has used the hand-off views: no chip placement, LVS, DRC, antenna check or timing with
   them. The timing models were read back by OpenSTA and the abstract by OpenROAD, but the models were not
-  compared with flat timing of the block. The abstract gives each pin's gate or diffusion area, but no partial
-  metal area for the wire inside the block.
+  compared with flat timing of the block. The abstract gives each pin's gate, diffusion and partial metal areas,
+  but no cut areas.
 - Two mutants survive sign-off's draw (commit 0323c57). Over all modules, the first stage of the ring's
   core-reset synchronizer without reset lets the ring resend its defaults to the core one clk_ring cycle (40 ns)
   earlier after a ring-only reset. The specification gives only upper bounds for that resend (32 clk_ring cycles
