@@ -437,3 +437,41 @@ The fp16 gate is the one that sign-off's antenna check failed at 225.99, which t
 deck found no other gate on either layout. The whole self-test (``make own-checks-selftest FLOW_VARIANT=fp16_eco
 OWN_SPEF_DIR=build/fp16_eco_parasitics``, 11 minutes) then ran at commit 8d57a9a: every check failed its bad input
 for the reason planted there, and the legal cases of the TopMetal2 spacing, utilization and antenna checks passed.
+
+Whole project check at commit 760ef46 (fp16_eco)
+------------------------------------------------
+
+We ran ``make own-signoff FLOW_VARIANT=fp16_eco`` with sign-off's extraction of fp16_eco, with the files of commit
+760ef46: the cell libraries of the flow in the timing checks, and the four-state simulation on the routed netlist
+with a load of every chain in shift. Every part passed (exit status 0, about 75 minutes at 2 threads beside a
+sign-off run and a clean rebuild):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock trees, func and capture, three corners
+     - 24 items pass, figures as in the section on cell libraries
+   * - PHY ports at the clock pin
+     - 24 items pass, figures as in the section on cell libraries
+   * - TopMetal2 spacing
+     - 0 violations
+   * - antennas without diode credit
+     - 0 gates over the limit
+   * - utilization at the floorplan
+     - 51.52%
+   * - scan shift simulation
+     - 8 of 8 chains, 11,472 flops, no flop error
+   * - controller simulation
+     - 47,829 checks pass
+   * - four-state reset simulation, routed netlist
+     - 5,740 checks after reset and 17 scan_out checks after 1,838 shift pulses, none unknown; before the load
+       scan_out was ``1xx0x0xx``
+   * - Murphi models
+     - link_messages 465,801 states, tx_pipeline 1,436,720 states, no error
+
+``make own-checks-selftest`` then ran at commit 3e3b247 and every check failed its bad input as planted, the
+timing checks now reading the flow's libraries, and ``make xprop-sim-selftest`` saw both planted faults of the
+four-state simulation fail (a ring reset never asserted: host_in_ready unknown, and unknown bits shifted into
+chain 4: scan_out unknown after the load).
