@@ -170,6 +170,18 @@ Limits of the views
 ===================
 
 - The timing models cover functional mode only. Shift and capture are timed flat, with the netlist, the SPEF and that mode's constraints.
+- The models are optimistic against flat timing. We timed the PHY ports once by hand in OpenSTA with the committed models (clk_link at the pin, propagated, the specification's PHY budgets, 20 fF loads) and compared the worst slacks with the flat figures of the own checks:
+
+  ===============================  =============  =============  =============  =============
+  PHY slack (ns)                   model, slow    flat, slow     model, fast    flat, fast
+  ===============================  =============  =============  =============  =============
+  receive setup                    +4.16          +3.967         +4.69          +4.605
+  receive hold                     +0.40          +0.242         +0.40          +0.337
+  transmit setup                   +1.66          +1.611         +3.24          +3.212
+  transmit hold                    +2.81          +2.601         +1.37          +1.285
+  ===============================  =============  =============  =============  =============
+
+  The models hold no on-chip variation: flat timing at slow with the 5% early and late derates set to 1 gives +4.159 ns receive setup and +0.396 ns receive hold, as the models do, and +1.751 and +2.719 ns on the transmit side. The models therefore overstate the slack by up to 0.21 ns. Receive hold, the smallest margin, must be signed off flat or with 0.2 ns of extra hold margin on the models.
 - The flat constraints keep ``-reference_pin`` on every port delay. A chip timer that cannot read it must use the models.
 - The kit gives the SRAM's fast view at -55 C only, and the fast corner pairs it with the standard cells at -40 C.
 - The GDS holds filler cells but no metal or active density fill, so density is left to the chip's fill. Sign-off's DRC ran the kit's main rules without its extra rules.
@@ -179,6 +191,6 @@ Not checked
 ===========
 
 - No chip-level run has read these views: no chip placement, LVS, DRC, antenna check or timing with the models.
-- The timing models were not compared with flat timing of the block at the chip's boundary conditions.
+- The timing models were compared with flat timing only at the PHY ports, with the specification's budgets, and not at the host or ring ports or at the chip's own boundary conditions.
 - IR drop was analysed static only, with ideal supplies on the TopMetal2 pins. No dynamic or electromigration check was signed off.
 - No test patterns were generated and no fault coverage was measured.

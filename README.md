@@ -108,8 +108,9 @@ Open:
   asserted, and does not simulate the return from test mode.
 - Clock skew in clk_link is 0.556 ns at slow (limit 0.6 ns), 44 ps of margin.
 - No chip-level tool has used the hand-off views: no chip placement, LVS, DRC, antenna check or timing with
-  them. The timing models were read back by OpenSTA and the abstract by OpenROAD, but the models were not
-  compared with flat timing of the block. The abstract gives each pin's gate, diffusion and partial metal areas,
+  them. The timing models were read back by OpenSTA and the abstract by OpenROAD. Timed by hand at the PHY ports,
+  the models overstate the slack by up to 0.21 ns against flat timing (receive hold +0.40 against +0.242 ns at
+  slow), so the integration notes ask for flat timing or 0.2 ns of extra hold margin there. The abstract gives each pin's gate, diffusion and partial metal areas,
   but no cut areas.
 - Two mutants survive sign-off's draw (commit 0323c57). Over all modules, the first stage of the ring's
   core-reset synchronizer without reset lets the ring resend its defaults to the core one clk_ring cycle (40 ns)
