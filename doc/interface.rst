@@ -707,7 +707,7 @@ The capture store holds 64 records of four words in a circular buffer, and the h
 
 A bad end is a packet that the receiver did not accept and had already begun to pass on. How many such packets reach the checker depends on timing, so their records are not predictable. The cycle counter is cleared by a core reset.
 
-A word is taken at a rising edge of ``clk_core`` at which ``host_out_valid`` and ``host_out_ready`` are both 1. ``host_out_valid`` is a register and is 0 while the core is in reset. Data and last hold while valid is 1 and ready is 0. Valid may fall between any two words, also inside a record. ``host_out_last`` marks word 3 of every record. The drain gives at most one word every two clk_core cycles on average, so a record takes eight cycles.
+A word is taken at a rising edge of ``clk_core`` at which ``host_out_valid`` and ``host_out_ready`` are both 1. ``host_out_valid`` is a register and is 0 while the core is in reset. Data and last hold while valid is 1 and ready is 0. They have no reset value and carry no meaning while valid is 0. Valid may fall between any two words, also inside a record. ``host_out_last`` marks word 3 of every record. The drain gives at most one word every two clk_core cycles on average, so a record takes eight cycles.
 
 A record is written only when four words are free in the store, otherwise it is dropped and counted in CHECKER_STATUS3[7:0]. The room is decided when the packet's first word reaches the store, so a packet that starts while the store is full loses its record even if the drain frees room before the packet ends. A record becomes visible to the drain only when all four words are written. With the drain stalled, the first 64 captured packets are kept and every later one is counted as dropped.
 

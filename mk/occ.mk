@@ -31,11 +31,13 @@ occ-sim:
 # 100 ps, as the scan shift simulation does.
 # XPROP_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v runs the synthesized netlist instead. Its scan_out is tied low, since
 # the chains are stitched after placement, so the shift phase passes there without testing anything.
-# INJECT_FAULT=1 never asserts the ring reset, and INJECT_SCAN_FAULT=1 shifts unknown bits into the longest chain.
+# INJECT_FAULT=1 never asserts the ring reset, INJECT_SCAN_FAULT=1 shifts unknown bits into the longest chain, and
+# INJECT_RESET_FAULT=1 holds the link domain reset inside the block released through the link reset alone.
 XPROP_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 XPROP_CHAINS  ?= $(FLOW_RESULTS)/srio_exerciser.scan_chains
 XPROP_CELLS    = $(INFRA_BUILD)/xprop_stdcell_delayed_q.v
-XPROP_DEFINES  = -DFUNCTIONAL -DSCAN_CHAINS=\"$(XPROP_CHAINS)\" $(if $(INJECT_SCAN_FAULT),-DINJECT_SCAN_FAULT)
+XPROP_DEFINES  = -DFUNCTIONAL -DSCAN_CHAINS=\"$(XPROP_CHAINS)\" $(if $(INJECT_SCAN_FAULT),-DINJECT_SCAN_FAULT) \
+                 $(if $(INJECT_RESET_FAULT),-DINJECT_RESET_FAULT)
 
 .PHONY: xprop-sim
 xprop-sim:
@@ -54,7 +56,8 @@ XPROP_SELFTEST = $(INFRA_BUILD)/xprop_selftest
 xprop-sim-selftest:
 	@mkdir -p $(XPROP_SELFTEST)
 	@failed=0; \
-	for case in "INJECT_FAULT host_in_ready unknown" "INJECT_SCAN_FAULT scan_out after the load unknown"; do \
+	for case in "INJECT_FAULT host_in_ready unknown" "INJECT_SCAN_FAULT scan_out after the load unknown" \
+	  "INJECT_RESET_FAULT phy_tx_data in link reset not zero"; do \
 	  fault=$${case%% *}; reason=$${case#* }; \
 	  if $(MAKE) --no-print-directory xprop-sim $$fault=1 INFRA_BUILD=$(XPROP_SELFTEST)/$$fault \
 	    > $(XPROP_SELFTEST)/$$fault.log 2>&1; then echo "xprop-sim-selftest: $$fault passed"; failed=1; \

@@ -475,3 +475,30 @@ sign-off run and a clean rebuild):
 timing checks now reading the flow's libraries, and ``make xprop-sim-selftest`` saw both planted faults of the
 four-state simulation fail (a ring reset never asserted: host_in_ready unknown, and unknown bits shifted into
 chain 4: scan_out unknown after the load).
+
+The four-state simulation then gained checks during the resets and a return from test mode (commit after
+51e53c2). While each reset is asserted the control outputs must hold the values that the specification gives
+(host_in_ready and host_out_valid 0, phy_tx_data all zeros, ring outputs 0), with the inputs of the domain in
+reset driven unknown. Each domain is then reset alone in mid-run, and after the shift phase the block returns to
+functional mode by the tester rules and is reset again. On fp16_eco's routed netlist (``make xprop-sim
+FLOW_VARIANT=fp16_eco``, 4 minutes):
+
+.. code-block:: text
+
+   xprop: reset values of all three domains during a 320 ns power-up reset, 290 passed, 0 failed
+   xprop: control outputs watched for 10000 ns after the power-up reset, 5742 passed, 0 failed
+   xprop: core reset alone and the watch after it, 833 passed, 0 failed
+   xprop: link reset alone and the watch after it, 798 passed, 0 failed
+   xprop: ring reset alone and the watch after it, 809 passed, 0 failed
+   xprop: scan_out checked after 1838 shift pulses (longest chain 4 with 1822 flops), 17 passed, 0 failed
+   xprop: reset after test mode and the 2000 ns watch after it, 1429 passed, 0 failed
+   9918 passed, 0 failed
+
+``make xprop-sim-selftest`` on the same netlist (12 minutes) saw all three planted faults fail for their own
+reason: the ring reset never asserted (ring_out_ctrl unknown, then host_in_ready unknown), unknown bits into
+chain 4 (scan_out unknown after the load), and the link domain's internal reset held released through the
+mid-run link reset (phy_tx_data not zero in link reset, 58 failures, all inside that reset). On the synthesized
+netlist the clean run also passes 9,918 checks, and the scan fault cannot fail there because scan_out is tied low.
+host_out_last has no reset and is unknown for the first five clk_core edges of power-up, until the core
+controller passes its clock, so the reset values are checked from 80 ns after each pin falls; the specification
+now says that host_out_data and host_out_last carry no meaning while host_out_valid is 0.

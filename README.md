@@ -50,7 +50,7 @@ edge.*
 | recovery response | <= 10 link cycles | 10 | bench `test=recovery` |
 | gate simulation | every run on the synthesized and final netlists | 18 of 18 runs pass | sign-off `gatesim`, fp16_eco |
 | controller pulses | two full-rate pulses per capture request, none under half a period | 47,829 checks passed | `make occ-sim` |
-| known control outputs after reset | no unknown | 5,740 checks after reset and 17 scan_out checks after a load in shift, none unknown (routed netlist) | `make xprop-sim`, fp16_eco |
+| known control outputs after reset | no unknown | 9,918 checks: reset values during each reset, known outputs after power-up, after each domain's reset alone and after test mode, scan_out after a load in shift (routed netlist) | `make xprop-sim`, fp16_eco |
 | static IR drop | <= 3% per rail | 0.17% (VSS), 0.16% (VDD), ideal supplies on the TopMetal2 pins | sign-off `ir`, fp16_eco |
 | power | reported | 157.3 mW on test=workload at typical | sign-off `power`, fp16_eco |
 | standard cells | about 32,000 planned, 64,000 ceiling | 120,769 cells in the synthesized netlist, about 56,500 logic cells without synthesis buffers | sign-off `size` (passed) |
@@ -97,15 +97,19 @@ Closed:
 - The four-state reset simulation (`make xprop-sim`) runs on a netlist, since Icarus Verilog 13 cannot elaborate
   the RTL (a variable part-select in rtl/pcs_rx.sv, an internal assertion at rtl/link_tx.sv). It now runs on the
   routed netlist, with a copy of the kit's cell models that delays every flop output by 100 ps, because Icarus
-  runs the clock tree in zero time. On fp16_eco the control outputs are known after reset, and every scan_out bit
-  is known after a load in shift (5,757 checks). Before a load scan_out bits 0, 1, 3, 5 and 6 are unknown, as the
+  runs the clock tree in zero time. On fp16_eco the control outputs hold their reset values while each reset is
+  asserted and are known after power-up, after each domain's reset alone and after a return from test mode, and
+  every scan_out bit is known after a load in shift (9,918 checks). Before a load scan_out bits 0, 1, 3, 5 and 6 are unknown, as the
   specification now states, because those chains end on data registers without reset. `make xprop-sim-selftest`
-  sees a missing ring reset and unknown bits shifted into the longest chain fail.
+  sees a missing ring reset, unknown bits shifted into the longest chain and a link reset held off inside the
+  block fail.
 - RTL freeze, declared at commit 37fe9fe (the last change to rtl/). Coverage runs in CI (`make ci`).
 
 Open:
-- The four-state reset simulation checks the outputs only after the resets are released, not while they are
-  asserted, and does not simulate the return from test mode.
+- The four-state reset simulation resets each domain alone only at fixed points with idle traffic (the link does
+  not come up and no script runs), never with overlapping resets, and does not check that the ring runs again
+  after a release. After the return from test mode the registers without reset hold known scan data, so that
+  phase shows less than power-up.
 - Clock skew in clk_link is 0.556 ns at slow (limit 0.6 ns), 44 ps of margin.
 - No chip-level tool has used the hand-off views: no chip placement, LVS, DRC, antenna check or timing with
   them. The timing models were read back by OpenSTA and the abstract by OpenROAD. Timed by hand at the PHY ports,
