@@ -476,8 +476,7 @@ timing checks now reading the flow's libraries, and ``make xprop-sim-selftest`` 
 four-state simulation fail (a ring reset never asserted: host_in_ready unknown, and unknown bits shifted into
 chain 4: scan_out unknown after the load).
 
-The four-state simulation then gained checks during the resets and a return from test mode (commit after
-51e53c2). While each reset is asserted the control outputs must hold the values that the specification gives
+The four-state simulation then gained checks during the resets and a return from test mode (commit 980f695). While each reset is asserted the control outputs must hold the values that the specification gives
 (host_in_ready and host_out_valid 0, phy_tx_data all zeros, ring outputs 0), with the inputs of the domain in
 reset driven unknown. Each domain is then reset alone in mid-run, and after the shift phase the block returns to
 functional mode by the tester rules and is reset again. On fp16_eco's routed netlist (``make xprop-sim
