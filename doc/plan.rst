@@ -501,4 +501,6 @@ byte for byte in its databases and netlists, and ended in SIGNOFF PASS with ever
 (runs/release_signoff.rst).
 
 The hand-off views of fp16_eco are written by ``make handoff`` and described, with what the chip must provide, in
-*SRIO link exerciser: integration notes*.
+*SRIO link exerciser: integration notes*. With the views built, the release form of the command (``signoff run
+--release``) passed at commit 8d5bd55, its ``rebuilt`` check finding the committed abstract and timing models
+equal to those just built (runs/release_signoff.rst).
