@@ -142,7 +142,7 @@ KLayout with its Python module, and for `make model` the Debian package `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: sign-off of the sources, bench, coverage and mutants, the flow through placement with its checks, the early sign-off run and the floorplan check |
-| `make signoff FLOW_VARIANT=fp16 NUM_CORES=8` | the full flow to GDS, the routed repair, `signoff run` on the repaired variant and the project's own checks |
+| `make signoff FLOW_VARIANT=fp16 NUM_CORES=8` | the full flow to GDS, the routed repair, the hand-off views, `signoff run` on the repaired variant and the project's own checks |
 | `make bench`, `make bench RUN=workload`, `make bench-depth8` | the top-level testbench |
 | `make model` | the Murphi models (outside CI) |
 | `make occ-sim`, `make xprop-sim`, `make xprop-sim-selftest` | the controller simulation, the four-state reset simulation and its planted faults |
