@@ -112,3 +112,53 @@ pin to its cells. ``make handoff`` was run again on the same layout and ``make h
 abstract; the timing models came out byte-identical. ``signoff run ... --only rebuilt`` then passed 4 of 4, and
 OpenROAD read the new abstract without a warning. The rest of the release run was not repeated, since no other
 input of it changed.
+
+Clean rebuild at commit 409b4c0
+-------------------------------
+
+A fresh clone of commit 409b4c0, the first commit with ``make handoff`` in ``make signoff``, ran the documented
+command with its own empty build folder: ``make signoff FLOW_VARIANT=fp16 NUM_CORES=8 SIGNOFF_ARGS="-j 8"``. It
+started at 09:15, beside the release run and the own checks of the main build for the first hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+   * - synthesis, floorplan, placement, clock trees, global route
+     - 10:28
+   * - detailed route (five antenna rounds)
+     - 12:09
+   * - fill, final report and GDS
+     - 12:20
+   * - routed repair (``make eco``)
+     - 12:55
+   * - hand-off views (``make handoff``, sign-off's extraction included)
+     - 13:05
+   * - ``signoff run``
+     - 13:36
+   * - own checks, controller and four-state reset simulations, Murphi models
+     - 14:36
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  slack        57 of 57 items passed, 597 s
+   PASS  gatesim      18 of 18 items passed, 847 s
+   PASS  mutants      2 of 2 items passed, 1492 s
+   PASS  lvs          10 of 10 items passed, 1518 s
+   PASS  drc          3 of 3 items passed, 1732 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... setup_slack_ns=0.1056 hold_slack_ns=0.030898 timed_endpoints=87544 ...
+   SIGNOFF PASS srio_exerciser: 31 passed; not applicable: frozen, levels, faults
+
+The clone's fp16 6_final.odb and 6_final.v, and its fp16_eco 1_2_yosys.v, 6_final.odb and 6_final.v, have the
+same MD5 sums as the main build's, and both GDS files hash alike once the dates in their library and cell
+headers are zeroed. The clone's views were compared by ``rebuilt`` with its own committed ones, those of 409b4c0,
+whose abstract still lacked the pins' partial metal areas. The mutant survivors are the two listed in the README.
+The project's checks that ``make signoff`` runs after the command all passed, with the figures of the main build:
+skew 0.507 ns (clk_core) and 0.556 ns (clk_link) at slow, PHY receive hold +0.242 ns at slow, TopMetal2 spacing 0
+violations, no gate over the antenna limit without diode credit, utilization 51.52%, all 8 scan chains flushed
+with no flop error, 47,829 controller checks, 5,740 four-state checks and both Murphi models. At 409b4c0 the
+four-state simulation still ran on the synthesized netlist; its later forms ran on the main build only. The whole
+command took 5 hours 20 minutes and ended with exit status 0.

@@ -232,5 +232,15 @@ with the flow's estimated parasitics, not from sign-off.
      - 0 (router); DRC, LVS and antenna pass in sign-off
      - 2,181,801 (cells and SRAMs)
      - release_signoff.rst
+   * - fp16 and fp16_eco again, ``make signoff`` in a clean clone, hand-off views included
+     - 409b4c0
+     - GDS; views; full sign-off, SIGNOFF PASS (31 passed); own checks pass
+     - +0.106 in sign-off
+     - 0.0
+     - +0.031 in sign-off
+     - 0 (as fp16)
+     - 0 (router); DRC, LVS and antenna pass in sign-off
+     - 2,181,801 (cells and SRAMs)
+     - release_signoff.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).

@@ -88,12 +88,12 @@ Closed:
   antennas without diode credit, utilization, the controller simulation, the four-state reset simulation and the
   Murphi models pass (runs/own_checks.rst). The antenna deck without diode credit flags the one gate of fp16
   that sign-off's antenna check failed before the repair, and no gate of fp16_eco.
-- `make signoff FLOW_VARIANT=fp16 NUM_CORES=8` from a clean checkout of commit c302d0d, with an empty build folder,
-  rebuilt the design to GDS, repaired it, ran `signoff run` (SIGNOFF PASS, 30 checks passed, 4 not applicable)
-  and the project's checks (all pass) in 4 hours 24 minutes (runs/release_signoff.rst). Its final databases and
-  netlists are byte-identical to those of fp16 and fp16_eco in the main build, and its GDS differs only in header
-  dates. Flow inputs are unchanged since c302d0d. The signed-off layout needs `FLOW_VARIANT=fp16 NUM_CORES=8`,
-  since the flow repeats exactly only at one thread count.
+- `make signoff FLOW_VARIANT=fp16 NUM_CORES=8` from a clean checkout of commit 409b4c0, with an empty build folder,
+  rebuilt the design to GDS, repaired it, wrote the hand-off views, ran `signoff run` (SIGNOFF PASS, 31 checks
+  passed, 3 not applicable) and the project's checks (all pass) in 5 hours 20 minutes (runs/release_signoff.rst). Its final databases and netlists are
+  byte-identical to those of fp16 and fp16_eco in the main build, and its GDS differs only in header dates, as
+  for the earlier clean checkout of c302d0d. Flow inputs are unchanged since c302d0d. The signed-off layout
+  needs `FLOW_VARIANT=fp16 NUM_CORES=8`, since the flow repeats exactly only at one thread count.
 - The four-state reset simulation (`make xprop-sim`) runs on a netlist, since Icarus Verilog 13 cannot elaborate
   the RTL (a variable part-select in rtl/pcs_rx.sv, an internal assertion at rtl/link_tx.sv). It now runs on the
   routed netlist, with a copy of the kit's cell models that delays every flop output by 100 ps, because Icarus
