@@ -5,7 +5,7 @@ SRIO link exerciser: plan
 Design
 ======
 
-``srio_exerciser`` is a 4x Serial RapidIO port that drives and checks a device under test. It is one flat block in IHP SG13G2 with eight 256x64 single-port SRAMs and about 59,000 logic cells after flat synthesis (33,000 were planned), signed off at one level under the same name. The core domain runs scripts and checks traffic at 133 MHz, the link domain runs the link layer and the PCS at the 125 MHz SerDes word clock, and a 25 MHz register ring configures both. Two four-lane columns (64 data bits) go each way per link cycle, which is 8 Gb/s. What is seen at the ports and registers is specified in *SRIO link exerciser: external interface*.
+``srio_exerciser`` is a 4x Serial RapidIO port that drives and checks a device under test. It is one flat block in IHP SG13G2 with eight 256x64 single-port SRAMs and about 56,500 logic cells after flat synthesis (33,000 were planned), signed off at one level under the same name. The core domain runs scripts and checks traffic at 133 MHz, the link domain runs the link layer and the PCS at the 125 MHz SerDes word clock, and a 25 MHz register ring configures both. Two four-lane columns (64 data bits) go each way per link cycle, which is 8 Gb/s. What is seen at the ports and registers is specified in *SRIO link exerciser: external interface*.
 
 Clocks and modes
 ================
@@ -283,13 +283,16 @@ Outline
 
 Utilization is the standard-cell area after scan replacement plus the SRAM area, over the core area less the keep-out, and starts at 53%.
 
-- The 34,400 cells are estimated at about 780,000 um^2, about 23 um^2 each.
-- The eight SRAMs take 8 x 784.48 x 118.78 = 745,440 um^2.
-- At 53% they need 1,525,440 / 0.53 = 2,878,200 um^2 outside the keep-out.
-- The keep-out is counted at its full 400 x 400 um (160,000 um^2), because the core ring is notched round it, so the core area is 3,038,200 um^2.
-- With 30 um between the die edge and the core for the ring, and the die 1.1 times as wide as high, (1.1 H - 60)(H - 60) = 3,038,200 gives H = 1,719 um and W = 1,891 um.
+The plan sized the die from an estimate of 34,400 cells (about 780,000 um^2), which gave about 1.89 by 1.72 mm. The frozen RTL synthesizes to about 56,500 logic cells and 11,488 flip-flops at DEPTH 8, and the die is derived from that netlist as follows.
 
-The die is therefore about 1.89 by 1.72 mm from the estimate. The first flat synthesis gave about 59,000 logic cells and 12,145 flip-flops, about 1,270,000 um^2 of cells after scan replacement, so the same derivation gives a die of 2,141.28 by 1,946.70 um (53.3%), which the flow uses. The outline joins the locked limits at RTL freeze.
+- The standard cells at the floorplan, after scan replacement, take 1,206,039 um^2 (``make own-utilization``).
+- The eight SRAMs take 8 x 784.48 x 118.78 = 745,444 um^2.
+- At 53% they need 1,951,483 / 0.53 = 3,682,043 um^2 of core outside the keep-out.
+- The core ring needs a 30.24 um margin (8 rows), so 369.76 x 369.76 = 136,722 um^2 of the keep-out lies inside the core, and the core is 3,818,765 um^2.
+- With the die 1.1 times as wide as high, (1.1 H - 60.48)(H - 60.48) = 3,818,765 gives H = 1,920.95 um and a core 1,860.47 um high.
+- The core is rounded to whole rows and sites: 492 rows (1,859.76 um) and then the site count that brings utilization nearest 53%, 4,278 sites (2,053.44 um), which gives 52.998% against 53.011% for 4,277 sites.
+
+The die is 2,113.92 by 1,920.24 um (4.059 mm^2, W:H 1.1009). ``make own-utilization`` holds the floorplan to 53% within 0.02 points. One site column moves utilization by 0.013 points and one row by 0.10 points. The rows are fixed by the aspect ratio, so the sites leave at most half a column (0.007 points), and 0.02 points covers that with margin. The first layouts used a die sized from the first flat synthesis at FIFO depth 16 (2,141.28 by 1,946.70 um, 4.168 mm^2), which gives 51.52% with the frozen RTL and fails the check.
 
 SRAM column
 -----------
@@ -324,7 +327,7 @@ Every pin of a macro lies on its 784 um edge, so every net of a macro runs east 
 
 Metal3 and Metal5 run east to west at 0.42 um pitch, which gives 4.76 tracks per um. The global router keeps half of Metal3 and 85% of Metal5 after its layer adjustments, so a channel offers 3.2 tracks per um, and the load column counts against that. We keep the load near one half, because the mouths also take the bank registers' and hold cells' wiring and every net turns there.
 
-The column is 7 x 118.78 + 140 + 140 + 100 + 160 + 2 x 2 = 1,375 um high, within the 1,516 um under the keep-out. The 141 um between the column and the keep-out take no cells: logic there could reach the script channel only round the column's west end.
+The column is 7 x 118.78 + 140 + 140 + 100 + 160 + 2 x 2 = 1,375 um high, within the 1,490 um under the keep-out. The 115 um between the column and the keep-out take no cells: logic there could reach the script channel only round the column's west end.
 
 Three rules keep nets from crossing the column, and the flow applies them after global placement:
 
@@ -337,7 +340,7 @@ The column is 784 um wide, which leaves about 1,300 um of the core width to its 
 Placement of the rest
 ---------------------
 
-- The capture store lies on the north edge west of the keep-out in R0, with its pins facing south to the checker. It needs 784 of the 1,711 um there.
+- The capture store lies on the north edge west of the keep-out in R0, with its pins facing south to the checker. It needs 784 of the 1,684 um there.
 - Each clock controller is placed beside its clock pin after global placement: the core controller in the 60 um gap between the capture store and the keep-out, and the link controller north of the clk_link pin. The placer alone pulls the core controller to the test pins on the west edge, 1,600 um from clk_core.
 - The PCS runs along the south edge above the PHY pins, with the link transmitter and receiver above it beside the retry channels.
 - The FIFOs lie between the link and core regions.

@@ -35,13 +35,14 @@ export REMOVE_ABC_BUFFERS     = 1
 
 # FLOORPLAN
 # The die is 1.1 times as wide as it is high and sized for 53% utilization, counted as standard cells after
-# scan replacement plus the eight SRAMs (8 x 784.48 x 118.78 = 745,444 um2) over the core less the part of
-# the 400 um keep-out that lies inside it. The first synthesis of the full RTL gives 1,264,000 um2 of cells
-# at the floorplan, so the core needs 2,009,800 / 0.53 = 3,792,000 um2 and
-# (1.1 H - 60.48)(H - 60.48) - 369.76^2 = 3,792,000 gives H = 1,948 um. The core is then rounded to whole
-# rows (499 x 3.78 um) and sites (4,335 x 0.48 um). The margin of 30.24 um holds the core ring.
-export DIE_AREA  = 0 0 2141.28 1946.70
-export CORE_AREA = 30.24 30.24 2111.04 1916.46
+# scan replacement plus the eight SRAMs over the core less the part of the 400 um keep-out that lies inside it
+# (369.76 x 369.76 um with the 30.24 um margin). The frozen RTL gives 1,206,039 um2 of cells at the floorplan
+# and the SRAMs take 745,444 um2, so the core needs 1,951,483 / 0.53 + 136,722 = 3,818,766 um2, and
+# (1.1 H - 60.48) (H - 60.48) = 3,818,766 gives a die 1,920.95 um high. The core is rounded to 492 rows
+# (1,859.76 um) and to the site count nearest 53%, 4,278 sites (2,053.44 um) for 52.998%. The margin of
+# 30.24 um holds the core ring.
+export DIE_AREA  = 0 0 2113.92 1920.24
+export CORE_AREA = 30.24 30.24 2083.68 1890.00
 export PLACE_SITE = CoreSite
 
 export MAKE_TRACKS           = $(FLOW_DIR)/tracks.tcl

@@ -16,9 +16,12 @@ OPENROAD      ?= openroad
 # Targets of the requirements that sign-off does not measure
 OWN_MAX_SKEW_NS      := 0.6
 OWN_MAX_INSERTION_NS := 2.7
+# The core is whole rows high and whole sites wide. With the rows set by the 1.1 aspect ratio, the site count
+# brings utilization within half a site column of the target (0.007 points on this die), so 0.02 points is
+# the tolerance.
 OWN_UTILIZATION_PCT  := 53
-OWN_UTILIZATION_MIN  := 51
-OWN_UTILIZATION_MAX  := 55
+OWN_UTILIZATION_MIN  := 52.98
+OWN_UTILIZATION_MAX  := 53.02
 
 # CORNERS
 # The standard cells are timed with the flow's own Liberty, which sign-off reads too. The kit's copy under
@@ -154,6 +157,8 @@ own-checks-selftest:
 	  tests/cases/own_checks/small_floorplan.tcl > $(OWN_SELFTEST)/floorplan_40.build.log 2>&1
 	@UTILIZATION=53 OUTPUT=$(OWN_SELFTEST)/floorplan_53.odb $(OPENROAD) -exit -no_splash -threads 1 \
 	  tests/cases/own_checks/small_floorplan.tcl > $(OWN_SELFTEST)/floorplan_53.build.log 2>&1
+	@UTILIZATION=51.52 OUTPUT=$(OWN_SELFTEST)/floorplan_old_die.odb $(OPENROAD) -exit -no_splash -threads 1 \
+	  tests/cases/own_checks/small_floorplan.tcl > $(OWN_SELFTEST)/floorplan_old_die.build.log 2>&1
 	@python3 tests/cases/own_checks/break_chains.py $(OWN_CHAINS) $(OWN_SELFTEST)/broken.scan_chains
 	@$(PYTHON_EXE) tests/cases/own_checks/antenna_gate.py $(OWN_SELFTEST)/antenna_bad.gds bad
 	@$(PYTHON_EXE) tests/cases/own_checks/antenna_gate.py $(OWN_SELFTEST)/antenna_good.gds good
@@ -170,7 +175,9 @@ own-checks-selftest:
 	  PHY_INPUT_DELAY="-5 12" PHY_OUTPUT_DELAY="-7 12" OWN_BUILD=$(OWN_SELFTEST),phy_timing,0 passed$(COMMA) 4 failed) \
 	$(call expect_failure,$(PYTHON_EXE) scripts/tm2_spacing.py $(OWN_SELFTEST)/close_tm2_lines.gds,tm2_spacing,FIGURE tm2_spacing_violations 2) \
 	$(call expect_failure,$(MAKE) --no-print-directory own-utilization OWN_FLOORPLAN=$(OWN_SELFTEST)/floorplan_40.odb \
-	  OWN_BUILD=$(OWN_SELFTEST),utilization,FIGURE floorplan_utilization_pct 39) \
+	  OWN_BUILD=$(OWN_SELFTEST),utilization,FIGURE floorplan_utilization_pct 40) \
+	$(call expect_failure,$(MAKE) --no-print-directory own-utilization OWN_FLOORPLAN=$(OWN_SELFTEST)/floorplan_old_die.odb \
+	  OWN_BUILD=$(OWN_SELFTEST),utilization_old_die,FIGURE floorplan_utilization_pct 51.5) \
 	$(call expect_failure,$(MAKE) --no-print-directory own-scan-sim OWN_CHAINS=$(OWN_SELFTEST)/broken.scan_chains \
 	  OWN_BUILD=$(OWN_SELFTEST),scan_sim,6 passed$(COMMA) 2 failed) \
 	$(call expect_failure,$(MAKE) --no-print-directory own-antenna-strict OWN_GDS=$(OWN_SELFTEST)/antenna_bad.gds \

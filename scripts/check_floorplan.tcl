@@ -34,6 +34,10 @@ set cell_area 0.0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set type [$master getType]
+  if {$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
+    continue
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $um / $um}]
   if {[string match sg13g2_df* [$master getName]] && ![string match u_*_occ.* [$inst getName]]} {
     incr plain_flops
@@ -43,10 +47,11 @@ set inside_x [expr {max(0, min($kx2, [$core xMax]) - max($kx1, [$core xMin]))}]
 set inside_y [expr {max(0, min($ky2, [$core yMax]) - max($ky1, [$core yMin]))}]
 set free_area [expr {(double([$core dx]) * [$core dy] - double($inside_x) * $inside_y) / $um / $um}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-puts [format "utilization at the floorplan: %.1f%% (%.0f um2 of cells and SRAMs over %.0f um2)" \
+puts [format "utilization at the floorplan: %.2f%% (%.0f um2 of cells and SRAMs over %.0f um2)" \
   $utilization $cell_area $free_area]
-if {abs($utilization - 53.0) > 2.0} {
-  fail [format "utilization: %.1f%% at the floorplan, outside 53 +- 2%%" $utilization]
+# Whole rows and sites put the core within 0.007 points of the target.
+if {abs($utilization - 53.0) > 0.02} {
+  fail [format "utilization: %.2f%% at the floorplan, outside 53 +- 0.02%%" $utilization]
 }
 if {$plain_flops > 0} {
   fail "scan: $plain_flops flops outside the clock controllers are not scan flops"
