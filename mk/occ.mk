@@ -31,15 +31,18 @@ occ-sim:
 # 100 ps, as the scan shift simulation does.
 # XPROP_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v runs the synthesized netlist instead. Its scan_out is tied low, since
 # the chains are stitched after placement, so the shift phase passes there without testing anything.
-# INJECT_FAULT=1 never asserts the ring reset, INJECT_SCAN_FAULT=1 shifts unknown bits into the longest chain, and
-# INJECT_RESET_FAULT=1 holds the link domain reset inside the block released through the link reset alone.
+# INJECT_FAULT=1 never asserts the ring reset, INJECT_SCAN_FAULT=1 shifts unknown bits into the longest chain,
+# INJECT_RESET_FAULT=1 holds the link domain reset inside the block released through the link reset alone, and
+# INJECT_RING_FAULT=1 holds the ring node's frame match (u_reg_ring.armed) low from the ring reset alone on.
+XPROP_BUILD   ?= $(BUILD)/infra
 XPROP_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 XPROP_CHAINS  ?= $(FLOW_RESULTS)/srio_exerciser.scan_chains
 XPROP_CELLS    = $(INFRA_BUILD)/xprop_stdcell_delayed_q.v
 XPROP_DEFINES  = -DFUNCTIONAL -DSCAN_CHAINS=\"$(XPROP_CHAINS)\" $(if $(INJECT_SCAN_FAULT),-DINJECT_SCAN_FAULT) \
-                 $(if $(INJECT_RESET_FAULT),-DINJECT_RESET_FAULT)
+                 $(if $(INJECT_RESET_FAULT),-DINJECT_RESET_FAULT) $(if $(INJECT_RING_FAULT),-DINJECT_RING_FAULT)
 
 .PHONY: xprop-sim
+xprop-sim: INFRA_BUILD = $(XPROP_BUILD)
 xprop-sim:
 	@test -s $(XPROP_NETLIST) || { echo "xprop_sim: netlist $(XPROP_NETLIST) missing, build FLOW_VARIANT=$(FLOW_VARIANT) first"; exit 1; }
 	@test -s $(XPROP_CHAINS) || { echo "xprop_sim: chain description $(XPROP_CHAINS) missing"; exit 1; }
@@ -49,18 +52,24 @@ xprop-sim:
 	@grep -q 'buf #0.1 (Q,' $(XPROP_CELLS) || { echo "xprop_sim: no flop output delayed in $(XPROP_CELLS)"; exit 1; }
 	$(call icarus_run,xprop_sim,xprop_tb,$(XPROP_DEFINES) tests/xprop/xprop_tb.sv $(XPROP_NETLIST) $(KIT_CELL_DIR)/sg13g2_udp.v $(XPROP_CELLS) $(KIT_SRAM_MODELS))
 
-# Each planted fault must fail the run for its own reason
-XPROP_SELFTEST = $(INFRA_BUILD)/xprop_selftest
+# Each planted fault must fail the run for its own reason. The four runs go side by side, one thread each.
+XPROP_SELFTEST = $(XPROP_BUILD)/xprop_selftest
+XPROP_FAULTS   = "INJECT_FAULT host_in_ready unknown" "INJECT_SCAN_FAULT scan_out after the load unknown" \
+                 "INJECT_RESET_FAULT phy_tx_data in link reset not zero" "INJECT_RING_FAULT ring frame not answered"
 
 .PHONY: xprop-sim-selftest
 xprop-sim-selftest:
 	@mkdir -p $(XPROP_SELFTEST)
+	@for case in $(XPROP_FAULTS); do \
+	  fault=$${case%% *}; rm -f $(XPROP_SELFTEST)/$$fault.status; \
+	  { $(MAKE) --no-print-directory xprop-sim $$fault=1 INFRA_BUILD=$(XPROP_SELFTEST)/$$fault \
+	    > $(XPROP_SELFTEST)/$$fault.log 2>&1; echo $$? > $(XPROP_SELFTEST)/$$fault.status; } & \
+	done; wait
 	@failed=0; \
-	for case in "INJECT_FAULT host_in_ready unknown" "INJECT_SCAN_FAULT scan_out after the load unknown" \
-	  "INJECT_RESET_FAULT phy_tx_data in link reset not zero"; do \
+	for case in $(XPROP_FAULTS); do \
 	  fault=$${case%% *}; reason=$${case#* }; \
-	  if $(MAKE) --no-print-directory xprop-sim $$fault=1 INFRA_BUILD=$(XPROP_SELFTEST)/$$fault \
-	    > $(XPROP_SELFTEST)/$$fault.log 2>&1; then echo "xprop-sim-selftest: $$fault passed"; failed=1; \
+	  if [ "$$(cat $(XPROP_SELFTEST)/$$fault.status 2>/dev/null)" = 0 ]; then \
+	    echo "xprop-sim-selftest: $$fault passed"; failed=1; \
 	  elif ! grep -q "$$reason" $(XPROP_SELFTEST)/$$fault.log; then \
 	    echo "xprop-sim-selftest: $$fault failed without '$$reason'"; failed=1; \
 	  else echo "xprop-sim-selftest: $$fault failed as it must"; fi; \

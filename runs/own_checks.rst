@@ -501,3 +501,147 @@ netlist the clean run also passes 9,918 checks, and the scan fault cannot fail t
 host_out_last has no reset and is unknown for the first five clk_core edges of power-up, until the core
 controller passes its clock, so the reset values are checked from 80 ns after each pin falls; the specification
 now says that host_out_data and host_out_last carry no meaning while host_out_valid is 0.
+
+Four-state simulation with overlapping resets, ring access and traffic
+----------------------------------------------------------------------
+
+The four-state simulation now also asserts two or three resets together and releases them in different orders,
+and one case asserts the link reset 160 ns before the core reset. Every reset is held for at least 320 ns. After
+every release, power-up included, the testbench runs one ring access while it watches the control outputs:
+
+- TIMEOUT is read first. It must hold its default (0x0400) after any case with a ring reset and the last written
+  value otherwise.
+- A new TIMEOUT value is written and read back, and ID is read (0x5210).
+- SNAPSHOT is written and must read 0 at the eighth clk_ring edge after the write's data word, so both far
+  domains have answered. All 16 status words are then read. Each must be known, and with idle traffic every counter
+  must read 0.
+
+The first command is taken no earlier than the fourth clk_ring edge after the ring's release. Every frame must
+come back with its command forwarded and its data word answered (ctrl 3), and a read sends all ones in its data
+word, which the answer must replace.
+
+After the reset that follows test mode the block runs traffic with its PHY looped back, so it is its own link
+partner. A script of NWRITEs to our own device ID is loaded over host in and started with CONTROL, and a link
+reset, a core reset and a ring reset each fall in mid-traffic. After the link and core resets the cleared
+counters (LINK_RX_STATUS0, ENGINE_STATUS0) must count again and the kept ones must go on counting, and
+host_out_valid must have been 1 during the traffic. A wait for the block to take a host word or to count a packet
+is bounded, and a run that has not ended after 300 us fails.
+
+The traffic runs only after the scan load. In a power-up reset, bit 0 of the read pointer of the core-to-link FIFO
+(u_c2l_fifo.rd_position[0], and rd_gray[0] from it) stays unknown in the netlist. After the release it makes
+c2l_rd_valid and c2l_wr_ready unknown, and the other pointer bits follow within three link cycles. A first run
+that started the script after power-up saw host_in_ready unknown 280 ns after CONTROL was written, then
+phy_tx_data, ring_out_data and host_out_valid. The pointer has no reset and is cleared in its own clock, but the
+clear reaches bit 0 through gates that cannot resolve an unknown bit:
+
+.. code-block:: text
+
+   sg13g2_nor2_1 _123166_ (.A(net39263), .B(_046116_), .Y(_049792_));
+   sg13g2_a21oi_1 _123168_ (.A1(_049789_), .A2(net39263), .Y(_049794_), .B1(_049792_));
+   sg13g2_sdfrbpq_1 \u_c2l_fifo.rd_position[0]$_DFF_P_ (... .D(_049794_) ...);
+
+net39263 buffers rd_position[0], and during the clear _049789_ is 1 and _046116_ is 0, so D is the NOR of the bit
+and its inverse. That is 0 for either value of the bit but unknown in four-state simulation, so a chip is not
+affected. A scan load gives every scanned flop a known value, and from that start the clear works and the
+traffic runs without an unknown output. With unknown bits shifted into chain 4 (``INJECT_SCAN_FAULT``) the reset
+after test mode still passes and the traffic fails, so the traffic phase depends on that load. An asynchronous
+reset on the pointer flops would let the simulation show traffic straight after power-up. The RTL is unchanged.
+
+On fp16_eco's routed netlist (``make xprop-sim FLOW_VARIANT=fp16_eco XPROP_BUILD=build/xprop_overlap/sim``):
+
+.. code-block:: text
+
+   xprop: all three, released ring, link, core, 1912 passed, 0 failed
+   xprop: LINK_RX_STATUS0 19 after 2 snapshots at 116760 ns
+   xprop: link reset in traffic, 3752 passed, 0 failed
+   xprop: LINK_RX_STATUS0 13 after 1 snapshots at 121120 ns
+   xprop: ENGINE_STATUS0 30 after 1 snapshots at 125240 ns
+   33193 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - checks before
+     - checks now
+   * - reset values during the power-up reset
+     - 290
+     - 290
+   * - watch after power-up (10 us)
+     - 5,742
+     - 5,821
+   * - core, link and ring reset alone
+     - 833, 798, 809
+     - 1,512, 1,468, 1,499
+   * - core and link, link released first, then core first
+     -
+     - 1,703, 1,677
+   * - core and ring, ring released first
+     -
+     - 1,687
+   * - link and ring, link released first
+     -
+     - 1,654
+   * - all three, released core, link, ring, then ring, link, core
+     -
+     - 1,873, 1,912
+   * - link, then core 160 ns later, released in the same order
+     -
+     - 1,630
+   * - scan_out after the load
+     - 17
+     - 17
+   * - reset of all three after test mode
+     - 1,429
+     - 1,544
+   * - link reset in traffic, with the script load, and traffic again
+     -
+     - 3,752, 1,044
+   * - core reset in traffic, and traffic again
+     -
+     - 1,513, 1,045
+   * - ring reset in traffic
+     -
+     - 1,552
+   * - total
+     - 9,918
+     - 33,193
+
+The run took 7 min 0 s on one thread beside a global route at 8 threads. A run of the same sequence before the
+waits were bounded took 5 min 39 s with the machine lightly loaded. ``make xprop-sim-selftest FLOW_VARIANT=fp16_eco XPROP_BUILD=build/xprop_overlap`` now runs its planted
+faults side by side, one thread each, in 7 min 15 s, and all four failed for their own reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - failures
+     - first seen
+   * - ring reset never asserted (``INJECT_FAULT``)
+     - 17,592
+     - ring_out_ctrl unknown at 100 ns, then host_in_ready unknown
+   * - unknown bits into chain 4 (``INJECT_SCAN_FAULT``)
+     - 6,929
+     - scan_out unknown after the load, then unknown outputs in the traffic
+   * - link domain reset held off inside the block (``INJECT_RESET_FAULT``)
+     - 58
+     - phy_tx_data not zero in the link reset alone
+   * - ring node's frame match held low from the ring reset alone to the next ring reset (``INJECT_RING_FAULT``)
+     - 117
+     - ring frame not answered, TIMEOUT and SNAPSHOT read wrong, status words read as all ones
+
+The ring fault leaves ring_out known, so every check of the earlier simulation passes with it. Its 117 failures
+are all ring access checks in the three cases from the ring reset alone to the next ring reset (39 each).
+
+Not checked:
+
+- Traffic straight after a power-up reset, for the reason above.
+- Resets at fixed points. Each reset in traffic falls at one pseudo-random offset, the same in every run, not in
+  each cycle of a transfer between clocks, and the only random start state is the one scan load.
+- Overlapping resets in traffic, and a link partner other than the block itself. In loopback the partner always
+  expects the ackID that we send, so the case of a partner whose ackID is not 0 is not covered here.
+- An access in the first cycle after a core or link reset on the host and PHY ports. The ring access starts at
+  the fourth clk_ring edge, and the host in stream takes only the script load.
+- The configuration in effect in the core and the link after a reset. The ring reads its own copy, and only the
+  snapshot handshake shows that the far domains answer.
+- The synthesized netlist was not run again.
