@@ -31,21 +31,23 @@ Every figure below names one of these runs on ``fp16_eco``:
 Hand-off views
 ==============
 
-``make handoff FLOW_VARIANT=fp16_eco`` writes the views to ``build/handoff/``. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the modes are func, shift and capture. The abstract and the three timing models are also committed under ``views/`` as generated files (``make handoff-views`` copies them there), and sign-off's rebuilt check compares them with the ones just built.
+``make handoff FLOW_VARIANT=fp16_eco`` writes the views to ``build/handoff/`` (``HANDOFF_DIR`` names another folder) and ends with ``make handoff-check``, which compares the timing models with flat timing. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the modes are func, shift and capture. The abstract and the six timing models are also committed under ``views/`` as generated files (``make handoff-views`` copies them there), and sign-off's rebuilt check compares them with the ones just built.
 
 ======================  ==================================  ==================================================================
 view                    file                                how it is made
 ======================  ==================================  ==================================================================
 layout                  srio_exerciser.gds                  the flow's 6_final.gds of fp16_eco, with filler cells
 abstract                srio_exerciser.lef                  ``write_abstract_lef -bloat_occupied_layers`` on 6_final.odb, with
-                                                            the keep-out cut out of every layer's obstruction and
-                                                            antenna areas added to every signal pin
+                                                            the keep-out cut out of every layer's obstruction and the
+                                                            antenna areas of metal, via cuts, gates and diffusion added to
+                                                            every signal pin
 netlist                 srio_exerciser.v                    the flow's 6_final.v
 netlist with supplies   srio_exerciser.pg.v                 ``write_verilog -include_pwr_gnd``, every instance kept, for chip LVS
 parasitics              srio_exerciser_<corner>.spef        the sign-off command's own extraction of 6_final.odb, maximum RC at
                                                             slow, nominal at typical, minimum RC at fast
-timing models           srio_exerciser_<corner>.lib         OpenSTA ``write_timing_model`` in functional mode with propagated
-                                                            clocks and that corner's SPEF
+timing models           srio_exerciser_<corner>_late.lib    the arcs and load tables of OpenSTA ``write_timing_model`` in
+                        srio_exerciser_<corner>_early.lib   functional mode, every value measured again on 6_final.odb with
+                                                            that corner's SPEF and the 5% derates (section "Timing models")
 constraints             srio_exerciser_<mode>_<corner>.sdc  constraints/<mode>.sdc read with propagated clocks and that corner's
                                                             SPEF, written flat by ``write_sdc``, so no project script is needed
 scan chains             srio_exerciser.scan_chains          written when the chains were stitched after global placement of fp16
@@ -53,6 +55,48 @@ manifest                manifest.txt                        the commit, the layo
 ======================  ==================================  ==================================================================
 
 The constraints are written per corner because the port delays refer to the clock pin of the register nearest the mean clock arrival at that corner (``-reference_pin``). The chain description has one header line per chain (``chain N domain D scan_in[N] scan_out[N] length L``) followed by the chain's flops in shift order from ``scan_in``.
+
+Timing models
+-------------
+
+Each corner has a late and an early view of the block as one cell, ``srio_exerciser``, in functional mode. The late view is read for max paths and the early view for min paths, one corner to a timer session. The arcs already hold the block's 5% early and late derates, so the block instance (here u_srio_exerciser) takes none of the chip's:
+
+.. code-block:: tcl
+
+   read_liberty -max srio_exerciser_slow_1p08V_125C_late.lib
+   read_liberty -min srio_exerciser_slow_1p08V_125C_early.lib
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_srio_exerciser]
+   set_timing_derate -cell_delay -late 1.0 [get_cells u_srio_exerciser]
+
+Without the instance derates the clock-to-output delays are derated twice, which is safe and costs about 5% of them. The two views differ only in their clock-to-output delays, which at 20 fF are 2.46 ns (late) and 2.21 ns (early) for phy_tx_data[0] at slow. A timer that reads one view for both kinds of path is therefore optimistic, at the outputs by up to that spread.
+
+OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it builds a model, and a model written after ``set_timing_derate`` is the same file as one written without it. We keep the arcs and load tables that it writes and measure every value again on the flat layout, with the corner's SPEF, the functional SDC and its derates, the largest over all paths of a pin:
+
+- setup at an input: the data delay from the port with the late derate, less the capture clock's latency with the early derate, plus the register's setup time;
+- hold at an input: the capture clock's latency with the late derate, less the data delay with the early derate, plus the hold time;
+- reset pins: their paths are bounded by ``set_max_delay -ignore_clock_latency``, so the arc is the data delay plus the recovery time, with no clock latency;
+- clock to output: the latest arrival at the port in the late view, the earliest in the early view;
+- clock tree paths: the latest and earliest arrival of the clock at a register or SRAM clock pin.
+
+Every value counts from the block's pins. Flat timing drives the RC of each port net from sg13g2_buf_4, while a chip timer drives the model's lumped pin capacitance. The delay of sg13g2_buf_4 into that lumped capacitance, measured on the same layout with each port net made a lumped load, is taken off each value, so the wire delay of the port net stays in the model. The arcs are exact for the driving cell and the 20 fF output load that the specification sets. An output table is scaled to the delay measured at 20 fF and keeps the load curve of the output buffer from ``write_timing_model`` elsewhere.
+
+``make handoff-check`` times every port group at slow and fast on the models, in a wrapper with the boundary constraints of the flat SDC (each ``-reference_pin`` replaced by that pin's clock arrival, late for ``-max`` and early for ``-min``), and flat on 6_final.odb with sign-off's SPEF. It compares the worst setup and hold slack of every port, and the earliest and latest clock arrival at the registers counted from the clock port. It fails where a model's slack is more than 1 ps above the flat one, where its clock arrivals lie inside the flat range by more than 1 ps, where a port is timed in one view only, and on a missing file, a line it cannot read or an empty group. On fp16_eco no port's slack on the models is more than 0.01 ps above the flat one, every group's worst slack is the same in both to 1 ps, and the clock arrivals agree to 0.01 ps (28 passed, 0 failed), so the table holds both views:
+
+==================  ===========  ===========  ===========  ===========
+port group          setup, slow  hold, slow   setup, fast  hold, fast
+==================  ===========  ===========  ===========  ===========
+phy_rx_data         +2.106       +1.915       +3.807       +1.057
+phy_tx_data         +3.472       +0.928       +4.010       +0.565
+host_in_*           +0.524       +0.996       +2.439       +0.350
+host_out_*          +0.133       +0.841       +2.189       +0.268
+ring_in_*           +14.843      +0.275       +17.298      +0.074
+ring_out_*          +16.855      +1.574       +17.999      +0.636
+scan_in             +2.834       +0.763       +4.420       +0.271
+scan_out            +4.059       +0.482       +4.911       +0.164
+resets              +8.041       none         +9.213       none
+==================  ===========  ===========  ===========  ===========
+
+Slacks are in ns against the functional budgets of *SRIO link exerciser: external interface*, section "Ports", which count from the mean clock arrival at the port registers. The resets have no hold check. test_mode and scan_en are held constant by case analysis in functional mode, so neither view times them. The clock arrival at the registers runs from 0.162 to 2.490 ns on clk_core, 0.157 to 2.208 ns on clk_link and 0.696 to 0.922 ns on clk_ring at slow, and from 0.069 to 1.098, 0.065 to 1.063 and 0.290 to 0.393 ns at fast, with the driving cell's delay included. The run is recorded in *Timing models with on-chip variation*.
 
 Outline and keep-out
 ====================
@@ -170,27 +214,17 @@ Limits of the views
 ===================
 
 - The timing models cover functional mode only. Shift and capture are timed flat, with the netlist, the SPEF and that mode's constraints.
-- The models are optimistic against flat timing. We timed the PHY ports once by hand in OpenSTA with the committed models (clk_link at the pin, propagated, the specification's PHY budgets, 20 fF loads) and compared the worst slacks with the flat figures of the own checks:
-
-  ===============================  =============  =============  =============  =============
-  PHY slack (ns)                   model, slow    flat, slow     model, fast    flat, fast
-  ===============================  =============  =============  =============  =============
-  receive setup                    +4.16          +3.967         +4.69          +4.605
-  receive hold                     +0.40          +0.242         +0.40          +0.337
-  transmit setup                   +1.66          +1.611         +3.24          +3.212
-  transmit hold                    +2.81          +2.601         +1.37          +1.285
-  ===============================  =============  =============  =============  =============
-
-  The models hold no on-chip variation: flat timing at slow with the 5% early and late derates set to 1 gives +4.159 ns receive setup and +0.396 ns receive hold, as the models do, and +1.751 and +2.719 ns on the transmit side. The models therefore overstate the slack by up to 0.21 ns. Receive hold, the smallest margin, must be signed off flat or with 0.2 ns of extra hold margin on the models.
+- The timing models carry the derates only through their measured values. Their arcs are exact for sg13g2_buf_4 at every input and 20 fF at every output. Another driver or load is timed with the lumped pin capacitance and the load curve of the output buffer, and neither was compared with flat timing. Output transitions are those of ``write_timing_model`` in both views, without the early paths' own slews.
+- The single models written by ``write_timing_model`` alone, as handed off before (``srio_exerciser_<corner>.lib``), are optimistic by up to 0.30 ns at the port groups and 2.14 ns at the resets, and must not be used.
 - The flat constraints keep ``-reference_pin`` on every port delay. A chip timer that cannot read it must use the models.
 - The kit gives the SRAM's fast view at -55 C only, and the fast corner pairs it with the standard cells at -40 C.
 - The GDS holds filler cells but no metal or active density fill, so density is left to the chip's fill. Sign-off's DRC ran the kit's main rules without its extra rules.
-- Each signal pin of the abstract carries the metal area of the block's wire behind it on each layer (ANTENNAPARTIALMETALAREA), and the gate area (inputs) or diffusion area (outputs and antenna diodes) of the cells on its net, taken from the kit's cell abstracts. Cut areas are not given. The block's wires were checked alone (sign-off 9c07551, and ``make own-antenna-strict`` on the final GDS), and the chip's wire up to the pin was not part of those checks.
+- Each signal pin of the abstract carries the metal area of the block's wire behind it on each layer (ANTENNAPARTIALMETALAREA), the area of that wire's via cuts on each cut layer (ANTENNAPARTIALCUTAREA), both taken from the routed wire in the database, and the gate area (inputs) or diffusion area (outputs and antenna diodes) of the cells on its net, taken from the kit's cell abstracts. The metal areas leave out the via landing pads. The block's wires were checked alone (sign-off 9c07551, and ``make own-antenna-strict`` on the final GDS), and the chip's wire up to the pin was not part of those checks.
 
 Not checked
 ===========
 
 - No chip-level run has read these views: no chip placement, LVS, DRC, antenna check or timing with the models.
-- The timing models were compared with flat timing only at the PHY ports, with the specification's budgets, and not at the host or ring ports or at the chip's own boundary conditions.
+- The timing models were compared with flat timing at slow and fast in functional mode, with the specification's budgets, driving cell and load. The typical models, other drivers and loads, and shift and capture modes (which have no models) were not compared.
 - IR drop was analysed static only, with ideal supplies on the TopMetal2 pins. No dynamic or electromigration check was signed off.
 - No test patterns were generated and no fault coverage was measured.

@@ -48,9 +48,10 @@ foreach line [split [read $input] "\n"] {
 }
 close $input
 
-# Metal of the block's own wire from a pin to its cells, by layer
+# Metal and via cuts of the block's own wire from a pin to its cells, by layer
+set square_microns [expr {pow([$block getDbUnitsPerMicron], 2)}]
 proc wire_area {net} {
-  set areas {}
+  set areas {metal {} cut {}}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return $areas
@@ -62,12 +63,28 @@ proc wire_area {net} {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} continue
-      set layer [[$shape getTechLayer] getName]
-      if {![dict exists $areas $layer]} {
-        dict set areas $layer 0.0
+      set boxes [list $shape]
+      set kind metal
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set boxes {}
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getType] eq "CUT"} {
+            lappend boxes $box
+          }
+        }
+        set kind cut
       }
-      dict set areas $layer [expr {[dict get $areas $layer] + [$shape getDX] * [$shape getDY] / 1.0e6}]
+      foreach box $boxes {
+        set layer [[$box getTechLayer] getName]
+        if {![dict exists $areas $kind $layer]} {
+          dict set areas $kind $layer 0.0
+        }
+        dict set areas $kind $layer [expr {[dict get $areas $kind $layer] + [$box getDX] * [$box getDY] / $::square_microns}]
+      }
     }
   }
   return $areas
@@ -101,10 +118,13 @@ foreach line $lines {
     set current $pin
   }
   if {[regexp {^\s+USE SIGNAL ;} $line] && [dict exists $pin_area $current]} {
-    lassign [dict get $pin_area $current] gate diff metal
+    lassign [dict get $pin_area $current] gate diff wire
     puts $output $line
-    dict for {layer area} $metal {
+    dict for {layer area} [dict get $wire metal] {
       puts $output [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $area $layer]
+    }
+    foreach layer [lsort -dictionary [dict keys [dict get $wire cut]]] {
+      puts $output [format "    ANTENNAPARTIALCUTAREA %.4f LAYER %s ;" [dict get $wire cut $layer] $layer]
     }
     if {$diff > 0} {
       puts $output [format "    ANTENNADIFFAREA %.4f ;" $diff]

@@ -1,14 +1,15 @@
 # HAND-OFF VIEWS
-# make handoff FLOW_VARIANT=fp16_eco writes the views of that layout to build/handoff. make handoff-views then
-# copies the abstract and the timing models to views/, where sign-off's rebuilt check compares them with the
-# ones just built.
-HANDOFF_DIR        = $(BUILD)/handoff
+# make handoff FLOW_VARIANT=fp16_eco writes the views of that layout to build/handoff and checks the timing models
+# against flat timing. make handoff-views then copies the abstract and the timing models to views/, where
+# sign-off's rebuilt check compares them with the ones just built.
+HANDOFF_DIR        ?= $(BUILD)/handoff
 HANDOFF_EXTRACTION = $(BUILD)/handoff_extraction/$(FLOW_VARIANT)
 HANDOFF_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES     := func shift capture
 HANDOFF_CELL_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+HANDOFF_MODELS     = $(foreach corner,$(HANDOFF_CORNERS),srio_exerciser_$(corner)_late.lib srio_exerciser_$(corner)_early.lib)
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-check handoff-check-selftest
 
 handoff:
 	@for file in 6_final.odb 6_final.gds 6_final.v srio_exerciser.scan_chains; do \
@@ -36,7 +37,7 @@ handoff:
 	  $(OPENROAD) -exit -no_splash -no_init -threads 1 flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
 	  || { tail -5 $(HANDOFF_DIR)/handoff.log; exit 1; }
 
-# Constraints of each mode and the functional timing model, one corner at a time as sign-off times them
+# Constraints of each mode and the functional timing models, one corner at a time as sign-off times them
 	status=0; \
 	$(foreach corner,$(HANDOFF_CORNERS),( for mode in $(HANDOFF_MODES); do \
 	    ODB_FILE=$(FLOW_RESULTS)/6_final.odb LIB_FILES="$(LIBS_$(corner))" MODE=$$mode CORNER=$(corner) \
@@ -48,16 +49,97 @@ handoff:
 	if [ $$status -ne 0 ]; then grep -l -i 'error' $(HANDOFF_DIR)/timing_*.log; exit 1; fi
 	! grep -l '^\[ERROR' $(HANDOFF_DIR)/*.log
 
-	cd $(HANDOFF_DIR) && for file in srio_exerciser.lef srio_exerciser.pg.v \
-	  $(foreach corner,$(HANDOFF_CORNERS),srio_exerciser_$(corner).lib \
-	    $(foreach mode,$(HANDOFF_MODES),srio_exerciser_$(mode)_$(corner).sdc)); do \
+	cd $(HANDOFF_DIR) && for file in srio_exerciser.lef srio_exerciser.pg.v $(HANDOFF_MODELS) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),srio_exerciser_$(mode)_$(corner).sdc)); do \
 	  test -s $$file || { echo "handoff: $$file was not written"; exit 1; }; \
 	done
+	$(MAKE) --no-print-directory handoff-check
 	cd $(HANDOFF_DIR) && { echo "commit $$(git -C $(ROOT) rev-parse HEAD)$$(git -C $(ROOT) diff --quiet HEAD || echo ' with changes')"; \
 	  echo "layout $(FLOW_VARIANT)"; md5sum srio_exerciser*; } > manifest.txt
 	@echo "handoff: views of $(FLOW_VARIANT) in $(HANDOFF_DIR)"
 
 handoff-views:
 	mkdir -p views
-	cp $(HANDOFF_DIR)/srio_exerciser.lef views/
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/srio_exerciser_$(corner).lib) views/
+	rm -f views/srio_exerciser_*.lib
+	cp $(HANDOFF_DIR)/srio_exerciser.lef $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) views/
+
+# TIMING MODELS AGAINST FLAT TIMING
+# At the slow and fast corners, every port group is timed on the models in a wrapper with the boundary
+# constraints of the flat SDC, and flat on the routed database with sign-off's SPEF and the 5% derates. The check
+# fails where a model's slack is more than the tolerance above the flat one, or where its clock insertion lies
+# inside the flat range. It reads the database of FLOW_VARIANT, which must be the layout of the views. Flat
+# results are kept, since they depend only on the layout.
+MODEL_CHECK_DIR     = $(HANDOFF_DIR)/model_check
+STA                ?= sta
+MODEL_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+MODEL_TOLERANCE_PS  := 1
+MODEL_GROUPS := phy_rx_data=phy_rx_data* phy_tx_data=phy_tx_data* host_in=host_in_* host_out=host_out_* \
+                ring_in=ring_in_* ring_out=ring_out_* scan_in=scan_in* scan_out=scan_out* scan_en=scan_en \
+                test_mode=test_mode resets=rst_*_n
+MODEL_FLAT = $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/flat_$(corner).txt)
+
+$(MODEL_CHECK_DIR)/flat_%.txt: $(HANDOFF_DIR)/srio_exerciser_func_%.sdc $(HANDOFF_DIR)/srio_exerciser_%.spef \
+                               $(FLOW_RESULTS)/6_final.odb scripts/model_check.tcl
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@STAGE=flat CORNER=$* LIB_FILES="$(LIBS_$*)" ODB_FILE=$(FLOW_RESULTS)/6_final.odb \
+	  SPEF_FILE=$(HANDOFF_DIR)/srio_exerciser_$*.spef SDC_FILE=$(HANDOFF_DIR)/srio_exerciser_func_$*.sdc \
+	  BOUNDARY_SDC=$(MODEL_CHECK_DIR)/boundary_$*.sdc FLAT_RESULT=$@.part PORT_GROUPS="$(MODEL_GROUPS)" \
+	  $(OPENROAD) -exit -no_splash -no_init -threads 1 scripts/model_check.tcl > $(MODEL_CHECK_DIR)/flat_$*.log 2>&1 \
+	  || { grep -v '^\[INFO' $(MODEL_CHECK_DIR)/flat_$*.log | tail -3; exit 1; }
+	@mv $@.part $@
+
+# $(1) corner, $(2) late view, $(3) early view, $(4) work folder
+define model_check
+STAGE=model CORNER=$(1) ROLE=$(ROLE_$(1)) LIB_FILES="$(LIBS_$(1))" LATE_LIB=$(2) EARLY_LIB=$(3) \
+  FLAT_RESULT=$(MODEL_CHECK_DIR)/flat_$(1).txt BOUNDARY_SDC=$(MODEL_CHECK_DIR)/boundary_$(1).sdc \
+  PORT_GROUPS="$(MODEL_GROUPS)" TOLERANCE_PS=$(MODEL_TOLERANCE_PS) WORK_DIR=$(4) \
+  $(STA) -exit -no_splash -no_init -threads 1 scripts/model_check.tcl
+endef
+
+handoff-check:
+	@$(MAKE) --no-print-directory -j 2 $(MODEL_FLAT)
+	@passed=0; failed=0; \
+	$(foreach corner,$(MODEL_CHECK_CORNERS),\
+	  echo "== model_check $(corner)"; \
+	  $(call model_check,$(corner),$(HANDOFF_DIR)/srio_exerciser_$(corner)_late.lib,$(HANDOFF_DIR)/srio_exerciser_$(corner)_early.lib,$(MODEL_CHECK_DIR)) \
+	    > $(MODEL_CHECK_DIR)/model_$(corner).log 2>&1; \
+	  grep -v '^\[INFO' $(MODEL_CHECK_DIR)/model_$(corner).log; \
+	  summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(MODEL_CHECK_DIR)/model_$(corner).log | tail -1); \
+	  if [ -z "$$summary" ]; then failed=$$((failed + 1)); \
+	  else passed=$$((passed + $${summary%% *})); set -- $$summary; failed=$$((failed + $$3)); fi;) \
+	echo "handoff-check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SELF-TEST
+# The models as handed off before the derates were measured (flow/handoff_timing.tcl of commit 409b4c0) must fail,
+# and so must a missing view.
+MODEL_SELFTEST_DIR = $(MODEL_CHECK_DIR)/selftest
+PLAIN_MODEL_COMMIT := 409b4c0
+
+handoff-check-selftest:
+	@$(MAKE) --no-print-directory -j 2 $(MODEL_FLAT)
+	@rm -rf $(MODEL_SELFTEST_DIR) && mkdir -p $(MODEL_SELFTEST_DIR)
+	@git show $(PLAIN_MODEL_COMMIT):flow/handoff_timing.tcl > $(MODEL_SELFTEST_DIR)/plain_model.tcl
+	@status=0; \
+	$(foreach corner,$(MODEL_CHECK_CORNERS),( ODB_FILE=$(FLOW_RESULTS)/6_final.odb LIB_FILES="$(LIBS_$(corner))" \
+	  MODE=func CORNER=$(corner) SPEF_FILE=$(HANDOFF_DIR)/srio_exerciser_$(corner).spef OUT_DIR=$(MODEL_SELFTEST_DIR) \
+	  $(OPENROAD) -exit -no_splash -no_init -threads 1 $(MODEL_SELFTEST_DIR)/plain_model.tcl \
+	  > $(MODEL_SELFTEST_DIR)/plain_model_$(corner).log 2>&1 ) & ) \
+	for job in $(MODEL_CHECK_CORNERS); do wait -n || status=1; done; \
+	test $$status -eq 0 || { echo "selftest: the plain models were not written"; exit 1; }
+	@failed=0; \
+	$(foreach corner,$(MODEL_CHECK_CORNERS),\
+	  plain=$(MODEL_SELFTEST_DIR)/srio_exerciser_$(corner).lib; \
+	  if $(call model_check,$(corner),$$plain,$$plain,$(MODEL_SELFTEST_DIR)) > $(MODEL_SELFTEST_DIR)/plain_$(corner).log 2>&1; then \
+	    echo "selftest: the plain model at $(corner) passed"; failed=1; \
+	  elif ! grep -q '^FAIL model_optimism_' $(MODEL_SELFTEST_DIR)/plain_$(corner).log; then \
+	    echo "selftest: the plain model at $(corner) failed without 'FAIL model_optimism_'"; failed=1; \
+	  else echo "selftest: the plain model at $(corner) failed as it must"; \
+	    grep '^FAIL\|passed,' $(MODEL_SELFTEST_DIR)/plain_$(corner).log | sed 's/^/  /'; fi;) \
+	missing=$(MODEL_SELFTEST_DIR)/missing.lib; \
+	if $(call model_check,slow_1p08V_125C,$$missing,$$missing,$(MODEL_SELFTEST_DIR)) > $(MODEL_SELFTEST_DIR)/missing.log 2>&1; then \
+	  echo "selftest: a missing view passed"; failed=1; \
+	elif ! grep -q "^FAIL $$missing is missing" $(MODEL_SELFTEST_DIR)/missing.log; then \
+	  echo "selftest: a missing view failed for another reason"; failed=1; \
+	else echo "selftest: a missing view failed as it must"; fi; \
+	exit $$failed
