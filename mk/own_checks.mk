@@ -71,7 +71,7 @@ CLOCK_TREE_LIMITS := CLOCKS="clk_core clk_link" CONTROLLERS="u_core_occ u_link_o
                      MAX_SKEW_NS=$(OWN_MAX_SKEW_NS) MAX_INSERTION_NS=$(OWN_MAX_INSERTION_NS)
 PHY_PORTS := PHY_CLOCK=clk_link PHY_INPUTS="phy_rx_data*" PHY_OUTPUTS="phy_tx_data*"
 
-.PHONY: own-checks own-clock-tree own-phy-timing own-tm2-spacing own-antenna-strict own-utilization own-scan-sim \
+.PHONY: own-checks own-clock-tree clock-tree-grt own-phy-timing own-tm2-spacing own-antenna-strict own-utilization own-scan-sim \
   own-checks-selftest
 
 own-checks:
@@ -88,6 +88,12 @@ own-clock-tree:
 	$(foreach mode,$(OWN_MODES),$(foreach corner,$(CLOCK_TREE_CORNERS),\
 	  { $(call own_openroad,clock_tree.tcl,$(mode),$(corner),$(CLOCK_TREE_LIMITS)); } || failed=1;)) \
 	exit $$failed
+
+# The tree of FLOW_VARIANT at global route, on the flow's estimate, to judge a tree before detailed routing
+clock-tree-grt: OWN_BUILD = $(BUILD)/clock_tree_grt/$(FLOW_VARIANT)
+clock-tree-grt:
+	@$(call own_openroad,clock_tree.tcl,func,slow_1p08V_125C,$(CLOCK_TREE_LIMITS) ESTIMATE=global_route \
+	  ODB_FILE=$(FLOW_RESULTS)/5_1_grt.odb)
 
 # PHY PORTS AT THE CLOCK PIN
 own-phy-timing:

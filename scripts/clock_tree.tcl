@@ -69,67 +69,75 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
 # PARASITICS
-# Sign-off's extraction is read when it is newer than the database. Otherwise the flow's nominal rules are
-# extracted once a corner into WORK_DIR and scaled by RC_SCALE to that corner, because the long wires of the
-# clock trunks make insertion and skew follow the RC corner closely.
-proc fresh {file} {
-  expr {[file readable $file] && [file mtime $file] >= [file mtime $::env(ODB_FILE)]}
-}
-
-set spef ""
-if {[info exists ::env(SPEF_FILE)]} {
-  set spef $::env(SPEF_FILE)
-}
-if {[fresh $spef]} {
-  puts "parasitics: $spef"
-} elseif {![info exists ::env(RCX_RULES)] || ![file readable $::env(RCX_RULES)] || ![info exists ::env(WORK_DIR)]
-          || ![info exists ::env(RC_SCALE)] || ![string is double -strict $::env(RC_SCALE)]} {
-  give_up "no parasitics: SPEF_FILE is missing or older than the database, and RCX_RULES, RC_SCALE or WORK_DIR is not given"
+# At global route there is no extraction. ESTIMATE=global_route then times the tree on the flow's
+# global-route estimate, which ranks trees against each other but is not a sign-off figure.
+if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "global_route"} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -global_routing
+  puts "parasitics: global-route estimate with the platform's RC"
 } else {
-  set scale $::env(RC_SCALE)
-  set spef [file join $::env(WORK_DIR) $corner.spef]
-  if {![fresh $spef]} {
-    file mkdir $::env(WORK_DIR)
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
-    write_spef $spef
+  # Sign-off's extraction is read when it is newer than the database. Otherwise the flow's nominal rules are
+  # extracted once a corner into WORK_DIR and scaled by RC_SCALE to that corner, because the long wires of the
+  # clock trunks make insertion and skew follow the RC corner closely.
+  proc fresh {file} {
+    expr {[file readable $file] && [file mtime $file] >= [file mtime $::env(ODB_FILE)]}
   }
-  if {![file readable $spef] || [catch {exec grep -q {^\*D_NET} $spef}]} {
-    give_up "extraction found no routed net in $::env(ODB_FILE)"
-  }
-  puts "parasitics: $spef, RC of $::env(RCX_RULES) times $scale, since sign-off's are missing or older than the database"
-}
 
-# Signoff writes a flat layout's SPEF with its own divider, so take the file's.
-set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-sta::set_path_divider $divider
-read_spef $spef
-sta::set_path_divider /
-
-# A SPEF of another layout leaves nets of this one without parasitics, so no driver of a load may lack them.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set unannotated {}
-foreach line [lrange [split $annotation "\n"] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
+  set spef ""
+  if {[info exists ::env(SPEF_FILE)]} {
+    set spef $::env(SPEF_FILE)
   }
-  set net [[sta::find_pin $name] net]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set pins [$net pin_iterator]
-  while {[$pins has_next]} {
-    if {[[$pins next] is_load]} {
-      lappend unannotated $name
-      break
+  if {[fresh $spef]} {
+    puts "parasitics: $spef"
+  } elseif {![info exists ::env(RCX_RULES)] || ![file readable $::env(RCX_RULES)] || ![info exists ::env(WORK_DIR)]
+            || ![info exists ::env(RC_SCALE)] || ![string is double -strict $::env(RC_SCALE)]} {
+    give_up "no parasitics: SPEF_FILE is missing or older than the database, and RCX_RULES, RC_SCALE or WORK_DIR is not given"
+  } else {
+    set scale $::env(RC_SCALE)
+    set spef [file join $::env(WORK_DIR) $corner.spef]
+    if {![fresh $spef]} {
+      file mkdir $::env(WORK_DIR)
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+      write_spef $spef
     }
+    if {![file readable $spef] || [catch {exec grep -q {^\*D_NET} $spef}]} {
+      give_up "extraction found no routed net in $::env(ODB_FILE)"
+    }
+    puts "parasitics: $spef, RC of $::env(RCX_RULES) times $scale, since sign-off's are missing or older than the database"
   }
-  $pins finish
-}
-if {[llength $unannotated]} {
-  give_up "$spef leaves [llength $unannotated] driven nets without parasitics, such as [lindex $unannotated 0]"
+
+  # Signoff writes a flat layout's SPEF with its own divider, so take the file's.
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
+
+  # A SPEF of another layout leaves nets of this one without parasitics, so no driver of a load may lack them.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set unannotated {}
+  foreach line [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set net [[sta::find_pin $name] net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+      if {[[$pins next] is_load]} {
+        lappend unannotated $name
+        break
+      }
+    }
+    $pins finish
+  }
+  if {[llength $unannotated]} {
+    give_up "$spef leaves [llength $unannotated] driven nets without parasitics, such as [lindex $unannotated 0]"
+  }
 }
 
 # SINKS

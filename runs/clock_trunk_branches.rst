@@ -1,0 +1,92 @@
+Clock trunk branch points
+=========================
+
+Runs: clock tree and global route of flow variant ``r1`` (commit d2f8ccc, the trunk as committed) and of ``r2``
+(the same placement, with the change below in flow/clock_trunk.tcl), both at 8 threads. Tree figures come from
+``make clock-tree-grt`` (the project's skew and insertion script on the flow's global-route estimate, func mode,
+slow corner). That estimate ranks trees against each other. It is not a sign-off figure: on fp16 it gave clk_core
+1.016 ns of skew where sign-off's extraction of the repaired layout later gave 0.507 ns.
+
+Cause
+-----
+
+clk_link had 44 ps of skew margin on fp16_eco (0.556 ns). Its sinks split into three groups by arrival at
+sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - tap outputs (ns)
+     - sinks (ns)
+   * - west, 9 taps
+     - 1.286 to 1.308
+     - 1.716 to 1.879
+   * - east, 8 taps
+     - 1.414 to 1.440
+     - 1.860 to 1.949
+   * - retry channels, 7 taps
+     - 1.507 to 1.799
+     - 1.812 to 2.208
+
+The trunk builder places no buffer on a hop shorter than 400 um, and then routes the branch's children from a point
+where no buffer stands. On the east side of clk_link this left 15 taps on one trunk net. The fanout step in
+flow/cts.tcl split them into groups of 8 and 7, which put one stage more on the east taps only, and one buffer in
+the RS2/RS3 channel drove the seven retry taps spread over 680 x 435 um, four of them in the RS0/RS1 channel beyond
+two macros. That stage cost 0.49 to 0.54 ns against about 0.19 ns for an 800 um trunk stage. The earliest sink, a
+PCS receive register, sits near the clk_link root.
+
+On r1 the same happens in both domains: clock_trunk_core_3 takes 19 loads (split 8, 8 and 3) and
+clock_trunk_link_37 takes 15 (split 8 and 7).
+
+Trial
+-----
+
+In r2 every branch point gets its buffer, however short the hop, so that every trunk net drives two loads. The
+result was mixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk_core skew
+     - clk_core insertion
+     - clk_link skew
+     - clk_link insertion
+     - setup WNS at global route
+     - overflow
+   * - fp16 (old die)
+     - 1.016
+     - 3.019
+     - 0.568
+     - 2.315
+     - -0.02
+     - 0
+   * - r1
+     - 0.865
+     - 2.798
+     - 0.481
+     - 2.209
+     - 0.00 (worst +0.08)
+     - 0
+   * - r2, a buffer at every branch point
+     - 0.481
+     - 2.570
+     - 0.670
+     - 2.658
+     - 0.00 (worst +0.07)
+     - 0
+
+clk_core gains 0.38 ns of skew and 0.23 ns of insertion, because its 19 taps no longer hang behind one split net.
+clk_link loses 0.19 ns. Its retry taps now sit seven trunk stages below the mux (two of them 800 um repeaters)
+against four on the west side, and the tree below tap_38, which spans the retry channels, adds another 0.53 ns with
+a 0.19 ns leaf wire to bank_data[0][214].
+
+Decision
+--------
+
+We route r1. Its clk_link estimate is 87 ps better than fp16's, which on fp16 came within 12 ps of sign-off's
+figure, and its clk_core estimate is 0.15 ns better than fp16's. r2's clk_link estimate is over the 0.6 ns limit.
+The trunk change stays out of the flow. A trunk that gives each SRAM channel one entry at its west mouth, with taps
+inside that channel only, and keeps every trunk net at two loads, would address both domains, but it was not built
+or measured. The r2 databases are not kept as a committed result.
