@@ -3,8 +3,8 @@
 
 # The layout signed off is the routed repair of FLOW_VARIANT's final one (variant FLOW_VARIANT_eco, make eco).
 # Its hand-off views are written first, since sign-off's rebuilt check compares them with the committed ones.
-# SIGNOFF_ARGS passes more options, such as --record or -j.
-SIGNOFF_ARGS ?=
+# The release bars apply, at a pinned core count. SIGNOFF_ARGS passes other options, such as --record.
+SIGNOFF_ARGS ?= -j 8 --release
 
 signoff: final
 	$(MAKE) --no-print-directory eco
