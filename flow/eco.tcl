@@ -340,8 +340,35 @@ proc antenna_victims {report} {
   return $victims
 }
 
+# A macro input has no larger drive. It gets a diode beside the pin instead, outside the strip kept clear along
+# the macro's pin edge, as the flow gives the SRAMs' signal pins. The clock pins have none from the flow, and a
+# leaf buffer moved for clock slew can leave a long wire into one.
+set ::eco_diodes 0
+proc protect_gate {pin} {
+  set why "the antenna ratio at $pin"
+  set inst [pin_inst $pin]
+  if {![[$inst getMaster] isBlock]} {
+    return [resize $inst $why]
+  }
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set iterm [$inst findITerm [lindex [split $pin /] end]]
+  set box [$inst getBBox]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set strip [ord::microns_to_dbu 7.0]
+  set y [expr {[$inst getOrient] eq "MX" ? [$box yMax] + $strip : [$box yMin] - $strip - [$diode getHeight]}]
+  set cell [odb::dbInst_create $block $diode eco_diode_$::eco_diodes]
+  incr ::eco_diodes
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect [$iterm getNet]
+  puts "eco: diode [$cell getName] beside $pin for $why"
+  return 1
+}
+
 foreach pin [antenna_victims $::env(REPORTS_DIR)/5_eco_antenna_in.log] {
-  resize [pin_inst $pin] "the antenna ratio at $pin"
+  protect_gate $pin
 }
 
 # SETUP
@@ -398,7 +425,11 @@ foreach line [split $report "\n"] {
   lappend names $name
   set escaped [string map {[ \\[ ] \\]} $name]
   if {[string first / $name] >= 0} {
-    set pin [get_pins $escaped]
+    # A bus pin of a macro (A_DIN[10]) is found only by its plain name.
+    set pin [get_pins -quiet $escaped]
+    if {$pin eq ""} {
+      set pin [get_pins $name]
+    }
   } else {
     set pin [sta::get_port_pin [get_ports $escaped]]
   }
@@ -434,7 +465,7 @@ for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
   set count 0
   foreach pin $victims {
-    incr count [resize [pin_inst $pin] "the antenna ratio at $pin"]
+    incr count [protect_gate $pin]
   }
   if {!$count} {
     global_route -end_incremental

@@ -1,0 +1,133 @@
+Layout at the specification's outline
+=====================================
+
+Runs: flow variant ``r1`` from synthesis to GDS (``make final``, 8 threads, commit d2f8ccc for placement and the
+clock tree, flow inputs unchanged since), its routed repair ``r1_eco`` (``make eco``), the hand-off views and
+``signoff run`` on r1_eco, and the project's own checks. The earlier layouts used a die sized from the first flat
+synthesis at FIFO depth 16, 2,141.28 x 1,946.70 um, which gives 51.52% utilization with the frozen RTL. The
+specification holds the outline at 53%, at most 4.06e6 um2.
+
+Die
+---
+
+The die is derived in *SRIO link exerciser: design plan*, section Outline, from the frozen netlist's floorplan:
+1,206,039 um2 of standard cells after scan replacement and 745,444 um2 of SRAM, at 53%, W:H 1.1 and a 30.24 um core
+margin. The core is 492 rows by 4,278 sites, and the die 2,113.92 x 1,920.24 um (4,059,234 um2).
+
+.. code-block:: text
+
+   == utilization build/flow/results/ihp-sg13g2/srio_exerciser/r1/2_floorplan.odb
+   scan flops 11472, other flops 16
+   keep-out 369.8 x 369.8 um inside the core
+   cells 1206039 um2, SRAMs 745444 um2, core 3818906 um2, keep-out 136722 um2
+   FIGURE floorplan_utilization_pct 53.00
+
+``make own-utilization`` now holds 53% within 0.02 points, which covers the rounding to whole sites (at most 0.007
+points). On the old die it fails, as does CI's floorplan check:
+
+.. code-block:: text
+
+   FIGURE floorplan_utilization_pct 51.52
+   FAIL utilization 51.52% is outside 52.98 to 53.02% (target 53%)
+   FAIL utilization: 51.52% at the floorplan, outside 53 +- 0.02%
+
+Floorplan
+---------
+
+flow/floorplan.tcl and flow/pins.tcl place the SRAM column, the capture store, the pins and the controllers by
+query from the die and core, so nothing in them changed. The column is 1,375 um high in the 1,490 um under the
+keep-out, which leaves 115 um (141 um before) without cells above it. The capture store keeps its 60 um gap to the
+keep-out.
+
+We counted the nets at each channel mouth again on r1 (``make channel-nets``), on the placer's own result and after
+the flow's channel buffering, read register and tie cell moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - width (um)
+     - first placement, read, write and clock nets
+     - after the channel steps
+     - load (Metal3 and Metal5, 4.76 tracks per um)
+     - fp16 after the channel steps
+   * - RS0 and RS1
+     - 140
+     - 205
+     - 344
+     - 51.6%
+     - 332
+   * - RS2 and RS3
+     - 140
+     - 246
+     - 392
+     - 58.8%
+     - 391
+   * - RS4
+     - 100
+     - 140
+     - 174
+     - 36.5%
+     - 169
+   * - script pair
+     - 160
+     - 266
+     - 308
+     - 40.4%
+     - 312
+
+The placer's own result also has 123 to 365 tie nets per channel, which the flow moves to the macro pins. The
+counts after the channel steps include the read registers' hold-enable nets (93 and 96 in the retry pairs) and the
+scan-enable tree. The RS2 and RS3 write count is higher than the plan's 218 because the resizer split the retry
+write data into two trees, one for RS0 to RS2 and one for RS3 and RS4. Every count lies within 12 nets of fp16's,
+whose channels routed without overflow, so the widths stay.
+
+Placement and global route
+--------------------------
+
+Global placement found 53.1% of its free area used and raised the target density from 0.50 to 0.54 (51.3% and 0.52
+on fp16). Global route ended with no overflow after 14 extra iterations, as on fp16. At the fifth iteration its
+report held 295 overflow markers, most of them over the column at the script pair (x 1,600 to 1,800 um, y 1,200 to
+1,400 um) and at the RS0 and RS1 channel, and a few at the RS2 and RS3 channel mouth (runs/congestion_r1.png).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          252206        148829           59.01%             0 /  0 /  0
+   Metal3          488629        243005           49.73%             0 /  0 /  0
+   Metal4          623984        120390           19.29%             0 /  0 /  0
+   Metal5          823033        131643           15.99%             0 /  0 /  0
+   Total          2187852        643867           29.43%             0 /  0 /  0
+
+Setup at global route met with +0.08 ns to spare (fp16: -0.02 ns), and hold with +0.03 ns. The clock trees and a
+trial of another trunk are in runs/clock_trunk_branches.rst.
+
+Detailed route
+--------------
+
+The router took 48 minutes at 8 threads (fp16: 104 minutes). Its first passes ran as on fp16 (20,378, 4,771, 3,923
+and 87 violations after the first four iterations, against 19,996, 4,758, 3,927 and 53) and ended with none. Global
+route's antenna repair left 17 nets for the router, and the check after the second router pass found none:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The flow's own report at the end gives setup met with +0.02 ns on its estimated parasitics.
+
+Routed repair
+-------------
+
+The repair stopped twice on r1, and both causes are fixed in flow/eco.tcl:
+
+- Its hold step reads endpoint names from a timing report and escapes their brackets for the timer. That finds a
+  register whose instance name holds brackets, but not the SRAM bus pins that missed hold on r1
+  (``u_retry_store.u_sram_0.u_macro/A_DIN[10]``, -0.04 ns at fast), and the run ended with
+  ``[ERROR STA-2200] get_property object is null``. The step now tries the plain name where the escaped one finds
+  nothing.
+- Its clock-slew step moved the leaf buffer that drives RS4's clock pin, and the new wire left that pin over the
+  antenna ratio (420 against 200). The step resized the gate of each antenna victim, which an SRAM pin does not
+  allow, so the violation stayed to the end. A macro pin now gets a diode beside it instead, outside the strip kept
+  clear along the macro's pin edge, and its net is routed again.
