@@ -1,7 +1,7 @@
 Clock trunk branch points
 =========================
 
-Runs: clock tree and global route of flow variant ``r1`` (commit d2f8ccc, the trunk as committed) and of ``r2``
+Runs: clock tree and global route of flow variant ``r1`` (commit 0951666, the trunk as committed) and of ``r2``
 (the same placement, with the change below in flow/clock_trunk.tcl), both at 8 threads. Tree figures come from
 ``make clock-tree-grt`` (the project's skew and insertion script on the flow's global-route estimate, func mode,
 slow corner). That estimate ranks trees against each other. It is not a sign-off figure: on fp16 it gave clk_core
@@ -82,11 +82,56 @@ clk_link loses 0.19 ns. Its retry taps now sit seven trunk stages below the mux 
 against four on the west side, and the tree below tap_38, which spans the retry channels, adds another 0.53 ns with
 a 0.19 ns leaf wire to bank_data[0][214].
 
+Channel entries
+---------------
+
+A second trial kept a buffer at every branch point and took the registers in each SRAM channel out of the median
+split. Each channel gets one entry buffer 20 um west of its mouth and taps inside that channel only, fed from the
+trunk buffer whose estimated arrival lands the channel's sinks nearest the mean of the others. Three faults of the
+tree steps in flow/cts.tcl also came to light: dummy loads that are buffers with an open output hid some leaf nets
+from the clock-slew step, a cut leaf net left its buffer across an SRAM from the loads that stayed, and RS4's clock
+pin joined a leaf net across RS3. The trials ran on r1's placement in a work area of their own at 4 threads, and
+the last (s2b) again as variant ``r3`` in the main build at 8 threads, with the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk_core skew
+     - clk_core insertion
+     - clk_link skew
+     - clk_link insertion
+     - setup WNS at global route
+     - overflow
+   * - s2c, channel entries
+     - 0.479
+     - 2.535
+     - 0.384
+     - 2.317
+     - 0.00 (worst +0.08)
+     - 0
+   * - s2a, and leaf buffers moved to loads across an SRAM
+     - 0.370
+     - 2.516
+     - 0.379
+     - 2.312
+     - 0.00 (worst +0.18)
+     - 0
+   * - s2b and r3, and SRAM clock pins kept off nets across another SRAM
+     - 0.376
+     - 2.464
+     - 0.245
+     - 2.177
+     - 0.00 (worst +0.08)
+     - 0
+
+These scripts came after r1 had been routed, so they are not in the flow. r3 was taken to detailed routing but
+not repaired or signed off, and its figures are estimates only.
+
 Decision
 --------
 
-We route r1. Its clk_link estimate is 87 ps better than fp16's, which on fp16 came within 12 ps of sign-off's
+We routed r1 before the channel-entry trials. Its clk_link estimate is 87 ps better than fp16's, which on fp16 came within 12 ps of sign-off's
 figure, and its clk_core estimate is 0.15 ns better than fp16's. r2's clk_link estimate is over the 0.6 ns limit.
-The trunk change stays out of the flow. A trunk that gives each SRAM channel one entry at its west mouth, with taps
-inside that channel only, and keeps every trunk net at two loads, would address both domains, but it was not built
-or measured. The r2 databases are not kept as a committed result.
+On r1_eco, sign-off's extraction gave clk_core 0.510 ns and clk_link 0.437 ns of skew at slow (0.507 and
+0.556 ns on fp16_eco), so clk_link gained 119 ps of margin. The channel-entry trunk is the next step for clk_core.

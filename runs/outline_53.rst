@@ -1,7 +1,7 @@
 Layout at the specification's outline
 =====================================
 
-Runs: flow variant ``r1`` from synthesis to GDS (``make final``, 8 threads, commit d2f8ccc for placement and the
+Runs: flow variant ``r1`` from synthesis to GDS (``make final``, 8 threads, commit 0951666 for placement and the
 clock tree, flow inputs unchanged since), its routed repair ``r1_eco`` (``make eco``), the hand-off views and
 ``signoff run`` on r1_eco, and the project's own checks. The earlier layouts used a die sized from the first flat
 synthesis at FIFO depth 16, 2,141.28 x 1,946.70 um, which gives 51.52% utilization with the frozen RTL. The
@@ -131,3 +131,92 @@ The repair stopped twice on r1, and both causes are fixed in flow/eco.tcl:
   antenna ratio (420 against 200). The step resized the gate of each antenna victim, which an SRAM pin does not
   allow, so the violation stayed to the end. A macro pin now gets a diode beside it instead, outside the strip kept
   clear along the macro's pin edge, and its net is routed again.
+
+The repair sized 5 cells for setup and 3 for capacitance, moved 4 leaf buffers and added 3 for clock-pin slew,
+resized 4 cells and added one diode for antennas, put 21 delay cells at hold endpoints (20 of them SRAM inputs of
+RS0 and RS1), and rerouted 50 nets and then 3 more for antennas.
+
+Sign-off
+--------
+
+``signoff run signoff/srio_exerciser.toml -D variant=r1_eco -j 6 --record`` at commit a497387 (55 minutes, beside
+the detailed route of r3):
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 28 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst u_retry_store.u_sram_2.u_macro/A_DIN[36] 1.309 ns (at most 0.5952)
+   FAIL  slack        54 of 57 items passed
+         fail hold/func/fast_1p32V_m40C: -0.079522 ns (at least 0), u_link_tx.retry_wr_addr[2]$_DFF_P_/Q to
+              u_retry_store.u_sram_4.u_macro/A_ADDR[2]; 12 of 23518 endpoints miss, by 0.3469 ns in all
+   SIGNOFF FAIL srio_exerciser (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, levels, faults, record
+
+Every other check passed, die_area_um2 at 4.0592e6 um2 among the goals. ``--record`` wrote the run's figures to
+runs/signoff.csv, and a run with ``--release`` cannot write them, so the release bars were not applied.
+
+- Hold. RS4's clock pin hangs at the end of a leaf wire that the repair's clock-slew step left long (0.098 ns of
+  wire and 0.25 ns of slew at the pin at fast), and the diode that the repair then put on that pin adds load. The
+  SRAM's hold time follows its clock slew, 0.41 ns here. The repair's hold step had timed these paths before the
+  moves, with the old parasitics of the changed nets. The misses are the twelve RS4 inputs at -0.032 to -0.080 ns.
+- Slew. RS2's A_DIN[36] is driven by channel_buffer_45438895 (sg13g2_buf_4) at the RS2 and RS3 channel mouth over
+  490 um (393 fF, 1.6 kOhm). The same net stands in r1's extraction before the repair, whose electrical step sizes
+  drivers for capacitance only.
+
+Both are listed in signoff/pending. The fix is a repair that sizes for slew as well, and that times hold again
+after its clock moves on parasitics of the rerouted nets, or the tree of r3, which needs fewer moves.
+
+Project checks
+--------------
+
+On r1_eco with sign-off's extraction (``make own-checks``, ``make occ-sim``, ``make xprop-sim``, ``make model``),
+all pass: skew clk_core 0.510 ns and clk_link 0.437 ns, insertion 2.444 and 2.199 ns at slow; PHY pins receive
+hold +0.467 ns (fast), transmit setup +1.034 ns (slow); TopMetal2 spacing 0 violations; no gate over the antenna
+ratio without diode credit; utilization 53.00%; all 8 chains flush through 11,472 flops; 47,829 controller checks;
+33,193 four-state checks; both Murphi models. ``make handoff-check`` passed 28 of 28 items on the views of r1_eco,
+and ``make handoff-check-selftest`` saw the models of commit 409b4c0 and a missing view fail.
+
+Against the earlier layout
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fp16_eco (4.168 mm2)
+     - r1_eco (4.059 mm2)
+   * - utilization at the floorplan
+     - 51.52%
+     - 53.00%
+   * - setup WNS, slow, sign-off
+     - +0.106 ns
+     - +0.091 ns
+   * - TNS
+     - 0
+     - 0
+   * - hold, fast, sign-off
+     - +0.031 ns
+     - -0.080 ns (12 endpoints)
+   * - global route overflow
+     - 0
+     - 0
+   * - detailed route violations
+     - 0 (104 min)
+     - 0 (48 min)
+   * - DRC, LVS
+     - pass
+     - pass
+   * - electrical
+     - pass
+     - one slew miss
+   * - skew clk_core / clk_link, slow
+     - 0.507 / 0.556 ns
+     - 0.510 / 0.437 ns
+   * - insertion clk_core / clk_link, slow
+     - 2.490 / 2.208 ns
+     - 2.444 / 2.199 ns
+   * - power, test=workload, typical
+     - 157.3 mW
+     - 157.5 mW
+   * - wire length, sign-off
+     - 4,731,770 um
+     - 4,688,890 um

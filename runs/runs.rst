@@ -242,5 +242,55 @@ with the flow's estimated parasitics, not from sign-off.
      - 0 (router); DRC, LVS and antenna pass in sign-off
      - 2,181,801 (cells and SRAMs)
      - release_signoff.rst
+   * - r1, die at the outline (4.059 mm2), clock tree and global route
+     - 0951666
+     - global route
+     - 0.00 (worst +0.08)
+     - 0.0
+     - +0.03
+     - 0 (14 extra iterations)
+     - not run
+     - 2,180,252 (cells and SRAMs)
+     - outline_53.rst
+   * - r2, r1's placement, a buffer at every trunk branch point
+     - trial, not committed
+     - global route
+     - 0.00 (worst +0.07)
+     - 0.0
+     - +0.05
+     - 0
+     - not run
+     - 2,178,115 (cells and SRAMs)
+     - clock_trunk_branches.rst
+   * - r1 to GDS
+     - 0951666 (flow inputs of a497387 but the repair)
+     - GDS
+     - 0.00 (worst +0.02)
+     - 0.0
+     - not read
+     - 0
+     - 0 (48 min at 8 threads)
+     - not read
+     - outline_53.rst
+   * - r1_eco, routed repair and ``signoff run --record``
+     - a497387
+     - GDS; sign-off, SIGNOFF FAIL (28 passed; slack, electrical); own checks pass
+     - +0.091 in sign-off
+     - 0.0
+     - -0.080 in sign-off (12 endpoints, fast)
+     - 0 (as r1)
+     - 0 (router); DRC, LVS and antenna pass in sign-off
+     - 1,435,500 cells (sign-off); die 4,059,234
+     - outline_53.rst
+   * - r3, r1's placement with the channel-entry trunk (scripts outside the flow)
+     - trial, not committed
+     - detailed route, stopped before its end
+     - 0.00 at global route (worst +0.08)
+     - 0.0
+     - not read
+     - 0
+     - not finished
+     - not read
+     - clock_trunk_branches.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).
