@@ -507,3 +507,10 @@ The hand-off views of fp16_eco are written by ``make handoff`` and described, wi
 *SRIO link exerciser: integration notes*. With the views built, the release form of the command (``signoff run
 --release``) passed at commit 8d5bd55, its ``rebuilt`` check finding the committed abstract and timing models
 equal to those just built (runs/release_signoff.rst).
+
+The specification then fixed the outline at 53% and at most 4.06e6 um^2, which fp16_eco's die (4.168 mm^2, 51.52%)
+misses. On the die derived above (flow variant r1, 4.059 mm^2, 53.00%) the channels, floorplan rules and scripts are
+unchanged. Global route ends without overflow, detailed route without violations, and the project's checks pass on
+its repair r1_eco, with clk_link skew down to 0.437 ns. Sign-off fails on two items that the repair left: hold at
+RS4's inputs, -0.080 ns at fast after the repair moved the leaf buffer of RS4's clock pin, and the slew of one
+SRAM input behind a channel buffer of drive 4 (runs/outline_53.rst). Neither calls for an RTL change.
