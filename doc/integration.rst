@@ -5,9 +5,9 @@ SRIO link exerciser: integration notes
 Design
 ======
 
-``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``fp16_eco``, which is the layout ``fp16`` built by ``make final FLOW_VARIANT=fp16 NUM_CORES=8`` from commit 2b6ed4b and repaired on its routed database by ``make eco`` at commit 9ad7075. It is signed off in functional, shift and capture modes at the slow, typical and fast corners. Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
+``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``r1_eco``, which is the layout ``r1`` built by ``make final FLOW_VARIANT=r1 NUM_CORES=8`` from commit 0951666 and repaired on its routed database by ``make eco`` with the repair script of commit a497387. Its views were written at commit a497387. It is not signed off. Sign-off of r1_eco passes every check in functional, shift and capture modes at the slow, typical and fast corners except hold at fast and the slew at one SRAM input (section "Port timing"). Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
 
-Every figure below names one of these runs on ``fp16_eco``:
+Every figure below names one of these runs on ``r1_eco``:
 
 .. list-table::
    :header-rows: 1
@@ -15,28 +15,28 @@ Every figure below names one of these runs on ``fp16_eco``:
    * - run
      - command
      - record
-   * - sign-off 9c07551
-     - ``signoff run signoff/srio_exerciser.toml -D variant=fp16_eco --record`` with the sign-off configuration of
-       commit 9c07551
-     - *Incremental routed repair of the third layout*
-   * - sign-off 8d57a9a
-     - the same command without ``--record`` at commit 8d57a9a, figures unchanged
-     - *Sign-off of the head and the clean rebuild*
+   * - sign-off
+     - ``signoff run signoff/srio_exerciser.toml -D variant=r1_eco --record`` with the sign-off configuration of
+       commit a497387
+     - *Layout at the specification's outline*
+   * - hand-off
+     - ``make handoff FLOW_VARIANT=r1_eco``, which ends with ``make handoff-check``, and ``make
+       handoff-check-selftest``
+     - *Layout at the specification's outline*
    * - own checks
-     - ``make own-clock-tree own-phy-timing`` on sign-off's extraction of fp16_eco with the flow's cell libraries,
-       and ``make own-scan-sim``
-     - *Project checks on the first routed layout*, sections "Cell libraries of the timing checks" and "Repaired
-       third layout"
+     - ``make own-checks`` on sign-off's extraction of r1_eco with the flow's cell libraries, and ``make occ-sim
+       xprop-sim``
+     - *Layout at the specification's outline*
 
 Hand-off views
 ==============
 
-``make handoff FLOW_VARIANT=fp16_eco`` writes the views to ``build/handoff/`` (``HANDOFF_DIR`` names another folder) and ends with ``make handoff-check``, which compares the timing models with flat timing. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the modes are func, shift and capture. The abstract and the six timing models are also committed under ``views/`` as generated files (``make handoff-views`` copies them there), and sign-off's rebuilt check compares them with the ones just built.
+``make handoff FLOW_VARIANT=r1_eco`` writes the views to ``build/handoff/`` (``HANDOFF_DIR`` names another folder) and ends with ``make handoff-check``, which compares the timing models with flat timing. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the modes are func, shift and capture. The abstract and the six timing models are also committed under ``views/`` as generated files (``make handoff-views`` copies them there), and sign-off's rebuilt check compares them with the ones just built.
 
 ======================  ==================================  ==================================================================
 view                    file                                how it is made
 ======================  ==================================  ==================================================================
-layout                  srio_exerciser.gds                  the flow's 6_final.gds of fp16_eco, with filler cells
+layout                  srio_exerciser.gds                  the flow's 6_final.gds of r1_eco, with filler cells
 abstract                srio_exerciser.lef                  ``write_abstract_lef -bloat_occupied_layers`` on 6_final.odb, with
                                                             the keep-out cut out of every layer's obstruction and the
                                                             antenna areas of metal, via cuts, gates and diffusion added to
@@ -50,7 +50,7 @@ timing models           srio_exerciser_<corner>_late.lib    the arcs and load ta
                                                             that corner's SPEF and the 5% derates (section "Timing models")
 constraints             srio_exerciser_<mode>_<corner>.sdc  constraints/<mode>.sdc read with propagated clocks and that corner's
                                                             SPEF, written flat by ``write_sdc``, so no project script is needed
-scan chains             srio_exerciser.scan_chains          written when the chains were stitched after global placement of fp16
+scan chains             srio_exerciser.scan_chains          written when the chains were stitched after global placement of r1
 manifest                manifest.txt                        the commit, the layout and the MD5 sum of every file
 ======================  ==================================  ==================================================================
 
@@ -68,7 +68,7 @@ Each corner has a late and an early view of the block as one cell, ``srio_exerci
    set_timing_derate -cell_delay -early 1.0 [get_cells u_srio_exerciser]
    set_timing_derate -cell_delay -late 1.0 [get_cells u_srio_exerciser]
 
-Without the instance derates the clock-to-output delays are derated twice, which is safe and costs about 5% of them. The two views differ only in their clock-to-output delays, which at 20 fF are 2.46 ns (late) and 2.21 ns (early) for phy_tx_data[0] at slow. A timer that reads one view for both kinds of path is therefore optimistic, at the outputs by up to that spread.
+Without the instance derates the clock-to-output delays are derated twice, which is safe and costs about 5% of them. The two views differ only in their clock-to-output delays, which at 20 fF are 3.26 ns (late) and 2.93 ns (early) for phy_tx_data[0] at slow. A timer that reads one view for both kinds of path is therefore optimistic, at the outputs by up to that spread.
 
 OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it builds a model, and a model written after ``set_timing_derate`` is the same file as one written without it. We keep the arcs and load tables that it writes and measure every value again on the flat layout, with the corner's SPEF, the functional SDC and its derates, the largest over all paths of a pin:
 
@@ -80,30 +80,30 @@ OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it builds a 
 
 Every value counts from the block's pins. Flat timing drives the RC of each port net from sg13g2_buf_4, while a chip timer drives the model's lumped pin capacitance. The delay of sg13g2_buf_4 into that lumped capacitance, measured on the same layout with each port net made a lumped load, is taken off each value, so the wire delay of the port net stays in the model. The arcs are exact for the driving cell and the 20 fF output load that the specification sets. An output table is scaled to the delay measured at 20 fF and keeps the load curve of the output buffer from ``write_timing_model`` elsewhere.
 
-``make handoff-check`` times every port group at slow and fast on the models, in a wrapper with the boundary constraints of the flat SDC (each ``-reference_pin`` replaced by that pin's clock arrival, late for ``-max`` and early for ``-min``), and flat on 6_final.odb with sign-off's SPEF. It compares the worst setup and hold slack of every port, and the earliest and latest clock arrival at the registers counted from the clock port. It fails where a model's slack is more than 1 ps above the flat one, where its clock arrivals lie inside the flat range by more than 1 ps, where a port is timed in one view only, and on a missing file, a line it cannot read or an empty group. On fp16_eco no port's slack on the models is more than 0.01 ps above the flat one, every group's worst slack is the same in both to 1 ps, and the clock arrivals agree to 0.01 ps (28 passed, 0 failed), so the table holds both views:
+``make handoff-check`` times every port group at slow and fast on the models, in a wrapper with the boundary constraints of the flat SDC (each ``-reference_pin`` replaced by that pin's clock arrival, late for ``-max`` and early for ``-min``), and flat on 6_final.odb with sign-off's SPEF. It compares the worst setup and hold slack of every port, and the earliest and latest clock arrival at the registers counted from the clock port. It fails where a model's slack is more than 1 ps above the flat one, where its clock arrivals lie inside the flat range by more than 1 ps, where a port is timed in one view only, and on a missing file, a line it cannot read or an empty group. On r1_eco no port's slack on the models is more than 0.01 ps above the flat one, every group's worst slack is the same in both to 1 ps, and the clock arrivals agree to 0.01 ps (28 passed, 0 failed), so the table holds both views:
 
 ==================  ===========  ===========  ===========  ===========
 port group          setup, slow  hold, slow   setup, fast  hold, fast
 ==================  ===========  ===========  ===========  ===========
-phy_rx_data         +2.106       +1.915       +3.807       +1.057
-phy_tx_data         +3.472       +0.928       +4.010       +0.565
-host_in_*           +0.524       +0.996       +2.439       +0.350
-host_out_*          +0.133       +0.841       +2.189       +0.268
-ring_in_*           +14.843      +0.275       +17.298      +0.074
-ring_out_*          +16.855      +1.574       +17.999      +0.636
-scan_in             +2.834       +0.763       +4.420       +0.271
-scan_out            +4.059       +0.482       +4.911       +0.164
-resets              +8.041       none         +9.213       none
+phy_rx_data         +2.148       +2.220       +3.820       +1.212
+phy_tx_data         +2.953       +1.159       +3.936       +0.773
+host_in_*           +1.330       +0.384       +2.737       +0.109
+host_out_*          +0.599       +0.576       +2.394       +0.180
+ring_in_*           +15.182      +0.278       +17.423      +0.070
+ring_out_*          +15.561      +2.201       +17.459      +0.900
+scan_in             +3.166       +0.695       +4.587       +0.219
+scan_out            +3.883       +0.699       +4.856       +0.294
+resets              +8.445       none         +9.392       none
 ==================  ===========  ===========  ===========  ===========
 
-Slacks are in ns against the functional budgets of *SRIO link exerciser: external interface*, section "Ports", which count from the mean clock arrival at the port registers. The resets have no hold check. test_mode and scan_en are held constant by case analysis in functional mode, so neither view times them. The clock arrival at the registers runs from 0.162 to 2.490 ns on clk_core, 0.157 to 2.208 ns on clk_link and 0.696 to 0.922 ns on clk_ring at slow, and from 0.069 to 1.098, 0.065 to 1.063 and 0.290 to 0.393 ns at fast, with the driving cell's delay included. The run is recorded in *Timing models with on-chip variation*.
+Slacks are in ns against the functional budgets of *SRIO link exerciser: external interface*, section "Ports", which count from the mean clock arrival at the port registers. The resets have no hold check. test_mode and scan_en are held constant by case analysis in functional mode, so neither view times them. The clock arrival at the registers runs from 0.152 to 2.444 ns on clk_core, 0.161 to 2.199 ns on clk_link and 0.676 to 0.933 ns on clk_ring at slow, and from 0.064 to 1.169, 0.068 to 1.053 and 0.282 to 0.409 ns at fast, with the driving cell's delay included (hand-off). The method is recorded in *Timing models with on-chip variation*.
 
 Outline and keep-out
 ====================
 
-The die is 2,141.28 by 1,946.70 um (4.17 mm^2) with its origin at the lower left, and the core lies 30.24 um inside every edge to hold the power ring. The block was built and signed off in R0, and every coordinate here is in that orientation. It is meant to sit with its south edge towards the SerDes quad, its west edge towards the DMA and the register ring, and its north-east corner on the chip's PLL. The east edge has no pins.
+The die is 2,113.92 by 1,920.24 um (4.06 mm^2) with its origin at the lower left, and the core lies 30.24 um inside every edge to hold the power ring. The block was built and checked in R0, and every coordinate here is in that orientation. It is meant to sit with its south edge towards the SerDes quad, its west edge towards the DMA and the register ring, and its north-east corner on the chip's PLL. The east edge has no pins.
 
-The keep-out is the 400 x 400 um square at x 1,741.28 to 2,141.28 and y 1,546.70 to 1,946.70. The block's database holds a placement blockage and routing obstructions on Metal1 to TopMetal2 there, and no cell, wire or strap of the block enters it. The abstract leaves the square free and obstructs every layer from Metal1 to TopMetal2 over the rest of the outline, so the chip places its PLL and loop filter in the square and routes nothing across the block.
+The keep-out is the 400 x 400 um square at x 1,713.92 to 2,113.92 and y 1,520.24 to 1,920.24. The block's database holds a placement blockage and routing obstructions on Metal1 to TopMetal2 there, and no cell, wire or strap of the block enters it. The abstract leaves the square free and obstructs every layer from Metal1 to TopMetal2 over the rest of the outline, so the chip places its PLL and loop filter in the square and routes nothing across the block.
 
 Pins
 ====
@@ -113,17 +113,17 @@ Pins sit at the outline on the routing track grid, 0.30 x 1.00 um on Metal2 on t
 ======================================  =====  ======  ===============================  ==========
 group                                   edge   layer   span (um)                        pitch (um)
 ======================================  =====  ======  ===============================  ==========
-phy_tx_data[79:0], phy_rx_data[79:0]    south  Metal2  x 199.68 to 1,121.28             5.76
-clk_link                                south  Metal2  x 660.48, between lanes 1 and 2
-clk_core                                north  Metal2  x 1,711.20, 30 um west of the
+phy_tx_data[79:0], phy_rx_data[79:0]    south  Metal2  x 185.76 to 1,107.36             5.76
+clk_link                                south  Metal2  x 646.56, between lanes 1 and 2
+clk_core                                north  Metal2  x 1,683.84, 30 um west of the
                                                        keep-out
-host out, with host_out_ready           west   Metal3  y 1,070.58 to 1,403.22           5.04
-host in, with host_in_ready             west   Metal3  y 1,408.26 to 1,740.90           5.04
-ring out, clk_ring, ring in, resets     west   Metal3  y 700.98 to 897.54               5.04
-test_mode, scan_en, scan_clk, scan      west   Metal3  y 233.52 to 324.24               5.04
+host out, with host_out_ready           west   Metal3  y 1,056.30 to 1,388.94           5.04
+host in, with host_in_ready             west   Metal3  y 1,393.98 to 1,726.62           5.04
+ring out, clk_ring, ring in, resets     west   Metal3  y 691.32 to 887.88               5.04
+test_mode, scan_en, scan_clk, scan      west   Metal3  y 230.58 to 321.30               5.04
 ======================================  =====  ======  ===============================  ==========
 
-The PHY lanes run from lane 0 in the west to lane 3, and each lane puts its 20 transmit bits and then its 20 receive bits side by side. The whole PHY group lies west of the SRAM column, which starts at x 1,326.56. On the west edge the ring group runs from ring_out_data up through ring_out_ctrl, clk_ring, ring_in_data and ring_in_ctrl to rst_core_n, rst_link_n and rst_ring_n, and the test group puts scan_in[i] and scan_out[i] side by side above test_mode, scan_en and scan_clk.
+The PHY lanes run from lane 0 in the west to lane 3, and each lane puts its 20 transmit bits and then its 20 receive bits side by side. The whole PHY group lies west of the SRAM column, which starts at x 1,299.20. On the west edge the ring group runs from ring_out_data up through ring_out_ctrl, clk_ring, ring_in_data and ring_in_ctrl to rst_core_n, rst_link_n and rst_ring_n, and the test group puts scan_in[i] and scan_out[i] side by side above test_mode, scan_en and scan_clk.
 
 Power
 =====
@@ -139,11 +139,11 @@ TopMetal1   vertical straps, ring sides east and west      4.0, 10.0   60       
 TopMetal2   horizontal straps, ring sides north and south  4.0, 10.0   60                   VDD, VSS
 ==========  =============================================  ==========  ===================  ==========
 
-The VDD straps on TopMetal2 start at y 78.24 and the VSS straps at y 48.24, 4 um wide and 60 um apart, so the two nets alternate every 30 um. Every strap runs from x 1.24 to x 2,140.04, except those north of y 1,546.70, which stop at x 1,739.28, 2 um short of the keep-out. The ring is 10 um wide with VDD outside, 1.24 um from the outline, and VSS 5 um inside it.
+The VDD straps on TopMetal2 start at y 78.24 and the VSS straps at y 48.24, 4 um wide and 60 um apart, so the two nets alternate every 30 um. Every strap runs from x 1.24 to x 2,112.68, except those from y 1,518.24 up, which stop at x 1,711.92, 2 um short of the keep-out. The ring is 10 um wide with VDD outside, 1.24 um from the outline, and VSS 5 um inside it.
 
 TopMetal2 is the kit's top metal and the abstract obstructs it over the block, so the chip joins VDD and VSS at the strap ends, on the west edge and on the east edge below the keep-out. Where a chip TopMetal2 line runs beside the ring for over 50 um it must keep 5 um from it, because the ring is wider than 5 um (TM2.bR), which puts such lines at least 3.76 um outside the outline.
 
-The specification's static IR-drop limit of 3% per rail is the block's share, counted from its TopMetal2 pins. The block uses 0.16% on VDD (1.87 mV) and 0.17% on VSS (2.00 mV) with the activity of the sustained workload, 157.3 mW at the typical corner (sign-off 8d57a9a). That analysis put ideal supplies on every TopMetal2 pin shape along its whole length, so the drop of the chip's grid up to and along the straps adds to the block's. The chip's own budget must hold that drop beside the block's 3%.
+The specification's static IR-drop limit of 3% per rail is the block's share, counted from its TopMetal2 pins. The block uses 0.16% on VDD (1.92 mV) and 0.18% on VSS (2.21 mV) with the activity of the sustained workload, 157.5 mW at the typical corner (sign-off). That analysis put ideal supplies on every TopMetal2 pin shape along its whole length, so the drop of the chip's grid up to and along the straps adds to the block's. The chip's own budget must hold that drop beside the block's 3%.
 
 Clocks
 ======
@@ -154,20 +154,20 @@ The four clocks are mutually asynchronous, and every crossing between them is in
 clock       pin                      reaches its registers        insertion (ns)            skew (ns)                mean arrival (ns)
                                      through                      slow / typ / fast         slow / typ / fast        slow / typ / fast
 ==========  =======================  ===========================  ========================  =======================  =======================
-clk_core    north, x 1,711.20        core controller beside the   2.490 / 1.594 / 1.098     0.507 / 0.309 / 0.211    2.232 / 1.433 / 0.980
+clk_core    north, x 1,683.84        core controller beside the   2.444 / 1.641 / 1.169     0.510 / 0.382 / 0.299    2.072 / 1.333 / 0.914
                                      pin, whose mux is the root
-clk_link    south, x 660.48          link controller north of     2.208 / 1.485 / 1.063     0.556 / 0.435 / 0.352    1.767 / 1.121 / 0.759
+clk_link    south, x 646.56          link controller north of     2.199 / 1.476 / 1.053     0.437 / 0.367 / 0.307    1.823 / 1.158 / 0.786
                                      the pin
-clk_ring    west, y 791.70           ring test mux                not measured              not measured             0.856 / 0.540 / 0.361
-scan_clk    west, y 243.60           both controllers and the     not measured              not measured             2.600 / 1.667 / 1.147
+clk_ring    west, y 782.04           ring test mux                not measured              not measured             0.858 / 0.543 / 0.365
+scan_clk    west, y 240.66           both controllers and the     not measured              not measured             2.584 / 1.666 / 1.151
                                      ring test mux                                                                   in shift
 ==========  =======================  ===========================  ========================  =======================  =======================
 
-Insertion is the latest arrival at a register or SRAM clock pin, counted from the port with the 5% late derate and the controller included, and skew is the spread of those arrivals (own checks). The limits are 2.7 ns and 0.6 ns, and clk_link keeps 44 ps of skew margin. The mean arrival is sign-off's, in functional mode (sign-off 8d57a9a). Clock-pin slew inside the block is at most 138.5 ps at typical against a limit of 150 ps (sign-off 9c07551).
+Insertion is the latest arrival at a register or SRAM clock pin, counted from the port with the 5% late derate and the controller included, and skew is the spread of those arrivals (own checks). The limits are 2.7 ns and 0.6 ns, and clk_core keeps 90 ps of skew margin and 256 ps of insertion margin. The mean arrival is sign-off's, in functional mode (sign-off). Clock-pin slew inside the block is at most 117.5 ps at typical against a limit of 150 ps (sign-off).
 
-The PHY budgets are met against the mean arrival (sign-off) and also against clk_link at the block pin (own checks). At the pin the worst slacks over the corners are +3.967 ns receive setup, +0.242 ns receive hold and +1.611 ns transmit setup at slow, and +1.285 ns transmit hold at fast. A SerDes word clock that reaches the block pin late against the SerDes' own reference edge uses the receive hold margin, 0.24 ns at slow, and an early one uses receive setup and transmit hold margin.
+The PHY budgets are met against the mean arrival (sign-off) and also against clk_link at the block pin (own checks). At the pin the worst slacks over the corners are +4.068 ns receive setup and +1.034 ns transmit setup at slow, +0.467 ns receive hold at typical and fast, and +1.519 ns transmit hold at fast. A SerDes word clock that reaches the block pin late against the SerDes' own reference edge uses the receive hold margin, 0.47 ns, and an early one uses receive setup and transmit hold margin.
 
-The host and ring budgets count from the mean arrival. The DMA's registers must therefore see clk_core about 2.23 ns (slow) after the block's clk_core pin, and the neighbouring ring nodes clk_ring about 0.86 ns after the block's clk_ring pin. Otherwise the chip times these ports with the timing models, which carry the block's own insertion. An early chip clock costs hold first, because the minimum input delays are 0.
+The host and ring budgets count from the mean arrival. The DMA's registers must therefore see clk_core about 2.07 ns (slow) after the block's clk_core pin, and the neighbouring ring nodes clk_ring about 0.86 ns after the block's clk_ring pin. Otherwise the chip times these ports with the timing models, which carry the block's own insertion. An early chip clock costs hold first, because the minimum input delays are 0.
 
 Port timing
 ===========
@@ -180,7 +180,12 @@ Functional and capture budgets are those of *SRIO link exerciser: external inter
 - In shift every port, the resets included, has 0 to 10 ns each way against scan_clk, and scan_en reaches the controllers' synchronizers within 18 ns.
 - Setup uncertainty is 3% of the period and hold uncertainty 50 ps, with derates of 0.95 early and 1.05 late on cell and net delays. Every input, the clock pins included, is driven by sg13g2_buf_4 and every output drives 20 fF.
 
-Every output comes from a flop through a port buffer. The signed-off slack is +0.106 ns setup in functional and capture modes at slow, +0.031 ns hold at fast, and +2.803 ns setup in shift (sign-off 9c07551).
+Every output comes from a flop through a port buffer. Sign-off gives +0.091 ns setup in functional and capture modes at slow and +2.636 ns setup in shift. Hold is met at slow and typical (+0.027 ns at typical) and missed at fast by up to 0.080 ns:
+
+- In functional and capture modes 12 endpoints miss, all of them address and data inputs of the retry SRAMs, ten on u_retry_store.u_sram_4 and A_DIN[55] on u_sram_0 and u_sram_1. The worst is A_ADDR[2] of u_sram_4, from u_link_tx.retry_wr_addr[2].
+- In shift the same 12 miss, and so do four host_in_data inputs into their registers (bits 2, 14, 16 and 23), by up to 9 ps against the shift budget.
+
+Sign-off also finds one pin over the slew limit in every mode and corner, A_DIN[36] of u_retry_store.u_sram_2, with 1.309 ns at slow against 0.595 ns. Until these are repaired the layout is not signed off, and a chip timer will see the shift hold misses at host_in_data.
 
 Resets
 ======
@@ -203,7 +208,7 @@ chain    domain  length
 
 A load through the longest chain takes 1,822 scan_clk cycles, 72.9 us at 25 MHz. A capture request is the falling edge of scan_en in test mode. Each controller then gives exactly two pulses of its functional clock, and the ring domain captures on scan_clk. The chip must therefore keep clk_core and clk_link running at their functional rates from the PLL and the SerDes during capture and whenever scan_en or test_mode changes, and hold clk_ring low while test_mode changes. The tester's rules are in *SRIO link exerciser: external interface*, section "Test mode". The controllers' flops are not scanned.
 
-The shift simulation flushed all 8 chains on the routed netlist with no flop in error (own checks), and ``make occ-sim`` passed 47,829 checks of the controllers' pulses. After reset scan_out bits 0, 1, 3, 5 and 6 stay unknown until their chains are loaded, because those chains end on data registers without reset. The four-state simulation on the routed netlist (``make xprop-sim``) shows this and finds every scan_out bit known after a load. A chip test must not compare scan_out before a load.
+The shift simulation flushed all 8 chains on the routed netlist with no flop in error (own checks), and ``make occ-sim`` passed 47,829 checks of the controllers' pulses. After reset scan_out bits 0, 1, 2, 3, 5 and 6 stay unknown until their chains are loaded, because those chains end on data registers without reset. The four-state simulation on the routed netlist (``make xprop-sim``) shows this and finds every scan_out bit known after a load. A chip test must not compare scan_out before a load.
 
 SRAMs
 =====
@@ -215,11 +220,11 @@ Limits of the views
 
 - The timing models cover functional mode only. Shift and capture are timed flat, with the netlist, the SPEF and that mode's constraints.
 - The timing models carry the derates only through their measured values. Their arcs are exact for sg13g2_buf_4 at every input and 20 fF at every output. Another driver or load is timed with the lumped pin capacitance and the load curve of the output buffer, and neither was compared with flat timing. Output transitions are those of ``write_timing_model`` in both views, without the early paths' own slews.
-- The single models written by ``write_timing_model`` alone, as handed off before (``srio_exerciser_<corner>.lib``), are optimistic by up to 0.30 ns at the port groups and 2.14 ns at the resets, and must not be used.
+- The single models written by ``write_timing_model`` alone, as handed off before (``srio_exerciser_<corner>.lib``), are optimistic by up to 0.35 ns at the port groups and 1.79 ns at the resets at slow (hand-off), and must not be used.
 - The flat constraints keep ``-reference_pin`` on every port delay. A chip timer that cannot read it must use the models.
 - The kit gives the SRAM's fast view at -55 C only, and the fast corner pairs it with the standard cells at -40 C.
 - The GDS holds filler cells but no metal or active density fill, so density is left to the chip's fill. Sign-off's DRC ran the kit's main rules without its extra rules.
-- Each signal pin of the abstract carries the metal area of the block's wire behind it on each layer (ANTENNAPARTIALMETALAREA), the area of that wire's via cuts on each cut layer (ANTENNAPARTIALCUTAREA), both taken from the routed wire in the database, and the gate area (inputs) or diffusion area (outputs and antenna diodes) of the cells on its net, taken from the kit's cell abstracts. The metal areas leave out the via landing pads. The block's wires were checked alone (sign-off 9c07551, and ``make own-antenna-strict`` on the final GDS), and the chip's wire up to the pin was not part of those checks.
+- Each signal pin of the abstract carries the metal area of the block's wire behind it on each layer (ANTENNAPARTIALMETALAREA), the area of that wire's via cuts on each cut layer (ANTENNAPARTIALCUTAREA), both taken from the routed wire in the database, and the gate area (inputs) or diffusion area (outputs and antenna diodes) of the cells on its net, taken from the kit's cell abstracts. The metal areas leave out the via landing pads. The block's wires were checked alone (sign-off, and ``make own-antenna-strict`` on the final GDS), and the chip's wire up to the pin was not part of those checks.
 
 Not checked
 ===========

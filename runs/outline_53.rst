@@ -157,7 +157,8 @@ runs/signoff.csv, and a run with ``--release`` cannot write them, so the release
 - Hold. RS4's clock pin hangs at the end of a leaf wire that the repair's clock-slew step left long (0.098 ns of
   wire and 0.25 ns of slew at the pin at fast), and the diode that the repair then put on that pin adds load. The
   SRAM's hold time follows its clock slew, 0.41 ns here. The repair's hold step had timed these paths before the
-  moves, with the old parasitics of the changed nets. The misses are the twelve RS4 inputs at -0.032 to -0.080 ns.
+  moves, with the old parasitics of the changed nets. The twelve misses in func and capture are ten RS4 inputs and A_DIN[55] of RS0 and RS1, at -0.003 to -0.080 ns.
+  Shift adds four host_in_data inputs, by up to 9 ps.
 - Slew. RS2's A_DIN[36] is driven by channel_buffer_45438895 (sg13g2_buf_4) at the RS2 and RS3 channel mouth over
   490 um (393 fF, 1.6 kOhm). The same net stands in r1's extraction before the repair, whose electrical step sizes
   drivers for capacitance only.

@@ -11,7 +11,7 @@ The design is **not signed off** at the specification's outline. The layout ther
 routed repair of `r1`, on a die of 2,113.92 x 1,920.24 um (4.059 mm2, 53.00% utilization at the floorplan), built
 at 8 threads from the flow inputs of commit a497387 (`make final`, then `make eco`). `signoff run --record` on it at
 a497387 ended in **SIGNOFF FAIL**: 28 checks passed, die_area_um2 among them, and two failed, hold at the fast
-corner (-0.080 ns on 12 endpoints at RS4's inputs) and slew on one SRAM input (1.309 ns against 0.595 ns). Both
+corner (-0.080 ns on 12 endpoints, ten of them RS4 inputs) and slew on one SRAM input (1.309 ns against 0.595 ns). Both
 stand in signoff/pending with their causes (runs/outline_53.rst). Every project check passes on r1_eco. The layout
 signed off before (fp16_eco, commit 7e178ed) has a 4.168 mm2 die at 51.52%, which misses the outline.
 
@@ -39,7 +39,7 @@ checks on r1_eco at commit a497387 (runs/outline_53.rst).
 |---|---|---|---|
 | outline | die at most 4.06e6 um2, 53% at the floorplan | 4,059,234 um2; 53.00% (`make own-utilization`, held within 0.02 points) | sign-off `die_area_um2`, own check |
 | clk_core and clk_link setup, func and capture, slow corner | slack >= 0 at 7.518 and 8.0 ns | +0.091 ns (RS3 read data to a bank register) | sign-off `slack` |
-| hold, every mode and corner | >= 0 | **-0.080 ns at fast on 12 endpoints** (RS4 address and data inputs); +0.121 ns at slow | sign-off `slack` |
+| hold, every mode and corner | >= 0 | **-0.080 ns at fast on 12 endpoints** (ten of them RS4 inputs); +0.121 ns at slow | sign-off `slack` |
 | shift mode timing | slack >= 0 | setup +2.636 ns; hold -0.080 ns at fast on 16 endpoints (as in func), output hold +0.280 ns | sign-off `slack` |
 | skew per fast domain | <= 0.6 ns | clk_core 0.510 ns, clk_link 0.437 ns at slow | `make own-clock-tree` |
 | insertion delay, controller included | <= 2.7 ns | clk_core 2.444 ns, clk_link 2.199 ns at slow | `make own-clock-tree` |
@@ -86,8 +86,8 @@ Closed:
   runs, all passing on the RTL and on the synthesized and final netlists. RTL freeze at commit 37fe9fe.
 
 Open:
-- Sign-off on r1_eco: hold at fast misses by up to 0.080 ns on 12 endpoints (16 in shift), all at RS4's address and
-  data inputs. The repair's clock-slew step moved the leaf buffer of RS4's clock pin and left that pin at the end of
+- Sign-off on r1_eco: hold at fast misses by up to 0.080 ns on 12 endpoints, ten RS4 address and data inputs and
+  A_DIN[55] of RS0 and RS1 (16 in shift, with four host_in_data inputs by up to 9 ps). The repair's clock-slew step moved the leaf buffer of RS4's clock pin and left that pin at the end of
   a long wire with 0.25 ns of clock slew at fast, which raises the SRAM's hold time to 0.41 ns, and the antenna
   diode that the repair then put on the pin added load. The repair had timed hold before those moves, on stale
   parasitics for the changed nets. One SRAM input, RS2's A_DIN[36], has 1.309 ns of slew at slow (limit 0.595 ns)
