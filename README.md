@@ -87,12 +87,12 @@ Closed:
 
 Open:
 - Sign-off on r1_eco: hold at fast misses by up to 0.080 ns on 12 endpoints, ten RS4 address and data inputs and
-  A_DIN[55] of RS0 and RS1 (16 in shift, with four host_in_data inputs by up to 9 ps). The repair's clock-slew step moved the leaf buffer of RS4's clock pin and left that pin at the end of
-  a long wire with 0.25 ns of clock slew at fast, which raises the SRAM's hold time to 0.41 ns, and the antenna
-  diode that the repair then put on the pin added load. The repair had timed hold before those moves, on stale
-  parasitics for the changed nets. One SRAM input, RS2's A_DIN[36], has 1.309 ns of slew at slow (limit 0.595 ns)
-  from a drive-4 channel buffer over 490 um; it was there before the repair, which sizes drivers for capacitance
-  only.
+  A_DIN[55] of RS0 and RS1 (16 in shift, with four host_in_data inputs by up to 9 ps). The repair's clock-slew step
+  moved the leaf buffer of RS4's clock pin and left that pin at the end of a long wire with 0.25 ns of clock slew at
+  fast, which raises the SRAM's hold time to 0.41 ns, and the antenna diode that the repair then put on the pin
+  added load. The repair had timed hold before those moves, on stale parasitics for the changed nets. One SRAM
+  input, RS2's A_DIN[36], has 1.309 ns of slew at slow (limit 0.595 ns) from a drive-4 channel buffer over 490 um;
+  it was there before the repair, which sizes drivers for capacitance only.
 - `make signoff` from a clean checkout of a commit with this layout, with `--release` (the default), has not been
   run, so release 1.0 has not been cut. The sign-off run above wrote the record and so could not use the release
   bars in the same run.
