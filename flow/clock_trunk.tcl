@@ -26,6 +26,63 @@ foreach blockage [$::trunk_block getBlockages] {
   }
 }
 
+# SRAM CHANNELS
+# The soft blockages that span the SRAM column mark its channels.
+set tolerance [ord::microns_to_dbu 1.0]
+set ::column_west {}
+foreach inst [$::trunk_block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && abs([$box xMax] - [$core xMax]) <= $tolerance} {
+    if {$::column_west eq "" || [$box xMin] < $::column_west} {
+      set ::column_west [$box xMin]
+    }
+  }
+}
+set ::trunk_channels {}
+foreach blockage [$::trunk_block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && $::column_west ne "" && abs([$box xMin] - $::column_west) <= $tolerance &&
+      abs([$box xMax] - [$core xMax]) <= $tolerance} {
+    lappend ::trunk_channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc channel_of {x y} {
+  set index 0
+  foreach channel $::trunk_channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+# DELAY ESTIMATES
+# Both are fitted to the global-route timing of the trunk at the slow corner. A trunk stage costs 0.11 ns for the
+# buffer and 0.19 ns per mm of wire before it. Below a tap, the tree builder's levels cost more as the tap grows.
+proc stage_delay {length} {
+  expr {0.11 + 0.19e-3 * [ord::dbu_to_microns $length]}
+}
+
+proc tree_delay {count} {
+  set table {32 0.28 43 0.32 89 0.46 171 0.50 342 0.60 512 0.65}
+  lassign $table last_size last_delay
+  if {$count <= $last_size} {
+    return $last_delay
+  }
+  foreach {size delay} [lrange $table 2 end] {
+    if {$count <= $size} {
+      set fraction [expr {(log($count) - log($last_size)) / (log($size) - log($last_size))}]
+      return [expr {$last_delay + ($delay - $last_delay) * $fraction}]
+    }
+    set last_size $size
+    set last_delay $delay
+  }
+  return $last_delay
+}
+
 proc inside_obstacle {x y} {
   foreach box $::trunk_obstacles {
     lassign $box x0 y0 x1 y1
@@ -63,8 +120,9 @@ proc clear_point {x y} {
   return [list $x $y]
 }
 
-proc add_buffer {name point input} {
+proc add_buffer {name point input length} {
   lassign [clear_point {*}$point] x y
+  dict set ::estimate $name [expr {[dict get $::estimate [$input getName]] + [stage_delay $length]}]
   set inst [odb::dbInst_create $::trunk_block $::trunk_master $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -76,18 +134,13 @@ proc add_buffer {name point input} {
 }
 
 # Buffers evenly spaced on an L-shaped path, the last at the end point. The path turns at the corner that
-# puts fewer buffers on obstacles.
+# puts fewer buffers on obstacles. A branch point always gets its buffer, even after a short hop. Without it the
+# branch's children were routed from a point where no buffer stood, and 19 taps of clk_core ended on one net.
 proc route_trunk {input from to prefix last_name} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {round(double($length) / $::trunk_spacing)}]
-  if {$last_name ne ""} {
-    set count [expr {max(1, $count)}]
-  }
-  if {$count == 0} {
-    return $input
-  }
+  set count [expr {max(1, round(double($length) / $::trunk_spacing))}]
   set best {}
   foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
     lassign $corner xc yc
@@ -114,10 +167,13 @@ proc route_trunk {input from to prefix last_name} {
   }
   set net $input
   set points [lindex $best 1]
+  set previous $from
   foreach point $points {
     incr ::trunk_count
     set name [expr {$point eq [lindex $points end] && $last_name ne "" ? $last_name : "${prefix}_$::trunk_count"}]
-    set net [add_buffer $name $point $net]
+    set hop [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    set net [add_buffer $name $point $net $hop]
+    set previous $point
     if {$name ne $last_name} {
       lappend ::trunk_nets [list $net {*}$point]
     }
@@ -172,6 +228,7 @@ proc build_trunk {net point sinks depth domain} {
       $iterm connect $net
     }
     lappend ::clock_taps [$net getName]
+    lappend ::tap_estimates [list [dict get $::estimate [$net getName]] [llength $sinks]]
     return
   }
   foreach half [split_sinks $sinks] {
@@ -245,19 +302,33 @@ foreach {port controller domain} {clk_core u_core_occ core clk_link u_link_occ l
     }
   }
 
+  # Registers in an SRAM channel are kept apart for a trunk of their own.
+  set channel_sinks [lrepeat [llength $::trunk_channels] {}]
+  set logic_sinks {}
+  foreach sink $sinks {
+    set index [channel_of {*}[lrange $sink 1 2]]
+    if {$index < 0} {
+      lappend logic_sinks $sink
+    } else {
+      lset channel_sinks $index [linsert [lindex $channel_sinks $index] end $sink]
+    }
+  }
+
   # TRUNK
   # Each tap takes at most 512 register sinks, so the tree builder needs no more than three levels of
   # eight below it.
-  set depth [expr {int(ceil(log([llength $sinks] / 512.0) / log(2)))}]
+  set depth [expr {int(ceil(log([llength $logic_sinks] / 512.0) / log(2)))}]
   lassign [$mux getLocation] x y
   incr ::trunk_count
-  set net [add_buffer clock_trunk_${domain}_$::trunk_count [list $x $y] $root]
-  set target [centroid $sinks]
+  set ::estimate [dict create [$root getName] 0.0]
+  set net [add_buffer clock_trunk_${domain}_$::trunk_count [list $x $y] $root 0]
+  set target [centroid $logic_sinks]
   set net [route_trunk $net [list $x $y] $target clock_trunk_$domain ""]
   set first_tap [llength $::clock_taps]
   set ::trunk_nets {}
   set ::trunk_outliers {}
-  build_trunk $net $target $sinks $depth $domain
+  set ::tap_estimates {}
+  build_trunk $net $target $logic_sinks $depth $domain
 
   # OUTLYING SINKS
   # Small groups of sinks far from the rest take a trunk of their own from the nearest trunk buffer with a
@@ -289,6 +360,73 @@ foreach {port controller domain} {clk_core u_core_occ core clk_link u_link_occ l
     lassign $best distance source sx sy
     set tap [route_trunk $source [list $sx $sy] $target clock_trunk_$domain "clock_tap_${domain}_[llength $::clock_taps]"]
     build_trunk $tap $target $group 0 $domain
+  }
+
+  # SRAM CHANNELS
+  # Each channel's registers hang on one entry buffer just west of its mouth, and on taps inside that channel
+  # only. A tap that spanned two channels put 0.53 ns into its own tree. The entry is fed from the trunk buffer
+  # with one or two loads whose estimated arrival, carried through the entry and the taps' shallow trees, lands
+  # nearest the mean estimated arrival of the other registers.
+  set total 0.0
+  set count 0
+  foreach tap $::tap_estimates {
+    lassign $tap tap_arrival size
+    set total [expr {$total + ($tap_arrival + [tree_delay $size]) * $size}]
+    incr count $size
+  }
+  set goal [expr {$total / $count}]
+  foreach channel $::trunk_channels group $channel_sinks {
+    if {![llength $group]} {
+      continue
+    }
+    lassign $channel cx0 cy0 cx1 cy1
+    set mouth [clear_point [expr {$::column_west - [ord::microns_to_dbu 20.0]}] [expr {($cy0 + $cy1) / 2}]]
+    set pieces [list $group]
+    if {[llength $group] > 1} {
+      set pieces [split_sinks $group]
+    }
+    while {1} {
+      set wide [lsearch -exact [lmap piece $pieces {expr {[llength $piece] > 1 && ![is_tap $piece 0]}}] 1]
+      if {$wide < 0} {
+        break
+      }
+      set pieces [lreplace $pieces $wide $wide {*}[split_sinks [lindex $pieces $wide]]]
+    }
+    set below 0.0
+    foreach piece $pieces {
+      set hop [expr {abs([lindex [centroid $piece] 0] - [lindex $mouth 0]) + abs([lindex [centroid $piece] 1] - [lindex $mouth 1])}]
+      set below [expr {$below + ([stage_delay $hop] + [tree_delay [llength $piece]]) * [llength $piece]}]
+    }
+    set below [expr {$below / [llength $group]}]
+
+    set best {}
+    foreach entry $::trunk_nets {
+      lassign $entry source sx sy
+      set loads [expr {[llength [$source getITerms]] - 1}]
+      if {$loads < 1 || $loads > 2} {
+        continue
+      }
+      set length [expr {abs($sx - [lindex $mouth 0]) + abs($sy - [lindex $mouth 1])}]
+      set stages [expr {max(1, round(double($length) / $::trunk_spacing))}]
+      set arrival [expr {[dict get $::estimate [$source getName]] + $stages * [stage_delay 0] + [stage_delay $length] - [stage_delay 0] + $below}]
+      # A buffer that already drives two loads is slowed by a third.
+      set cost [expr {abs($arrival - $goal) + ($loads == 2 ? 0.02 : 0.0)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $source $sx $sy $arrival]
+      }
+    }
+    if {$best eq ""} {
+      error "clock trunk: no trunk buffer of $domain can feed the channel at [ord::dbu_to_microns $cy0] um"
+    }
+    lassign $best cost source sx sy arrival
+    incr ::trunk_count
+    set entry_net [route_trunk $source [list $sx $sy] $mouth clock_trunk_$domain clock_trunk_${domain}_$::trunk_count]
+    foreach piece $pieces {
+      set tap [route_trunk $entry_net $mouth [centroid $piece] clock_trunk_$domain "clock_tap_${domain}_[llength $::clock_taps]"]
+      build_trunk $tap [centroid $piece] $piece 0 $domain
+    }
+    puts [format "clock trunk %s: channel at %.0f um, %d sinks on %d taps, fed from %s, %.2f ns estimated against %.2f ns" \
+            $domain [ord::dbu_to_microns [expr {($cy0 + $cy1) / 2}]] [llength $group] [llength $pieces] [$source getName] $arrival $goal]
   }
 
   # Branch buffers whose groups all went to outlying trunks are left without loads.

@@ -153,9 +153,11 @@ foreach net [$block getNets] {
   if {![dict exists $domain_of [$net getName]] || [llength [clock_loads $net]] < 1} {
     continue
   }
+  # The tree builder's dummy loads include buffers, whose outputs are left open.
   set leaf 1
   foreach load [clock_loads $net] {
-    if {[string match sg13g2_buf_* [[[[lindex $load 0] getInst] getMaster] getName]]} {
+    set inst [[lindex $load 0] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
       set leaf 0
       break
     }
@@ -240,6 +242,23 @@ foreach entry $leaf_nets {
     $iterm disconnect
     $iterm connect [lindex $best 1]
     incr moved
+  }
+
+  # Where the loads that stay all lie across the SRAM from their leaf buffer, the buffer moves to them. On r1 the
+  # leaf buffers of the registers between the column and the keep-out stood in the script channel below, and
+  # their 300 um wires over the SRAM gave the latest clk_core sinks.
+  set staying {}
+  foreach load [clock_loads $net] {
+    if {[lsearch -exact -index 0 $stranded [lindex $load 0]] < 0} {
+      lappend staying [lrange $load 1 2]
+    }
+  }
+  if {[llength $staying] && ![crosses_macro $staying $macro_boxes] &&
+      [crosses_macro [concat [list [list $dx $dy]] $staying] $macro_boxes]} {
+    [[$net getFirstOutput] getInst] setLocation \
+      [expr {round([tcl::mathop::+ {*}[lmap point $staying {lindex $point 0}]] / double([llength $staying]))}] \
+      [expr {round([tcl::mathop::+ {*}[lmap point $staying {lindex $point 1}]] / double([llength $staying]))}]
+    incr relocated
   }
 
   # Registers that found no such net get a leaf buffer of their own on their side, fed from the net that
@@ -332,6 +351,8 @@ foreach controller {u_core_occ u_link_occ} {
 # Each SRAM clock pin joins one of the 16 nearest tree nets of its domain with a free load, the one whose
 # arrival lies nearest 0.15 ns ahead of the 32 registers nearest to the pin. An early SRAM clock helps the
 # read path and the hold on the SRAM inputs, and 0.3 ns ahead is the most that the domain's skew allows.
+# A tree net across another SRAM is taken only when no other is free. A leaf net 331 um away in the channel
+# below, with its wire over RS3, made the clock pin of RS4 the latest sink of clk_link.
 foreach {controller domain} {u_core_occ core u_link_occ link} {
   lassign [walk_clock_tree $controller] tree_nets registers
   foreach sram_pin $::clock_sram_pins {
@@ -339,8 +360,11 @@ foreach {controller domain} {u_core_occ core u_link_occ link} {
     if {$pin_domain ne $domain} {
       continue
     }
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set sram [$block findInst $inst_name]
+    set iterm [$sram findITerm $pin_name]
     lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set box [$sram getBBox]
+    set other_boxes [lsearch -all -inline -not -exact $macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     set by_distance [lsort -real -index 0 [lmap register $registers {
       lassign $register rx ry arrival
       list [expr {abs($rx - $x) + abs($ry - $y)}] $arrival
@@ -348,11 +372,21 @@ foreach {controller domain} {u_core_occ core u_link_occ link} {
     set near [lmap register [lrange $by_distance 0 31] {lindex $register 1}]
     set mean [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
     set free {}
+    set across {}
     foreach candidate $tree_nets {
       lassign $candidate net nx ny loads arrival
-      if {[llength [$net getITerms]] <= 8} {
-        lappend free [list [expr {abs($nx - $x) + abs($ny - $y)}] $net $arrival]
+      if {[llength [$net getITerms]] > 8} {
+        continue
       }
+      set entry [list [expr {abs($nx - $x) + abs($ny - $y)}] $net $arrival]
+      if {[crosses_macro [list [list $nx $ny] [list $x $y]] $other_boxes]} {
+        lappend across $entry
+      } else {
+        lappend free $entry
+      }
+    }
+    if {![llength $free]} {
+      set free $across
     }
     set best {}
     foreach candidate [lrange [lsort -real -index 0 $free] 0 15] {

@@ -313,6 +313,66 @@ foreach line [split $report "\n"] {
 }
 puts "eco: $resized drivers resized for capacitance"
 
+# SLEW
+# A pin over its slew limit at the slow corner: the cell that drives its net takes the next drive of its
+# function, up to three steps, until the pin meets the limit. On the first layout at the outline a drive-4
+# channel buffer drove 490 um of wire (393 fF) into an SRAM data input, at 1.31 ns against 0.595, and sizing for
+# capacitance alone left it.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set found {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> name limit slew slack]} {
+      lappend found [list $name $limit $slew]
+    }
+  }
+  return $found
+}
+
+proc slew_driver {pin} {
+  set inst [pin_inst $pin]
+  set iterm [$inst findITerm [lindex [split $pin /] end]]
+  if {$iterm eq "NULL"} {
+    error "eco: $pin has no pin in the database"
+  }
+  if {[$iterm isOutputSignal]} {
+    return $inst
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+set slew_resized 0
+for {set step 0} {$step < 3} {incr step} {
+  set violators [slew_violators]
+  if {![llength $violators]} {
+    break
+  }
+  set done {}
+  foreach violator $violators {
+    lassign $violator pin limit slew
+    set driver [slew_driver $pin]
+    if {$driver eq "NULL"} {
+      puts "eco: slew $slew ns at $pin (limit $limit) left: a port drives it"
+      continue
+    }
+    if {[lsearch -exact $done $driver] >= 0} {
+      continue
+    }
+    lappend done $driver
+    incr slew_resized [resize $driver "slew $slew ns at $pin (limit $limit)"]
+  }
+}
+foreach violator [slew_violators] {
+  puts "eco: slew [lindex $violator 2] ns at [lindex $violator 0] left (limit [lindex $violator 1])"
+}
+puts "eco: $slew_resized resizes for slew"
+
 # ANTENNAS
 # A gate over the antenna ratio takes the next drive of its cell, whose larger input gate lowers the ratio
 # whatever the wires: on the third layout the router's repair put five diodes on one such net in five rounds and
@@ -410,40 +470,47 @@ puts "eco: $port_buffers port buffers"
 # HOLD
 # Misses with 0.02 ns to spare at the fast corner get a delay cell right at their endpoint pin (or output port),
 # so only that load is slowed, where the endpoint has setup slack for it (a delay cell costs up to 1 ns at slow).
-set added 0
-sta::redirect_string_begin
-report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.02 -format end
-set report [sta::redirect_string_end]
-set names {}
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name slack]} {
-    continue
-  }
-  if {[lsearch -exact $names $name] >= 0} {
-    continue
-  }
-  lappend names $name
-  set escaped [string map {[ \\[ ] \\]} $name]
-  if {[string first / $name] >= 0} {
-    # A bus pin of a macro (A_DIN[10]) is found only by its plain name.
-    set pin [get_pins -quiet $escaped]
-    if {$pin eq ""} {
-      set pin [get_pins $name]
+set ::eco_hold_cells 0
+proc repair_hold {} {
+  set added 0
+  sta::redirect_string_begin
+  report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.02 -format end
+  set report [sta::redirect_string_end]
+  set names {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name slack]} {
+      continue
     }
-  } else {
-    set pin [sta::get_port_pin [get_ports $escaped]]
+    if {[lsearch -exact $names $name] >= 0} {
+      continue
+    }
+    lappend names $name
+    set escaped [string map {[ \\[ ] \\]} $name]
+    if {[string first / $name] >= 0} {
+      # A bus pin of a macro (A_DIN[10]) is found only by its plain name.
+      set pin [get_pins -quiet $escaped]
+      if {$pin eq ""} {
+        set pin [get_pins $name]
+      }
+    } else {
+      set pin [sta::get_port_pin [get_ports $escaped]]
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < 1.2} {
+      puts "eco: hold at $name ($slack ns) left, setup slack $setup"
+      continue
+    }
+    set cell [expr {$slack < -0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    set n $::eco_hold_cells
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_pin_$n -net_name eco_hold_pin_net_$n
+    puts "eco: hold at $name ($slack ns): $cell at the pin"
+    incr ::eco_hold_cells
+    incr added
   }
-  set setup [get_property $pin slack_max]
-  if {$setup < 1.2} {
-    puts "eco: hold at $name ($slack ns) left, setup slack $setup"
-    continue
-  }
-  set cell [expr {$slack < -0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_pin_$added -net_name eco_hold_pin_net_$added
-  puts "eco: hold at $name ($slack ns): $cell at the pin"
-  incr added
+  puts "eco: $added delay cells at load pins"
+  return $added
 }
-puts "eco: $added delay cells at load pins"
+repair_hold
 
 # PLACE AND ROUTE THE CHANGES
 place_changed $before
@@ -456,31 +523,65 @@ route
 # ANTENNAS AFTER THE REROUTE
 # The same repair for gates that the new wires leave over the ratio, with their nets routed again, up to three
 # times.
-for {set round 0} {$round < 3} {incr round} {
-  set victims [antenna_victims $::env(REPORTS_DIR)/5_eco_antenna_$round.log]
-  if {![llength $victims]} {
-    break
+proc antenna_rounds {label} {
+  for {set round 0} {$round < 3} {incr round} {
+    set victims [antenna_victims $::env(REPORTS_DIR)/5_eco_antenna_${label}_$round.log]
+    if {![llength $victims]} {
+      break
+    }
+    set before [snapshot]
+    global_route -start_incremental
+    set count 0
+    foreach pin $victims {
+      incr count [protect_gate $pin]
+    }
+    if {!$count} {
+      global_route -end_incremental
+      break
+    }
+    place_changed $before
+    set nets [touched_nets $before [snapshot]]
+    puts "eco: antenna round $label $round: wires of [destroy_wires $nets] nets removed"
+    global_route -end_incremental
+    route
   }
+}
+antenna_rounds first
+
+# HOLD ON THE NEW WIRES
+# Every step above times the layout on sign-off's extraction of the database before the repair, which new and
+# rerouted wires do not match. On the first layout at the outline, a clock net whose pins the slew step had
+# changed was routed again with 0.25 ns of slew at an SRAM clock pin at the fast corner, and ten inputs of that
+# SRAM then missed hold by 0.08 ns at sign-off, unseen here. So the routed result is extracted again, with the
+# flow's own rules as its final report uses them, read for both corners, and hold is repaired as above, routed
+# and checked again, up to two rounds.
+define_process_corner -ext_model_index 0 X
+for {set round 0} {$round < 2} {incr round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_eco_routed_$round.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  report_state "routed, round $round (the flow's extraction)"
   set before [snapshot]
   global_route -start_incremental
-  set count 0
-  foreach pin $victims {
-    incr count [protect_gate $pin]
-  }
-  if {!$count} {
+  if {![repair_hold]} {
     global_route -end_incremental
     break
   }
   place_changed $before
   set nets [touched_nets $before [snapshot]]
-  puts "eco: antenna round $round: wires of [destroy_wires $nets] nets removed"
+  puts "eco: hold round $round: wires of [destroy_wires $nets] nets removed"
   global_route -end_incremental
   route
+  antenna_rounds hold_$round
 }
+file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/5_eco_routed_*.spef]
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antenna.log
 
 # FINISH
-report_state "after (changed nets keep their old parasitics or have none)"
+report_state "after (the last extraction; wires of the last round's nets are new)"
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,7 +1,7 @@
 # ORFS flow of srio_exerciser, run from the project root so that the constraints find their shared file.
 FLOW_WORK    ?= $(BUILD)/flow
-# The released layout is variant r1 at 8 threads: the flow repeats exactly only at a fixed thread count.
-FLOW_VARIANT ?= r1
+# The released layout is variant r3 at 8 threads: the flow repeats exactly only at a fixed thread count.
+FLOW_VARIANT ?= r3
 NUM_CORES    ?= 8
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/$(FLOW_VARIANT)
 PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "r1_eco"
+variant = "r3_eco"
 stage = "6_final"
 
 [files]
