@@ -465,6 +465,41 @@ foreach bterm [$block getBTerms] {
   puts "eco: port $name shared its net with [llength $loads] loads and gets a buffer"
   incr port_buffers
 }
+
+# An input port whose net reaches logic directly gets a buffer beside the port for those loads; antenna diodes
+# stay on the port's net. On r3 the scan stitching had joined scan_in[5] straight to its chain's first flop, and
+# on r1 only a hold buffer of the flow's repair stood between them.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq "sg13g2_antennanp"} {
+      continue
+    }
+    lappend loads $iterm
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      lappend logic $iterm
+    }
+  }
+  if {![llength $logic]} {
+    continue
+  }
+  set name [string map {\\[ [ \\] ]} [$bterm getName]]
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 5000)}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $loads {sta_pin $iterm}] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+  puts "eco: input port $name reached [llength $logic] logic pins directly and gets a buffer"
+  incr port_buffers
+}
 puts "eco: $port_buffers port buffers"
 
 # HOLD
@@ -554,12 +589,28 @@ antenna_rounds first
 # changed was routed again with 0.25 ns of slew at an SRAM clock pin at the fast corner, and ten inputs of that
 # SRAM then missed hold by 0.08 ns at sign-off, unseen here. So the routed result is extracted again, with the
 # flow's own rules as its final report uses them, read for both corners, and hold is repaired as above, routed
-# and checked again, up to two rounds.
-define_process_corner -ext_model_index 0 X
+# and checked again, up to two rounds. The extraction runs in a session of its own on a copy of the database:
+# extract_parasitics drops the router's patches from the database it runs on, and a repair that extracted in
+# its own session left 16,668 Metal2 wires under the minimum area.
+proc routed_parasitics {round} {
+  set stem $::env(RESULTS_DIR)/5_eco_routed_$round
+  write_db $stem.odb
+  set script [open $stem.tcl w]
+  puts $script "read_db $stem.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $stem.spef"
+  close $script
+  exec $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads 1 $stem.tcl > $::env(LOG_DIR)/5_4_eco_extract_$round.log 2>@1
+  if {![file exists $stem.spef]} {
+    error "eco: the extraction of round $round wrote no $stem.spef"
+  }
+  file delete $stem.odb $stem.tcl
+  return $stem.spef
+}
+
 for {set round 0} {$round < 2} {incr round} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_eco_routed_$round.spef
-  write_spef $spef
+  set spef [routed_parasitics $round]
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }

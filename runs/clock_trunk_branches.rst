@@ -125,8 +125,8 @@ the last (s2b) again as variant ``r3`` in the main build at 8 threads, with the 
      - 0.00 (worst +0.08)
      - 0
 
-These scripts came after r1 had been routed, so they are not in the flow. r3 was taken to detailed routing but
-not repaired or signed off, and its figures are estimates only.
+These scripts came after r1 had been routed. r3 was then routed, repaired and signed off, and its scripts went
+into flow/ unchanged at commit c0d85b7 (runs/outline_r3.rst).
 
 Decision
 --------

@@ -1,0 +1,83 @@
+Layout at the outline with the channel-entry clock trunk
+=======================================================
+
+Runs: flow variant ``r3`` to GDS (``make final`` at 8 threads), with r1's placement and the clock trunk of
+runs/clock_trunk_branches.rst (section Channel entries), whose scripts went into flow/ unchanged at commit c0d85b7;
+two versions of its routed repair ``r3_eco`` (``make eco FLOW_VARIANT=r3``), the hand-off views, ``signoff run``
+with ``--record`` on each, and the project's own checks. The die, floorplan and placement are those of r1
+(runs/outline_53.rst): 2,113.92 x 1,920.24 um, 4,059,234 um2, 53.00% at the floorplan.
+
+Clock trees, global and detailed route
+--------------------------------------
+
+r3's placement is r1's to the byte (equal MD5 sums of 3_place.odb), so only the trees differ. At global route the
+flow's estimate gave clk_core 0.376 ns and clk_link 0.245 ns of skew (r1: 0.865 and 0.481). Global route ended with
+no overflow; at its fifth iteration its report held 88 overflow markers (r1: 295), at the script pair's column
+(x 1,630 to 1,690 um, y 1,290 to 1,400 um) and at the mouth of the RS0 and RS1 channel (runs/congestion_r3.png).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          252206        147858           58.63%             0 /  0 /  0
+   Metal3          488629        241011           49.32%             0 /  0 /  0
+   Metal4          623984        118823           19.04%             0 /  0 /  0
+   Metal5          823033        131285           15.95%             0 /  0 /  0
+   Total          2187852        638977           29.21%             0 /  0 /  0
+
+The detailed router took 90 minutes at 8 threads (r1: 48), with 20,098, 4,980, 4,283 and 65 violations after its
+first four iterations, then antenna rounds, and ended with none and no antenna violation. The flow's final report
+gave setup +0.17 ns on its own extraction, no slew or capacitance violation, and hold misses of up to 0.06 ns at
+SRAM inputs.
+
+First repair and its sign-off
+-----------------------------
+
+On sign-off's extraction of r3 the repair found setup +0.09 ns, hold -0.07 ns at fast (a scan data input of the
+checker, and SRAM data inputs of the script and capture stores by up to 0.03 ns), no clock pin over 0.18 ns of slew
+and no pin over its slew limit. It sized 2 registers for capacitance, buffered scan_out[4] and put 14 delay cells at
+hold endpoints. The repair at commit c0d85b7 then extracted the routed result in its own session, found one more
+endpoint at 0.00 ns (u_script_store.u_sram_1.u_macro/A_DIN[42]), added a delay cell and routed again; the second
+extraction gave hold +0.04 ns and setup +0.17 ns. The hand-off views were built (``make handoff-check``: 28 passed)
+and ``signoff run signoff/srio_exerciser.toml -D variant=r3_eco -j 8 --record`` ran at commit c0d85b7 (40 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   27 of 28 items passed, 910 s
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[5] [open: ...]
+   FAIL  slack        57 of 58 items passed, 922 s
+         fail pending/*: nothing fails under the pending row srio_exerciser:slack: remove the row
+   PASS  lvs          10 of 10 items passed, 1797 s
+   FAIL  drc          3 of 5 items passed, 1915 s
+         fail rule/M2.a: 1 of '5.17. M2.a: Min. Metal2 width: 0.2 μm.' at (2039.30, 908.08) in srio_exerciser
+         fail rule/M2.b: 3 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (506.00, 694.07) ...
+   FAIL  routing      5 of 9 items passed, 1995 s
+         fail rules/Min_Area/Metal2: 16668 in .../routing/violations.txt: _000024_ at 828.000 1536.360 um ...
+         fail rules/Min_Area/Metal3: 1945 ...
+         fail rules/Min_Area/Metal4: 427 ...
+         fail rules/Metal_Spacing/Metal2: 5 ...
+         note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   SIGNOFF FAIL srio_exerciser (not signed off): 26 passed; failed: routing, drc, slack; open: electrical
+
+Timing closed in every mode and corner: setup +0.0907 ns at slow, hold +0.0173 ns at fast, clock-pin slew at most
+80.7 ps at typical (r1_eco: 117.5 ps). The slack check failed only because the pending row of r1_eco's hold misses
+had nothing left to cover. Three faults of the repair came to light:
+
+- Routing. ``extract_parasitics`` drops the router's patches from the database that it runs on, and the repair had
+  extracted inside its own session before writing the database, so every patch was lost: 16,668 Metal2, 1,945
+  Metal3 and 427 Metal4 wires under the minimum area in the router's check, and four Metal2 width and spacing
+  errors in the kit's deck, none of them on a net that the repair had touched. The extraction now runs in a
+  session of its own on a copy of the database, and the repair's database keeps its patches.
+- Port buffers. scan_in[5] reaches the SCD pin of its chain's first flop (u_link_tx.ack_queue[6][7]) with only an
+  antenna diode on its net. The chains are stitched after global placement, after the flow has buffered its
+  ports; on r1 a hold buffer of the flow's repair happened to stand on that net, so the check passed there. The
+  repair now gives an input port whose net reaches logic a buffer beside the port for its loads, and leaves the
+  diodes on the port's net.
+- The pending rows of r1_eco (hold and slew) no longer apply and are removed.
+
+The repair's line ``wires of 0 removed`` on r3 means that none of the nets it had changed still had a wire when it
+came to destroy them (on r1_eco it removed 50). We did not find which step removed those wires; the router routed
+every changed net again, and the router's and sign-off's checks judge the result.
+
+The repair's slew step (new at commit c0d85b7) was also run alone on r1's final database, where RS2's A_DIN[36] was
+over its limit: it took channel_buffer_45438895 from sg13g2_buf_4 to sg13g2_buf_8 and sg13g2_buf_16 and left 0.86
+ns against 0.595 ns. A 490 um wire of 1.6 kOhm needs a repeater, which the step does not add. r3 has no such pin.
