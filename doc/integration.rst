@@ -5,9 +5,9 @@ SRIO link exerciser: integration notes
 Design
 ======
 
-``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``r1_eco``, which is the layout ``r1`` built by ``make final FLOW_VARIANT=r1 NUM_CORES=8`` from commit 0951666 and repaired on its routed database by ``make eco`` with the repair script of commit a497387. Its views were written at commit a497387. It is not signed off. Sign-off of r1_eco passes every check in functional, shift and capture modes at the slow, typical and fast corners except hold at fast and the slew at one SRAM input (section "Port timing"). Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
+``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``r3_eco``, which is the layout ``r3`` built by ``make final FLOW_VARIANT=r3 NUM_CORES=8`` with the flow inputs of commit c0d85b7 and repaired on its routed database by ``make eco FLOW_VARIANT=r3`` with the repair script of commit 19b1e84. Its views were written at commit 19b1e84 and committed at 1cc2bb2. Sign-off of r3_eco passes every check in functional, shift and capture modes at the slow, typical and fast corners (SIGNOFF PASS). Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
 
-Every figure below names one of these runs on ``r1_eco``:
+Every figure below names one of these runs on ``r3_eco``:
 
 .. list-table::
    :header-rows: 1
@@ -16,27 +16,26 @@ Every figure below names one of these runs on ``r1_eco``:
      - command
      - record
    * - sign-off
-     - ``signoff run signoff/srio_exerciser.toml -D variant=r1_eco --record`` with the sign-off configuration of
-       commit a497387
-     - *Layout at the specification's outline*
+     - ``signoff run signoff/srio_exerciser.toml -D variant=r3_eco -j 8 --record`` at commit 1cc2bb2 (the
+       flow inputs of 19b1e84 and the views that run read)
+     - *Layout at the outline with the channel-entry clock trunk*
    * - hand-off
-     - ``make handoff FLOW_VARIANT=r1_eco``, which ends with ``make handoff-check``, and ``make
-       handoff-check-selftest``
-     - *Layout at the specification's outline*
+     - ``make handoff FLOW_VARIANT=r3_eco``, which ends with ``make handoff-check``, at commit 19b1e84
+     - *Layout at the outline with the channel-entry clock trunk*
    * - own checks
-     - ``make own-checks`` on sign-off's extraction of r1_eco with the flow's cell libraries, and ``make occ-sim
-       xprop-sim``
-     - *Layout at the specification's outline*
+     - ``make own-checks`` on sign-off's extraction of r3_eco with the flow's cell libraries, and ``make occ-sim
+       xprop-sim``, at commit 19b1e84
+     - *Layout at the outline with the channel-entry clock trunk*
 
 Hand-off views
 ==============
 
-``make handoff FLOW_VARIANT=r1_eco`` writes the views to ``build/handoff/`` (``HANDOFF_DIR`` names another folder) and ends with ``make handoff-check``, which compares the timing models with flat timing. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the modes are func, shift and capture. The abstract and the six timing models are also committed under ``views/`` as generated files (``make handoff-views`` copies them there), and sign-off's rebuilt check compares them with the ones just built.
+``make handoff FLOW_VARIANT=r3_eco`` writes the views to ``build/handoff/`` (``HANDOFF_DIR`` names another folder) and ends with ``make handoff-check``, which compares the timing models with flat timing. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the modes are func, shift and capture. The abstract and the six timing models are also committed under ``views/`` as generated files (``make handoff-views`` copies them there), and sign-off's rebuilt check compares them with the ones just built.
 
 ======================  ==================================  ==================================================================
 view                    file                                how it is made
 ======================  ==================================  ==================================================================
-layout                  srio_exerciser.gds                  the flow's 6_final.gds of r1_eco, with filler cells
+layout                  srio_exerciser.gds                  the flow's 6_final.gds of r3_eco, with filler cells
 abstract                srio_exerciser.lef                  ``write_abstract_lef -bloat_occupied_layers`` on 6_final.odb, with
                                                             the keep-out cut out of every layer's obstruction and the
                                                             antenna areas of metal, via cuts, gates and diffusion added to
@@ -50,7 +49,7 @@ timing models           srio_exerciser_<corner>_late.lib    the arcs and load ta
                                                             that corner's SPEF and the 5% derates (section "Timing models")
 constraints             srio_exerciser_<mode>_<corner>.sdc  constraints/<mode>.sdc read with propagated clocks and that corner's
                                                             SPEF, written flat by ``write_sdc``, so no project script is needed
-scan chains             srio_exerciser.scan_chains          written when the chains were stitched after global placement of r1
+scan chains             srio_exerciser.scan_chains          written when the chains were stitched after global placement of r3
 manifest                manifest.txt                        the commit, the layout and the MD5 sum of every file
 ======================  ==================================  ==================================================================
 
@@ -80,23 +79,23 @@ OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it builds a 
 
 Every value counts from the block's pins. Flat timing drives the RC of each port net from sg13g2_buf_4, while a chip timer drives the model's lumped pin capacitance. The delay of sg13g2_buf_4 into that lumped capacitance, measured on the same layout with each port net made a lumped load, is taken off each value, so the wire delay of the port net stays in the model. The arcs are exact for the driving cell and the 20 fF output load that the specification sets. An output table is scaled to the delay measured at 20 fF and keeps the load curve of the output buffer from ``write_timing_model`` elsewhere.
 
-``make handoff-check`` times every port group at slow and fast on the models, in a wrapper with the boundary constraints of the flat SDC (each ``-reference_pin`` replaced by that pin's clock arrival, late for ``-max`` and early for ``-min``), and flat on 6_final.odb with sign-off's SPEF. It compares the worst setup and hold slack of every port, and the earliest and latest clock arrival at the registers counted from the clock port. It fails where a model's slack is more than 1 ps above the flat one, where its clock arrivals lie inside the flat range by more than 1 ps, where a port is timed in one view only, and on a missing file, a line it cannot read or an empty group. On r1_eco no port's slack on the models is more than 0.01 ps above the flat one, every group's worst slack is the same in both to 1 ps, and the clock arrivals agree to 0.01 ps (28 passed, 0 failed), so the table holds both views:
+``make handoff-check`` times every port group at slow and fast on the models, in a wrapper with the boundary constraints of the flat SDC (each ``-reference_pin`` replaced by that pin's clock arrival, late for ``-max`` and early for ``-min``), and flat on 6_final.odb with sign-off's SPEF. It compares the worst setup and hold slack of every port, and the earliest and latest clock arrival at the registers counted from the clock port. It fails where a model's slack is more than 1 ps above the flat one, where its clock arrivals lie inside the flat range by more than 1 ps, where a port is timed in one view only, and on a missing file, a line it cannot read or an empty group. On r3_eco no port's slack on the models is more than 0.01 ps above the flat one, every group's worst slack is the same in both to 1 ps, and the clock arrivals agree to 0.01 ps (28 passed, 0 failed), so the table holds both views:
 
 ==================  ===========  ===========  ===========  ===========
 port group          setup, slow  hold, slow   setup, fast  hold, fast
 ==================  ===========  ===========  ===========  ===========
-phy_rx_data         +2.148       +2.220       +3.820       +1.212
-phy_tx_data         +2.953       +1.159       +3.936       +0.773
-host_in_*           +1.330       +0.384       +2.737       +0.109
-host_out_*          +0.599       +0.576       +2.394       +0.180
-ring_in_*           +15.182      +0.278       +17.423      +0.070
-ring_out_*          +15.561      +2.201       +17.459      +0.900
-scan_in             +3.166       +0.695       +4.587       +0.219
-scan_out            +3.883       +0.699       +4.856       +0.294
-resets              +8.445       none         +9.392       none
+phy_rx_data         +2.060       +1.970       +3.783       +1.078
+phy_tx_data         +3.556       +0.872       +4.184       +0.562
+host_in_*           +1.199       +0.692       +2.661       +0.206
+host_out_*          +0.489       +0.726       +2.372       +0.244
+ring_in_*           +15.063      +0.301       +17.383      +0.079
+ring_out_*          +16.167      +2.115       +17.724      +0.872
+scan_in             +3.213       +0.752       +4.592       +0.229
+scan_out            +3.867       +0.485       +4.836       +0.161
+resets              +8.209       none         +9.266       none
 ==================  ===========  ===========  ===========  ===========
 
-Slacks are in ns against the functional budgets of *SRIO link exerciser: external interface*, section "Ports", which count from the mean clock arrival at the port registers. The resets have no hold check. test_mode and scan_en are held constant by case analysis in functional mode, so neither view times them. The clock arrival at the registers runs from 0.152 to 2.444 ns on clk_core, 0.161 to 2.199 ns on clk_link and 0.676 to 0.933 ns on clk_ring at slow, and from 0.064 to 1.169, 0.068 to 1.053 and 0.282 to 0.409 ns at fast, with the driving cell's delay included (hand-off). The method is recorded in *Timing models with on-chip variation*.
+Slacks are in ns against the functional budgets of *SRIO link exerciser: external interface*, section "Ports", which count from the mean clock arrival at the port registers. The resets have no hold check. test_mode and scan_en are held constant by case analysis in functional mode, so neither view times them. The clock arrival at the registers runs from 0.151 to 2.466 ns on clk_core, 0.171 to 2.138 ns on clk_link and 0.683 to 0.925 ns on clk_ring at slow, and from 0.064 to 1.089, 0.071 to 0.925 and 0.288 to 0.401 ns at fast, with the driving cell's delay included (hand-off). The method is recorded in *Timing models with on-chip variation*.
 
 Outline and keep-out
 ====================
@@ -143,7 +142,7 @@ The VDD straps on TopMetal2 start at y 78.24 and the VSS straps at y 48.24, 4 um
 
 TopMetal2 is the kit's top metal and the abstract obstructs it over the block, so the chip joins VDD and VSS at the strap ends, on the west edge and on the east edge below the keep-out. Where a chip TopMetal2 line runs beside the ring for over 50 um it must keep 5 um from it, because the ring is wider than 5 um (TM2.bR), which puts such lines at least 3.76 um outside the outline.
 
-The specification's static IR-drop limit of 3% per rail is the block's share, counted from its TopMetal2 pins. The block uses 0.16% on VDD (1.92 mV) and 0.18% on VSS (2.21 mV) with the activity of the sustained workload, 157.5 mW at the typical corner (sign-off). That analysis put ideal supplies on every TopMetal2 pin shape along its whole length, so the drop of the chip's grid up to and along the straps adds to the block's. The chip's own budget must hold that drop beside the block's 3%.
+The specification's static IR-drop limit of 3% per rail is the block's share, counted from its TopMetal2 pins. The block uses 0.111% on VDD (1.33 mV) and 0.100% on VSS (1.20 mV) with the activity of the sustained workload, 157.2 mW at the typical corner (sign-off). That analysis put ideal supplies on every TopMetal2 pin shape along its whole length, so the drop of the chip's grid up to and along the straps adds to the block's. The chip's own budget must hold that drop beside the block's 3%.
 
 Clocks
 ======
@@ -154,20 +153,20 @@ The four clocks are mutually asynchronous, and every crossing between them is in
 clock       pin                      reaches its registers        insertion (ns)            skew (ns)                mean arrival (ns)
                                      through                      slow / typ / fast         slow / typ / fast        slow / typ / fast
 ==========  =======================  ===========================  ========================  =======================  =======================
-clk_core    north, x 1,683.84        core controller beside the   2.444 / 1.641 / 1.169     0.510 / 0.382 / 0.299    2.072 / 1.333 / 0.914
+clk_core    north, x 1,683.84        core controller beside the   2.466 / 1.579 / 1.089     0.314 / 0.193 / 0.136    2.221 / 1.423 / 0.973
                                      pin, whose mux is the root
-clk_link    south, x 646.56          link controller north of     2.199 / 1.476 / 1.053     0.437 / 0.367 / 0.307    1.823 / 1.158 / 0.786
+clk_link    south, x 646.56          link controller north of     2.138 / 1.360 / 0.925     0.270 / 0.174 / 0.124    1.892 / 1.203 / 0.816
                                      the pin
-clk_ring    west, y 782.04           ring test mux                not measured              not measured             0.858 / 0.543 / 0.365
-scan_clk    west, y 240.66           both controllers and the     not measured              not measured             2.584 / 1.666 / 1.151
+clk_ring    west, y 782.04           ring test mux                not measured              not measured             0.855 / 0.541 / 0.364
+scan_clk    west, y 240.66           both controllers and the     not measured              not measured             2.645 / 1.702 / 1.175
                                      ring test mux                                                                   in shift
 ==========  =======================  ===========================  ========================  =======================  =======================
 
-Insertion is the latest arrival at a register or SRAM clock pin, counted from the port with the 5% late derate and the controller included, and skew is the spread of those arrivals (own checks). The limits are 2.7 ns and 0.6 ns, and clk_core keeps 90 ps of skew margin and 256 ps of insertion margin. The mean arrival is sign-off's, in functional mode (sign-off). Clock-pin slew inside the block is at most 117.5 ps at typical against a limit of 150 ps (sign-off).
+Insertion is the latest arrival at a register or SRAM clock pin, counted from the port with the 5% late derate and the controller included, and skew is the spread of those arrivals (own checks). The limits are 2.7 ns and 0.6 ns, and clk_core keeps 286 ps of skew margin and 234 ps of insertion margin, clk_link 330 ps and 562 ps. The mean arrival is sign-off's, in functional mode (sign-off). Clock-pin slew inside the block is at most 80.7 ps at typical against a limit of 150 ps (sign-off).
 
-The PHY budgets are met against the mean arrival (sign-off) and also against clk_link at the block pin (own checks). At the pin the worst slacks over the corners are +4.068 ns receive setup and +1.034 ns transmit setup at slow, +0.467 ns receive hold at typical and fast, and +1.519 ns transmit hold at fast. A SerDes word clock that reaches the block pin late against the SerDes' own reference edge uses the receive hold margin, 0.47 ns, and an early one uses receive setup and transmit hold margin.
+The PHY budgets are met against the mean arrival (sign-off) and also against clk_link at the block pin (own checks). At the pin the worst slacks over the corners are +4.050 ns receive setup, +1.566 ns transmit setup and +0.179 ns receive hold at slow, and +1.336 ns transmit hold at fast. A SerDes word clock that reaches the block pin late against the SerDes' own reference edge uses the receive hold margin, 0.18 ns, and an early one uses receive setup and transmit hold margin.
 
-The host and ring budgets count from the mean arrival. The DMA's registers must therefore see clk_core about 2.07 ns (slow) after the block's clk_core pin, and the neighbouring ring nodes clk_ring about 0.86 ns after the block's clk_ring pin. Otherwise the chip times these ports with the timing models, which carry the block's own insertion. An early chip clock costs hold first, because the minimum input delays are 0.
+The host and ring budgets count from the mean arrival. The DMA's registers must therefore see clk_core about 2.22 ns (slow) after the block's clk_core pin, and the neighbouring ring nodes clk_ring about 0.86 ns after the block's clk_ring pin. Otherwise the chip times these ports with the timing models, which carry the block's own insertion. An early chip clock costs hold first, because the minimum input delays are 0.
 
 Port timing
 ===========
@@ -180,12 +179,7 @@ Functional and capture budgets are those of *SRIO link exerciser: external inter
 - In shift every port, the resets included, has 0 to 10 ns each way against scan_clk, and scan_en reaches the controllers' synchronizers within 18 ns.
 - Setup uncertainty is 3% of the period and hold uncertainty 50 ps, with derates of 0.95 early and 1.05 late on cell and net delays. Every input, the clock pins included, is driven by sg13g2_buf_4 and every output drives 20 fF.
 
-Every output comes from a flop through a port buffer. Sign-off gives +0.091 ns setup in functional and capture modes at slow and +2.636 ns setup in shift. Hold is met at slow and typical (+0.027 ns at typical) and missed at fast by up to 0.080 ns:
-
-- In functional and capture modes 12 endpoints miss, all of them address and data inputs of the retry SRAMs, ten on u_retry_store.u_sram_4 and A_DIN[55] on u_sram_0 and u_sram_1. The worst is A_ADDR[2] of u_sram_4, from u_link_tx.retry_wr_addr[2].
-- In shift the same 12 miss, and so do four host_in_data inputs into their registers (bits 2, 14, 16 and 23), by up to 9 ps against the shift budget.
-
-Sign-off also finds one pin over the slew limit in every mode and corner, A_DIN[36] of u_retry_store.u_sram_2, with 1.309 ns at slow against 0.595 ns. Until these are repaired the layout is not signed off, and a chip timer will see the shift hold misses at host_in_data.
+Every output comes from a flop through a port buffer, and every input except the clocks reaches its logic through a buffer. Sign-off gives +0.091 ns setup in functional and capture modes at slow and +2.534 ns setup in shift. Hold is met in every mode and corner, by +0.017 ns at fast (u_host_if.load_data[113] to A_DIN[49] of u_script_store.u_sram_1), and output hold by +0.161 ns in functional mode and +0.101 ns in shift, both at scan_out[4] at fast. No pin is over its slew, capacitance or fanout limit; the closest is A_DIN[23] of the capture store, 0.575 ns at slow against 0.595 ns (sign-off).
 
 Resets
 ======

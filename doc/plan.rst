@@ -511,6 +511,11 @@ equal to those just built (runs/release_signoff.rst).
 The specification then fixed the outline at 53% and at most 4.06e6 um^2, which fp16_eco's die (4.168 mm^2, 51.52%)
 misses. On the die derived above (flow variant r1, 4.059 mm^2, 53.00%) the channels, floorplan rules and scripts are
 unchanged. Global route ends without overflow, detailed route without violations, and the project's checks pass on
-its repair r1_eco, with clk_link skew down to 0.437 ns. Sign-off fails on two items that the repair left: hold at
-RS4's inputs, -0.080 ns at fast after the repair moved the leaf buffer of RS4's clock pin, and the slew of one
-SRAM input behind a channel buffer of drive 4 (runs/outline_53.rst). Neither calls for an RTL change.
+its repair r1_eco, with clk_link skew down to 0.437 ns. Sign-off failed there on hold at RS4's inputs, after the
+repair moved the leaf buffer of RS4's clock pin, and on the slew of one SRAM input (runs/outline_53.rst).
+
+The clock trunk with one entry per SRAM channel (flow variant r3, same placement) needs no such moves. Its repair
+r3_eco, whose repair script now extracts the rerouted layout again in a session of its own and buffers every
+input port that reaches logic, is signed off at the outline: SIGNOFF PASS at commit 1cc2bb2, with clk_core and
+clk_link skew of 0.314 and 0.270 ns and every project check passing (runs/outline_r3.rst). No RTL change was
+needed.

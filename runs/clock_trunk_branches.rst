@@ -135,3 +135,10 @@ We routed r1 before the channel-entry trials. Its clk_link estimate is 87 ps bet
 figure, and its clk_core estimate is 0.15 ns better than fp16's. r2's clk_link estimate is over the 0.6 ns limit.
 On r1_eco, sign-off's extraction gave clk_core 0.510 ns and clk_link 0.437 ns of skew at slow (0.507 and
 0.556 ns on fp16_eco), so clk_link gained 119 ps of margin. The channel-entry trunk is the next step for clk_core.
+
+After r1_eco's sign-off failed on hold behind the repair's clock moves, r3 was routed and repaired. On sign-off's
+extraction of r3 the repair found no clock pin over 0.18 ns of slew, so it moved nothing in the trees, and on
+r3_eco sign-off's extraction gave clk_core 0.314 ns and clk_link 0.270 ns of skew at slow (``make
+own-clock-tree``), with insertion 2.466 and 2.138 ns and clock-pin slew of 80.7 ps at typical (sign-off). The
+estimates at global route had been 62 ps worse for clk_core and 25 ps better for clk_link. r3 is the released
+variant (runs/outline_r3.rst).

@@ -165,6 +165,8 @@ runs/signoff.csv, and a run with ``--release`` cannot write them, so the release
 
 Both are listed in signoff/pending. The fix is a repair that sizes for slew as well, and that times hold again
 after its clock moves on parasitics of the rerouted nets, or the tree of r3, which needs fewer moves.
+Both were listed in signoff/pending until r3_eco, with the tree of r3, passed sign-off without them
+(runs/outline_r3.rst).
 
 Project checks
 --------------

@@ -1,5 +1,5 @@
 Layout at the outline with the channel-entry clock trunk
-=======================================================
+========================================================
 
 Runs: flow variant ``r3`` to GDS (``make final`` at 8 threads), with r1's placement and the clock trunk of
 runs/clock_trunk_branches.rst (section Channel entries), whose scripts went into flow/ unchanged at commit c0d85b7;
@@ -81,3 +81,158 @@ every changed net again, and the router's and sign-off's checks judge the result
 The repair's slew step (new at commit c0d85b7) was also run alone on r1's final database, where RS2's A_DIN[36] was
 over its limit: it took channel_buffer_45438895 from sg13g2_buf_4 to sg13g2_buf_8 and sg13g2_buf_16 and left 0.86
 ns against 0.595 ns. A 490 um wire of 1.6 kOhm needs a repeater, which the step does not add. r3 has no such pin.
+
+Second repair and sign-off
+--------------------------
+
+``make eco FLOW_VARIANT=r3`` at commit 19b1e84 (40 minutes at 8 threads) made the same changes on sign-off's
+extraction, and buffered scan_in[5] as well (sizing for capacitance 2, port buffers 2, delay cells 14, then one
+more after the first extraction of the routed result; the second found hold +0.04 ns and setup +0.17 ns). Its
+extractions ran in their own sessions (logs 5_4_eco_extract_0 and _1) and the router ended with no violation and
+no antenna violation. ``make handoff FLOW_VARIANT=r3_eco`` (17 minutes) passed ``make handoff-check`` 28 of 28, and
+``make handoff-views`` copied the abstract and models to views/. Then, at commit 19b1e84 with signoff/pending
+empty, ``signoff run signoff/srio_exerciser.toml -D variant=r3_eco -j 8 --record`` (32 minutes, beside the
+project's own checks):
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 550 s
+   PASS  slack        57 of 57 items passed, 558 s
+   PASS  clocks       27 of 27 items passed, 908 s
+   PASS  routing      6 of 6 items passed, 1111 s
+   PASS  ir           2 of 2 items passed, 1423 s
+   PASS  lvs          10 of 10 items passed, 1476 s
+   PASS  drc          3 of 3 items passed, 1925 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... die_area_um2=4.0592e+06 ... power_mw=157.23 period_ns=7.518 setup_slack_ns=0.090747 hold_slack_ns=0.017298 ...
+   SIGNOFF PASS srio_exerciser: 30 passed; not applicable: frozen, levels, faults, record
+
+``--record`` wrote the figures to runs/signoff.csv; a run that records cannot use the release bars, and none
+with ``--release`` has been run on r3_eco. Worst paths of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack (ns)
+     - path
+   * - setup, func and capture, slow
+     - +0.0907
+     - u_retry_store.u_sram_3.u_macro/A_DOUT[54] to u_retry_store.bank_data[0][246]
+   * - hold, every mode, fast
+     - +0.0173
+     - u_host_if.load_data[113] to u_script_store.u_sram_1.u_macro/A_DIN[49]
+   * - hold, func, slow and typical
+     - +0.0738, +0.0493
+     - u_checker.capture_write_data[51] to u_capture_store.u_sram.u_macro/A_DIN[51]
+   * - output hold, func, fast
+     - +0.161
+     - u_link_tx.retry_count[5] to scan_out[4]
+   * - setup, shift, slow
+     - +2.534
+     - u_core_occ.state[1] to u_core_occ.state[0]
+   * - output hold, shift, fast
+     - +0.101
+     - u_link_tx.retry_count[5] to scan_out[4]
+
+The closest electrical figures are slew 0.5753 ns at slow on the capture store's A_DIN[23] (limit 0.5952) and
+capacitance 294.7 fF on place35494/X (limit 300). Clock-pin slew is 80.7 ps at typical, port skew at most 0.119
+ns in functional mode and 1.160 ns of the 1.2 ns allowed for scan_clk in shift. Static IR drop is 0.111% on VDD
+and 0.100% on VSS; power 157.2 mW on the workload at typical. LVS compared 471,973 instances, 81,858 nets and 357
+ports.
+
+Project checks
+--------------
+
+``make own-signoff FLOW_VARIANT=r3_eco OWN_SPEF_DIR=build/handoff_extraction/r3_eco/parasitics`` (sign-off's
+extraction, made by ``make handoff``) at commit 19b1e84, 53 minutes beside the sign-off run; every check passed:
+
+.. code-block:: text
+
+   FIGURE clock_skew_clk_core_func_slow_ns 0.314
+   FIGURE clock_insertion_clk_core_func_slow_ns 2.466
+   FIGURE clock_skew_clk_link_func_slow_ns 0.270
+   FIGURE clock_insertion_clk_link_func_slow_ns 2.138
+   FIGURE phy_input_hold_slack_func_slow_ns 0.179
+   FIGURE phy_output_setup_slack_func_slow_ns 1.566
+   FIGURE tm2_spacing_violations 0
+   FIGURE antenna_strict_items 0
+   FIGURE floorplan_utilization_pct 53.00
+   own-checks: all passed
+   occ: 47829 passed, 0 failed
+   xprop: 33193 passed, 0 failed
+   pass link_messages: 465801 states, 1649914 rules fired in 9s.
+   pass tx_pipeline: 1436720 states, 4629574 rules fired in 130s.
+
+The scan shift simulation flushed all 8 chains (11,472 flops) with no flop in error. At typical and fast the
+trees are tighter (clk_core 0.193 and 0.136 ns, clk_link 0.174 and 0.124 ns of skew). The PHY receive hold at the
+clk_link pin, +0.179 ns at slow, is the smallest PHY margin (r1_eco: +0.467 ns at fast); we did not read its
+paths to find what moved it. ``make handoff-check-selftest FLOW_VARIANT=r3_eco`` saw the
+plain models of commit 409b4c0 fail at slow and fast (12 of 14 items each) and a missing view fail.
+
+Against the earlier layouts
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fp16_eco (4.168 mm2)
+     - r1_eco (4.059 mm2)
+     - r3_eco (4.059 mm2)
+   * - utilization at the floorplan
+     - 51.52%
+     - 53.00%
+     - 53.00%
+   * - setup WNS, slow, sign-off
+     - +0.106 ns
+     - +0.091 ns
+     - +0.091 ns
+   * - TNS
+     - 0
+     - 0
+     - 0
+   * - hold, fast, sign-off
+     - +0.031 ns
+     - -0.080 ns (12 endpoints)
+     - +0.017 ns
+   * - global route overflow
+     - 0
+     - 0
+     - 0 (88 markers at the fifth iteration, r1 295)
+   * - DRC, sign-off
+     - 0
+     - 0
+     - 0
+   * - detailed route violations
+     - 0 (104 min)
+     - 0 (48 min)
+     - 0 (90 min), and 0 after the repair's reroutes
+   * - electrical
+     - pass
+     - one slew miss
+     - pass
+   * - skew clk_core / clk_link, slow, own check
+     - 0.507 / 0.556 ns
+     - 0.510 / 0.437 ns
+     - 0.314 / 0.270 ns
+   * - insertion clk_core / clk_link, slow
+     - 2.490 / 2.208 ns
+     - 2.444 / 2.199 ns
+     - 2.466 / 2.138 ns
+   * - clock-pin slew, typical, sign-off
+     - not in this record
+     - 117.5 ps
+     - 80.7 ps
+   * - power, test=workload, typical
+     - 157.3 mW
+     - 157.5 mW
+     - 157.2 mW
+   * - wire length, sign-off
+     - 4,731,770 um
+     - 4,688,890 um
+     - 4,653,443 um
+   * - sign-off verdict
+     - SIGNOFF PASS (commit 7e178ed)
+     - SIGNOFF FAIL (28 passed)
+     - SIGNOFF PASS (30 passed)

@@ -280,17 +280,37 @@ with the flow's estimated parasitics, not from sign-off.
      - -0.080 in sign-off (12 endpoints, fast)
      - 0 (as r1)
      - 0 (router); DRC, LVS and antenna pass in sign-off
-     - 1,435,500 cells (sign-off); die 4,059,234
+     - 1,435,460 of cells (sign-off); die 4,059,234
      - outline_53.rst
-   * - r3, r1's placement with the channel-entry trunk (scripts outside the flow)
-     - trial, not committed
-     - detailed route, stopped before its end
-     - 0.00 at global route (worst +0.08)
+   * - r3, r1's placement with the channel-entry trunk
+     - c0d85b7 (scripts committed unchanged after the run)
+     - GDS
+     - +0.17 (flow report, own extraction)
      - 0.0
-     - not read
+     - -0.06 (flow report, SRAM inputs)
      - 0
-     - not finished
-     - not read
-     - clock_trunk_branches.rst
+     - 0 (90 min at 8 threads)
+     - 3,542,373 (flow report, cells and fill)
+     - outline_r3.rst
+   * - r3_eco, first routed repair and ``signoff run --record``
+     - c0d85b7
+     - GDS; sign-off, SIGNOFF FAIL (26 passed; routing, drc, slack's stale pending row; electrical open)
+     - +0.091 in sign-off
+     - 0.0
+     - +0.017 in sign-off
+     - 0 (as r3)
+     - 16,668 Metal2 min-area misses in sign-off's routing check (patches lost at extraction); 4 in DRC
+     - 1,431,875 of cells (sign-off)
+     - outline_r3.rst
+   * - r3_eco, second routed repair and ``signoff run --record``
+     - 19b1e84, record at 1cc2bb2
+     - GDS; sign-off, SIGNOFF PASS (30 passed); own checks pass
+     - +0.091 in sign-off
+     - 0.0
+     - +0.017 in sign-off
+     - 0 (as r3)
+     - 0 (router); DRC, LVS, routing and antenna pass in sign-off
+     - 1,431,890 of cells (sign-off); die 4,059,234
+     - outline_r3.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).
