@@ -1,6 +1,27 @@
 Sign-off of the head and the clean rebuild
 ==========================================
 
+Release bars on r3_eco at commit de2a9a1
+----------------------------------------
+
+After the recorded run on r3_eco (runs/outline_r3.rst), ``signoff run signoff/srio_exerciser.toml -D
+variant=r3_eco -j 8 --release --out build/so_release_main`` ran at commit de2a9a1 on the main build's layout (30
+minutes). It applied the release bars and compared every recorded figure with runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 444 s
+   PASS  routing      6 of 6 items passed, 1004 s
+   PASS  lvs          10 of 10 items passed, 1403 s
+   PASS  drc          3 of 3 items passed, 1768 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS srio_exerciser: 31 passed; not applicable: frozen, levels, faults
+
+This is not the release run: ``make signoff`` from a clean checkout with an empty build folder has not been run on
+r3, so release 1.0 is not cut. The sections below are about the earlier layout fp16_eco.
+
+
 Sign-off at commit 8d57a9a
 --------------------------
 

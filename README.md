@@ -15,8 +15,10 @@ from the flow inputs of commit 19b1e84; 1cc2bb2 adds only the views and the reco
 Every project check passes on r3_eco (runs/outline_r3.rst).
 
 `make signoff` with no arguments rebuilds r3 and its repair, since the variant and the thread count are the
-defaults, and then runs sign-off with the release bars. It has not yet been run from a clean checkout on this
-layout, so release 1.0 is not cut.
+defaults, and then runs sign-off with the release bars. On the main build's r3_eco, sign-off with the release
+bars (`--release`) passed at commit de2a9a1, its record check finding every figure equal to runs/signoff.csv
+(runs/release_signoff.rst). `make signoff` has not yet been run from a clean checkout on this layout, so release
+1.0 is not cut.
 
 The hand-off views of r3_eco (GDS, abstract LEF, netlists, SPEF, late and early timing models at three corners,
 the constraints of each mode and the scan chain description) are written by `make handoff`, which also times every
@@ -90,7 +92,7 @@ Closed:
 
 Open:
 - `make signoff` from a clean checkout with `--release` (the default) has not been run on r3, so release 1.0 has
-  not been cut. The sign-off run above wrote the record and so could not use the release bars in the same run.
+  not been cut. The release bars passed on the main build's layout (runs/release_signoff.rst).
 - Narrow margins that pass: hold +17 ps at fast, one SRAM input slew 20 ps under its limit, scan_clk port skew in
   shift 40 ps under its limit, PHY receive hold at the clk_link pin +0.179 ns.
 - The repair's slew step only resizes drivers: on r1's database it left an SRAM input at 0.86 ns behind a 490 um
