@@ -75,8 +75,16 @@ had nothing left to cover. Three faults of the repair came to light:
 - The pending rows of r1_eco (hold and slew) no longer apply and are removed.
 
 The repair's line ``wires of 0 removed`` on r3 means that none of the nets it had changed still had a wire when it
-came to destroy them (on r1_eco it removed 50). We did not find which step removed those wires; the router routed
-every changed net again, and the router's and sign-off's checks judge the result.
+came to destroy them (on r1_eco it removed 50). The router routed every changed net again, and the router's and
+sign-off's checks judge the result. A probe at commit 3f3aa53 ran the repair's script on r3's final database up
+to that line, in a scratch variant at 2 threads, and printed whether six of the changed nets (the resized flop's
+data, clock-side and output nets, a channel net, scan_in[5]) still had a wire after each step. All six kept their
+wires through the clock-slew step, the sizing for capacitance, the antenna step and ``repair_timing``; the nets of
+the two resized flops and scan_in[5] had lost theirs after the port buffers, and every one after the hold step.
+So OpenROAD itself takes the wires off the changed nets when the first buffer is inserted with incremental global
+routing open, and again at each later insertion; the repair's own removal finds nothing left. The line is
+therefore no measure of what is routed again. We did not find the OpenROAD call that removes them. The script is
+not changed after the release run; the removal step stays as a fallback.
 
 The repair's slew step (new at commit c0d85b7) was also run alone on r1's final database, where RS2's A_DIN[36] was
 over its limit: it took channel_buffer_45438895 from sg13g2_buf_4 to sg13g2_buf_8 and sg13g2_buf_16 and left 0.86

@@ -241,7 +241,7 @@ Not checked
 
 - test_mode and scan_en are held constant by case analysis in functional mode, so neither view times them. The check
   passes those groups only because no port of them is timed in either view.
-- The typical models are written the same way and were not compared with flat timing.
+- The typical models were not compared with flat timing on this layout; see the typical corner on r3_eco below.
 - The arcs are exact for sg13g2_buf_4 at every input and 20 fF at every output. Other drivers and loads, the load
   curve of the output tables away from 20 fF and the output transitions (taken from ``write_timing_model`` in both
   views) were not compared.
@@ -249,3 +249,39 @@ Not checked
 - The views in views/ are not yet replaced by these, so sign-off's rebuilt check will differ until ``make handoff``
   and ``make handoff-views`` are run on the layout handed over.
 - No chip-level run has read the new models or the cut areas of the abstract.
+
+Typical corner on r3_eco
+------------------------
+
+``make handoff-check`` compares the slow and fast models only. At commit 3f3aa53 we ran it once more on the main
+build's hand-off of r3_eco with the typical corner added on the command line,
+``make handoff-check FLOW_VARIANT=r3_eco MODEL_CHECK_CORNERS="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"``
+(3 minutes at one thread). It timed every port group flat at typical with sign-off's typical SPEF and on the
+typical late and early views in the wrapper:
+
+.. code-block:: text
+
+   == model_check typ_1p20V_25C
+   phy_rx_data typical: 80 ports, setup flat 3.171 model 3.171, hold flat 1.386 model 1.386
+   phy_tx_data typical: 80 ports, setup flat 3.959 model 3.959, hold flat 0.679 model 0.679
+   host_in typical: 67 ports, setup flat 2.141 model 2.141, hold flat 0.376 model 0.376
+   host_out typical: 67 ports, setup flat 1.693 model 1.693, hold flat 0.411 model 0.411
+   ring_in typical: 18 ports, setup flat 16.552 model 16.552, hold flat 0.16 model 0.16
+   ring_out typical: 18 ports, setup flat 17.176 model 17.176, hold flat 1.308 model 1.308
+   scan_in typical: 8 ports, setup flat 4.091 model 4.091, hold flat 0.409 model 0.409
+   scan_out typical: 8 ports, setup flat 4.489 model 4.489, hold flat 0.278 model 0.278
+   resets typical: 3 ports, setup flat 8.894 model 8.894, hold flat none model none
+   clk_core typical: insertion flat 0.095 to 1.579 ns, model 0.095 to 1.579 ns
+   clk_link typical: insertion flat 0.106 to 1.360 ns, model 0.106 to 1.360 ns
+   clk_ring typical: insertion flat 0.431 to 0.589 ns, model 0.431 to 0.589 ns
+   14 passed, 0 failed
+   handoff-check: 42 passed, 0 failed
+
+No group is optimistic at typical (at most 0.01 ps, against the 1 ps tolerance), and the slow and fast items
+passed as in the hand-off run. scan_en and test_mode are held by case analysis here too, as at the other corners.
+The default check still leaves typical out, since the flow files of the release are not changed after its run.
+
+The specification's input driver is counted once: the wrapper drives each model pin through sg13g2_buf_4, as the
+flat run drives the port, and the model's arcs start at the pin. A view written with several corners loaded
+would give the fast view the slow delays; each corner's view is written in an OpenROAD session of its own (one
+corner's Liberty files read, *make handoff*).

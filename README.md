@@ -97,10 +97,13 @@ Open:
   shift 40 ps under its limit, PHY receive hold at the clk_link pin +0.179 ns.
 - The repair's slew step only resizes drivers: on r1's database it left an SRAM input at 0.86 ns behind a 490 um
   wire, which needs a repeater (r3 has no such pin). Its hold rounds time the rerouted layout on the flow's
-  extraction rules, not sign-off's. Its count of removed wires read 0 on r3, for a cause not found.
+  extraction rules, not sign-off's. Its count of removed wires reads 0 on r3 because OpenROAD has already taken
+  the wires off the changed nets by then (a probe, runs/outline_r3.rst), so that log line does not show what is
+  routed again.
 - No chip-level tool has used the views. The models are exact at the specification's input driver and 20 fF
   output load only, test_mode and scan_en are held by case analysis and not timed on the models, the resets have no
-  hold arc, and the typical models were not checked against flat timing.
+  hold arc, and `make handoff-check` leaves the typical corner out (run once from the command line at 3f3aa53: no
+  group optimistic, runs/timing_models.rst).
 - Four-state simulation: traffic starts only after a scan load, because bit 0 of the core-to-link FIFO's read
   pointer (no reset, cleared through a gate that is unknown in four-state logic) stays unknown after a power-up
   reset alone; resets in traffic fall at one fixed offset each, not during overlapping resets.
