@@ -519,3 +519,7 @@ r3_eco, whose repair script now extracts the rerouted layout again in a session 
 input port that reaches logic, is signed off at the outline: SIGNOFF PASS at commit 1cc2bb2, with clk_core and
 clk_link skew of 0.314 and 0.270 ns and every project check passing (runs/outline_r3.rst). No RTL change was
 needed.
+
+``make signoff`` without arguments, from a clean checkout of commit 3f3aa53 with an empty build folder, rebuilt r3
+and r3_eco with the same databases and netlists as the main build, and ended in SIGNOFF PASS with the release
+bars and every project check passing. That layout and its views are release 1.0 (runs/release_signoff.rst).

@@ -1,6 +1,105 @@
 Sign-off of the head and the clean rebuild
 ==========================================
 
+Release run at commit 3f3aa53
+-----------------------------
+
+A fresh clone of commit 3f3aa53, with its own empty build folder, ran ``make signoff`` without arguments: flow
+variant r3 at 8 threads, the routed repair into r3_eco, ``make handoff``, ``signoff run signoff/srio_exerciser.toml
+-D variant=r3_eco -j 8 --release`` and the project's own checks. It started at 03:45 UTC on 2026-12-27; for its
+first 15 minutes a model check at one thread and a probe of the repair script at two threads ran beside it
+on the main build; nothing else ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - time
+   * - synthesis, floorplan, placement, clock trees, global route
+     - 04:42
+     - 57 minutes
+   * - detailed route (four antenna rounds)
+     - 06:12
+     - 90 minutes
+   * - fill, final report and GDS
+     - 06:22
+     - 10 minutes
+   * - routed repair (``make eco``: sign-off's extraction of r3, repair, reroute, two extractions of the rerouted
+       layout, GDS)
+     - 07:13
+     - 51 minutes
+   * - hand-off views (``make handoff``: sign-off's extraction of r3_eco, views, ``make handoff-check`` 28 of 28)
+     - 07:32
+     - 19 minutes
+   * - ``signoff run`` with the release bars
+     - 08:13
+     - 41 minutes
+   * - own checks, controller and four-state reset simulations, Murphi models
+     - 09:11
+     - 58 minutes
+
+The sign-off run (log lines as printed; notes shortened to those that say what was not checked):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 3 s
+   PASS  bench        15 of 15 items passed, 104 s
+   PASS  coverage     3 of 3 items passed, 214 s
+   PASS  equiv        6 of 6 items passed, 300 s
+           note: compared only with scan_en = 0
+   PASS  electrical   28 of 28 items passed, 1062 s
+   PASS  slack        57 of 57 items passed, 1070 s
+   PASS  gatesim      18 of 18 items passed, 1408 s
+   PASS  ir           2 of 2 items passed, 1536 s
+   PASS  routing      6 of 6 items passed, 1720 s
+   PASS  clocks       27 of 27 items passed, 1768 s
+   PASS  lvs          10 of 10 items passed, 1983 s
+   PASS  mutants      2 of 2 items passed, 2033 s
+           note: survivor 21 (all): rtl/sync_2ff.sv:17: u_reg_ring.u_core_sender.u_far_reset_sync.stage1 is never reset
+           note: survivor 107 (control): rtl/link_tx.sv:1256: u_link_tx.status_due is never reset
+   PASS  drc          3 of 3 items passed, 2226 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  rtl          6 of 6 items passed, 2439 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_tx_gbps=7.995 bench_rx_gbps=7.995 bench_recovery_cycles=10 synth_cells=1.2077e+05
+   die_area_um2=4.0592e+06 core_area_um2=3.8189e+06 cell_area_um2=1.4319e+06 wire_length_um=4.6534e+06
+   power_mw=157.23 period_ns=7.518 setup_slack_ns=0.090747 hold_slack_ns=0.017298 timed_endpoints=87543
+   exceptions=39 excepted_endpoints=3720 max_delays_ns=89.518
+   SIGNOFF PASS srio_exerciser: 31 passed; not applicable: frozen, levels, faults
+
+The other checks (design, size, structure, placement, crossings, antenna, grid, macros, power, parasitics,
+corners, constrained, exceptions, sdc) passed as well. Every figure equals the README's table and runs/signoff.csv
+(die 4,059,234 um2, setup +0.0907 ns, hold +0.0173 ns, power 157.23 mW, 120,769 synthesized cells), and ``record``
+found all 18 equal. ``rebuilt`` found the committed abstract and six timing models equal to those that the clone
+had just built.
+
+The clone's build and the main build's were compared file by file (MD5):
+
+- r3: 1_2_yosys.v, 5_1_grt.odb, 5_2_route.odb, 6_final.odb, 6_final.v and 6_final.sdc equal; earlier, during the
+  run, 1_synth.odb to 4_cts.odb equal as well.
+- r3_eco: 1_2_yosys.v, 6_final.odb, 6_final.v and 6_final.sdc equal.
+- Both 6_final.gds files hash alike once the dates in their library and cell headers are set to zero (a short
+  Python reading of the GDS records, not kept in the repository).
+- Hand-off: the abstract LEF, both netlists, the scan chain description, the nine SDC files and the six timing
+  models equal; the three SPEF files differ only in their ``*DATE`` line.
+
+So the release run rebuilt exactly the layout that the README reports, and the views that views/ holds.
+
+The project's checks that ``make signoff`` runs after the command all passed, and each of their 66 FIGURE lines
+equals the main build's on r3_eco: skew 0.314 ns (clk_core) and 0.270 ns (clk_link) and insertion 2.466 and 2.138 ns
+at slow, PHY receive hold +0.179 ns and transmit setup +1.566 ns at slow, TopMetal2 spacing 0 violations, no gate
+over the antenna limit without diode credit, utilization 53.00%, all 8 scan chains flushed with no flop error,
+47,829 controller checks, 33,193 four-state checks on the routed netlist, and both Murphi models.
+
+The whole command took 5 hours 26 minutes (``real 326m20``, 03:45 to 09:11) and ended with exit status 0.
+
 Release bars on r3_eco at commit de2a9a1
 ----------------------------------------
 
@@ -18,8 +117,7 @@ minutes). It applied the release bars and compared every recorded figure with ru
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS srio_exerciser: 31 passed; not applicable: frozen, levels, faults
 
-This is not the release run: ``make signoff`` from a clean checkout with an empty build folder has not been run on
-r3, so release 1.0 is not cut. The sections below are about the earlier layout fp16_eco.
+The release run above followed. The sections below are about the earlier layout fp16_eco.
 
 
 Sign-off at commit 8d57a9a

@@ -312,5 +312,15 @@ with the flow's estimated parasitics, not from sign-off.
      - 0 (router); DRC, LVS, routing and antenna pass in sign-off
      - 1,431,890 of cells (sign-off); die 4,059,234
      - outline_r3.rst
+   * - release run: ``make signoff`` from a clean checkout, r3 and r3_eco rebuilt
+     - 3f3aa53
+     - GDS, views; sign-off with the release bars, SIGNOFF PASS (31 passed, record 18 of 18); own checks pass with the same figures
+     - +0.091 in sign-off
+     - 0.0
+     - +0.017 in sign-off
+     - 0 (as r3)
+     - 0 (router); DRC, LVS, routing and antenna pass in sign-off
+     - databases and netlists equal to the main build's
+     - release_signoff.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count).

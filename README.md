@@ -15,10 +15,9 @@ from the flow inputs of commit 19b1e84; 1cc2bb2 adds only the views and the reco
 Every project check passes on r3_eco (runs/outline_r3.rst).
 
 `make signoff` with no arguments rebuilds r3 and its repair, since the variant and the thread count are the
-defaults, and then runs sign-off with the release bars. On the main build's r3_eco, sign-off with the release
-bars (`--release`) passed at commit de2a9a1, its record check finding every figure equal to runs/signoff.csv
-(runs/release_signoff.rst). `make signoff` has not yet been run from a clean checkout on this layout, so release
-1.0 is not cut.
+defaults, and then runs sign-off with the release bars. Run from a clean checkout of commit 3f3aa53 with an empty
+build folder, it ended in **SIGNOFF PASS** (31 checks passed, record 18 of 18 equal to runs/signoff.csv) and
+rebuilt r3 and r3_eco with databases and netlists equal to the main build's (release run, runs/release_signoff.rst).
 
 The hand-off views of r3_eco (GDS, abstract LEF, netlists, SPEF, late and early timing models at three corners,
 the constraints of each mode and the scan chain description) are written by `make handoff`, which also times every
@@ -32,10 +31,22 @@ the integration notes.
 their read registers, the capture store on the north edge west of the keep-out, the PHY pins along the south
 edge.*
 
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) is the layout r3_eco and its hand-off views, built from commit 3f3aa53; the commits after
+3f3aa53 up to the tag change only README.md, doc/plan.rst and runs/. The release run, `make signoff` from a clean
+checkout of 3f3aa53 on 2026-12-27, took 5 hours 26 minutes at 8 threads and ended with exit status 0: SIGNOFF PASS
+with the release bars, `make handoff-check` 28 of 28, and every project check passing with the main build's
+figures. Its 6_final.odb, 6_final.v and 1_2_yosys.v of r3 and r3_eco, the hand-off netlists, abstract, constraints
+and timing models have the same MD5 sums as the main build's, and the GDS files differ only in their header dates.
+What is open is listed under Status.
+
 ## Targets
 
 Sign-off figures come from `signoff run --record` on r3_eco at commit 1cc2bb2 (runs/signoff.csv), the others
-from the project's own checks on r3_eco at commit 19b1e84 with the same views (runs/outline_r3.rst).
+from the project's own checks on r3_eco at commit 19b1e84 with the same views (runs/outline_r3.rst). The release
+run at 3f3aa53 gave the same recorded sign-off figures (record 18 of 18) and the same 66 own-check figures
+(runs/release_signoff.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -71,6 +82,8 @@ from the project's own checks on r3_eco at commit 19b1e84 with the same views (r
 ## Status
 
 Closed:
+- Release 1.0: `make signoff` from a clean checkout of 3f3aa53 signed off the layout that this table reports and
+  rebuilt its views unchanged (runs/release_signoff.rst).
 - Outline and its sign-off: the die is derived from the frozen netlist's floorplan cells at 53% (*design plan*,
   Outline), and the layout at it, r3_eco, is signed off in every mode and corner with every project check passing.
   The first layout at the outline (r1_eco) failed on hold and slew, and the first repair of r3 on the router's
@@ -91,8 +104,6 @@ Closed:
   runs, all passing on the RTL and on the synthesized and final netlists. RTL freeze at commit 37fe9fe.
 
 Open:
-- `make signoff` from a clean checkout with `--release` (the default) has not been run on r3, so release 1.0 has
-  not been cut. The release bars passed on the main build's layout (runs/release_signoff.rst).
 - Narrow margins that pass: hold +17 ps at fast, one SRAM input slew 20 ps under its limit, scan_clk port skew in
   shift 40 ps under its limit, PHY receive hold at the clk_link pin +0.179 ns.
 - The repair's slew step only resizes drivers: on r1's database it left an SRAM input at 0.86 ns behind a 490 um
