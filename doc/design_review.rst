@@ -4,7 +4,7 @@ SRIO link exerciser: design review
 
 The plan was worked through concrete cases before any design work: ordinary traffic, limits and errors, mode changes, area and pins against the floorplan, and every budget recomputed. Cases R1 to R15 failed against the first plan. Cases S1 to S6 came from a second pass over the fixed plan and the specification. Each row gives the failing case, its severity, the fix now in *SRIO link exerciser: plan* and *SRIO link exerciser: external interface*, and the run that covers it.
 
-The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the result on the RTL of 24 December 2026. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification, case S10 by the first global route, case S11 by the DRC deck on the first GDS, and cases S12 and S13 by sign-off on the second layout.
+The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the latest result. Testbench runs pass in sign-off on the frozen RTL and on the synthesized and final netlists of the signed-off layout r3_eco. Every other result is from r3_eco, recorded in *Layout at the outline with the channel-entry clock trunk*, unless the row names an earlier layout. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification, case S10 by the first global route, case S11 by the DRC deck on the first GDS, and cases S12 and S13 by sign-off on the second layout.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,8 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - With a start threshold of 8 words at FIFO depth 8, the transmitter idles 4 to 5 cycles between 256-byte packets, which gives about 7.1 Gb/s against the goal of 7.9.
      - serious
      - The transmitter starts a packet once its last word is in the FIFO or four words are, at any depth.
-     - test=workload at depth 12 and at depth 8 (make bench-depth8), FIGURE tx_gbps
-     - passed, 7.995 Gb/s at depth 8 (test=workload)
+     - test=workload at the built depth of 8 (make bench, and make bench-depth8, which sets the same depth), FIGURE tx_gbps
+     - passed, 7.995 Gb/s (test=workload)
    * - R4
      - A packet-retry arrives while packet 7 is half sent. The restart cuts it, slot 7 holds 20 of 35 words with no length, and every replay sends a truncated packet.
      - serious
@@ -50,8 +50,8 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - The controller's scan leg is enabled by a signal synchronized in scan_clk. scan_clk stops for capture, so both capture pulses meet a closed leg, and back in shift the core and link chains miss the first two shift pulses.
      - serious
      - No enable is synchronized in scan_clk. The mux select is a flop in the functional clock (see S6), and the tester changes scan_en and test_mode only while scan_clk is low.
-     - make occ-sim, make scan-sim through every chain
-     - passed (make occ-sim); scan shift not run
+     - make occ-sim, make own-scan-sim through every chain
+     - passed, make occ-sim with 47,829 checks and make own-scan-sim with all 8 chains flushed
    * - R7
      - test_mode falls 2.0 ns into a 3.76 ns high phase of clk_core and passes straight to the controller output, which gives every core flop a 1.76 ns pulse.
      - serious
@@ -69,7 +69,7 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - serious
      - Gray pointer buses are bounded at 6.0 ns and qualified words at one destination period.
      - sign-off timing of the crossings in functional and capture modes
-     - early sign-off passed; timing not run
+     - passed, sign-off's crossings and timing checks in every mode
    * - R10
      - After rst_link_n alone our transmitter restarts at ackID 0 while the partner expects 17. The link-response then gives 17, which is not outstanding, and recovery fails for good.
      - serious
@@ -87,25 +87,25 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - serious
      - The capture store moves to the north edge and seven SRAMs remain in the column. Retry pairs share DIN and ADDR. Channels of 70, 70, 50 and 90 um follow from track counts, and the column is 1,112 um of the 1,289 um available.
      - global route of the first placement, with its congestion map
-     - global route overflowed; open
+     - overflowed on the first placement and fixed by S10. r3's global route ends without overflow, and its congestion map is in the record
    * - R13
      - host_in_ready decided by the script engine 1 mm away makes a combinational path to an output port. The same pass also charged the launch clock's insertion to the host and PHY budgets, which does not apply because they count from the mean clock arrival at the port registers (but see S3).
      - serious
      - Every host and PHY output comes straight from a register beside its pin, and host_in_ready is decided a cycle early.
      - sign-off timing of the host and PHY ports
-     - not run
+     - passed in sign-off, with port skew at most 0.119 ns in functional mode
    * - R14
      - Clock to A_DOUT is 5.04 to 5.46 ns at the slow corner (5.73 ns with OCV), so the read budgets are 1.56 ns (core) and 2.03 ns (link), not 1.83 and 2.3 ns. A 5:1 bank mux fed from three channels ahead of the register breaks the plan's own rule.
      - minor
      - The budgets are corrected. Each retry bank's output is registered in its channel and the bank mux follows, adding one replay stage outside the recovery loop.
      - placed timing at the slow corner
-     - placed timing -0.97 ns; open
+     - -0.97 ns on the first placement, fixed by placing each read register beside its macro pin. Setup +0.091 ns at slow in sign-off
    * - R15
      - SRAM address and control hold is 0.31 to 1.38 ns at the slow corner and up to 0.64 ns at the fast corner, so about 600 SRAM inputs need delay cells that neither the estimate nor the channels allowed for.
      - minor
      - Hold ranges are corrected, SRAM clock pins are clocked up to 0.3 ns ahead of the registers beside them, and about 1,000 hold cells are counted.
      - hold at the fast and slow corners after the clock tree
-     - not run
+     - passed in sign-off, hold +0.017 ns at fast and +0.074 ns at slow
    * - S1
      - Requests and responses share one blocking path. With the partner flooding us with requests, the checker stalls on a full response queue, the link-to-core FIFO backs up behind the requests and the responses that would free the partner's side wait behind them, so the link can deadlock.
      - serious
@@ -123,7 +123,7 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - serious
      - The 2.7 ns insertion limit comes from this budget. The PHY ports are also timed against clk_link at its pin with propagated insertion, at every corner, by our own timing script, and receive hold is fixed with delay cells.
      - make own-phy-timing, sign-off timing
-     - open, receive hold -1.162 ns at the slow corner on the first routed layout (make own-phy-timing)
+     - passed, receive hold at the pin +0.179 ns at slow (make own-phy-timing), after -1.162 ns on the first routed layout
    * - S4
      - After a link reset alone the receiver expects ackID 0 while the partner continues its sequence, so every packet is refused.
      - serious
@@ -163,24 +163,24 @@ The testbench runs are named by their plusarg, and the other checks by their mak
    * - S10
      - The first placement does not route: about 22,000 tracks of overflow over the SRAM column. Nets that reach macros in more than one channel (the retry store's shared write data, address and controls, the bank registers' hold enable) and logic placed above the column can only cross the macros, which block Metal1 to Metal4, and the channels were sized without both macros' read data.
      - serious
-     - Channels of 140, 140, 100 and 160 um from the nets at each mouth, no cells between the column and the keep-out, one buffer at the mouth of each channel that a net enters, and the read registers and tie cells beside their macro pins.
-     - global route of the placement (runs, channels)
+     - Channels of 140, 140, 100 and 160 um from the nets at each channel entry, no cells between the column and the keep-out, one buffer at the entry of each channel that a net enters, and the read registers and tie cells beside their macro pins.
+     - global route of the placement with the new channels
      - passed, no overflow
    * - S11
      - The retry macros RS1 and RS2, and RS3 and RS4, abut back to back. Their edge Metal2 shapes then stand 50 nm apart, and the kit's deck finds 1,290 Metal2 spacing errors (M2.b) along each of the two seams.
      - serious
      - The backs stand 2 um apart, with a placement blockage between.
      - DRC deck in sign-off on the next GDS
-     - passed on the second GDS (no M2.b)
+     - passed, no M2.b marker from the second GDS on
    * - S12
      - The inserted scan flops take scan_en as their shift enable. A tester that lowers test_mode before scan_en, as the resets run does, leaves the flops shifting their chains for 200 ns under running functional clocks, which the RTL, with no chains, does not do. The layout's netlist then puts a garbled record on the host port.
      - serious
      - The scan flops' shift enable is scan_en AND test_mode, one gate at the root of the enable tree.
-     - gate simulation of test=resets in sign-off, on the placed and final netlists
-     - passed on the placed netlist of the third layout; failed on the second
+     - gate simulation of test=resets in sign-off, on the synthesized and final netlists
+     - passed, 18 of 18 gate simulation runs on the synthesized and final netlists, after failing on the second layout
    * - S13
      - Cells legalized against the lower corners of the capture store leave less than 1.8 um of PWell between their NWell and the macro's (NW.b1, two markers on the second GDS).
      - minor
      - The 5 um pin-edge strips of every SRAM reach 3 um past both ends.
      - DRC deck in sign-off on the next GDS
-     - open
+     - passed, no NW.b1 marker from the third layout on (*Third layout: scan enable, read registers, routed repair*)

@@ -5,7 +5,7 @@ SRIO link exerciser: integration notes
 Design
 ======
 
-``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``r3_eco``, which is the layout ``r3`` built by ``make final FLOW_VARIANT=r3 NUM_CORES=8`` with the flow inputs of commit c0d85b7 and repaired on its routed database by ``make eco FLOW_VARIANT=r3`` with the repair script of commit 19b1e84. Its views were written at commit 19b1e84 and committed at 1cc2bb2. Sign-off of r3_eco passes every check in functional, shift and capture modes at the slow, typical and fast corners (SIGNOFF PASS). Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
+``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``r3_eco``, which is the layout ``r3`` built by ``make final FLOW_VARIANT=r3 NUM_CORES=8`` with the flow inputs of commit c0d85b7 and repaired on its routed database by ``make eco FLOW_VARIANT=r3`` with the repair script of commit 19b1e84. Its views were written at commit 19b1e84 and committed at 1cc2bb2. Sign-off of r3_eco passes every check (SIGNOFF PASS). It times setup and hold in functional, shift and capture modes at the slow, typical and fast corners, and checks clock-pin slew and power at the typical corner and static IR drop with ideal supplies. Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
 
 Every figure below names one of these runs on ``r3_eco``:
 
@@ -26,6 +26,8 @@ Every figure below names one of these runs on ``r3_eco``:
      - ``make own-checks`` on sign-off's extraction of r3_eco with the flow's cell libraries, and ``make occ-sim
        xprop-sim``, at commit 19b1e84
      - *Layout at the outline with the channel-entry clock trunk*
+
+These views are release 1.0 (tag ``v1.0``). The release run, ``make signoff`` from a clean checkout of commit 3f3aa53 with an empty build folder, rebuilt them with the same MD5 sums, except the SPEF files, which differ only in their ``*DATE`` line, and the GDS, whose header dates differ (*Release sign-off and clean rebuilds*).
 
 Hand-off views
 ==============
@@ -67,7 +69,7 @@ Each corner has a late and an early view of the block as one cell, ``srio_exerci
    set_timing_derate -cell_delay -early 1.0 [get_cells u_srio_exerciser]
    set_timing_derate -cell_delay -late 1.0 [get_cells u_srio_exerciser]
 
-Without the instance derates the clock-to-output delays are derated twice, which is safe and costs about 5% of them. The two views differ only in their clock-to-output delays, which at 20 fF are 3.26 ns (late) and 2.93 ns (early) for phy_tx_data[0] at slow. A timer that reads one view for both kinds of path is therefore optimistic, at the outputs by up to that spread.
+Without the instance derates the clock-to-output delays are derated twice, which is safe and costs about 5% of them. The two views differ only in their clock-to-output delays, which at 20 fF are 2.56 ns (late) and 2.31 ns (early) for phy_tx_data[0] at slow. A timer that reads one view for both kinds of path is therefore optimistic, at the outputs by up to that spread.
 
 OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it builds a model, and a model written after ``set_timing_derate`` is the same file as one written without it. We keep the arcs and load tables that it writes and measure every value again on the flat layout, with the corner's SPEF, the functional SDC and its derates, the largest over all paths of a pin:
 
@@ -79,7 +81,7 @@ OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it builds a 
 
 Every value counts from the block's pins. Flat timing drives the RC of each port net from sg13g2_buf_4, while a chip timer drives the model's lumped pin capacitance. The delay of sg13g2_buf_4 into that lumped capacitance, measured on the same layout with each port net made a lumped load, is taken off each value, so the wire delay of the port net stays in the model. The arcs are exact for the driving cell and the 20 fF output load that the specification sets. An output table is scaled to the delay measured at 20 fF and keeps the load curve of the output buffer from ``write_timing_model`` elsewhere.
 
-``make handoff-check`` times every port group at slow and fast on the models, in a wrapper with the boundary constraints of the flat SDC (each ``-reference_pin`` replaced by that pin's clock arrival, late for ``-max`` and early for ``-min``), and flat on 6_final.odb with sign-off's SPEF. It compares the worst setup and hold slack of every port, and the earliest and latest clock arrival at the registers counted from the clock port. It fails where a model's slack is more than 1 ps above the flat one, where its clock arrivals lie inside the flat range by more than 1 ps, where a port is timed in one view only, and on a missing file, a line it cannot read or an empty group. On r3_eco no port's slack on the models is more than 0.01 ps above the flat one, every group's worst slack is the same in both to 1 ps, and the clock arrivals agree to 0.01 ps (28 passed, 0 failed), so the table holds both views:
+``make handoff-check`` times every port group at slow and fast on the models, in a wrapper with the boundary constraints of the flat SDC (each ``-reference_pin`` replaced by that pin's clock arrival, late for ``-max`` and early for ``-min``), and flat on 6_final.odb with sign-off's SPEF. It compares the worst setup and hold slack of every port, and the earliest and latest clock arrival at the registers counted from the clock port. It fails where a model's slack is more than 1 ps above the flat one, where its clock arrivals lie inside the flat range by more than 1 ps, where a port is timed in one view only, and on a missing file, a line it cannot read or an empty group. On r3_eco no port's slack on the models is more than 0.01 ps above the flat one, every group's worst slack is the same in both to 1 ps, and the clock arrivals agree to 0.01 ps (28 passed, 0 failed), so the table holds both views. Four of the 28 items, scan_en and test_mode at each corner, compare nothing, because both pins are constant in functional mode and neither view times them, and the check counts such a group as passed:
 
 ==================  ===========  ===========  ===========  ===========
 port group          setup, slow  hold, slow   setup, fast  hold, fast
@@ -214,7 +216,7 @@ Limits of the views
 
 - The timing models cover functional mode only. Shift and capture are timed flat, with the netlist, the SPEF and that mode's constraints.
 - The timing models carry the derates only through their measured values. Their arcs are exact for sg13g2_buf_4 at every input and 20 fF at every output. Another driver or load is timed with the lumped pin capacitance and the load curve of the output buffer, and neither was compared with flat timing. Output transitions are those of ``write_timing_model`` in both views, without the early paths' own slews.
-- The single models written by ``write_timing_model`` alone, as handed off before (``srio_exerciser_<corner>.lib``), are optimistic by up to 0.35 ns at the port groups and 1.79 ns at the resets at slow (hand-off), and must not be used.
+- The single models written by ``write_timing_model`` alone, as handed off before (``srio_exerciser_<corner>.lib``), are optimistic by up to 0.32 ns at the port groups and 2.32 ns at the resets at slow (``make handoff-check-selftest`` on r3_eco), and must not be used.
 - The flat constraints keep ``-reference_pin`` on every port delay. A chip timer that cannot read it must use the models.
 - The kit gives the SRAM's fast view at -55 C only, and the fast corner pairs it with the standard cells at -40 C.
 - The GDS holds filler cells but no metal or active density fill, so density is left to the chip's fill. Sign-off's DRC ran the kit's main rules without its extra rules.
@@ -224,6 +226,6 @@ Not checked
 ===========
 
 - No chip-level run has read these views: no chip placement, LVS, DRC, antenna check or timing with the models.
-- The timing models were compared with flat timing at slow and fast in functional mode, with the specification's budgets, driving cell and load. The typical models, other drivers and loads, and shift and capture modes (which have no models) were not compared.
+- The timing models are compared with flat timing at slow and fast in functional mode by ``make handoff-check``, with the specification's budgets, driving cell and load. The typical models were compared once from the command line on the same views (14 of 14 items, none optimistic, *Timing models with on-chip variation*), and the default check leaves them out. Other drivers and loads, and shift and capture modes (which have no models), were not compared.
 - IR drop was analysed static only, with ideal supplies on the TopMetal2 pins. No dynamic or electromigration check was signed off.
 - No test patterns were generated and no fault coverage was measured.

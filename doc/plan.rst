@@ -46,7 +46,7 @@ Each controller gates its functional clock with a kit clock-gate cell and select
 Units
 =====
 
-The cell column holds unit synthesis estimates of the RTL of 24 December 2026, in mapped cells unless marked generic (Yosys cells before mapping). Units not yet synthesized keep their planned figure. The flat synthesis figure will replace all of them.
+The cell column holds the early estimates, made before the first flat synthesis. A unit that was synthesized alone from the RTL of 24 December 2026 has its count of mapped cells, or of generic cells where marked (Yosys cells before mapping). The other units keep their planned figure. The FIFO figures are for the depths then planned, 12 words in the core-to-link FIFO and 8 in the link-to-core FIFO. The measured size of the whole design follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -85,13 +85,13 @@ The cell column holds unit synthesis estimates of the RTL of 24 December 2026, i
    * - core-to-link FIFO
      - async_fifo
      - both
-     - 12 words of 72 bits, Gray pointers
-     - 3,200 generic
+     - 8 words of 72 bits, Gray pointers
+     - 3,200 generic, at 12 words
    * - link-to-core FIFO
      - async_fifo
      - both
-     - 8 words of 72 bits with end status
-     - 1,300 planned
+     - 12 words of 72 bits with end status
+     - 1,300 planned, at 8 words
    * - link transmitter
      - link_tx
      - link
@@ -128,11 +128,25 @@ The cell column holds unit synthesis estimates of the RTL of 24 December 2026, i
      - wrappers round kit cells
      - 300 planned
 
-The units add up to about 41,100 cells, against the 33,400 first planned, mainly because the checker is twice its estimate. The flow adds about 1,000 hold cells at the SRAM inputs (see Memories), so we expect about 42,100 against a ceiling of 64,000. The floorplan below keeps the planned 34,400 cells until the flat synthesis sets the area.
+The early estimates add up to about 41,100 cells, against the 33,400 first planned, mainly because the checker is twice its estimate. The flat synthesis of the frozen RTL is larger. On the signed-off layout r3_eco, sign-off's size check measures the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+   * - logic cells, buffers and ties aside
+     - 56,530
+   * - registers
+     - 11,488
+   * - cells in the synthesized netlist
+     - 120,769
+
+The logic cells are within the ceiling of 64,000. The floorplan is sized from the frozen netlist (see Outline).
 
 A request that the checker drops still returns its response credit. The checker pushes it into the response queue with ttype 0xF (credit only), which the engine counts as freed and never sends.
 
-The depth of the core-to-link FIFO (parameter ``C2L_DEPTH``, 8 to 16) moves the size most. We plan 12. A depth that is not a power of two uses a cyclic Gray sequence of twice the depth, taken from the middle of the next reflected Gray code, so every step changes one bit, the wrap included. The engine writes a started packet without gaps at 133 MHz and outruns the 125 MHz reader, so the transmitter starts a packet once its last word is in the FIFO or four words are, at any depth. A 256-byte NWRITE is 34 FIFO words and 34 link cycles on the link, so a threshold equal to the depth would leave gaps of four to five cycles between packets at depth 8 (about 7.1 Gb/s against the goal of 7.9). The workload is measured at depth 8 as well as at 12.
+The depth of the core-to-link FIFO (parameter ``C2L_DEPTH``, 8 to 16) moves the size most. We planned 12 and build 8, the smallest accepted depth, because the first flat synthesis came out far above the estimate (*First flat synthesis and the core-to-link FIFO depth*). The link-to-core FIFO has 12 words (``L2C_DEPTH``) for the reason given in case S7 of *SRIO link exerciser: design review*. A depth that is not a power of two uses a cyclic Gray sequence of twice the depth, taken from the middle of the next reflected Gray code, so every step changes one bit, the wrap included. The engine writes a started packet without gaps at 133 MHz and outruns the 125 MHz reader, so the transmitter starts a packet once its last word is in the FIFO or four words are, at any depth. A 256-byte NWRITE is 34 FIFO words and 34 link cycles on the link, so a threshold equal to the depth would leave gaps of four to five cycles between packets at depth 8 (about 7.1 Gb/s against the goal of 7.9). The workload runs at the built depth of 8 (``make bench``, and ``make bench-depth8``, which sets the same depth explicitly). The FIFO unit test runs at 12 and at 8 words.
 
 Memories
 ========
@@ -258,7 +272,7 @@ functional clock and scan_clk, and declares scan_clk logically exclusive with th
 guarantee. Hold is then repaired on the paths that become scan_clk paths in shift mode, such as the ring
 handshakes, and at the ports against their shift budgets. The groups cut scan_clk from the functional clocks, so
 the bound of scan_en into the controllers' synchronizers counts from input delays in those clocks. The PHY receive
-hold and transmit setup are budgeted from the clk_link pin rather than from the mean arrival (review case S3),
+hold and transmit setup are budgeted from the clk_link pin rather than from the mean arrival (*SRIO link exerciser: design review*, case S3),
 which puts delay cells on every receive bit.
 
 Resets
@@ -273,7 +287,7 @@ The minimum reset length is 8 clk_ring cycles (320 ns). The longest chain that a
 Scan
 ====
 
-There are eight chains: 0 to 3 in the core domain, 4 to 6 in the link domain and 7 in the ring domain, balanced within each domain. No chain crosses a controller's domain and no chain ends on a synchronizer's first stage. Controller flops are not scanned. Flops become scan flops at the floorplan and are stitched by location after global placement by our own scripts. Clock gates are sg13g2_slgcp_1 behind ``clock_gate`` with scan_en as the test enable. The scan flops shift on scan_en AND test_mode, from one gate at the root of their enable tree, so that scan_en alone changes nothing outside test mode, as in the RTL (review case S12). The chain description is written out for hand-off.
+There are eight chains: 0 to 3 in the core domain, 4 to 6 in the link domain and 7 in the ring domain, balanced within each domain. No chain crosses a controller's domain and no chain ends on a synchronizer's first stage. Controller flops are not scanned. Flops become scan flops at the floorplan and are stitched by location after global placement by our own scripts. Clock gates are sg13g2_slgcp_1 behind ``clock_gate`` with scan_en as the test enable. The scan flops shift on scan_en AND test_mode, from one gate at the root of their enable tree, so that scan_en alone changes nothing outside test mode, as in the RTL (*SRIO link exerciser: design review*, case S12). The chain description is written out for hand-off.
 
 Floorplan
 =========
@@ -292,20 +306,20 @@ The plan sized the die from an estimate of 34,400 cells (about 780,000 um^2), wh
 - With the die 1.1 times as wide as high, (1.1 H - 60.48)(H - 60.48) = 3,818,765 gives H = 1,920.95 um and a core 1,860.47 um high.
 - The core is rounded to whole rows and sites: 492 rows (1,859.76 um) and then the site count that brings utilization nearest 53%, 4,278 sites (2,053.44 um), which gives 52.998% against 53.011% for 4,277 sites.
 
-The die is 2,113.92 by 1,920.24 um (4.059 mm^2, W:H 1.1009). ``make own-utilization`` holds the floorplan to 53% within 0.02 points. One site column moves utilization by 0.013 points and one row by 0.10 points. The rows are fixed by the aspect ratio, so the sites leave at most half a column (0.007 points), and 0.02 points covers that with margin. The first layouts used a die sized from the first flat synthesis at FIFO depth 16 (2,141.28 by 1,946.70 um, 4.168 mm^2), which gives 51.52% with the frozen RTL and fails the check.
+The die is 2,113.92 by 1,920.24 um (4.059 mm^2, W:H 1.1009). ``make own-utilization`` holds the floorplan to 53% within 0.02 points. One site column moves utilization by 0.013 points and one row by 0.10 points. The rows are fixed by the aspect ratio, so the sites leave at most half a column (0.007 points), and 0.02 points covers that with margin. The first layouts used a die sized from the first flat synthesis (2,141.28 by 1,946.70 um, 4.168 mm^2), which gives 51.52% with the frozen RTL and fails the check.
 
 SRAM column
 -----------
 
 Seven SRAMs stand in one column against the east edge, under the keep-out. They are paired, MX below and R0 above, so each pair's pin edges face one shared channel, and neighbouring backs stand 2 um apart: abutted, the macros' edge Metal2 shapes come 50 nm apart and break the Metal2 spacing rule (M2.b). From the south they are the retry pair RS0 and RS1, the retry pair RS2 and RS3, RS4 alone (MX), and the two script store halves nearest clk_core.
 
-Every pin of a macro lies on its 784 um edge, so every net of a macro runs east to west along its channel and leaves it at the channel's west mouth. The macros block Metal1 to Metal4, so nothing crosses the column north to south. The channel widths come from the nets at the mouths, counted on the first placement: both macros' read data, the shared write data, address and controls, and any net that the resizer split.
+Every pin of a macro lies on its 784 um edge, so every net of a macro runs east to west along its channel and leaves it at the channel's west entry. The macros block Metal1 to Metal4, so nothing crosses the column north to south. The channel widths come from the nets at the channel entries, counted on the first placement: both macros' read data, the shared write data, address and controls, and any net that the resizer split.
 
 .. list-table::
    :header-rows: 1
 
    * - channel
-     - nets at the mouth
+     - nets at the channel entry
      - width (um)
      - load
    * - RS0 and RS1
@@ -325,14 +339,14 @@ Every pin of a macro lies on its 784 um edge, so every net of a macro runs east 
      - 160
      - 52%
 
-Metal3 and Metal5 run east to west at 0.42 um pitch, which gives 4.76 tracks per um. The global router keeps half of Metal3 and 85% of Metal5 after its layer adjustments, so a channel offers 3.2 tracks per um, and the load column counts against that. We keep the load near one half, because the mouths also take the bank registers' and hold cells' wiring and every net turns there.
+Metal3 and Metal5 run east to west at 0.42 um pitch, which gives 4.76 tracks per um. The global router keeps half of Metal3 and 85% of Metal5 after its layer adjustments, so a channel offers 3.2 tracks per um, and the load column counts against that. We keep the load near one half, because the channel entries also take the bank registers' and hold cells' wiring and every net turns there.
 
 The column is 7 x 118.78 + 140 + 140 + 100 + 160 + 2 x 2 = 1,375 um high, within the 1,490 um under the keep-out. The 115 um between the column and the keep-out take no cells: logic there could reach the script channel only round the column's west end.
 
 Three rules keep nets from crossing the column, and the flow applies them after global placement:
 
 - Each read register goes beside its macro pin, with the gates between pin and register, because clock to A_DOUT leaves only 1.56 ns (core) or 2.03 ns (link) for wire and setup. The placer alone pulls these registers west to the bank mux, and the first placement missed by 0.97 ns on RS0's read path.
-- A net that reaches more than one channel gets one buffer at the mouth of each channel it enters. The retry store's write data, address and controls reach all five macros, and the bank registers' hold enable reaches three channels.
+- A net that reaches more than one channel gets one buffer at the entry of each channel it enters. The retry store's write data, address and controls reach all five macros, and the bank registers' hold enable reaches three channels.
 - Each macro's tie cells stand at their pins, just outside the 5 um strip that is kept clear along each pin edge.
 
 The column is 784 um wide, which leaves about 1,300 um of the core width to its west for logic.
@@ -425,7 +439,7 @@ The PHY refers its delays to clk_link at the block pin, not to the mean arrival 
 Verification and sign-off
 =========================
 
-The specification, the review table and a transaction-level reference model in SystemVerilog come before the RTL. The link protocol's ordering and replay rules are model-checked in Murphi before link_tx and link_rx are written (``make model``). The top-level testbench is written from the specification by someone other than the RTL's author and has at most 12 runs under 40 s in all.
+The specification, the review table and a transaction-level reference model in SystemVerilog come before the RTL. The link protocol's ordering and replay rules are model-checked in Murphi before link_tx and link_rx are written (``make model``). The top-level testbench is written from the specification, independently of the RTL, and has at most 12 runs under 40 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +450,8 @@ The specification, the review table and a transaction-level reference model in S
      - sustained traffic both ways, FIGURE tx_gbps and rx_gbps, activity for power
    * - test=recovery
      - retry and not-accepted, with clock compensation forced before the symbol, retry in mid-packet, FIGURE recovery_cycles
+   * - test=timeouts
+     - lost acknowledgement, damaged packet-retry and link-request, each recovered by link-request exactly one time-out later, and answers overtaken by the time-out
    * - test=flood
      - partner floods requests and retries ours, every request answered once
    * - test=outstanding
@@ -447,9 +463,7 @@ The specification, the review table and a transaction-level reference model in S
    * - test=capture
      - capture full, drain with back-pressure, host loads while running, ring access and snapshot
    * - test=resets
-     - each reset alone and together at 320 ns, random start state, every cycle of a FIFO transfer
-   * - test=ring_host
-     - ring frames and host transfers in the first cycle after each reset
+     - each reset alone and together at 320 ns, random start state, every cycle of a FIFO transfer, a ring read after each reset and a host load after a core reset in the first cycle after it ends
 
 The workload figures count characters other than idle and clock compensation, sent or received and accepted, times 8 bits over the window at 8 ns per link cycle. The goals are at least 7.9 Gb/s each way and a recovery response of at most 10 link cycles.
 
@@ -466,60 +480,6 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/``. It co
 Status
 ======
 
-RTL freeze is declared at commit 37fe9fe, the last change to rtl/. The first routed layout (flow variant fp2) and
-its sign-off run call for no further RTL change: equivalence, the RTL comparison, crossings, structure and the gate
-simulations pass, and every miss that remains lies in the layout or its constraints. A later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze is at commit 37fe9fe, the last change to rtl/, and no layout since has called for an RTL change. The signed-off layout is flow variant r3_eco, the routed repair of r3 on the die derived under Outline. Its recorded sign-off run ended in SIGNOFF PASS, and every project check passes on it. Release 1.0 (tag v1.0) is that layout with its hand-off views, built from commit 3f3aa53. ``make signoff`` from a clean checkout of that commit rebuilt the same databases and netlists and signed them off with the release criteria (``signoff run --release``).
 
-The widened channels route with no overflow. On the second layout (flow variant fp9) the flow's constraints time
-shift as well, the clock trees meet their skew and insertion limits at every corner (clk_core 0.445 ns and
-2.511 ns, clk_link 0.499 ns and 2.209 ns at slow), and the PHY receive hold at the pin is met. Its sign-off run
-fails, with these causes:
-
-- Gate simulation of the resets run: the scan flops shifted on scan_en alone outside test mode (review case S12).
-- Functional setup, -0.25 ns, and capacitance up to 450 fF: the read registers' nets to the bank mux were
-  estimated under their 300 fF limit at global route.
-- Hold on SRAM input pins, -0.12 ns at slow: lost between global and detailed route.
-- Clock-pin slew, 225 ps at typical on 19 pins: leaf nets that run round an SRAM.
-- Two NW.b1 markers at the capture store's lower corners (review case S13).
-
-Each has a fix in the flow. On the third layout (flow variant fp16, from commit 2b6ed4b) the gate simulations
-and DRC pass, the read registers' nets are within their limits, and the full sign-off run (runs/third_layout.rst)
-leaves setup -0.12 ns on 9 endpoints behind a chain of weak repair buffers, hold -0.009 ns on one scan input,
-clock-pin slew of 167 ps on 15 pins, two write-data registers at 322 and 311 fF, a scan output without a port
-buffer and one antenna ratio of 226. None of these calls for an RTL change.
-
-The routed repair stage (``make eco``) closes them on the routed database. It reads the sign-off command's own
-extraction of the layout, so that its timer sees the same misses, and changes only what those misses call for:
-sizing on the select chain, the two write-data registers and the gate over the antenna ratio, a port buffer on
-scan_out[4], a delay cell at the one hold endpoint, and clock leaf buffers moved or added so that no register
-clock pin sits at the end of a wire across an SRAM. Only the 44 nets it touches are routed again. On the result
-(flow variant fp16_eco) the full sign-off run ends in SIGNOFF PASS with setup +0.106 ns and hold +0.031 ns, and
-the skew is 0.512 ns (clk_core) and 0.558 ns (clk_link) at slow (runs/routed_repair.rst). Timed with the flow's
-own cell Liberty, which sign-off reads too, instead of the kit's later revision, the skew is 0.507 and 0.556 ns
-(runs/own_checks.rst).
-
-``make signoff FLOW_VARIANT=fp16 NUM_CORES=8`` from a clean checkout of commit c302d0d rebuilt the same layout,
-byte for byte in its databases and netlists, and ended in SIGNOFF PASS with every project check passing
-(runs/release_signoff.rst).
-
-The hand-off views of fp16_eco are written by ``make handoff`` and described, with what the chip must provide, in
-*SRIO link exerciser: integration notes*. With the views built, the release form of the command (``signoff run
---release``) passed at commit 8d5bd55, its ``rebuilt`` check finding the committed abstract and timing models
-equal to those just built (runs/release_signoff.rst).
-
-The specification then fixed the outline at 53% and at most 4.06e6 um^2, which fp16_eco's die (4.168 mm^2, 51.52%)
-misses. On the die derived above (flow variant r1, 4.059 mm^2, 53.00%) the channels, floorplan rules and scripts are
-unchanged. Global route ends without overflow, detailed route without violations, and the project's checks pass on
-its repair r1_eco, with clk_link skew down to 0.437 ns. Sign-off failed there on hold at RS4's inputs, after the
-repair moved the leaf buffer of RS4's clock pin, and on the slew of one SRAM input (runs/outline_53.rst).
-
-The clock trunk with one entry per SRAM channel (flow variant r3, same placement) needs no such moves. Its repair
-r3_eco, whose repair script now extracts the rerouted layout again in a session of its own and buffers every
-input port that reaches logic, is signed off at the outline: SIGNOFF PASS at commit 1cc2bb2, with clk_core and
-clk_link skew of 0.314 and 0.270 ns and every project check passing (runs/outline_r3.rst). No RTL change was
-needed.
-
-``make signoff`` without arguments, from a clean checkout of commit 3f3aa53 with an empty build folder, rebuilt r3
-and r3_eco with the same databases and netlists as the main build, and ended in SIGNOFF PASS with the release
-bars and every project check passing. That layout and its views are release 1.0 (runs/release_signoff.rst).
+The sign-off of r3_eco and the project checks on it are recorded in *Layout at the outline with the channel-entry clock trunk*, and the release run in *Release sign-off and clean rebuilds*. The earlier layouts, what failed on each and the fixes that followed are listed in *Runs*, the table of runs, with a record of each run that decided something.

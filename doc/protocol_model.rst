@@ -89,7 +89,7 @@ The column sources are ranked as the interface gives them: recovery symbol, a st
      - unbounded
    * - FIFO depth and start threshold
      - 4 and 2 words
-     - 12 and 4 words
+     - 8 and 4 words
    * - retries and not-accepted answers
      - 1 each
      - unbounded
@@ -102,6 +102,8 @@ The model checks that every replayed packet is the exact list of words stored in
 Results
 =======
 
+The figures are from ``make model`` in the project checks on the signed-off layout r3_eco at commit 19b1e84 (*Layout at the outline with the channel-entry clock trunk*).
+
 .. list-table::
    :header-rows: 1
 
@@ -113,12 +115,12 @@ Results
    * - link_messages
      - 465,801
      - 1,649,914
-     - 12 s
+     - 9 s
      - pass
    * - tx_pipeline
      - 1,436,720
      - 4,629,574
-     - 142 s
+     - 130 s
      - pass
 
 The recovery bound is tight. With the limit set to 9 cycles the pipeline model fails on a compensation sequence that started one cycle before the recovery symbol was ready. With no compensation sequence it fails at 8 cycles, so the plain path is exactly 9.
@@ -136,7 +138,7 @@ The message model leaves out the following:
 The pipeline model leaves out the following:
 
 - the pairing of columns within a link cycle. One column source is chosen per cycle, and a packet word stands for a cycle of data with its start-of-packet and end-of-packet symbols,
-- lost acknowledgements and the time-outs, which the message model covers,
+- lost acknowledgements and every time-out. The message model holds lost and damaged items, the time-outs that fire once the wire is empty and one early acknowledgement time-out, and the testbench's time-out run (test=timeouts) checks the time-out intervals,
 - a core or link reset during a transfer, so the rule for a FIFO reset during a copy below is not checked,
 - wire delay and the partner's own latency, which add the same number of cycles to every answer.
 

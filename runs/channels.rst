@@ -8,9 +8,9 @@ adjustments), both at four threads.
 First placement
 ---------------
 
-The router had not removed the overflow after 25 extra iterations (about 22,800 tracks, see global_route.rst). We
-sorted the markers of its report by where they lie and which nets they name. Most sit over the macros, where the
-router has no vertical capacity at all:
+The router had not removed the overflow after 25 extra iterations (about 22,800 tracks, see *Global route of the first
+placement*). We sorted the markers of its report by where they lie and which nets they name. Most sit over the macros,
+where the router has no vertical capacity at all:
 
 .. list-table::
    :header-rows: 1
@@ -39,14 +39,14 @@ make up nearly all of them:
 - The bank registers' hold enable and other nets with loads in more than one channel.
 
 The channels themselves were also narrow for their nets: the plan had sized them for the write nets alone, while
-each pair channel carries both macros' read data as well (204 to 267 nets at a mouth).
+each pair channel carries both macros' read data as well (204 to 267 nets at a channel entry).
 
 Fix
 ---
 
 - Channels of 140, 140, 100 and 160 um, which load Metal3 and Metal5 to about half after the router's layer
   adjustments, and no cells in the 145 um left between the column and the keep-out.
-- After global placement, each net that enters more than one channel gets one buffer at the mouth of each channel
+- After global placement, each net that enters more than one channel gets one buffer at the entry of each channel
   (752 buffers on this placement), the read registers move beside their macro pins with the gates between (502 of
   512 read bits; the other ten have more than three gates before their register), and the macros' tie cells stand
   at their pins.

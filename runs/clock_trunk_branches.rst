@@ -86,7 +86,7 @@ Channel entries
 ---------------
 
 A second trial kept a buffer at every branch point and took the registers in each SRAM channel out of the median
-split. Each channel gets one entry buffer 20 um west of its mouth and taps inside that channel only, fed from the
+split. Each channel gets one entry buffer 20 um west of the channel and taps inside that channel only, fed from the
 trunk buffer whose estimated arrival lands the channel's sinks nearest the mean of the others. Three faults of the
 tree steps in flow/cts.tcl also came to light: dummy loads that are buffers with an open output hid some leaf nets
 from the clock-slew step, a cut leaf net left its buffer across an SRAM from the loads that stayed, and RS4's clock
@@ -126,7 +126,7 @@ the last (s2b) again as variant ``r3`` in the main build at 8 threads, with the 
      - 0
 
 These scripts came after r1 had been routed. r3 was then routed, repaired and signed off, and its scripts went
-into flow/ unchanged at commit c0d85b7 (runs/outline_r3.rst).
+into flow/ unchanged at commit c0d85b7 (*Layout at the outline with the channel-entry clock trunk*).
 
 Decision
 --------
@@ -141,4 +141,4 @@ extraction of r3 the repair found no clock pin over 0.18 ns of slew, so it moved
 r3_eco sign-off's extraction gave clk_core 0.314 ns and clk_link 0.270 ns of skew at slow (``make
 own-clock-tree``), with insertion 2.466 and 2.138 ns and clock-pin slew of 80.7 ps at typical (sign-off). The
 estimates at global route had been 62 ps worse for clk_core and 25 ps better for clk_link. r3 is the released
-variant (runs/outline_r3.rst).
+variant (*Layout at the outline with the channel-entry clock trunk*).

@@ -39,4 +39,4 @@ margin over the round trip.
      - 7.995
      - 0
 
-The plan gave this FIFO 8 entries. The change is entered as a design review case.
+The plan gave this FIFO 8 entries. The change is case S7 of *SRIO link exerciser: design review*.

@@ -4,13 +4,13 @@ Layout at the specification's outline
 Runs: flow variant ``r1`` from synthesis to GDS (``make final``, 8 threads, commit 0951666 for placement and the
 clock tree, flow inputs unchanged since), its routed repair ``r1_eco`` (``make eco``), the hand-off views and
 ``signoff run`` on r1_eco, and the project's own checks. The earlier layouts used a die sized from the first flat
-synthesis at FIFO depth 16, 2,141.28 x 1,946.70 um, which gives 51.52% utilization with the frozen RTL. The
+synthesis, 2,141.28 x 1,946.70 um, which gives 51.52% utilization with the frozen RTL. The
 specification holds the outline at 53%, at most 4.06e6 um2.
 
 Die
 ---
 
-The die is derived in *SRIO link exerciser: design plan*, section Outline, from the frozen netlist's floorplan:
+The die is derived in *SRIO link exerciser: plan*, section Outline, from the frozen netlist's floorplan:
 1,206,039 um2 of standard cells after scan replacement and 745,444 um2 of SRAM, at 53%, W:H 1.1 and a 30.24 um core
 margin. The core is 492 rows by 4,278 sites, and the die 2,113.92 x 1,920.24 um (4,059,234 um2).
 
@@ -39,7 +39,7 @@ query from the die and core, so nothing in them changed. The column is 1,375 um 
 keep-out, which leaves 115 um (141 um before) without cells above it. The capture store keeps its 60 um gap to the
 keep-out.
 
-We counted the nets at each channel mouth again on r1 (``make channel-nets``), on the placer's own result and after
+We counted the nets at each channel entry again on r1 (``make channel-nets``), on the placer's own result and after
 the flow's channel buffering, read register and tie cell moves:
 
 .. list-table::
@@ -86,9 +86,23 @@ Placement and global route
 --------------------------
 
 Global placement found 53.1% of its free area used and raised the target density from 0.50 to 0.54 (51.3% and 0.52
-on fp16). Global route ended with no overflow after 14 extra iterations, as on fp16. At the fifth iteration its
+on fp16). The picture of the placement below was drawn from r1's 3_place.odb with ``make picture FLOW_VARIANT=r1
+PICTURE_STAGE=3_place``.
+
+.. figure:: placed_layout.png
+
+   Placed layout of r1 (scripts/layout_picture.py). r3 has the same placement.
+
+Global route ended with no overflow after 14 extra iterations, as on fp16. At the fifth iteration its
 report held 295 overflow markers, most of them over the column at the script pair (x 1,600 to 1,800 um, y 1,200 to
-1,400 um) and at the RS0 and RS1 channel, and a few at the RS2 and RS3 channel mouth (runs/congestion_r1.png).
+1,400 um) and at the RS0 and RS1 channel, and a few at the entry of the RS2 and RS3 channel. The map below was drawn
+from that report with ``python3 scripts/congestion_map.py
+build/flow/reports/ihp-sg13g2/srio_exerciser/r1/congestion-5.rpt runs/congestion_r1.png 2113.92 1920.24``.
+
+.. figure:: congestion_r1.png
+
+   Overflow markers of r1's global route at its fifth iteration (scripts/congestion_map.py, 4 um a pixel, north up,
+   darker red for more overflow).
 
 .. code-block:: text
 
@@ -100,7 +114,7 @@ report held 295 overflow markers, most of them over the column at the script pai
    Total          2187852        643867           29.43%             0 /  0 /  0
 
 Setup at global route met with +0.08 ns to spare (fp16: -0.02 ns), and hold with +0.03 ns. The clock trees and a
-trial of another trunk are in runs/clock_trunk_branches.rst.
+trial of another trunk are in *Clock trunk branch points*.
 
 Detailed route
 --------------
@@ -159,14 +173,14 @@ runs/signoff.csv, and a run with ``--release`` cannot write them, so the release
   SRAM's hold time follows its clock slew, 0.41 ns here. The repair's hold step had timed these paths before the
   moves, with the old parasitics of the changed nets. The twelve misses in func and capture are ten RS4 inputs and A_DIN[55] of RS0 and RS1, at -0.003 to -0.080 ns.
   Shift adds four host_in_data inputs, by up to 9 ps.
-- Slew. RS2's A_DIN[36] is driven by channel_buffer_45438895 (sg13g2_buf_4) at the RS2 and RS3 channel mouth over
+- Slew. RS2's A_DIN[36] is driven by channel_buffer_45438895 (sg13g2_buf_4) at the entry of the RS2 and RS3 channel over
   490 um (393 fF, 1.6 kOhm). The same net stands in r1's extraction before the repair, whose electrical step sizes
   drivers for capacitance only.
 
 Both are listed in signoff/pending. The fix is a repair that sizes for slew as well, and that times hold again
 after its clock moves on parasitics of the rerouted nets, or the tree of r3, which needs fewer moves.
 Both were listed in signoff/pending until r3_eco, with the tree of r3, passed sign-off without them
-(runs/outline_r3.rst).
+(*Layout at the outline with the channel-entry clock trunk*).
 
 Project checks
 --------------

@@ -2,18 +2,26 @@ Layout at the outline with the channel-entry clock trunk
 ========================================================
 
 Runs: flow variant ``r3`` to GDS (``make final`` at 8 threads), with r1's placement and the clock trunk of
-runs/clock_trunk_branches.rst (section Channel entries), whose scripts went into flow/ unchanged at commit c0d85b7;
-two versions of its routed repair ``r3_eco`` (``make eco FLOW_VARIANT=r3``), the hand-off views, ``signoff run``
-with ``--record`` on each, and the project's own checks. The die, floorplan and placement are those of r1
-(runs/outline_53.rst): 2,113.92 x 1,920.24 um, 4,059,234 um2, 53.00% at the floorplan.
+*Clock trunk branch points* (section Channel entries), whose scripts went into flow/ unchanged at commit c0d85b7.
+Then two versions of its routed repair ``r3_eco`` (``make eco FLOW_VARIANT=r3``), the hand-off views, ``signoff
+run`` with ``--record`` on each, and the project's own checks. The die, floorplan and placement are those of r1
+(*Layout at the specification's outline*), with a die of 2,113.92 x 1,920.24 um (4,059,234 um2) and 53.00%
+utilization at the floorplan.
 
 Clock trees, global and detailed route
 --------------------------------------
 
 r3's placement is r1's to the byte (equal MD5 sums of 3_place.odb), so only the trees differ. At global route the
 flow's estimate gave clk_core 0.376 ns and clk_link 0.245 ns of skew (r1: 0.865 and 0.481). Global route ended with
-no overflow; at its fifth iteration its report held 88 overflow markers (r1: 295), at the script pair's column
-(x 1,630 to 1,690 um, y 1,290 to 1,400 um) and at the mouth of the RS0 and RS1 channel (runs/congestion_r3.png).
+no overflow. At its fifth iteration its report held 88 overflow markers (r1: 295), at the script pair's column
+(x 1,630 to 1,690 um, y 1,290 to 1,400 um) and at the entry of the RS0 and RS1 channel. The map below was drawn from
+that report with ``python3 scripts/congestion_map.py
+build/flow/reports/ihp-sg13g2/srio_exerciser/r3/congestion-5.rpt runs/congestion_r3.png 2113.92 1920.24``.
+
+.. figure:: congestion_r3.png
+
+   Overflow markers of r3's global route at its fifth iteration (scripts/congestion_map.py, 4 um a pixel, north up,
+   darker red for more overflow).
 
 .. code-block:: text
 
@@ -115,8 +123,10 @@ project's own checks):
    figures: ... die_area_um2=4.0592e+06 ... power_mw=157.23 period_ns=7.518 setup_slack_ns=0.090747 hold_slack_ns=0.017298 ...
    SIGNOFF PASS srio_exerciser: 30 passed; not applicable: frozen, levels, faults, record
 
-``--record`` wrote the figures to runs/signoff.csv; a run that records cannot use the release bars, and none
-with ``--release`` has been run on r3_eco. Worst paths of that run:
+``--record`` wrote the figures to runs/signoff.csv. A run that records cannot use the release bars. Two later runs
+on r3_eco applied them, one at commit de2a9a1 on the main build's layout and the release run from a clean checkout
+of 3f3aa53 (*Release sign-off and clean rebuilds*). Both ended in SIGNOFF PASS with 31 checks passed and all 18
+recorded figures equal. Worst paths of the recorded run:
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +159,28 @@ ns in functional mode and 1.160 ns of the 1.2 ns allowed for scan_clk in shift. 
 and 0.100% on VSS; power 157.2 mW on the workload at typical. LVS compared 471,973 instances, 81,858 nets and 357
 ports.
 
+The items of the size, equivalence, coverage and mutant checks in the run's report (report.json), with the long
+lists of uncovered lines cut short:
+
+.. code-block:: text
+
+   size      cells: 56530 cells (at most 96000), buffers and ties aside; 64000 planned
+   equiv     outputs: 165 of 165 outputs proved equal to the synthesised netlist
+             registers: 11490 of 11490 registers' next states proved equal to the synthesised netlist
+             note: compared only with scan_en = 0
+             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   coverage  lines: 96.916 % (at least 90), 2514 of 2594 covered; ...
+             branches: 95.168 % (at least 90), 1103 of 1159 covered; ...
+   mutants   all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent); see ...
+             control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see ...
+             note: survivor 21 (all): rtl/sync_2ff.sv:17: u_reg_ring.u_core_sender.u_far_reset_sync.stage1 is never reset
+             note: survivor 107 (control): rtl/link_tx.sv:1256: u_link_tx.status_due is never reset
+
+The size check's figures are 56,530 logic cells (logic_cells), 11,488 registers (registers) and 120,769 cells in
+the synthesized netlist (synth_cells). Equivalence of the final netlist with the synthesized one was proved with
+scan_en at 0 only, so the scan outputs were not compared. The chains are checked in shift by the scan shift
+simulation below.
+
 Project checks
 --------------
 
@@ -175,8 +207,76 @@ extraction, made by ``make handoff``) at commit 19b1e84, 53 minutes beside the s
 The scan shift simulation flushed all 8 chains (11,472 flops) with no flop in error. At typical and fast the
 trees are tighter (clk_core 0.193 and 0.136 ns, clk_link 0.174 and 0.124 ns of skew). The PHY receive hold at the
 clk_link pin, +0.179 ns at slow, is the smallest PHY margin (r1_eco: +0.467 ns at fast); we did not read its
-paths to find what moved it. ``make handoff-check-selftest FLOW_VARIANT=r3_eco`` saw the
-plain models of commit 409b4c0 fail at slow and fast (12 of 14 items each) and a missing view fail.
+paths to find what moved it.
+
+Model check self-test
+---------------------
+
+``make handoff-check-selftest FLOW_VARIANT=r3_eco`` ran on the hand-off of r3_eco with the scripts of commit
+1cc2bb2 (1 minute 33 seconds, flat results of the hand-off reused). It writes the models with the hand-off script
+of commit 409b4c0, which leaves the 5% derates out of the arcs, and times them against flat timing. Both corners
+failed as they must (2 passed, 12 failed each), and so did a missing view. The plain models were optimistic by the
+following amounts, in ps (the model's slack above the flat one at the worst port, or the model's insertion inside
+the flat range):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - slow
+     - fast
+   * - phy_rx_data
+     - 235.3
+     - 100.3
+   * - phy_tx_data
+     - 277.6
+     - 113.4
+   * - host_in
+     - 234.5
+     - 99.5
+   * - host_out
+     - 308.3
+     - 125.0
+   * - ring_in
+     - 225.1
+     - 87.1
+   * - ring_out
+     - 319.5
+     - 128.3
+   * - scan_in
+     - 296.8
+     - 103.0
+   * - scan_out
+     - 226.9
+     - 96.8
+   * - resets
+     - 2,319.1
+     - 1,013.5
+   * - clk_core insertion
+     - 78.7
+     - 34.7
+   * - clk_link insertion
+     - 54.5
+     - 23.0
+   * - clk_ring insertion
+     - 74.5
+     - 28.5
+
+Lines of the self-test's log:
+
+.. code-block:: text
+
+   selftest: the plain model at slow_1p08V_125C failed as it must
+     FAIL model_optimism_host_out_slow_ps: the model's slack is 308.3 ps above the flat one (hold at host_out_data[14])
+     FAIL model_optimism_ring_out_slow_ps: the model's slack is 319.5 ps above the flat one (hold at ring_out_data[9])
+     FAIL model_optimism_resets_slow_ps: the model's slack is 2319.1 ps above the flat one (setup at rst_core_n)
+     FAIL model_insertion_clk_core_slow_ps: the model's insertion is 78.7 ps inside the flat range
+     2 passed, 12 failed
+   selftest: the plain model at fast_1p32V_m40C failed as it must
+     FAIL model_optimism_ring_out_fast_ps: the model's slack is 128.3 ps above the flat one (hold at ring_out_data[9])
+     FAIL model_optimism_resets_fast_ps: the model's slack is 1013.5 ps above the flat one (setup at rst_core_n)
+     2 passed, 12 failed
+   selftest: a missing view failed as it must
 
 Against the earlier layouts
 ---------------------------

@@ -1,5 +1,5 @@
-Project checks on the first routed layout
-=========================================
+Project checks on the layouts before the outline
+================================================
 
 Flow variant ``fp2`` is the first full layout of srio_exerciser: placement with the widened SRAM channels (commit
 454ce32), the clock trees on planned trunks, detailed route with no violation left, and 6_final.odb and 6_final.gds
@@ -124,7 +124,7 @@ PHY ports at the clock pin
 --------------------------
 
 The PHY budgets (input 0.5 to 2.8 ns, output 0.4 to 3.2 ns) are applied against clk_link at its port with the tree
-propagated, as design review case S3 asks. Slacks in ns, functional and capture alike:
+propagated, as case S3 of *SRIO link exerciser: design review* asks. Slacks in ns, functional and capture alike:
 
 .. list-table::
    :header-rows: 1
@@ -191,12 +191,12 @@ Not checked
 Second layout (variant fp9)
 ---------------------------
 
-We ran ``make own-clock-tree own-phy-timing FLOW_VARIANT=fp9`` with the parasitics of the sign-off run in
-runs/signoff_fp9.rst (kept aside as build/fp9_parasitics, since the next run empties sign-off's folder) and one
+We ran ``make own-clock-tree own-phy-timing FLOW_VARIANT=fp9`` with the parasitics of the sign-off run in *Sign-off
+run on the second layout* (kept aside as build/fp9_parasitics, since the next run empties sign-off's folder) and one
 thread, and ``make own-scan-sim own-tm2-spacing FLOW_VARIANT=fp9``. Utilization was not run again (the floorplan's
-area is unchanged). The scan shift simulation flushed all 8 chains (11,472 flops, no flop error, 7 minutes), and
-the TopMetal2 spacing rule found no violation among 67 polygons. Clock and PHY figures, worst of func and
-capture, which agree:
+area is unchanged). The scan shift simulation flushed all 8 chains (11,472 flops, no flop error, 7 minutes), and the
+TopMetal2 spacing rule found no violation among 67 polygons. Clock and PHY figures, worst of func and capture, which
+agree:
 
 .. list-table::
    :header-rows: 1
@@ -243,11 +243,11 @@ now call for.
 Third layout (variant fp16)
 ---------------------------
 
-We ran ``make own-clock-tree own-phy-timing FLOW_VARIANT=fp16 OWN_THREADS=1`` with the parasitics of the sign-off
-run on fp16 (runs/third_layout.rst, kept aside as build/fp16_parasitics), and ``make own-scan-sim own-tm2-spacing
-FLOW_VARIANT=fp16``. Utilization was not run again (the floorplan's area is unchanged). The scan shift simulation
-flushed all 8 chains (11,472 flops, no flop error), and the TopMetal2 spacing rule found no violation. Worst of
-func and capture, which agree:
+We ran ``make own-clock-tree own-phy-timing FLOW_VARIANT=fp16 OWN_THREADS=1`` with the parasitics of the sign-off run
+on fp16 (*Third layout: scan enable, read registers, routed repair*, kept aside as build/fp16_parasitics), and ``make
+own-scan-sim own-tm2-spacing FLOW_VARIANT=fp16``. Utilization was not run again (the floorplan's area is unchanged).
+The scan shift simulation flushed all 8 chains (11,472 flops, no flop error), and the TopMetal2 spacing rule found no
+violation. Worst of func and capture, which agree:
 
 .. list-table::
    :header-rows: 1
@@ -294,16 +294,16 @@ between leaf nets and the leaf buffers moved to their loads; the margin to 0.6 n
 Repaired third layout (variant fp16_eco, signed off)
 ----------------------------------------------------
 
-We ran ``make own-clock-tree own-phy-timing FLOW_VARIANT=fp16_eco OWN_THREADS=1`` with the parasitics of the
-sign-off run on fp16_eco (runs/routed_repair.rst, kept aside as build/fp16_eco_parasitics), ``make own-scan-sim
-own-tm2-spacing own-utilization FLOW_VARIANT=fp16_eco`` and ``make occ-sim model``. The scan shift simulation
-flushed all 8 chains (11,472 flops, no flop error) through the new port buffer on scan_out[4], TopMetal2 spacing
-found no violation, utilization at the floorplan is 51.52%, the controller simulation passed 47,829 checks and
+We ran ``make own-clock-tree own-phy-timing FLOW_VARIANT=fp16_eco OWN_THREADS=1`` with the parasitics of the sign-off
+run on fp16_eco (*Incremental routed repair of the third layout*, kept aside as build/fp16_eco_parasitics), ``make
+own-scan-sim own-tm2-spacing own-utilization FLOW_VARIANT=fp16_eco`` and ``make occ-sim model``. The scan shift
+simulation flushed all 8 chains (11,472 flops, no flop error) through the new port buffer on scan_out[4], TopMetal2
+spacing found no violation, utilization at the floorplan is 51.52%, the controller simulation passed 47,829 checks and
 the Murphi models passed. The four-state reset simulation (``make xprop-sim``), which did not compile in Icarus
-Verilog 13 on the RTL, now runs on the synthesized netlist: 5,740 checks with no unknown output, and 2,559
-failures with the ring reset left unasserted (``INJECT_FAULT=1``). Run on the routed netlist outside make, it
-found scan_out bits 0, 1, 3, 5 and 6 unknown in func mode, since those chains end on data registers without
-reset. Worst of func and capture, which agree:
+Verilog 13 on the RTL, now runs on the synthesized netlist: 5,740 checks with no unknown output, and 2,559 failures
+with the ring reset left unasserted (``INJECT_FAULT=1``). Run on the routed netlist outside make, it found scan_out
+bits 0, 1, 3, 5 and 6 unknown in func mode, since those chains end on data registers without reset. Worst of func and
+capture, which agree:
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +427,7 @@ and fails every gate over a ratio of 200.
      - ``make own-antenna-strict FLOW_VARIANT=fp16_eco``, 2 threads, 34 minutes
      - 0 gates over the limit, 31 rules read, pass
    * - fp16 (before the routed repair)
-     - the same edited deck run by hand on its 6_final.gds, 2 threads, 34 minutes
+     - the same edited deck run from the command line on its 6_final.gds, 2 threads, 34 minutes
      - 3 gate fingers of one cell over the limit at a Metal2 ratio of 226.0, fail
    * - self-test, one gate with 120 um2 of Metal1 and none without
      - part of ``make own-checks-selftest FLOW_VARIANT=fp16_eco``

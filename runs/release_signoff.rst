@@ -1,5 +1,5 @@
-Sign-off of the head and the clean rebuild
-==========================================
+Release sign-off and clean rebuilds
+===================================
 
 Release run at commit 3f3aa53
 -----------------------------
@@ -103,9 +103,10 @@ The whole command took 5 hours 26 minutes (``real 326m20``, 03:45 to 09:11) and 
 Release bars on r3_eco at commit de2a9a1
 ----------------------------------------
 
-After the recorded run on r3_eco (runs/outline_r3.rst), ``signoff run signoff/srio_exerciser.toml -D
-variant=r3_eco -j 8 --release --out build/so_release_main`` ran at commit de2a9a1 on the main build's layout (30
-minutes). It applied the release bars and compared every recorded figure with runs/signoff.csv:
+After the recorded run on r3_eco (*Layout at the outline with the channel-entry clock trunk*), ``signoff run
+signoff/srio_exerciser.toml -D variant=r3_eco -j 8 --release --out build/so_release_main`` ran at commit de2a9a1 on
+the main build's layout (30 minutes). It applied the release bars and compared every recorded figure with
+runs/signoff.csv:
 
 .. code-block:: text
 
@@ -199,11 +200,11 @@ The clone used the bench of c302d0d, in which the core controller's clock-mux se
 Release run with the hand-off views
 -----------------------------------
 
-``make handoff FLOW_VARIANT=fp16_eco`` now writes the views of the signed-off layout to build/handoff, and the
-abstract and the three functional timing models are committed in views/. Sign-off's ``rebuilt`` check compares
+``make handoff FLOW_VARIANT=fp16_eco`` wrote the views of fp16_eco, then the signed-off layout, to build/handoff, and
+the abstract and the three functional timing models were committed in views/. Sign-off's ``rebuilt`` check compares
 the committed files with those just built, so the configuration gained two ``[[rebuilt]]`` entries. With the views
-built at commit 8d5bd55 (the manifest names that commit with no local change), we ran the release form of the
-command on the same layout: ``signoff run signoff/srio_exerciser.toml -D variant=fp16_eco --release -j 6 --out
+built at commit 8d5bd55 (the manifest names that commit with no local change), we ran the release form of the command
+on the same layout: ``signoff run signoff/srio_exerciser.toml -D variant=fp16_eco --release -j 6 --out
 build/so_release`` (49 minutes, beside the own checks at 2 threads and a clean rebuild at 8).
 
 .. code-block:: text
@@ -221,10 +222,10 @@ build/so_release`` (49 minutes, beside the own checks at 2 threads and a clean r
    figures: ... setup_slack_ns=0.1056 hold_slack_ns=0.030898 timed_endpoints=87544 ...
    SIGNOFF PASS srio_exerciser: 31 passed; not applicable: frozen, levels, faults
 
-Every recorded figure is unchanged, and the mutant survivors are the two listed in the README. ``rebuilt`` is
-the one check that moved from not applicable to passed. The views were read back once by hand: OpenROAD read the
-abstract with the kit's technology LEF (357 pins, 14 obstruction shapes), and OpenSTA read the three Liberty
-files without an error. No chip-level tool has used them.
+Every recorded figure is unchanged, and the mutant survivors are the two listed in the README. ``rebuilt`` is the one
+check that moved from not applicable to passed. The views were read back once from the command line. OpenROAD read the
+abstract with the kit's technology LEF (357 pins, 14 obstruction shapes), and OpenSTA read the three Liberty files
+without an error. No chip-level tool has used them.
 
 After that run the abstract gained each pin's partial metal area by layer, the metal of the block's wire from the
 pin to its cells. ``make handoff`` was run again on the same layout and ``make handoff-views`` copied the new

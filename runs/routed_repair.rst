@@ -1,10 +1,10 @@
 Incremental routed repair of the third layout
 =============================================
 
-The routed repair stage (``make eco``, flow/eco.tcl) was rewritten after the runs of runs/third_layout.rst, whose
-diagnosis was that the old stage repaired on the placement estimate and then routed the whole block again, so
-that the new route undid its work. The stage now works as 'signoff help closing' describes for an ECO round on a
-routed block:
+The routed repair stage (``make eco``, flow/eco.tcl) was rewritten after the runs of *Third layout: scan enable, read
+registers, routed repair*, whose diagnosis was that the old stage repaired on the placement estimate and then routed
+the whole block again, so that the new route undid its work. The stage now works as 'signoff help closing' describes
+for an ECO round on a routed block:
 
 - ``make eco FLOW_VARIANT=fp16`` first has the sign-off command extract the routed layout
   (``signoff run ... --only parasitics --out build/eco_parasitics/fp16``; again only when the final database's
@@ -37,10 +37,10 @@ routed block:
 First incremental run (variant fp16_inc)
 ----------------------------------------
 
-A development copy of the stage, which moved every leaf buffer with pins over the limit to the centre of the
-bounding box of all its clock pins, ran on fp16's final database at 8 threads in 16 minutes. 45 nets were
-touched. The detailed route on the routed database did not stop (the DRT-1010 error of runs/first_route.rst did
-not appear) and ended clean:
+A development copy of the stage, which moved every leaf buffer with pins over the limit to the centre of the bounding
+box of all its clock pins, ran on fp16's final database at 8 threads in 16 minutes. 45 nets were touched. The detailed
+route on the routed database did not stop (the DRT-1010 error of *First route of the full design* did not appear) and
+ended clean:
 
 .. code-block:: text
 
@@ -129,8 +129,8 @@ configuration of commit 9c07551 (no pending row), 30 minutes:
      - pass
      - pass
 
-The project's own checks on fp16_eco, with that run's parasitics, are in runs/own_checks.rst. Skew in clk_link
-rose from 0.543 to 0.558 ns at slow (limit 0.6 ns), and the latest clk_link pin is now
+The project's own checks on fp16_eco, with that run's parasitics, are in *Project checks on the layouts before the
+outline*. Skew in clk_link rose from 0.543 to 0.558 ns at slow (limit 0.6 ns), and the latest clk_link pin is now
 u_retry_store.bank_data[0][166] at 2.234 ns, so the margin is 42 ps.
 
 Not done: ``make signoff`` was not run end to end from a clean checkout. fp16 itself was built from commit

@@ -1,8 +1,9 @@
 Runs
 ====
 
-One row per flow run of the full design. Figures are from the flow's own reports at the stage reached, slow corner,
-with the flow's estimated parasitics, not from sign-off.
+One row per flow run of the full design. Figures come from the flow's own reports at the stage reached, at the slow
+corner with the flow's estimated parasitics, unless the cell marks them as sign-off's (for example "in sign-off").
+runs/signoff.csv holds the figures of the last recorded sign-off run and is written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1

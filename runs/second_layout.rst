@@ -1,11 +1,12 @@
 Second layout: shift in the flow, clock tree rework
-==================================================
+===================================================
 
-The first routed layout (variant fp2, runs/signoff_fp2.rst) missed in shift mode because the flow timed the
-functional mode only, and its clk_link tree had 0.87 ns of skew from one trunk buffer that drove seven taps. Its
-clock leaves that ran round an SRAM gave 350 ps of clock slew. This record covers the runs that changed the
-constraints and the clock tree, on the floorplan whose retry macros stand 2 um apart back to back (review case
-S11). Every run starts from the same synthesis and placement (variant fp5) unless it says otherwise.
+The first routed layout (variant fp2, *Sign-off run on the first routed layout*) missed in shift mode because the flow
+timed the functional mode only, and its clk_link tree had 0.87 ns of skew from one trunk buffer that drove seven taps.
+Its clock leaves that ran round an SRAM gave 350 ps of clock slew. This record covers the runs that changed the
+constraints and the clock tree, on the floorplan whose retry macros stand 2 um apart back to back (case S11 of *SRIO
+link exerciser: design review*). Every run starts from the same synthesis and placement (variant fp5) unless it says
+otherwise.
 
 Flow constraints
 ----------------
@@ -14,7 +15,7 @@ The flow now leaves the three clock selects free and declares scan_clk logically
 clocks, so each register sees both and hold is repaired on the paths that become scan_clk paths in shift mode.
 Every port also gets its shift budget against scan_clk, reset removal is timed against scan_clk, and the bound of
 scan_en into the controllers' synchronizers counts from input delays in their own clocks. The PHY receive hold and
-transmit setup count from the clk_link pin (review case S3).
+transmit setup count from the clk_link pin (case S3 of *SRIO link exerciser: design review*).
 
 At placement the scan_en tree was a chain of 75 sg13g2_buf_1 from the resizer's fanout repair, 22 ns long. With
 the bound in place the placement repair met it:
@@ -94,8 +95,8 @@ below.
 Repair margins
 --------------
 
-The sign-off run on fp9 (runs/signoff_fp9.rst) found the read registers' nets up to 450 fF, SRAM input hold
--0.12 ns and a buffer with a fanout of 13. Both runs below restart from fp12's clock tree.
+The sign-off run on fp9 (*Sign-off run on the second layout*) found the read registers' nets up to 450 fF, SRAM input
+hold -0.12 ns and a buffer with a fanout of 13. Both runs below restart from fp12's clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +119,6 @@ The capacitance margin did not help because the global route's estimate of these
 their routed capacitance. The read registers now get drive 2 (600 fF), and a clock leaf buffer that stands
 across an SRAM from all its loads moves to them (commit 2b6ed4b); variant fp16 checks both through the clock tree.
 
-fp15 is built from synthesis with these settings, the scan shift enable of review case S12 and the wider SRAM
+fp15 is built from synthesis with these settings, the scan shift enable of case S12 and the wider SRAM
 pin-edge strips of case S13. Its placed netlist passes every gate simulation run in sign-off (``signoff run
 --only gatesim -D stage=3_place``), where fp9's placed netlist failed test=resets.

@@ -23,7 +23,7 @@ the sign-off configuration of commit 5d19ed1, started at 05:57. Checks in the or
    * - slack
      - open
      - func setup -0.439 ns at slow (7 endpoints), func hold -0.207 ns at fast (2 endpoints), shift-mode setup,
-       hold, output hold and removal misses (runs/worst_paths.rst)
+       hold, output hold and removal misses (*Worst paths of the first routed layout*)
    * - clocks
      - open
      - port skew 0.580 ns on ``u_link_tx.retry_wr_data[3]`` (limit 0.5), clock-pin slew 351 ps at typical on 16 pins
@@ -35,7 +35,7 @@ the sign-off configuration of commit 5d19ed1, started at 05:57. Checks in the or
    * - drc
      - not finished at the time of this record
      - the deck's back-end table had ended with 2,580 M2.b errors, 1,290 along each seam where two retry macros meet
-       back to back (review case S11); the other tables were still running
+       back to back (case S11 of *SRIO link exerciser: design review*); the other tables were still running
 
 The verdict therefore cannot be better than SIGNOFF FAIL on this layout. The sign-off run has not been repeated on a
 layout with the fixes committed since (channels unchanged, backs 2 um apart, the macro pin entry).

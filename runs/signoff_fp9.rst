@@ -1,9 +1,9 @@
 Sign-off run on the second layout
 =================================
 
-Run: ``signoff run signoff/srio_exerciser.toml -D variant=fp9 -j 6`` on flow variant ``fp9`` (runs/second_layout.rst),
-sign-off configuration of commit 6a71da9 (the kit's extra DRC rules left out), started at 11:58, 33 minutes.
-Verdict: SIGNOFF FAIL, failed gatesim and record, open drc, slack, clocks and electrical.
+Run: ``signoff run signoff/srio_exerciser.toml -D variant=fp9 -j 6`` on flow variant ``fp9`` (*Second layout: shift in
+the flow, clock tree rework*), sign-off configuration of commit 6a71da9 (the kit's extra DRC rules left out), started
+at 11:58, 33 minutes. Verdict: SIGNOFF FAIL, failed gatesim and record, open drc, slack, clocks and electrical.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ Verdict: SIGNOFF FAIL, failed gatesim and record, open drc, slack, clocks and el
        fanout 13 on place30185 (limit 8)
    * - drc
      - open
-     - M2.b is gone (review case S11). 2 markers of NW.b1 (PWell width 1.8 um between NWell regions of different
+     - M2.b is gone (case S11 of *SRIO link exerciser: design review*). 2 markers of NW.b1 (PWell width 1.8 um between NWell regions of different
        nets) at (896.84, 1796.67) and (1681.24, 1796.67), the lower corners of the capture store, where a dummy
        clock load and a hold buffer stand against them
    * - gatesim

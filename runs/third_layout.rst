@@ -1,15 +1,16 @@
 Third layout: scan enable, read registers, routed repair
 ========================================================
 
-Variants fp15 and fp16 carry the fixes that the sign-off run on fp9 called for (runs/signoff_fp9.rst); the routed
-repair stage (``make eco``) then takes up what is left on the routed database. Each variant was built with
+Variants fp15 and fp16 carry the fixes that the sign-off run on fp9 called for (*Sign-off run on the second layout*);
+the routed repair stage (``make eco``) then takes up what is left on the routed database. Each variant was built with
 ``make final FLOW_VARIANT=<variant>`` from synthesis on, fp15 at 6 threads and fp16 at 8.
 
 fp15 (commit 81d5c45)
 ---------------------
 
-Scan shift enable gated by test_mode (review case S12), SRAM pin-edge strips 3 um past each end (case S13), hold
-margin 0.05 ns, capacitance and slew margins 30% and 20%, no buffer removal; fp12's clock tree script.
+Scan shift enable gated by test_mode (case S12 of *SRIO link exerciser: design review*), SRAM pin-edge strips 3 um
+past each end (case S13), hold margin 0.05 ns, capacitance and slew margins 30% and 20%, no buffer removal; fp12's
+clock tree script.
 
 - Global route: 0 overflow, setup +0.005 ns, hold -0.254 ns left at u_pcs_tx.phy_tx_data[75] SCD
   (``[WARNING RSZ-0064] Unable to repair all hold checks within margin.``).
@@ -159,4 +160,4 @@ metal-only change; larger drive on the select chain behind u_link_tx.compensatio
 scan output in the scan stitch; an antenna diode at the nets that the router's rounds leave.
 
 The variant folder fp16_eco now holds the incremental repair of fp16, which replaced this database and was
-signed off (runs/routed_repair.rst).
+signed off (*Incremental routed repair of the third layout*).

@@ -1,11 +1,12 @@
 Timing models with on-chip variation
 ====================================
 
-The hand-off gives the chip one Liberty model of srio_exerciser per corner in functional mode. Timed by hand at the
-PHY ports, the models of fp16_eco showed up to 0.21 ns more slack than flat timing, and flat timing matched them
-once the 5% derates were set to 1. This record covers the cause, the models that replace them and the check that now
-compares every port group with flat timing. Every run was made on fp16_eco with ``HANDOFF_DIR=build/h_models``, on
-sign-off's extraction of that layout, with the scripts as committed with this record.
+The hand-off gives the chip one Liberty model of srio_exerciser per corner in functional mode. In a one-off timing
+session at the PHY ports, the models of fp16_eco showed up to 0.21 ns more slack than flat timing, and flat timing
+matched them once the 5% derates were set to 1. This record covers the cause, the models that replace them and the
+check that now compares every port group with flat timing. Every run was made on fp16_eco with
+``HANDOFF_DIR=build/h_models``, on sign-off's extraction of that layout, with the scripts as committed with this
+record.
 
 Cause
 -----
@@ -246,8 +247,9 @@ Not checked
   curve of the output tables away from 20 fF and the output transitions (taken from ``write_timing_model`` in both
   views) were not compared.
 - Shift and capture have no models, as before.
-- The views in views/ are not yet replaced by these, so sign-off's rebuilt check will differ until ``make handoff``
-  and ``make handoff-views`` are run on the layout handed over.
+- The views in views/ were not replaced on fp16_eco. The committed views are those of r3_eco, written by ``make
+  handoff`` and ``make handoff-views``, and sign-off's ``rebuilt`` check in the release run found them equal to
+  those it had just built (7 of 7, *Release sign-off and clean rebuilds*).
 - No chip-level run has read the new models or the cut areas of the abstract.
 
 Typical corner on r3_eco
@@ -284,4 +286,4 @@ The default check still leaves typical out, since the flow files of the release 
 The specification's input driver is counted once: the wrapper drives each model pin through sg13g2_buf_4, as the
 flat run drives the port, and the model's arcs start at the pin. A view written with several corners loaded
 would give the fast view the slow delays; each corner's view is written in an OpenROAD session of its own (one
-corner's Liberty files read, *make handoff*).
+corner's Liberty files read, ``make handoff``).

@@ -82,7 +82,7 @@ launch clock comes through a trunk buffer that drives seven taps:
                                        -0.4387   slack (VIOLATED)
 
 The routed repair (``make eco``) buffers such nets. The trunk buffer is also the cause of the 0.868 ns clk_link skew
-in runs/own_checks.rst, and the next clock tree must split it.
+in *Project checks on the layouts before the outline*, and the next clock tree must split it.
 
 Shift mode
 ----------
@@ -92,11 +92,12 @@ paths. scan_en reaches the core controller at the north-east corner through the 
 pins. In shift mode every register runs on scan_clk, so the register ring's handshake into the core and link
 domains becomes a scan_clk path with a hold check. Both need the shift constraints in the flow's repair.
 
-Worst paths of the signed-off layout
-====================================
+Worst paths of the repaired third layout
+========================================
 
 Run: ``signoff run signoff/srio_exerciser.toml -D variant=fp16_eco -j 12 --record`` on the repaired third layout
-(runs/routed_repair.rst), sign-off configuration of commit 9c07551. Capture mode gives the same figures as func.
+(*Incremental routed repair of the third layout*), sign-off configuration of commit 9c07551. Capture mode gives the
+same figures as func.
 
 .. list-table::
    :header-rows: 1
