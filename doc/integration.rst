@@ -218,6 +218,10 @@ Limits of the views
 - The timing models carry the derates only through their measured values. Their arcs are exact for sg13g2_buf_4 at every input and 20 fF at every output. Another driver or load is timed with the lumped pin capacitance and the load curve of the output buffer, and neither was compared with flat timing. Output transitions are those of ``write_timing_model`` in both views, without the early paths' own slews.
 - The single models written by ``write_timing_model`` alone, as handed off before (``srio_exerciser_<corner>.lib``), are optimistic by up to 0.32 ns at the port groups and 2.32 ns at the resets at slow (``make handoff-check-selftest`` on r3_eco), and must not be used.
 - The flat constraints keep ``-reference_pin`` on every port delay. A chip timer that cannot read it must use the models.
+- The four clock pins are USE SIGNAL in the abstract. A tool that takes clock nets from the abstract must be told that clk_core, clk_link, clk_ring and scan_clk are clocks.
+- The timing models list VDD and VSS as plain input pins without arcs, not as supply pins, and the netlist without supplies has no supply ports.
+- The abstract's obstructions on Metal2 and Metal3 cover the pin shapes. A chip router therefore ends each wire on the outline, touching the pin's outer edge without overlapping it. The shapes merge in the layout, but a check that asks for overlap reports the pin open.
+- The abstract is a plain rectangle. A chip placer takes the keep-out square as part of the block, so cells in the square must be placed and fixed by the chip, and its placement check must exempt them. Routing in the square is not affected.
 - The kit gives the SRAM's fast view at -55 C only, and the fast corner pairs it with the standard cells at -40 C.
 - The GDS holds filler cells but no metal or active density fill, so density is left to the chip's fill. Sign-off's DRC ran the kit's main rules without its extra rules.
 - Each signal pin of the abstract carries the metal area of the block's wire behind it on each layer (ANTENNAPARTIALMETALAREA), the area of that wire's via cuts on each cut layer (ANTENNAPARTIALCUTAREA), both taken from the routed wire in the database, and the gate area (inputs) or diffusion area (outputs and antenna diodes) of the cells on its net, taken from the kit's cell abstracts. The metal areas leave out the via landing pads. The block's wires were checked alone (sign-off, and ``make own-antenna-strict`` on the final GDS), and the chip's wire up to the pin was not part of those checks.
@@ -225,7 +229,7 @@ Limits of the views
 Not checked
 ===========
 
-- No chip-level run has read these views: no chip placement, LVS, DRC, antenna check or timing with the models.
+- The views were used at chip level once, in a trial top of our own (``make chip-trial``, recorded in *Chip-level trial of the hand-off views*). OpenROAD placed the abstract, routed to every pin with no violation and kept every chip wire off the block and in the keep-out square where wanted, and OpenSTA timed every pin on the models at the three corners. That trial had no power grid and ran no chip DRC, LVS or antenna check, so the pin antenna areas have not been used by a chip tool.
 - The timing models are compared with flat timing at slow and fast in functional mode by ``make handoff-check``, with the specification's budgets, driving cell and load. The typical models were compared once from the command line on the same views (14 of 14 items, none optimistic, *Timing models with on-chip variation*), and the default check leaves them out. Other drivers and loads, and shift and capture modes (which have no models), were not compared.
 - IR drop was analysed static only, with ideal supplies on the TopMetal2 pins. No dynamic or electromigration check was signed off.
 - No test patterns were generated and no fault coverage was measured.

@@ -1,0 +1,129 @@
+# CHIP-LEVEL TRIAL OF THE HAND-OFF VIEWS
+# make chip-trial places the committed abstract in a chip top of its own with a register on every data pin,
+# routes it, and times it on the committed models at every corner. It reads the hand-off netlist and functional
+# SDC from HANDOFF_DIR, so make handoff FLOW_VARIANT=r3_eco must have run.
+CHIP_TRIAL_DIR      := $(BUILD)/chip_trial
+CHIP_TRIAL_SELFTEST := $(BUILD)/chip_trial_selftest
+CHIP_TRIAL_THREADS  := 4
+CHIP_TRIAL_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHIP_TRIAL_TECH_LEF := $(CHIP_TRIAL_PLATFORM)/lef/sg13g2_tech.lef
+CHIP_TRIAL_LEF      := views/srio_exerciser.lef
+CHIP_TRIAL_MODELS    = $(foreach corner,$(HANDOFF_CORNERS),views/srio_exerciser_$(corner)_late.lib views/srio_exerciser_$(corner)_early.lib)
+CHIP_TRIAL_FLOP     := sg13g2_dfrbp_1
+STA                 ?= sta
+
+# The margin is 16 rows, also a whole number of both track pitches. The keep-out square and the mean clock
+# arrival at the block's registers are those of the integration notes (sections "Outline and keep-out" and
+# "Clocks"), in block coordinates and ns.
+CHIP_TRIAL_MARGIN  := 60.48
+CHIP_TRIAL_KEEPOUT := 1713.92 1520.24 2113.92 1920.24
+MEAN_ARRIVAL_slow_1p08V_125C := clk_core=2.221 clk_link=1.892 clk_ring=0.855
+MEAN_ARRIVAL_typ_1p20V_25C   := clk_core=1.423 clk_link=1.203 clk_ring=0.541
+MEAN_ARRIVAL_fast_1p32V_m40C := clk_core=0.973 clk_link=0.816 clk_ring=0.364
+
+# The chip registers' trees are built against the typical model, whose clock tree arcs tell the tree builder
+# how late the block's own registers see the clock.
+CHIP_TRIAL_CTS_CORNER := typ_1p20V_25C
+
+.PHONY: chip-trial chip-trial-selftest
+
+# $(1) work folder, $(2) abstract, $(3) timing models
+define chip_trial_top
+BLOCK_LEF=$(2) BLOCK_LIBS="$(3)" BLOCK_NETLIST=$(HANDOFF_DIR)/srio_exerciser.v \
+  BLOCK_SDC=$(HANDOFF_DIR)/srio_exerciser_func_slow_1p08V_125C.sdc KEEPOUT_CLOCK=clk_core CROSSING_CLOCK=clk_ring \
+  FLOP=$(CHIP_TRIAL_FLOP) OUT_DIR=$(1) tclsh scripts/chip_trial_top.tcl
+endef
+
+# $(1) work folder, $(2) abstract, $(3) stage (layout, or checks on the database already in the folder)
+define chip_trial_layout
+STAGE=$(3) OUT_DIR=$(1) TECH_LEF=$(CHIP_TRIAL_TECH_LEF) CELL_LEF=$(HANDOFF_CELL_LEF) BLOCK_LEF=$(2) \
+  CELL_LIBS="$(word 1,$(LIBS_$(CHIP_TRIAL_CTS_CORNER)))" CTS_BLOCK_LIB=views/srio_exerciser_$(CHIP_TRIAL_CTS_CORNER)_late.lib \
+  NETLIST=$(1)/chip_trial.v BLOCK_SDC=$(HANDOFF_DIR)/srio_exerciser_func_$(CHIP_TRIAL_CTS_CORNER).sdc \
+  RC_TCL=$(CHIP_TRIAL_PLATFORM)/setRC.tcl RCX_RULES=$(CHIP_TRIAL_PLATFORM)/rcx_patterns.rules \
+  MARGIN=$(CHIP_TRIAL_MARGIN) KEEPOUT="$(CHIP_TRIAL_KEEPOUT)" KEEPOUT_CLOCK=clk_core THREADS=$(CHIP_TRIAL_THREADS) \
+  $(OPENROAD) -exit -no_splash -no_init -threads $(CHIP_TRIAL_THREADS) scripts/chip_trial.tcl
+endef
+
+# $(1) work folder, $(2) corner, $(3) late view, $(4) early view
+define chip_trial_timing
+STAGE=timing OUT_DIR=$(1) CORNER=$(2) CELL_LIBS="$(LIBS_$(2))" LATE_LIB=$(3) EARLY_LIB=$(4) \
+  NETLIST=$(1)/chip_trial_routed.v SPEF=$(1)/chip_trial.spef PORT_MAP=$(1)/port_map.txt \
+  MEAN_ARRIVAL="$(MEAN_ARRIVAL_$(2))" BLOCK_SDC=$(HANDOFF_DIR)/srio_exerciser_func_$(2).sdc \
+  $(STA) -exit -no_splash -threads 1 scripts/chip_trial.tcl
+endef
+
+# Adds a log's summary to passed and failed, and counts a log without one as a failure.
+define chip_trial_count
+summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) 2>/dev/null | tail -1); \
+if [ -z "$$summary" ]; then echo "FAIL $(notdir $(1)) has no summary"; failed=$$((failed + 1)); \
+else set -- $$summary; passed=$$((passed + $$1)); failed=$$((failed + $$3)); fi
+endef
+
+chip-trial:
+	@rm -rf $(CHIP_TRIAL_DIR) && mkdir -p $(CHIP_TRIAL_DIR)
+	@start=$$(date +%s); \
+	$(call chip_trial_top,$(CHIP_TRIAL_DIR),$(CHIP_TRIAL_LEF),$(CHIP_TRIAL_MODELS)) > $(CHIP_TRIAL_DIR)/top.log 2>&1 && \
+	$(call chip_trial_layout,$(CHIP_TRIAL_DIR),$(CHIP_TRIAL_LEF),layout) > $(CHIP_TRIAL_DIR)/layout.log 2>&1; \
+	layout_done=$$(date +%s); \
+	if [ -s $(CHIP_TRIAL_DIR)/chip_trial.spef ]; then \
+	  $(foreach corner,$(HANDOFF_CORNERS),( $(call chip_trial_timing,$(CHIP_TRIAL_DIR),$(corner),views/srio_exerciser_$(corner)_late.lib,views/srio_exerciser_$(corner)_early.lib) \
+	    > $(CHIP_TRIAL_DIR)/timing_$(corner).log 2>&1 ) & ) wait; \
+	fi; \
+	passed=0; failed=0; \
+	for log in top layout $(addprefix timing_,$(HANDOFF_CORNERS)); do \
+	  grep -E '^(PASS|FAIL|NOTE|FIGURE|SLACK|ARRIVAL) ' $(CHIP_TRIAL_DIR)/$$log.log 2>/dev/null; \
+	  $(call chip_trial_count,$(CHIP_TRIAL_DIR)/$$log.log); \
+	done; \
+	echo "chip-trial: layout $$((layout_done - start)) s, timing $$(($$(date +%s) - layout_done)) s"; \
+	echo "chip-trial: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SELF-TEST
+# Each bad input must fail on the check named with it: a renamed and a removed pin in the abstract, an abstract
+# without its Metal5 obstruction (the whole layout is built on it), a wire planted across the block in the
+# routed trial, and a missing timing model.
+CHIP_TRIAL_RENAMED := scan_en
+CHIP_TRIAL_REMOVED := phy_tx_data[3]
+
+chip-trial-selftest:
+	@test -s $(CHIP_TRIAL_DIR)/chip_trial.odb || { echo "chip-trial-selftest: run make chip-trial first"; exit 1; }
+	@rm -rf $(CHIP_TRIAL_SELFTEST) && mkdir -p $(addprefix $(CHIP_TRIAL_SELFTEST)/,renamed removed unobstructed planted missing)
+	@cd $(CHIP_TRIAL_SELFTEST) && \
+	sed -e 's/^  PIN $(CHIP_TRIAL_RENAMED)$$/  PIN $(CHIP_TRIAL_RENAMED)_renamed/' \
+	    -e 's/^  END $(CHIP_TRIAL_RENAMED)$$/  END $(CHIP_TRIAL_RENAMED)_renamed/' $(ROOT)/$(CHIP_TRIAL_LEF) > renamed/srio_exerciser.lef && \
+	awk -v pin='$(CHIP_TRIAL_REMOVED)' '$$1 == "PIN" && $$2 == pin {skip = 1} !skip {print} skip && $$1 == "END" && $$2 == pin {skip = 0}' \
+	    $(ROOT)/$(CHIP_TRIAL_LEF) > removed/srio_exerciser.lef && \
+	awk '/^  OBS/ {obstruction = 1} obstruction && /^    LAYER / {skip = ($$2 == "Metal5")} !skip {print}' \
+	    $(ROOT)/$(CHIP_TRIAL_LEF) > unobstructed/srio_exerciser.lef
+	@for case in renamed removed unobstructed; do \
+	  cmp -s $(CHIP_TRIAL_LEF) $(CHIP_TRIAL_SELFTEST)/$$case/srio_exerciser.lef && { echo "chip-trial-selftest: the $$case abstract is unchanged"; exit 1; }; \
+	done; true
+	@passed=0; failed=0; \
+	expect() { \
+	  if [ $$2 -eq 0 ]; then echo "selftest: $$1 passed"; failed=$$((failed + 1)); \
+	  elif ! grep -q "$$3" $(CHIP_TRIAL_SELFTEST)/$$1/$$4.log; then echo "selftest: $$1 failed without '$$3'"; failed=$$((failed + 1)); \
+	  else echo "selftest: $$1 failed as it must"; grep '^FAIL' $(CHIP_TRIAL_SELFTEST)/$$1/$$4.log | cut -c1-200 | sed 's/^/  /'; passed=$$((passed + 1)); fi; \
+	}; \
+	for case in renamed removed; do \
+	  $(call chip_trial_top,$(CHIP_TRIAL_SELFTEST)/$$case,$(CHIP_TRIAL_SELFTEST)/$$case/srio_exerciser.lef,$(CHIP_TRIAL_MODELS)) \
+	    > $(CHIP_TRIAL_SELFTEST)/$$case/top.log 2>&1; status=$$?; \
+	  pin=$$([ $$case = renamed ] && echo '$(CHIP_TRIAL_RENAMED)' || echo '$(CHIP_TRIAL_REMOVED)'); \
+	  expect $$case $$status "^FAIL port_list_netlist: .*$${pin%%[*}" top; \
+	done; \
+	$(call chip_trial_top,$(CHIP_TRIAL_SELFTEST)/unobstructed,$(CHIP_TRIAL_SELFTEST)/unobstructed/srio_exerciser.lef,$(CHIP_TRIAL_MODELS)) \
+	  > $(CHIP_TRIAL_SELFTEST)/unobstructed/top.log 2>&1 && \
+	$(call chip_trial_layout,$(CHIP_TRIAL_SELFTEST)/unobstructed,$(CHIP_TRIAL_SELFTEST)/unobstructed/srio_exerciser.lef,layout) \
+	  > $(CHIP_TRIAL_SELFTEST)/unobstructed/layout.log 2>&1; status=$$?; \
+	expect unobstructed $$status '^FAIL abstract_obstruction: Metal5 ' layout; \
+	grep -q '^FAIL no_wire_over_block' $(CHIP_TRIAL_SELFTEST)/unobstructed/layout.log \
+	  && echo "  the router also put a chip wire over the block" || echo "  no chip wire was routed over the block"; \
+	GOOD_ODB=$(CHIP_TRIAL_DIR)/chip_trial.odb BAD_ODB=$(CHIP_TRIAL_SELFTEST)/planted/chip_trial.odb \
+	  $(OPENROAD) -exit -no_splash -no_init tests/cases/chip_trial/over_block.tcl > $(CHIP_TRIAL_SELFTEST)/planted/plant.log 2>&1; \
+	$(call chip_trial_layout,$(CHIP_TRIAL_SELFTEST)/planted,$(CHIP_TRIAL_LEF),checks) > $(CHIP_TRIAL_SELFTEST)/planted/layout.log 2>&1; status=$$?; \
+	expect planted $$status '^FAIL no_wire_over_block: planted_over_block Metal5' layout; \
+	cp $(CHIP_TRIAL_DIR)/chip_trial_routed.v $(CHIP_TRIAL_DIR)/chip_trial.spef $(CHIP_TRIAL_DIR)/port_map.txt $(CHIP_TRIAL_SELFTEST)/missing/; \
+	$(call chip_trial_timing,$(CHIP_TRIAL_SELFTEST)/missing,slow_1p08V_125C,views/srio_exerciser_slow_1p08V_125C_late.lib,$(CHIP_TRIAL_SELFTEST)/missing/absent_early.lib) \
+	  > $(CHIP_TRIAL_SELFTEST)/missing/timing.log 2>&1; status=$$?; \
+	expect missing $$status '^FAIL .*absent_early.lib is missing' timing; \
+	echo "chip-trial-selftest: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

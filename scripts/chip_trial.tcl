@@ -1,0 +1,827 @@
+set passed 0
+set failed 0
+
+proc give_up {message} {
+  puts "FAIL $message"
+  puts "$::passed passed, [expr {$::failed + 1}] failed"
+  exit 1
+}
+
+proc judge {name ok message} {
+  if {$ok} {
+    puts "PASS $name: $message"
+    incr ::passed
+  } else {
+    puts "FAIL $name: $message"
+    incr ::failed
+  }
+}
+
+proc summary {problems} {
+  set text [join [lrange $problems 0 4] {; }]
+  if {[llength $problems] > 5} {
+    append text " ([llength $problems] in all)"
+  }
+  return $text
+}
+
+proc require {names} {
+  foreach name $names {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      give_up "$name is not set"
+    }
+  }
+}
+
+proc require_files {files} {
+  foreach file $files {
+    if {![file readable $file] || [file size $file] == 0} {
+      give_up "$file is missing"
+    }
+  }
+}
+
+proc read_commands {file} {
+  set input [open $file]
+  set commands {}
+  set command ""
+  foreach line [split [read $input] "\n"] {
+    if {[regexp {^\s*#} $line]} continue
+    append command " " [string trimright $line "\\"]
+    if {[string index $line end] ne "\\"} {
+      lappend commands [string trim $command]
+      set command ""
+    }
+  }
+  close $input
+  return $commands
+}
+
+require {STAGE OUT_DIR BLOCK_SDC}
+set out $::env(OUT_DIR)
+set block_name srio_exerciser
+set instance u_$block_name
+
+if {$::env(STAGE) eq "layout"} {
+
+  require {TECH_LEF CELL_LEF BLOCK_LEF CELL_LIBS NETLIST RC_TCL MARGIN KEEPOUT KEEPOUT_CLOCK THREADS}
+  require_files [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(BLOCK_LEF) $::env(CELL_LIBS) $::env(NETLIST) \
+    $::env(RC_TCL) $::env(BLOCK_SDC)]
+  set_thread_count $::env(THREADS)
+
+  # DESIGN
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(BLOCK_LEF)
+  foreach file $::env(CELL_LIBS) {
+    read_liberty $file
+  }
+  if {[info exists ::env(CTS_BLOCK_LIB)]} {
+    read_liberty $::env(CTS_BLOCK_LIB)
+  }
+  read_verilog $::env(NETLIST)
+  link_design chip_trial
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  proc to_um {value} {
+    return [expr {double($value) / $::dbu}]
+  }
+
+  # FLOORPLAN
+  # The margin is a whole number of rows and of both track pitches, so the block's pins stay on the tracks that
+  # it was built with.
+  set macro [[$block findInst $instance] getMaster]
+  set width [to_um [$macro getWidth]]
+  set height [to_um [$macro getHeight]]
+  set margin $::env(MARGIN)
+  set die_width [expr {$width + 2 * $margin}]
+  set die_height [expr {$height + 2 * $margin}]
+  initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
+    -site CoreSite
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+  source $::env(RC_TCL)
+
+  # BLOCK AND KEEP-OUT
+  place_inst -name $instance -origin [list $margin $margin] -orientation R0 -status FIRM
+  cut_rows
+  lassign $::env(KEEPOUT) keepout_x0 keepout_y0 keepout_x1 keepout_y1
+  set keepout [list [expr {$margin + $keepout_x0}] [expr {$margin + $keepout_y0}] \
+                    [expr {$margin + $keepout_x1}] [expr {$margin + $keepout_y1}]]
+  puts "floorplan: die $die_width x $die_height um, block at ($margin, $margin), keep-out [join $keepout { }]"
+
+  # The stand-in for the PLL's output buffer sits in the middle of the keep-out square. Rows are cut under the
+  # whole block, so it is placed by hand on the row grid and fixed.
+  set root [$block findInst u_$::env(KEEPOUT_CLOCK)_root]
+  if {$root eq "NULL"} {
+    give_up "no u_$::env(KEEPOUT_CLOCK)_root in the top netlist"
+  }
+  set root_x [expr {round(([lindex $keepout 0] + [lindex $keepout 2]) / 2 / 0.48) * 0.48}]
+  set root_y [expr {round(([lindex $keepout 1] + [lindex $keepout 3]) / 2 / 3.78) * 3.78}]
+  place_inst -name u_$::env(KEEPOUT_CLOCK)_root -origin [list $root_x $root_y] -orientation R0 -status FIRM
+
+  # The crossing pair sits halfway up the east and west margins.
+  set row_y [expr {round($die_height / 2 / 3.78) * 3.78}]
+  foreach {name x} [list crossing_west [expr {round($margin / 4 / 0.48) * 0.48}] \
+                         crossing_east [expr {round(($die_width - $margin * 3 / 4) / 0.48) * 0.48}]] {
+    if {[$block findInst $name] eq "NULL"} {
+      give_up "no $name in the top netlist"
+    }
+    place_inst -name $name -origin [list $x $row_y] -orientation R0 -status FIRM
+  }
+
+  # TOP PINS
+  # A top pin faces the block pin that it feeds, on the die edge beyond it. The keep-out clock enters from the
+  # east edge level with the square, so its wire crosses the square to the buffer.
+  set block_inst [$block findInst $instance]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set target ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm getInst] eq $block_inst} {
+        set target [$iterm getBBox]
+      }
+    }
+    if {$target eq ""} {
+      set y [expr {round(([lindex $keepout 1] + [lindex $keepout 3]) / 2 / 0.42) * 0.42}]
+      place_pin -pin_name $name -layer Metal3 -location [list $die_width $y] -pin_size {1.0 0.3}
+      continue
+    }
+    set x [to_um [expr {([$target xMin] + [$target xMax]) / 2}]]
+    set y [to_um [expr {([$target yMin] + [$target yMax]) / 2}]]
+    if {abs($x - $margin) < 2} {
+      place_pin -pin_name $name -layer Metal3 -location [list 0 $y] -pin_size {1.0 0.3}
+    } elseif {$y < $margin + 2} {
+      place_pin -pin_name $name -layer Metal2 -location [list $x 0] -pin_size {0.3 1.0}
+    } elseif {$y > $margin + $height - 2} {
+      place_pin -pin_name $name -layer Metal2 -location [list $x $die_height] -pin_size {0.3 1.0}
+    } else {
+      place_pin -pin_name $name -layer Metal3 -location [list $die_width $y] -pin_size {1.0 0.3}
+    }
+  }
+
+  # PLACEMENT
+  global_placement -density 0.6 -pad_left 1 -pad_right 1
+  detailed_placement
+
+  # CLOCK TREES
+  # With the block's model loaded, the tree builder reads its clock tree arcs and delays the chip registers' trees
+  # to match the block's own insertion. The block's clock pins stay on short trees of their own.
+  foreach command [read_commands $::env(BLOCK_SDC)] {
+    if {[regexp {^create_clock } $command]} {
+      eval $command
+    }
+  }
+  set_wire_rc -clock -layer Metal4
+  clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable
+  detailed_placement
+  report_cts
+
+  # ROUTING
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2-Metal5 0.05
+  global_route -congestion_report_file $out/congestion.rpt
+  file delete $out/route_drc.rpt
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  write_db $out/chip_trial.odb
+
+  set violations [detailed_route_num_drvs]
+  judge detailed_route [expr {$violations == 0 && [file exists $out/route_drc.rpt]}] \
+    "$violations violations after the last iteration ([expr {[file exists $out/route_drc.rpt] ? "report written" : "no report"}])"
+  write_db $out/chip_trial.odb
+
+} elseif {$::env(STAGE) eq "checks"} {
+  require {KEEPOUT KEEPOUT_CLOCK}
+  require_files $out/chip_trial.odb
+  read_db $out/chip_trial.odb
+}
+
+if {$::env(STAGE) in {layout checks}} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set block_inst [$block findInst $instance]
+  set origin [$block_inst getOrigin]
+  lassign $origin origin_x origin_y
+  set macro [$block_inst getMaster]
+  set outline [list $origin_x $origin_y [expr {$origin_x + [$macro getWidth]}] [expr {$origin_y + [$macro getHeight]}]]
+  set keepout {}
+  foreach value $::env(KEEPOUT) offset [list $origin_x $origin_y $origin_x $origin_y] {
+    lappend keepout [expr {round($value * $dbu) + $offset}]
+  }
+  set routing_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend routing_layers [$layer getName]
+    }
+  }
+
+  # Boxes are {layer x0 y0 x1 y1} in database units.
+  proc overlap {a b} {
+    expr {max([lindex $a 1], [lindex $b 1]) < min([lindex $a 3], [lindex $b 3])
+          && max([lindex $a 2], [lindex $b 2]) < min([lindex $a 4], [lindex $b 4])}
+  }
+  proc touch {a b} {
+    set dx [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
+    set dy [expr {min([lindex $a 4], [lindex $b 4]) - max([lindex $a 2], [lindex $b 2])}]
+    expr {[lindex $a 0] eq [lindex $b 0] && $dx >= 0 && $dy >= 0 && $dx + $dy > 0}
+  }
+  proc clip {a b} {
+    list [lindex $a 0] [expr {max([lindex $a 1], [lindex $b 1])}] [expr {max([lindex $a 2], [lindex $b 2])}] \
+      [expr {min([lindex $a 3], [lindex $b 3])}] [expr {min([lindex $a 4], [lindex $b 4])}]
+  }
+  proc inside {a b} {
+    expr {[lindex $a 1] >= [lindex $b 1] && [lindex $a 2] >= [lindex $b 2]
+          && [lindex $a 3] <= [lindex $b 3] && [lindex $a 4] <= [lindex $b 4]}
+  }
+  proc box_text {box} {
+    format "%s (%.2f %.2f %.2f %.2f)" [lindex $box 0] {*}[lmap value [lrange $box 1 end] {expr {$value / double($::dbu)}}]
+  }
+
+  # Wire shapes of a net: each piece is a list of boxes that are one conductor, a via being one piece.
+  proc wire_pieces {net} {
+    set pieces {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return $pieces
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set piece {}
+          foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getType] eq "ROUTING"} {
+              lappend piece [list [[$box getTechLayer] getName] [expr {[$box xMin] + [$point x]}] \
+                [expr {[$box yMin] + [$point y]}] [expr {[$box xMax] + [$point x]}] [expr {[$box yMax] + [$point y]}]]
+            }
+          }
+          lappend pieces $piece
+        } else {
+          lappend pieces [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        }
+      }
+    }
+    return $pieces
+  }
+
+  proc terminal_boxes {object} {
+    set boxes {}
+    if {[string match *dbITerm* $object]} {
+      foreach {layer rect} [join [$object getGeometries]] {
+        lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    } else {
+      foreach bpin [$object getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    return $boxes
+  }
+
+  # PLACEMENT
+  # The legalizer takes the block's whole rectangle as occupied, the keep-out square included, so it reports the
+  # cell in the square. Only a report that names a cell other than that one and the block fails.
+  set root [$block findInst u_$::env(KEEPOUT_CLOCK)_root]
+  set exempt [list [$root getName] $instance]
+  file delete $out/placement.json
+  set problems {}
+  if {[catch {check_placement -verbose -report_file_name $out/placement.json} message]} {
+    if {![file readable $out/placement.json]} {
+      lappend problems "$message without a report"
+    } else {
+      set input [open $out/placement.json]
+      set report [read $input]
+      close $input
+      set categories [regexp -all -inline {"(\w+_failures)"} $report]
+      foreach {-> category} $categories {
+        set start [string first "\"$category\"" $report]
+        set end [string length $report]
+        foreach {-> other} $categories {
+          set at [string first "\"$other\"" $report]
+          if {$at > $start && $at < $end} {
+            set end $at
+          }
+        }
+        foreach {-> sources} [regexp -all -inline {"sources":\s*\[([^\]]*)\]} [string range $report $start $end]] {
+          set names [lmap {-> name} [regexp -all -inline {"name":\s*"([^"]+)"} $sources] {set name}]
+          if {![llength $names] || [llength [lmap name $names {expr {$name in $exempt ? [continue] : $name}}]]} {
+            lappend problems "$category: [join $names {, }]"
+          }
+        }
+      }
+      if {![llength $categories]} {
+        lappend problems "$message, and no category in the report"
+      }
+    }
+  }
+  judge placement [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [summary $problems] \
+    : "[llength [$block getInsts]] instances legal, the keep-out cell apart, which overlaps only the block's rectangle"}]
+
+  # CONNECTIVITY
+  # Every net with two or more terminals must be one conductor from terminal to terminal: wire boxes join where
+  # they overlap or share an edge on one layer, and a via joins its layers. A terminal joins where a wire box
+  # touches one of its shapes.
+  set unrouted {}
+  set open {}
+  set block_nets 0
+  set landed 0
+  set abutted {}
+  set pin_shapes {}
+  foreach net [$block getNets] {
+    set terminals {}
+    foreach iterm [$net getITerms] {
+      lappend terminals $iterm
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terminals $bterm
+    }
+    if {[llength $terminals] < 2} continue
+    set name [$net getName]
+    set pieces [wire_pieces $net]
+    set to_block {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $block_inst} {
+        lappend to_block $iterm
+        dict lappend pin_shapes $name {*}[terminal_boxes $iterm]
+      }
+    }
+    if {[llength $to_block]} {
+      incr block_nets
+    }
+    if {![llength $pieces]} {
+      lappend unrouted $name
+      continue
+    }
+    foreach terminal $terminals {
+      lappend pieces [terminal_boxes $terminal]
+    }
+    set count [llength $pieces]
+    for {set i 0} {$i < $count} {incr i} {
+      set parent($i) $i
+    }
+    proc root_of {i} {
+      upvar parent parent
+      while {$parent($i) != $i} {
+        set parent($i) $parent($parent($i))
+        set i $parent($i)
+      }
+      return $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        if {[root_of $i] == [root_of $j]} continue
+        foreach a [lindex $pieces $i] {
+          foreach b [lindex $pieces $j] {
+            if {[touch $a $b]} {
+              set parent([root_of $j]) [root_of $i]
+              break
+            }
+          }
+          if {[root_of $i] == [root_of $j]} break
+        }
+      }
+    }
+    set first [root_of [expr {$count - [llength $terminals]}]]
+    for {set i [expr {$count - [llength $terminals]}]} {$i < $count} {incr i} {
+      if {[root_of $i] != $first} {
+        lappend open $name
+        break
+      }
+    }
+    array unset parent
+
+    # A block pin is landed on where a wire box overlaps it, and only abutted where they share an edge.
+    foreach iterm $to_block {
+      set on_pin 0
+      foreach piece [lrange $pieces 0 end-[llength $terminals]] {
+        foreach a $piece {
+          foreach b [terminal_boxes $iterm] {
+            if {[lindex $a 0] eq [lindex $b 0] && [overlap $a $b]} {
+              set on_pin 1
+            }
+          }
+        }
+      }
+      if {$on_pin} {
+        incr landed
+      } else {
+        lappend abutted [[$iterm getMTerm] getName]
+      }
+    }
+  }
+  judge routed [expr {[llength $unrouted] == 0}] \
+    [expr {[llength $unrouted] ? "no wire on [summary $unrouted]" : "every net with two or more terminals has a wire"}]
+  judge connected [expr {[llength $open] == 0 && $block_nets == 355}] \
+    [expr {[llength $open] ? "open: [summary $open]" : "every net joins all its terminals, $block_nets of them reach block pins"}]
+  puts "FIGURE block_pins_landed $landed"
+  puts "FIGURE block_pins_abutted [llength $abutted]"
+  if {[llength $abutted]} {
+    puts "NOTE the chip wire only abuts [llength $abutted] block pins, for example [summary [lrange $abutted 0 2]]"
+  }
+  puts "routing: [expr {$block_nets}] nets reach the block"
+
+  # ABSTRACT OBSTRUCTIONS
+  # The integration notes promise every layer from Metal1 to TopMetal2 obstructed over the outline less the
+  # keep-out square, and nothing of the block inside the square.
+  set guarded_layers [lrange $routing_layers [lsearch $routing_layers Metal1] [lsearch $routing_layers TopMetal2]]
+  set guarded {}
+  foreach layer $guarded_layers {
+    lappend guarded [list $layer [lindex $outline 0] [lindex $outline 1] [lindex $outline 2] [lindex $keepout 1]]
+    lappend guarded [list $layer [lindex $outline 0] [lindex $keepout 1] [lindex $keepout 0] [lindex $outline 3]]
+  }
+  set obstructions {}
+  foreach obstruction [$macro getObstructions] {
+    set layer [[$obstruction getTechLayer] getName]
+    lappend obstructions [list $layer [expr {[$obstruction xMin] + $origin_x}] [expr {[$obstruction yMin] + $origin_y}] \
+      [expr {[$obstruction xMax] + $origin_x}] [expr {[$obstruction yMax] + $origin_y}]]
+  }
+  set uncovered {}
+  foreach layer $guarded_layers {
+    # Area of the guarded region on this layer that the obstructions cover, on a grid of their edges
+    set xs {}
+    set ys {}
+    set boxes [lsearch -all -inline -index 0 $obstructions $layer]
+    foreach box [concat $boxes [lsearch -all -inline -index 0 $guarded $layer]] {
+      lappend xs [lindex $box 1] [lindex $box 3]
+      lappend ys [lindex $box 2] [lindex $box 4]
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set missing 0
+    foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+      foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+        set cell [list $layer $x0 $y0 $x1 $y1]
+        set needed 0
+        foreach region [lsearch -all -inline -index 0 $guarded $layer] {
+          if {[inside $cell $region]} {
+            set needed 1
+          }
+        }
+        if {!$needed} continue
+        set covered 0
+        foreach box $boxes {
+          if {[inside $cell $box]} {
+            set covered 1
+          }
+        }
+        if {!$covered} {
+          set missing [expr {$missing + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+        }
+      }
+    }
+    if {$missing > 0} {
+      lappend uncovered [format "%s has %.0f um2 unobstructed" $layer $missing]
+    }
+  }
+  set square [list {} {*}$keepout]
+  foreach box $obstructions {
+    if {[overlap $box $square]} {
+      lappend uncovered "obstruction [box_text $box] enters the keep-out"
+    }
+  }
+  judge abstract_obstruction [expr {[llength $uncovered] == 0}] \
+    [expr {[llength $uncovered] ? [summary $uncovered] : "[join $guarded_layers {, }] obstructed over the outline less the keep-out"}]
+
+  # CHIP WIRES AND CELLS OVER THE BLOCK
+  # No chip wire or via may enter the guarded region, except on the pin shape of its own net.
+  set intrusions {}
+  set in_square {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set own_pins [expr {[dict exists $pin_shapes $name] ? [dict get $pin_shapes $name] : {}}]
+    foreach piece [wire_pieces $net] {
+      foreach box $piece {
+        foreach region [lsearch -all -inline -index 0 $guarded [lindex $box 0]] {
+          if {![overlap $box $region]} continue
+          set part [clip $box $region]
+          set allowed 0
+          foreach pin $own_pins {
+            if {[lindex $pin 0] eq [lindex $box 0] && [inside $part $pin]} {
+              set allowed 1
+            }
+          }
+          if {!$allowed} {
+            lappend intrusions "$name [box_text $part]"
+          }
+        }
+        if {[overlap $box $square]} {
+          set part [clip $box $square]
+          dict lappend in_square $name [expr {(max([lindex $part 3] - [lindex $part 1], [lindex $part 4] - [lindex $part 2])) / double($dbu)}]
+        }
+      }
+    }
+  }
+  set outline_box [list {} {*}$outline]
+  foreach inst [$block getInsts] {
+    if {$inst eq $block_inst} continue
+    set box [$inst getBBox]
+    set cell [list {} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[overlap $cell $outline_box] && ![inside $cell $square]} {
+      lappend intrusions "cell [$inst getName] [box_text $cell]"
+    }
+  }
+  judge no_wire_over_block [expr {[llength $intrusions] == 0}] \
+    [expr {[llength $intrusions] ? "[summary $intrusions]" : "no chip cell, wire or via inside the outline on [lindex $guarded_layers 0] to [lindex $guarded_layers end] outside the keep-out, apart from the block's own pins"}]
+
+  # KEEP-OUT SQUARE IN USE
+  set box [$root getBBox]
+  set root_box [list {} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set on_grid [expr {[$box xMin] % $site_width == 0 && [$box yMin] % $row_height == 0}]
+  set clear 1
+  foreach inst [$block getInsts] {
+    if {$inst eq $root || $inst eq $block_inst} continue
+    set other [$inst getBBox]
+    if {[overlap $root_box [list {} [$other xMin] [$other yMin] [$other xMax] [$other yMax]]]} {
+      set clear 0
+    }
+  }
+  set length 0
+  dict for {name lengths} $in_square {
+    set length [expr {$length + [tcl::mathop::+ {*}$lengths]}]
+  }
+  judge keepout_in_use [expr {[inside $root_box $square] && $on_grid && $clear && $length > 0}] \
+    [format "%s (%s) in the square at (%.2f %.2f), %s, %s; %.1f um of chip wire of %d nets (%s) in the square" \
+      [$root getName] [[$root getMaster] getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {$on_grid ? "on the row and site grid" : "off the row and site grid"}] \
+      [expr {$clear ? "overlapping no chip cell" : "overlapping a chip cell"}] \
+      $length [dict size $in_square] [join [lsort [dict keys $in_square]] {, }]]
+
+  # OUTPUTS FOR TIMING
+  if {$::env(STAGE) eq "layout"} {
+    write_verilog $out/chip_trial_routed.v
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $out/chip_trial.spef
+  }
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0}]
+}
+
+if {$::env(STAGE) eq "timing"} {
+  require {CORNER CELL_LIBS LATE_LIB EARLY_LIB NETLIST SPEF PORT_MAP MEAN_ARRIVAL}
+  require_files [concat $::env(CELL_LIBS) $::env(LATE_LIB) $::env(EARLY_LIB) $::env(NETLIST) $::env(SPEF) \
+    $::env(PORT_MAP) $::env(BLOCK_SDC)]
+  set corner $::env(CORNER)
+  suppress_msg 1010
+
+  # DESIGN
+  # The late view serves the max paths and the early view the min paths. Their arcs hold the block's own
+  # derates, so the block instance gets 1.0 and the chip's derates apply to the chip cells and wires only.
+  foreach file $::env(CELL_LIBS) {
+    read_liberty $file
+  }
+  read_liberty -max $::env(LATE_LIB)
+  read_liberty -min $::env(EARLY_LIB)
+  read_verilog $::env(NETLIST)
+  link_design chip_trial
+  read_spef $::env(SPEF)
+
+  # CONSTRAINTS
+  # The block's functional SDC of this corner is read command by command in an interpreter of its own, and
+  # what names only clocks and the chip's top ports (clocks and resets) is kept: clocks, uncertainty, derates,
+  # the reset bound and the driving cells. Port delays of the block give way to the chip registers.
+  set top_ports [lmap port [get_ports *] {get_full_name $port}]
+  set kept {}
+  set dropped 0
+  proc record {command args} {
+    set objects_ok 1
+    foreach arg $args {
+      foreach item [expr {[llength $arg] == 2 && [lindex $arg 0] in {ports pins cells clocks} ? [list $arg] : $arg}] {
+        if {[llength $item] != 2 || [lindex $item 0] ni {ports pins cells clocks}} continue
+        if {[lindex $item 0] in {pins cells} || ([lindex $item 0] eq "ports" && [lindex $item 1] ni $::top_ports)} {
+          set objects_ok 0
+        }
+      }
+    }
+    if {$command eq "current_design" || !$objects_ok} {
+      incr ::dropped
+      return
+    }
+    set words [list $command]
+    foreach arg $args {
+      if {[llength $arg] == 2 && [lindex $arg 0] in {ports clocks}} {
+        lappend words "\[get_[lindex $arg 0] {[lindex $arg 1]}\]"
+      } elseif {[llength $arg] > 0 && [llength [lindex $arg 0]] == 2 && [lindex $arg 0 0] in {ports clocks}} {
+        lappend words "\[list [join [lmap item $arg {string cat "\[get_[lindex $item 0] {[lindex $item 1]}\]"}]]\]"
+      } else {
+        lappend words $arg
+      }
+    }
+    lappend ::kept [join $words]
+  }
+  set sandbox [interp create]
+  foreach kind {ports pins cells clocks} {
+    $sandbox eval [list proc get_$kind {args} "list $kind \[lindex \$args end\]"]
+  }
+  foreach command {current_design create_clock set_clock_uncertainty set_propagated_clock set_timing_derate
+                   set_driving_cell set_load set_input_delay set_output_delay set_case_analysis set_max_delay
+                   set_min_delay set_false_path set_multicycle_path} {
+    interp alias $sandbox $command {} record $command
+  }
+  $sandbox eval {rename unknown {}}
+  if {[catch {$sandbox eval [list source $::env(BLOCK_SDC)]} message]} {
+    give_up "$::env(BLOCK_SDC) is not read: $message"
+  }
+  interp delete $sandbox
+  set output [open $out/chip_trial_$corner.sdc w]
+  puts $output [join $kept "\n"]
+  close $output
+  read_sdc $out/chip_trial_$corner.sdc
+  set_timing_derate -cell_delay -early 1.0 [get_cells $instance]
+  set_timing_derate -cell_delay -late 1.0 [get_cells $instance]
+  puts "constraints: [llength $kept] commands kept from the block's SDC, $dropped left out"
+  find_timing_paths -path_delay min_max
+
+  # PORT MAP
+  set pins {}
+  set input [open $::env(PORT_MAP)]
+  foreach line [split [string trim [read $input]] "\n"] {
+    if {![regexp {^(\S+) (input|output) (clock|constant|asynchronous|launch|capture) (\S+)$} $line -> pin direction kind value]} {
+      give_up "$::env(PORT_MAP): line not read: $line"
+    }
+    dict set pins $pin [list $direction $kind $value]
+  }
+  close $input
+
+  # Latest (max) or earliest (min) arrival in ns of the rising edge of a clock at a pin
+  proc clock_arrival {pin clock side} {
+    set time ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> name] && $name eq $clock} {
+        set value [expr {[$path arrival] * 1e9}]
+        if {$time eq "" || [tcl::mathfunc::$side $time $value] == $value} {
+          set time $value
+        }
+      }
+    }
+    $paths finish
+    return $time
+  }
+
+  # Worst setup (max) and hold (min) slack in ns of the chip paths into a block input or out of a block output
+  proc pin_slacks {name direction} {
+    set slacks {max none min none}
+    set through [expr {$direction eq "input" ? "-to" : "-through"}]
+    foreach end [find_timing_paths $through [get_pins $::instance/$name] -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+      set side [$end min_max]
+      set slack [expr {[$end slack] * 1e9}]
+      if {[dict get $slacks $side] eq "none" || $slack < [dict get $slacks $side]} {
+        dict set slacks $side $slack
+      }
+    }
+    return $slacks
+  }
+
+  # COVERAGE
+  # Every block pin must be on a constrained path: a clock pin reached by its clock, a data pin timed for setup
+  # and hold, a reset pin for setup only (its hold is false in the block's SDC), and a pin held by case
+  # analysis tied to its value and on no path.
+  set problems {}
+  set constants {}
+  dict for {name entry} $pins {
+    lassign $entry direction kind value
+    set pin [get_pins $instance/$name]
+    switch $kind {
+      clock {
+        if {[clock_arrival $pin $value max] eq ""} {
+          lappend problems "$value does not reach $name"
+        }
+      }
+      constant {
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+        set cell [get_property [get_cells -of_objects $driver] ref_name]
+        if {![string match sg13g2_tie* $cell] || [llength [find_timing_paths -through $pin -path_delay min_max]]} {
+          lappend problems "$name is not held by a tie cell alone"
+        }
+        lappend constants "$name ($cell)"
+      }
+      default {
+        set slacks [pin_slacks $name $direction]
+        set sides [expr {$kind eq "asynchronous" ? {max} : {max min}}]
+        foreach side $sides {
+          if {[dict get $slacks $side] eq "none"} {
+            lappend problems "$name has no constrained [expr {$side eq "max" ? "setup" : "hold"}] path"
+          }
+        }
+      }
+    }
+  }
+  # OpenSTA lists the reset pins as unconstrained endpoints because their ports carry no clock. Each is bounded
+  # by the SDC's maximum delay, so a listed reset pin passes where a bounded setup path was found above.
+  with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+  set listed {}
+  foreach line [split $unconstrained "\n"] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
+      lappend listed $endpoint
+    } elseif {[string trim $line] ne "" && ![regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} [string trim $line]]} {
+      lappend problems "check_setup line not read: [string trim $line]"
+    }
+  }
+  set bounded {}
+  foreach endpoint $listed {
+    set name [string range $endpoint [string length $instance/] end]
+    if {[string match $instance/* $endpoint] && [dict exists $pins $name] && [lindex [dict get $pins $name] 1] eq "asynchronous"} {
+      lappend bounded $name
+    } else {
+      lappend problems "$endpoint is unconstrained"
+    }
+  }
+  judge constrained_$corner [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [summary $problems] \
+    : "[dict size $pins] block pins on constrained paths or clocked; held constant: [join $constants {, }]; bounded by the maximum delay alone: [join $bounded {, }]"}]
+
+  # PORT GROUPS
+  # The routed trees are timed first. The chip registers' clock is then set, as ideal latency on their clock
+  # pins, to the block pin's arrival (a chip tree balanced to the pin), and to that arrival plus the block's
+  # mean clock arrival from the integration notes.
+  set groups {phy_rx phy_rx_data* phy_tx phy_tx_data* host_in host_in_* host_out host_out_* ring_in ring_in_*
+              ring_out ring_out_* resets rst_*_n scan scan_*}
+  set register_pins {}
+  set block_arrival {}
+  dict for {name entry} $pins {
+    lassign $entry direction kind value
+    if {$kind in {launch capture}} {
+      dict lappend register_pins $value [get_pins [string map {[ _ ] {}} ${kind}_$name]/CLK]
+    } elseif {$kind eq "clock"} {
+      foreach side {min max} {
+        dict set block_arrival $value $side [clock_arrival [get_pins $instance/$name] $value $side]
+      }
+    }
+  }
+  set mean_arrival {}
+  foreach item $::env(MEAN_ARRIVAL) {
+    lassign [split $item =] clock value
+    dict set mean_arrival $clock $value
+  }
+  set register_arrival {}
+  dict for {clock clock_pins} $register_pins {
+    dict set register_arrival $clock [list [tcl::mathfunc::min {*}[lmap pin $clock_pins {clock_arrival $pin $clock min}]] \
+      [tcl::mathfunc::max {*}[lmap pin $clock_pins {clock_arrival $pin $clock max}]]]
+  }
+  foreach setup {routed pin notes} {
+    if {$setup ne "routed"} {
+      dict for {clock clock_pins} $register_pins {
+        if {![dict exists $mean_arrival $clock]} {
+          give_up "no mean arrival for $clock"
+        }
+        foreach side {min max} {
+          set latency [dict get $block_arrival $clock $side]
+          if {$setup eq "notes"} {
+            set latency [expr {$latency + [dict get $mean_arrival $clock]}]
+          }
+          set_clock_latency -$side [format %.4f $latency] $clock_pins
+        }
+      }
+    }
+    foreach {group pattern} $groups {
+      set worst {max none min none}
+      set worst_pin {max - min -}
+      set count 0
+      dict for {name entry} $pins {
+        lassign $entry direction kind value
+        if {![string match $pattern $name] || $kind in {constant clock}} continue
+        incr count
+        set slacks [pin_slacks $name $direction]
+        foreach side {max min} {
+          set slack [dict get $slacks $side]
+          if {$slack ne "none" && ([dict get $worst $side] eq "none" || $slack < [dict get $worst $side])} {
+            dict set worst $side $slack
+            dict set worst_pin $side $name
+          }
+        }
+      }
+      if {!$count} {
+        give_up "no block pin in the group $group"
+      }
+      puts [format "SLACK %s %s %s pins %d setup %s (%s) hold %s (%s)" $corner $setup $group $count \
+        {*}[concat {*}[lmap side {max min} {list [expr {[dict get $worst $side] eq "none" ? "none" \
+          : [format %+.3f [dict get $worst $side]]}] [dict get $worst_pin $side]}]]]
+    }
+  }
+  foreach clock [dict keys $block_arrival] {
+    puts [format "ARRIVAL %s %s block pin %.3f to %.3f ns, chip registers %s" $corner $clock \
+      [dict get $block_arrival $clock min] [dict get $block_arrival $clock max] \
+      [expr {[dict exists $register_arrival $clock] ? [format "%.3f to %.3f ns" {*}[dict get $register_arrival $clock]] : "none"}]]
+  }
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0}]
+}

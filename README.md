@@ -45,7 +45,8 @@ at 8 threads, ended with exit status 0 and gave these results (*Release sign-off
   SPEF files only in their `*DATE` line.
 
 The commits after 3f3aa53 change no input of the layout, its views or its sign-off. Up to the tag they change only
-README.md, doc/plan.rst and runs/. After the tag they change only documents, run records and the CI script.
+README.md, doc/plan.rst and runs/. After the tag they change documents, run records and the CI script, and add the
+chip-level trial of the views (`make chip-trial`), which `make signoff` does not run.
 
 ## Targets
 
@@ -105,13 +106,23 @@ Closed:
 - Four-state simulation on the routed netlist, with reset values during each reset, overlapping resets in seven
   orders, a register ring access after every release, and link, core and ring resets in looped-back traffic.
   `make xprop-sim-selftest`, run on fp16_eco, sees four planted faults fail.
+- Chip-level trial of the views (`make chip-trial`). The committed abstract and models were placed, routed and
+  timed in a chip top in OpenROAD and OpenSTA. The port lists agree, every block pin is routed to, no chip wire lies
+  over the block, the keep-out square takes a cell and wires, and every block pin is on a constrained path at every
+  corner (19 checks passed). With the chip registers clocked at the block pin's arrival plus the mean arrival of
+  the integration notes, every port group has positive setup and hold slack, the worst +0.092 ns hold at fast.
+  `make chip-trial-selftest` sees five bad inputs fail (*Chip-level trial of the hand-off views*).
 - Specification (*SRIO link exerciser: external interface*), plan (*SRIO link exerciser: plan*), design review
   (*SRIO link exerciser: design review*) and the Murphi models of the link protocol (`make model`, both pass).
 - Every unit of the plan in RTL at full size, with unit benches. The top-level testbench and reference model have
   nine runs, all passing on the RTL and on the synthesized and final netlists. The RTL was frozen at commit 37fe9fe.
 
 Open:
-- No chip-level tool has used the views.
+- The chip-level trial found four gaps in the views (*Chip-level trial of the hand-off views*). The four clock
+  pins are USE SIGNAL in the abstract, and the timing models list VDD and VSS as plain inputs. The abstract's
+  obstructions cover the pin shapes, so the chip router reaches each pin only at its outer edge on the outline.
+  The abstract's rectangle includes the keep-out square, so a chip placer takes the square as part of the block.
+  No chip power grid, DRC, LVS or antenna check has been run with the views.
 - The repair's slew step only resizes drivers. On r1's database it left an SRAM input at 0.86 ns behind a 490 um
   wire, which needs a repeater (r3 has no such pin). Its hold rounds time the rerouted layout on the flow's
   extraction rules, not sign-off's. Its count of removed wires reads 0 on r3, because OpenROAD has already taken
@@ -162,6 +173,7 @@ KLayout with its Python module, and for `make model` the Debian package `rumur`.
 | `make handoff FLOW_VARIANT=r3_eco`, `make handoff-views` | the hand-off views in build/handoff with `make handoff-check`, and the copy of the abstract and timing models in views/ |
 | `make channel-nets`, `make clock-tree-grt` | the nets at the SRAM channel entries of a placement, and the clock trees at global route on the flow's estimate |
 | `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, antennas without diode credit, utilization and the scan shift simulation |
+| `make chip-trial`, `make chip-trial-selftest` | the committed abstract and models placed, routed and timed in a chip top, and its bad inputs (after `make handoff`) |
 | `make picture` | the routed layout picture in runs/ |
 
 Results go to `build/`, which the flow creates. `runs/` holds the run table and the records of runs that decided
