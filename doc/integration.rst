@@ -220,7 +220,7 @@ Limits of the views
 - The flat constraints keep ``-reference_pin`` on every port delay. A chip timer that cannot read it must use the models.
 - The four clock pins are USE SIGNAL in the abstract. A tool that takes clock nets from the abstract must be told that clk_core, clk_link, clk_ring and scan_clk are clocks.
 - The timing models list VDD and VSS as plain input pins without arcs, not as supply pins, and the netlist without supplies has no supply ports.
-- The abstract's obstructions on Metal2 and Metal3 cover the pin shapes. A chip router therefore ends each wire on the outline, touching the pin's outer edge without overlapping it. The shapes merge in the layout, but a check that asks for overlap reports the pin open.
+- The abstract's obstructions on Metal2 and Metal3 cover the pin shapes. In our chip-level trial OpenROAD's router ended every wire on the outline, touching the pin's outer edge without overlapping it, and it landed on the north and south pins once no chip track ran along the outline, with or without the obstruction over the pins. The shapes merge in the layout, but a check that asks for overlap reports such a pin open.
 - The abstract is a plain rectangle. A chip placer takes the keep-out square as part of the block, so cells in the square must be placed and fixed by the chip, and its placement check must exempt them. Routing in the square is not affected.
 - The kit gives the SRAM's fast view at -55 C only, and the fast corner pairs it with the standard cells at -40 C.
 - The GDS holds filler cells but no metal or active density fill, so density is left to the chip's fill. Sign-off's DRC ran the kit's main rules without its extra rules.

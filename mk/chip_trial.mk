@@ -1,14 +1,16 @@
 # CHIP-LEVEL TRIAL OF THE HAND-OFF VIEWS
 # make chip-trial places the committed abstract in a chip top of its own with a register on every data pin,
 # routes it, and times it on the committed models at every corner. It reads the hand-off netlist and functional
-# SDC from HANDOFF_DIR, so make handoff FLOW_VARIANT=r3_eco must have run.
+# SDC from HANDOFF_DIR, so make handoff FLOW_VARIANT=r3_eco must have run. CHIP_TRIAL_VIEWS names another folder
+# with the abstract and the six models.
 CHIP_TRIAL_DIR      := $(BUILD)/chip_trial
 CHIP_TRIAL_SELFTEST := $(BUILD)/chip_trial_selftest
 CHIP_TRIAL_THREADS  := 4
 CHIP_TRIAL_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHIP_TRIAL_TECH_LEF := $(CHIP_TRIAL_PLATFORM)/lef/sg13g2_tech.lef
-CHIP_TRIAL_LEF      := views/srio_exerciser.lef
-CHIP_TRIAL_MODELS    = $(foreach corner,$(HANDOFF_CORNERS),views/srio_exerciser_$(corner)_late.lib views/srio_exerciser_$(corner)_early.lib)
+CHIP_TRIAL_VIEWS    := views
+CHIP_TRIAL_LEF      := $(CHIP_TRIAL_VIEWS)/srio_exerciser.lef
+CHIP_TRIAL_MODELS    = $(foreach corner,$(HANDOFF_CORNERS),$(CHIP_TRIAL_VIEWS)/srio_exerciser_$(corner)_late.lib $(CHIP_TRIAL_VIEWS)/srio_exerciser_$(corner)_early.lib)
 CHIP_TRIAL_FLOP     := sg13g2_dfrbp_1
 STA                 ?= sta
 
@@ -37,7 +39,7 @@ endef
 # $(1) work folder, $(2) abstract, $(3) stage (layout, or checks on the database already in the folder)
 define chip_trial_layout
 STAGE=$(3) OUT_DIR=$(1) TECH_LEF=$(CHIP_TRIAL_TECH_LEF) CELL_LEF=$(HANDOFF_CELL_LEF) BLOCK_LEF=$(2) \
-  CELL_LIBS="$(word 1,$(LIBS_$(CHIP_TRIAL_CTS_CORNER)))" CTS_BLOCK_LIB=views/srio_exerciser_$(CHIP_TRIAL_CTS_CORNER)_late.lib \
+  CELL_LIBS="$(word 1,$(LIBS_$(CHIP_TRIAL_CTS_CORNER)))" CTS_BLOCK_LIB=$(CHIP_TRIAL_VIEWS)/srio_exerciser_$(CHIP_TRIAL_CTS_CORNER)_late.lib \
   NETLIST=$(1)/chip_trial.v BLOCK_SDC=$(HANDOFF_DIR)/srio_exerciser_func_$(CHIP_TRIAL_CTS_CORNER).sdc \
   RC_TCL=$(CHIP_TRIAL_PLATFORM)/setRC.tcl RCX_RULES=$(CHIP_TRIAL_PLATFORM)/rcx_patterns.rules \
   MARGIN=$(CHIP_TRIAL_MARGIN) KEEPOUT="$(CHIP_TRIAL_KEEPOUT)" KEEPOUT_CLOCK=clk_core THREADS=$(CHIP_TRIAL_THREADS) \
@@ -66,7 +68,7 @@ chip-trial:
 	$(call chip_trial_layout,$(CHIP_TRIAL_DIR),$(CHIP_TRIAL_LEF),layout) > $(CHIP_TRIAL_DIR)/layout.log 2>&1; \
 	layout_done=$$(date +%s); \
 	if [ -s $(CHIP_TRIAL_DIR)/chip_trial.spef ]; then \
-	  $(foreach corner,$(HANDOFF_CORNERS),( $(call chip_trial_timing,$(CHIP_TRIAL_DIR),$(corner),views/srio_exerciser_$(corner)_late.lib,views/srio_exerciser_$(corner)_early.lib) \
+	  $(foreach corner,$(HANDOFF_CORNERS),( $(call chip_trial_timing,$(CHIP_TRIAL_DIR),$(corner),$(CHIP_TRIAL_VIEWS)/srio_exerciser_$(corner)_late.lib,$(CHIP_TRIAL_VIEWS)/srio_exerciser_$(corner)_early.lib) \
 	    > $(CHIP_TRIAL_DIR)/timing_$(corner).log 2>&1 ) & ) wait; \
 	fi; \
 	passed=0; failed=0; \
@@ -122,7 +124,7 @@ chip-trial-selftest:
 	$(call chip_trial_layout,$(CHIP_TRIAL_SELFTEST)/planted,$(CHIP_TRIAL_LEF),checks) > $(CHIP_TRIAL_SELFTEST)/planted/layout.log 2>&1; status=$$?; \
 	expect planted $$status '^FAIL no_wire_over_block: planted_over_block Metal5' layout; \
 	cp $(CHIP_TRIAL_DIR)/chip_trial_routed.v $(CHIP_TRIAL_DIR)/chip_trial.spef $(CHIP_TRIAL_DIR)/port_map.txt $(CHIP_TRIAL_SELFTEST)/missing/; \
-	$(call chip_trial_timing,$(CHIP_TRIAL_SELFTEST)/missing,slow_1p08V_125C,views/srio_exerciser_slow_1p08V_125C_late.lib,$(CHIP_TRIAL_SELFTEST)/missing/absent_early.lib) \
+	$(call chip_trial_timing,$(CHIP_TRIAL_SELFTEST)/missing,slow_1p08V_125C,$(CHIP_TRIAL_VIEWS)/srio_exerciser_slow_1p08V_125C_late.lib,$(CHIP_TRIAL_SELFTEST)/missing/absent_early.lib) \
 	  > $(CHIP_TRIAL_SELFTEST)/missing/timing.log 2>&1; status=$$?; \
 	expect missing $$status '^FAIL .*absent_early.lib is missing' timing; \
 	echo "chip-trial-selftest: $$passed passed, $$failed failed"; \

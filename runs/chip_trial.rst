@@ -455,3 +455,418 @@ Not checked
   4 mm and serves the routing check only.
 - The port clocks were taken from the slow corner's SDC, and the netlist was compared by its module header only.
 - The chip registers' timing among themselves (the crossing pair, the tied resets) was not reported.
+
+Probe of fixes for the gaps
+---------------------------
+
+The released views stay as they are. For each of the four gaps under *Findings on the views* we edited a copy of
+the views in ``build/views_probe``, ran the trial on it, and then ran the edits together. The listings below are the
+scripts that were run, from the repository root. The scripts that import klayout ran under ``$PYTHON_EXE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - edit
+     - trial
+     - for the hand-off script
+   * - clock pins USE SIGNAL
+     - USE CLOCK on clk_core, clk_link, clk_ring and scan_clk
+     - 19 passed, 0 failed
+     - fit
+   * - VDD and VSS plain inputs in the models
+     - ``pg_pin`` with a ``voltage_map`` in all six models
+     - 19 passed, 0 failed
+     - fit
+   * - obstruction over the pin shapes
+     - Metal2 and Metal3 obstruction cut back 0.24 um round each pin
+     - 18 passed, 1 failed (abstract obstruction), still 0 of 355 pins landed on
+     - safe, but closes nothing in OpenROAD
+   * - rectangular outline over the keep-out square
+     - OVERLAP shapes of the outline less the square
+     - 19 passed, 0 failed
+     - fit, with the limits below
+
+The clock, supply and OVERLAP edits together gave ``chip-trial: 19 passed, 0 failed``, with every SLACK and ARRIVAL
+line equal to the release run's. With the notched obstruction added the trial gave 18 passed and 1 failed, the
+obstruction check alone.
+
+Models in every stage
+~~~~~~~~~~~~~~~~~~~~~
+
+At first ``CHIP_TRIAL_LEF`` reached every stage of ``make chip-trial``, but ``CHIP_TRIAL_MODELS`` reached only the
+top generator, while the tree builder's model and the three timing sessions were named as ``views/...lib`` in the
+makefile. The probe runs below therefore printed the recipe and replaced those paths (trial_models.sh):
+
+.. code-block:: sh
+
+   work=$1
+   models=$2
+   abstract=${3:-views/srio_exerciser.lef}
+   make -n chip-trial CHIP_TRIAL_DIR=$work CHIP_TRIAL_LEF=$abstract \
+     CHIP_TRIAL_MODELS="$(ls $models/srio_exerciser_*.lib | tr '\n' ' ')" |
+     sed "s#\([ =]\)views/\(srio_exerciser_[A-Za-z0-9_]*\.lib\)#\1$models/\2#g" > $work.sh
+   bash $work.sh
+
+The makefile now takes one folder of views, ``CHIP_TRIAL_VIEWS``, for the abstract and all six models in every
+stage. The three edits fit for the hand-off script, put together in one folder, were run with it again. The abstract
+is clock.lef with the OVERLAP edit (overlap_outline.sh holds the awk command of *Keep-out square* below), and the
+models are those of *Supply pins in the models*:
+
+.. code-block:: sh
+
+   mkdir -p build/views_probe/rec_views
+   sh build/views_probe/overlap_outline.sh build/views_probe/clock.lef > build/views_probe/rec_views/srio_exerciser.lef
+   cp build/views_probe/models/*.lib build/views_probe/rec_views/
+   make chip-trial CHIP_TRIAL_DIR=$(pwd)/build/views_probe/trial_rec_views CHIP_TRIAL_VIEWS=build/views_probe/rec_views
+
+It ended with ``chip-trial: 19 passed, 0 failed``, and every SLACK and ARRIVAL line equal to those of ``make
+chip-trial`` on the released views. ``make chip-trial-selftest`` with the changed makefile again gave 5 passed,
+0 failed.
+
+Clock pins
+~~~~~~~~~~
+
+.. code-block:: sh
+
+   awk '$1 == "PIN" {pin = $2}
+        $1 == "USE" && pin ~ /^(clk_core|clk_link|clk_ring|scan_clk)$/ {sub(/USE SIGNAL/, "USE CLOCK")}
+        {print}' views/srio_exerciser.lef > build/views_probe/clock.lef
+   make chip-trial CHIP_TRIAL_DIR=$(pwd)/build/views_probe/trial_clock CHIP_TRIAL_LEF=build/views_probe/clock.lef
+
+Four lines change. OpenROAD reads the four terminals of the master as CLOCK, and the top generator no longer notes
+USE SIGNAL. The trial passed 19 of 19 with the same trees, the same 49,053 um of wire and the same slacks as the
+release run. The edit is fit for the hand-off script.
+
+Supply pins in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model gets a ``voltage_map`` for VDD at the corner's voltage (1.08, 1.20 or 1.32 V) and for VSS at 0 V, and
+its VDD and VSS pins become ``pg_pin`` groups of type ``primary_power`` and ``primary_ground``, as in the kit's SRAM
+models (supply_pins.py):
+
+.. code-block:: python
+
+   import re
+   import sys
+
+   source, target = sys.argv[1:3]
+   text = open(source).read()
+   voltage = re.search(r"^\s*nom_voltage\s*:\s*([0-9.]+);", text, re.M).group(1)
+
+   # LIBRARY VOLTAGES
+   text, count = re.subn(r"^(\s*nom_voltage\s*:.*\n)",
+                         r"\1  voltage_map (VDD, %s);\n  voltage_map (VSS, 0.0);\n" % voltage, text, count=1, flags=re.M)
+   assert count == 1
+
+   # SUPPLY PINS
+   for name, kind in (("VDD", "primary_power"), ("VSS", "primary_ground")):
+       pattern = r'( *)pin\("%s"\) \{\n\s*direction : input;\n\s*capacitance : 0\.0000;\n\s*\}' % name
+       text, count = re.subn(pattern, r'\1pg_pin("%s") {\n\1  voltage_name : %s;\n\1  pg_type : %s;\n\1}' % (name, name, kind), text)
+       assert count == 1, name
+   open(target, "w").write(text)
+
+.. code-block:: sh
+
+   mkdir -p build/views_probe/models
+   for model in views/srio_exerciser_*.lib; do
+     python3 build/views_probe/supply_pins.py $model build/views_probe/models/$(basename $model)
+   done
+   build/views_probe/trial_models.sh $(pwd)/build/views_probe/trial_supply $(pwd)/build/views_probe/models
+
+- OpenSTA 3.1.0 (``read_liberty`` of all six) and OpenROAD (the kit's tech and cell LEF, the abstract and all six
+  models) read the edited models without any warning or error, as they read the released ones. OpenSTA lists 365
+  pins of the cell instead of 367, since VDD and VSS are no longer signal pins.
+- The trial passed 19 of 19. The port lists still agree (25 ports, 355 bits in all six models), because
+  scripts/chip_trial_top.tcl skips a ``pg_pin`` group and compares the supplies apart, and its note on plain supply
+  pins is gone. The tree builder and the timing sessions read the edited models, and every SLACK and ARRIVAL line
+  equals the release run's.
+
+The edit is fit for the hand-off script. The hand-off netlist still has no supply ports, and this edit does not
+change that.
+
+Obstruction round the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SPACINGTABLE for Metal2 and Metal3 gives 0.21 um, and 0.24 um next to a shape 0.39 um or wider over a
+parallel run of 1 um or more. The obstruction is wide and a wire into a pin 1 um deep runs beside it for more than
+1 um, so each pin shape grown by 0.24 um is cut out of the obstruction on its own layer. The layers above and below
+stay whole, so no via can reach into a notch. This gives 166 rectangles on Metal2 (162 notches) and 196 on Metal3
+(193 notches) in place of two each (notch_obstruction.py):
+
+.. code-block:: python
+
+   import sys
+
+   import klayout.db as db
+
+   source, target, clearance = sys.argv[1], sys.argv[2], float(sys.argv[3])
+   margin = round(clearance * 1000)
+   lines = open(source).read().split("\n")
+
+   # PIN SHAPES AND OBSTRUCTIONS
+   notches = {}
+   obstructions = {}
+   pin = layer = start = end = None
+   for number, line in enumerate(lines):
+       words = line.split()
+       if words[:1] == ["PIN"]:
+           pin = words[1]
+       elif words[:1] == ["OBS"]:
+           start = number
+       elif words == ["END"] and start is not None and end is None:
+           end = number
+       elif words[:1] == ["LAYER"]:
+           layer = words[1]
+       elif words[:1] == ["RECT"]:
+           box = db.Box(*(round(float(value) * 1000) for value in words[1:5]))
+           if start is not None:
+               obstructions.setdefault(layer, db.Region()).insert(box)
+           elif pin not in ("VDD", "VSS"):
+               notches.setdefault(layer, db.Region()).insert(box.enlarged(margin, margin))
+
+   # NOTCHED LAYERS
+   # Only the pin layers are cut. The layers above and below stay whole, so no via can reach into a notch.
+   output = lines[:start + 1]
+   for layer, region in obstructions.items():
+       if layer in notches:
+           region = (region - notches[layer]).decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids)
+       output.append("    LAYER %s ;" % layer)
+       for polygon in region.each():
+           assert polygon.is_box()
+           box = polygon.bbox()
+           output.append("     RECT %.3f %.3f %.3f %.3f ;" % (box.left / 1000, box.bottom / 1000, box.right / 1000, box.top / 1000))
+   output += lines[end:]
+   open(target, "w").write("\n".join(output))
+
+.. code-block:: sh
+
+   $PYTHON_EXE build/views_probe/notch_obstruction.py views/srio_exerciser.lef build/views_probe/notched.lef 0.24
+   make chip-trial CHIP_TRIAL_DIR=$(pwd)/build/views_probe/trial_notch CHIP_TRIAL_LEF=build/views_probe/notched.lef
+
+A notch must not open block metal of another net to the chip router. notch_hazard.py reads the hand-off GDS, takes
+the pin's net as the metal joined to the pin shape within 3 um, checks that the pin's label lies on it, and lists
+metal of any other net inside each notch (``$PYTHON_EXE build/views_probe/notch_hazard.py
+build/handoff/srio_exerciser.gds views/srio_exerciser.lef 0.24``):
+
+.. code-block:: python
+
+   import sys
+
+   import klayout.db as db
+
+   gds, abstract, clearance = sys.argv[1], sys.argv[2], float(sys.argv[3])
+   layout = db.Layout()
+   layout.read(gds)
+   top = layout.top_cell()
+   margin = round(clearance * 1000)
+   metal = {"Metal2": layout.layer(10, 0), "Metal3": layout.layer(30, 0)}
+   label = {"Metal2": layout.layer(10, 25), "Metal3": layout.layer(30, 25)}
+
+   # PIN SHAPES
+   pins = []
+   pin = layer = None
+   for line in open(abstract):
+       words = line.split()
+       if words[:1] == ["OBS"]:
+           break
+       if words[:1] == ["PIN"]:
+           pin = words[1]
+       elif words[:1] == ["LAYER"]:
+           layer = words[1]
+       elif words[:1] == ["RECT"] and pin not in ("VDD", "VSS"):
+           pins.append((pin, layer, db.Box(*(round(float(value) * 1000) for value in words[1:5]))))
+
+   # OTHER NETS IN EACH NOTCH
+   # The pin's net is the metal joined to the pin shape within 3 um, and the pin's label must lie on it.
+   # Metal of any other net inside the notch would be open to the chip router.
+   hazards = []
+   labelled = 0
+   for name, layer, box in pins:
+       notch = box.enlarged(margin, margin)
+       shapes = db.Region(top.begin_shapes_rec_touching(metal[layer], box.enlarged(3000, 3000))).merged()
+       own = shapes.interacting(db.Region(box))
+       for shape in top.shapes(label[layer]).each_touching(box):
+           point = db.Box(shape.text.x - 1, shape.text.y - 1, shape.text.x + 1, shape.text.y + 1)
+           if shape.is_text() and shape.text.string == name and not own.interacting(db.Region(point)).is_empty():
+               labelled += 1
+       inside = shapes.not_interacting(db.Region(box)) & db.Region(notch)
+       if not inside.is_empty():
+           hazards.append("%s %s" % (name, inside.bbox().to_dtype(0.001)))
+   print("%d pins, %d labels on their own metal" % (len(pins), labelled))
+   print("clearance %.2f um: %d notches hold metal of another net %s" % (clearance, len(hazards), " ".join(hazards[:3])))
+
+All 355 labels lie on their pin's own metal. The check was run at several clearances, and it finds the first other
+net at 0.35 um, so the 0.24 um notch exposes none with 0.10 um to spare. The routed database was not read for it.
+
+=========  ===================================================
+clearance  notches with metal of another net
+=========  ===================================================
+0.24 um    0
+0.34 um    0
+0.35 um    1 (host_in_data[63], beyond the pin's inner end)
+0.39 um    22
+=========  ===================================================
+
+The trial on the notched abstract routed with 0 violations (662, 13 and 3 in earlier iterations), but the router
+still ended all 355 wires on the outline, with the same wire length as before. The one failed check is
+``FAIL abstract_obstruction: Metal2 has 157 um2 unobstructed; Metal3 has 187 um2 unobstructed``, which is exactly the
+notches, because the check asks for the whole outline less the square, as *SRIO link exerciser: integration notes*,
+section "Outline and keep-out", states.
+
+To find what keeps the wire off the pin, we moved the block with ``CHIP_TRIAL_MARGIN=60.96``, a whole number of the
+0.48 um vertical track pitch but not of the 0.42 um horizontal one.
+
+=====================  =======  ====================  ===========================  ====================
+abstract               margin   detailed routing      pins landed on / abutted     checks
+=====================  =======  ====================  ===========================  ====================
+released               60.48    0 violations          0 / 355                      19 passed
+notched                60.48    0 violations          0 / 355                      18 passed, 1 failed
+notched                60.96    0 violations          162 / 193                    18 passed, 1 failed
+released               60.96    0 violations          162 / 193                    19 passed
+=====================  =======  ====================  ===========================  ====================
+
+With the horizontal tracks off the outline, every Metal2 pin on the north and south edges was landed on, with the
+obstruction over the pin or without it. The Metal3 pins on the west edge, whose vertical tracks still meet the
+outline, were only abutted in both. So OpenROAD's router ends the wire where a track of the crossing direction lies on
+the outline, and the obstruction over the pin does not decide it. The statement in *SRIO link exerciser: integration notes*,
+section "Limits of the views", and under *Findings on the views* above, that the obstruction makes the router stop
+on the outline, does not hold for OpenROAD.
+
+The notch is safe and is what a router that honours obstructions strictly needs, but it closes nothing in OpenROAD,
+and it contradicts the integration notes and the trial's obstruction check. We do not recommend it for the next
+release unless those two are changed with it to expect a notch of 0.24 um round each pin. In OpenROAD the landing is
+set by the chip's tracks, which the views cannot set.
+
+Keep-out square
+~~~~~~~~~~~~~~~
+
+The kit's tech LEF defines ``LAYER OVERLAP`` of ``TYPE OVERLAP``. The edit adds an OVERLAP obstruction with the two
+rectangles of the Metal1 obstruction, which already leave the square out:
+
+.. code-block:: sh
+
+   awk '/^  OBS/ {obstruction = 1; print; next}
+        obstruction && $1 == "LAYER" {layer = $2}
+        obstruction && layer == "Metal1" && $1 == "RECT" {shapes = shapes $0 "\n"}
+        obstruction && /^  END/ {printf "    LAYER OVERLAP ;\n%s", shapes; obstruction = 0}
+        {print}' views/srio_exerciser.lef > build/views_probe/overlap.lef
+   make chip-trial CHIP_TRIAL_DIR=$(pwd)/build/views_probe/trial_overlap CHIP_TRIAL_LEF=build/views_probe/overlap.lef
+
+The trial passed 19 of 19. Its ``check_placement`` on u_clk_core_root no longer reports the overlap with the block
+(DPL-0005). It still reports DPL-0004, because the trial's ``cut_rows`` removes the rows under the block's whole
+rectangle and leaves none in the square, and DPL-0011, a padding report that names the block.
+
+To see whether the legalizer accepts a chip cell in the square, keepout_place.tcl reads a routed trial database,
+gives the square rows copied from the west margin, leaves u_clk_core_root unfixed 0.35 um and 1.00 um off its site,
+and runs ``detailed_placement`` and ``check_placement``. It writes no database.
+
+.. code-block:: tcl
+
+   read_db $::env(ODB)
+   set block [ord::get_db_block]
+   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+   lassign [lmap value $::env(KEEPOUT) {expr {round(($value + $::env(MARGIN)) * $dbu)}}] left bottom right top
+
+   # ROWS IN THE SQUARE
+   # The trial cuts the rows under the whole block, so the square gets rows of its own, copied from the
+   # west margin's rows at the same height.
+   set added 0
+   foreach row [$block getRows] {
+     lassign [$row getOrigin] x y
+     set site [$row getSite]
+     set width [$site getWidth]
+     if {$x != 0 || $y < $bottom || $y + [$site getHeight] > $top} continue
+     set start [expr {(($left + $width - 1) / $width) * $width}]
+     odb::dbRow_create $block keepout_row_$added $site $start $y [$row getOrient] HORIZONTAL \
+       [expr {($right - $start) / $width}] $width
+     incr added
+   }
+   puts "rows added in the square: $added"
+
+   # UNFIXED CELL OFF THE GRID
+   set root [$block findInst u_clk_core_root]
+   lassign [$root getLocation] x y
+   $root setPlacementStatus PLACED
+   $root setLocation [expr {$x + 350}] [expr {$y + 1000}]
+   detailed_placement
+
+   lassign [$root getLocation] x y
+   set master [$root getMaster]
+   set inside [expr {$x >= $left && $y >= $bottom && $x + [$master getWidth] <= $right && $y + [$master getHeight] <= $top}]
+   puts [format "after: (%.2f %.2f), %s the square" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+     [expr {$inside ? "inside" : "outside"}]]
+   if {[catch {check_placement -verbose -report_file_name $::env(REPORT)} message]} {
+     puts "check_placement: $message"
+   } else {
+     puts "check_placement: passed"
+   }
+
+.. code-block:: sh
+
+   cd build/views_probe
+   for trial in ../chip_trial trial_overlap; do
+     ODB=$trial/chip_trial.odb REPORT=$(pwd)/keepout_place_$(basename $trial).json \
+       KEEPOUT="1713.92 1520.24 2113.92 1920.24" MARGIN=60.48 openroad -exit -no_splash -threads 1 keepout_place.tcl
+   done
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - u_clk_core_root after ``detailed_placement``
+     - ``check_placement``
+   * - released
+     - moved 203.2 um to (2,176.80, 1,780.38), east of the block
+     - passes, the cell having left the square
+   * - with OVERLAP
+     - moved 1.1 um to (1,974.72, 1,780.38), in the square
+     - DPL-0011 padding on u_srio_exerciser, with the block's whole rectangle (60.48 60.48 2,174.40 1,980.72)
+
+OpenROAD's legalizer therefore keeps an unfixed chip cell in the square once the OVERLAP shapes are there, and
+pushes it out without them. Its padding check still uses the block's rectangle. The edit is fit for the hand-off
+script. A chip on OpenROAD must still give the square rows of its own and set aside the padding report, so the
+trial's placement check keeps its exemption.
+
+What was not tried
+~~~~~~~~~~~~~~~~~~
+
+- Global placement with a free cell in the square was not run, so whether ``global_placement`` uses the OVERLAP
+  shapes is not known.
+- No placer or router other than OpenROAD's read the edited abstracts, and no chip DRC was run on the notched one.
+  DESIGNRULEWIDTH and USEMINSPACING on the obstruction were not tried.
+- The edited models were read by OpenSTA and OpenROAD only.
+- The hazard check read the GDS, not the routed database.
+- No margin was tried that takes both track directions off the outline, since it also takes the pins off the chip's
+  tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - trial, clock pins
+     - ``chip-trial: 19 passed, 0 failed``
+     - 1 min 20 s
+   * - trial, supply pins (trial_models.sh)
+     - ``chip-trial: 19 passed, 0 failed``
+     - 1 min 12 s
+   * - trial, notched obstruction
+     - ``chip-trial: 18 passed, 1 failed``
+     - 1 min 26 s
+   * - trial, OVERLAP
+     - ``chip-trial: 19 passed, 0 failed``
+     - 1 min 0 s
+   * - trial, notched obstruction, margin 60.96 um
+     - ``chip-trial: 18 passed, 1 failed``
+     - 1 min 40 s
+   * - trial, released abstract, margin 60.96 um
+     - ``chip-trial: 19 passed, 0 failed``
+     - 1 min 32 s
+   * - trial, clock, supply and OVERLAP edits
+     - ``chip-trial: 19 passed, 0 failed``
+     - 1 min 1 s
+   * - trial, clock, supply, notch and OVERLAP edits
+     - ``chip-trial: 18 passed, 1 failed``
+     - 1 min 25 s

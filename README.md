@@ -118,11 +118,14 @@ Closed:
   nine runs, all passing on the RTL and on the synthesized and final netlists. The RTL was frozen at commit 37fe9fe.
 
 Open:
-- The chip-level trial found four gaps in the views (*Chip-level trial of the hand-off views*). The four clock
-  pins are USE SIGNAL in the abstract, and the timing models list VDD and VSS as plain inputs. The abstract's
-  obstructions cover the pin shapes, so the chip router reaches each pin only at its outer edge on the outline.
-  The abstract's rectangle includes the keep-out square, so a chip placer takes the square as part of the block.
-  No chip power grid, DRC, LVS or antenna check has been run with the views.
+- The chip-level trial found gaps in the released views (*Chip-level trial of the hand-off views*). The four clock
+  pins are USE SIGNAL in the abstract, the timing models list VDD and VSS as plain inputs, and the abstract's plain
+  rectangle makes a chip placer take the keep-out square as part of the block. A probe on copies closed all three
+  (USE CLOCK, supply pins with a voltage map, OVERLAP shapes of the outline less the square) with the trial still
+  passing, but the hand-off script and views/ are unchanged until a release run can rebuild them. The abstract's
+  obstructions also cover the pin shapes. In the trial every chip wire ended on the outline, touching its pin's
+  outer edge, and the probe traced that to the chip's track grid rather than to the obstructions. No chip power
+  grid, DRC, LVS or antenna check has been run with the views.
 - The repair's slew step only resizes drivers. On r1's database it left an SRAM input at 0.86 ns behind a 490 um
   wire, which needs a repeater (r3 has no such pin). Its hold rounds time the rerouted layout on the flow's
   extraction rules, not sign-off's. Its count of removed wires reads 0 on r3, because OpenROAD has already taken
