@@ -325,4 +325,5 @@ runs/signoff.csv holds the figures of the last recorded sign-off run and is writ
      - release_signoff.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count), chip_trial.rst
-(the views of r3_eco placed, routed and timed in a chip top, ``make chip-trial``).
+(the views of r3_eco placed, routed and timed in a chip top, ``make chip-trial``), mutant_survivors.rst (the two
+mutants that survive sign-off's draw).

@@ -46,7 +46,8 @@ at 8 threads, ended with exit status 0 and gave these results (*Release sign-off
 
 The commits after 3f3aa53 change no input of the layout, its views or its sign-off. Up to the tag they change only
 README.md, doc/plan.rst and runs/. After the tag they change documents, run records and the CI script, and add the
-chip-level trial of the views (`make chip-trial`), which `make signoff` does not run.
+chip-level trial of the views (`make chip-trial`) and a unit test of the synchronizer (`make test-infra`), which
+`make signoff` does not run.
 
 ## Targets
 
@@ -138,10 +139,12 @@ Open:
 - Four-state simulation starts traffic only after a scan load. Bit 0 of the core-to-link FIFO's read pointer has no
   reset and is cleared through a gate that is unknown in four-state logic, so it stays unknown after a power-up
   reset alone. Resets in traffic fall at one fixed offset each, and none falls during overlapping resets.
-- Two mutants survive sign-off's draw. With the ring's far-reset synchronizer first stage left without reset, the
-  resend to the core comes one clk_ring cycle earlier, which the specification's upper bounds allow, so no test
-  against the specification can tell it apart. u_link_tx.status_due without reset is equivalent at netlist level,
-  since the flop takes a zero at the first clock edge of every reset.
+- Two mutants survive sign-off's draw (*Mutants that survive sign-off's draw*). With the ring's far-reset
+  synchronizer first stage left without reset, the resend to the core comes one clk_ring cycle earlier, which the
+  specification's upper bounds allow, so the top-level bench cannot tell it apart. A unit test of the synchronizer
+  (`make test-infra`) catches that mutation, and `make test-infra-selftest` shows it failing, but sign-off draws
+  against the top-level bench only. u_link_tx.status_due without reset takes a zero at the first clock edge of
+  every reset, so it behaves as the flop with reset while the clock runs.
 - The resets run's scan_clk check only asks that host_in_ready and phy_tx_data leave their reset values together.
   On the RTL neither leaves it in 2,048 pulses, and on the final netlist both leave it after 55 to 57 pulses
   (recorded sign-off run), so the check does not reach the ends of the chains. Every chain of every domain is
@@ -170,6 +173,7 @@ KLayout with its Python module, and for `make model` the Debian package `rumur`.
 | `make signoff` | the full flow to GDS of the released variant r3 at 8 threads, the routed repair, the hand-off views with their model check, `signoff run --release` on the repaired variant and the project's own checks |
 | `make bench`, `make bench RUN=workload` | the top-level testbench |
 | `make model` | the Murphi models (outside CI) |
+| `make test-infra`, `make test-infra-selftest` | the unit tests of the synchronizer, the FIFO and the register ring, and the synchronizer without its stage 1 reset |
 | `make occ-sim`, `make xprop-sim`, `make xprop-sim-selftest` | the controller simulation, the four-state reset simulation and its planted faults |
 | `make synth floorplan place cts grt route final` | the flow stages, each restartable (`FLOW_VARIANT`, `NUM_CORES`) |
 | `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco`, on sign-off's extraction of it |
