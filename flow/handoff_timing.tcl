@@ -41,6 +41,25 @@ write_timing_model -library_name srio_exerciser_$corner $raw
 set input [open $raw]
 set lines [split [string trimright [read $input] "\n"] "\n"]
 close $input
+
+# SUPPLY PINS
+# write_timing_model lists VDD and VSS as plain inputs. They become pg_pin groups with a voltage map at the
+# corner's voltage, as in the kit's SRAM models, so that a chip timer does not take them for signal inputs.
+set text [join $lines "\n"]
+if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
+  error "handoff: the model has no nominal voltage"
+}
+set edits [regsub -line {^\s*nom_voltage\s*:.*$} $text "&\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text]
+foreach {name type} {VDD primary_power VSS primary_ground} {
+  set plain [format {( *)pin\("%s"\) \{\s*direction : input;\s*capacitance : 0\.0000;\s*\}} $name]
+  set supply [format "\\1pg_pin(\"%s\") {\n\\1  voltage_name : %s;\n\\1  pg_type : %s;\n\\1}" $name $name $type]
+  incr edits [regsub $plain $text $supply text]
+}
+if {$edits != 3} {
+  error "handoff: the model has no voltage or no plain VDD and VSS pins to replace"
+}
+set lines [split $text "\n"]
+
 set pin_capacitance {}
 set open_pin ""
 foreach line $lines {
