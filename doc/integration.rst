@@ -5,7 +5,7 @@ SRIO link exerciser: integration notes
 Design
 ======
 
-``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``r3_eco``, which is the layout ``r3`` built by ``make final FLOW_VARIANT=r3 NUM_CORES=8`` with the flow inputs of commit c0d85b7 and repaired on its routed database by ``make eco FLOW_VARIANT=r3`` with the repair script of commit 19b1e84. Its views were written at commit 19b1e84 and committed at 1cc2bb2. Sign-off of r3_eco passes every check (SIGNOFF PASS). It times setup and hold in functional, shift and capture modes at the slow, typical and fast corners, and checks clock-pin slew and power at the typical corner and static IR drop with ideal supplies. Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
+``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``r3_eco``, which is the layout ``r3`` built by ``make final FLOW_VARIANT=r3 NUM_CORES=8`` with the flow inputs of commit c0d85b7 and repaired on its routed database by ``make eco FLOW_VARIANT=r3`` with the repair script of commit 19b1e84. The views of release 1.0 were written at commit 19b1e84 and committed at 1cc2bb2. Sign-off of r3_eco passes every check (SIGNOFF PASS). It times setup and hold in functional, shift and capture modes at the slow, typical and fast corners, and checks clock-pin slew and power at the typical corner and static IR drop with ideal supplies. Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
 
 Every figure below names one of these runs on ``r3_eco``:
 
@@ -29,6 +29,8 @@ Every figure below names one of these runs on ``r3_eco``:
 
 These views are release 1.0 (tag ``v1.0``). The release run, ``make signoff`` from a clean checkout of commit 3f3aa53 with an empty build folder, rebuilt them with the same MD5 sums, except the SPEF files, which differ only in their ``*DATE`` line, and the GDS, whose header dates differ (*Release sign-off and clean rebuilds*).
 
+The hand-off script has since gained three changes for the next release. The abstract marks the four clock pins USE CLOCK and carries OVERLAP shapes of the outline less the keep-out, and the timing models give VDD and VSS as supply pins with a voltage map. ``make handoff FLOW_VARIANT=r3_eco`` with that script, on the same database and extraction, changed only those lines of the abstract and the six models, and every other view has the MD5 sum of release 1.0. The abstract and models under ``views/`` are these, and no release run has rebuilt them yet (*Chip-level trial of the hand-off views*, section "Fixes in the hand-off script").
+
 Hand-off views
 ==============
 
@@ -39,16 +41,18 @@ view                    file                                how it is made
 ======================  ==================================  ==================================================================
 layout                  srio_exerciser.gds                  the flow's 6_final.gds of r3_eco, with filler cells
 abstract                srio_exerciser.lef                  ``write_abstract_lef -bloat_occupied_layers`` on 6_final.odb, with
-                                                            the keep-out cut out of every layer's obstruction and the
-                                                            antenna areas of metal, via cuts, gates and diffusion added to
-                                                            every signal pin
+                                                            the keep-out cut out of every layer's obstruction, OVERLAP
+                                                            shapes of the outline less the keep-out, USE CLOCK on the four
+                                                            clock pins and the antenna areas of metal, via cuts, gates and
+                                                            diffusion added to every signal pin
 netlist                 srio_exerciser.v                    the flow's 6_final.v
 netlist with supplies   srio_exerciser.pg.v                 ``write_verilog -include_pwr_gnd``, every instance kept, for chip LVS
 parasitics              srio_exerciser_<corner>.spef        the sign-off command's own extraction of 6_final.odb, maximum RC at
                                                             slow, nominal at typical, minimum RC at fast
 timing models           srio_exerciser_<corner>_late.lib    the arcs and load tables of OpenSTA ``write_timing_model`` in
                         srio_exerciser_<corner>_early.lib   functional mode, every value measured again on 6_final.odb with
-                                                            that corner's SPEF and the 5% derates (section "Timing models")
+                                                            that corner's SPEF and the 5% derates (section "Timing models"),
+                                                            and VDD and VSS as ``pg_pin`` at the corner's voltage
 constraints             srio_exerciser_<mode>_<corner>.sdc  constraints/<mode>.sdc read with propagated clocks and that corner's
                                                             SPEF, written flat by ``write_sdc``, so no project script is needed
 scan chains             srio_exerciser.scan_chains          written when the chains were stitched after global placement of r3
@@ -104,7 +108,7 @@ Outline and keep-out
 
 The die is 2,113.92 by 1,920.24 um (4.06 mm^2) with its origin at the lower left, and the core lies 30.24 um inside every edge to hold the power ring. The block was built and checked in R0, and every coordinate here is in that orientation. It is meant to sit with its south edge towards the SerDes quad, its west edge towards the DMA and the register ring, and its north-east corner on the chip's PLL. The east edge has no pins.
 
-The keep-out is the 400 x 400 um square at x 1,713.92 to 2,113.92 and y 1,520.24 to 1,920.24. The block's database holds a placement blockage and routing obstructions on Metal1 to TopMetal2 there, and no cell, wire or strap of the block enters it. The abstract leaves the square free and obstructs every layer from Metal1 to TopMetal2 over the rest of the outline, so the chip places its PLL and loop filter in the square and routes nothing across the block.
+The keep-out is the 400 x 400 um square at x 1,713.92 to 2,113.92 and y 1,520.24 to 1,920.24. The block's database holds a placement blockage and routing obstructions on Metal1 to TopMetal2 there, and no cell, wire or strap of the block enters it. The abstract leaves the square free and obstructs every layer from Metal1 to TopMetal2 over the rest of the outline, so the chip places its PLL and loop filter in the square and routes nothing across the block. Its OVERLAP shapes cover the same region, so a placer that reads them does not take the square as part of the block.
 
 Pins
 ====
@@ -218,10 +222,9 @@ Limits of the views
 - The timing models carry the derates only through their measured values. Their arcs are exact for sg13g2_buf_4 at every input and 20 fF at every output. Another driver or load is timed with the lumped pin capacitance and the load curve of the output buffer, and neither was compared with flat timing. Output transitions are those of ``write_timing_model`` in both views, without the early paths' own slews.
 - The single models written by ``write_timing_model`` alone, as handed off before (``srio_exerciser_<corner>.lib``), are optimistic by up to 0.32 ns at the port groups and 2.32 ns at the resets at slow (``make handoff-check-selftest`` on r3_eco), and must not be used.
 - The flat constraints keep ``-reference_pin`` on every port delay. A chip timer that cannot read it must use the models.
-- The four clock pins are USE SIGNAL in the abstract. A tool that takes clock nets from the abstract must be told that clk_core, clk_link, clk_ring and scan_clk are clocks.
-- The timing models list VDD and VSS as plain input pins without arcs, not as supply pins, and the netlist without supplies has no supply ports.
+- The timing models give VDD and VSS as ``pg_pin`` groups (``primary_power`` at the corner's voltage, ``primary_ground`` at 0 V) without arcs. The netlist without supplies has no supply ports, and only the netlist with supplies has VDD and VSS as ports.
 - The abstract's obstructions on Metal2 and Metal3 cover the pin shapes. In our chip-level trial OpenROAD's router ended every wire on the outline, touching the pin's outer edge without overlapping it, and it landed on the north and south pins once no chip track ran along the outline, with or without the obstruction over the pins. The shapes merge in the layout, but a check that asks for overlap reports such a pin open.
-- The abstract is a plain rectangle. A chip placer takes the keep-out square as part of the block, so cells in the square must be placed and fixed by the chip, and its placement check must exempt them. Routing in the square is not affected.
+- With the OVERLAP shapes, OpenROAD's legalizer keeps a chip cell in the keep-out square and ``check_placement`` no longer reports it as overlapping the block. Its padding report (DPL-0011) still names the block's whole rectangle, and a chip that cuts its rows under that rectangle must give the square rows of its own, so the chip's placement check must still exempt a cell in the square. Global placement of a free cell in the square has not been tried.
 - The kit gives the SRAM's fast view at -55 C only, and the fast corner pairs it with the standard cells at -40 C.
 - The GDS holds filler cells but no metal or active density fill, so density is left to the chip's fill. Sign-off's DRC ran the kit's main rules without its extra rules.
 - Each signal pin of the abstract carries the metal area of the block's wire behind it on each layer (ANTENNAPARTIALMETALAREA), the area of that wire's via cuts on each cut layer (ANTENNAPARTIALCUTAREA), both taken from the routed wire in the database, and the gate area (inputs) or diffusion area (outputs and antenna diodes) of the cells on its net, taken from the kit's cell abstracts. The metal areas leave out the via landing pads. The block's wires were checked alone (sign-off, and ``make own-antenna-strict`` on the final GDS), and the chip's wire up to the pin was not part of those checks.
@@ -229,7 +232,7 @@ Limits of the views
 Not checked
 ===========
 
-- The views were used at chip level once, in a trial top of our own (``make chip-trial``, recorded in *Chip-level trial of the hand-off views*). OpenROAD placed the abstract, routed to every pin with no violation and kept every chip wire off the block and in the keep-out square where wanted, and OpenSTA timed every pin on the models at the three corners. That trial had no power grid and ran no chip DRC, LVS or antenna check, so the pin antenna areas have not been used by a chip tool.
+- The views were used at chip level in a trial top of our own (``make chip-trial``, recorded in *Chip-level trial of the hand-off views*), those of release 1.0 and those now under ``views/``, with the same results. OpenROAD placed the abstract, routed to every pin with no violation and kept every chip wire off the block and in the keep-out square where wanted, and OpenSTA timed every pin on the models at the three corners. That trial had no power grid and ran no chip DRC, LVS or antenna check, so the pin antenna areas have not been used by a chip tool.
 - The timing models are compared with flat timing at slow and fast in functional mode by ``make handoff-check``, with the specification's budgets, driving cell and load. The typical models were compared once from the command line on the same views (14 of 14 items, none optimistic, *Timing models with on-chip variation*), and the default check leaves them out. Other drivers and loads, and shift and capture modes (which have no models), were not compared.
 - IR drop was analysed static only, with ideal supplies on the TopMetal2 pins. No dynamic or electromigration check was signed off.
 - No test patterns were generated and no fault coverage was measured.

@@ -870,3 +870,86 @@ What was not tried
    * - trial, clock, supply, notch and OVERLAP edits
      - ``chip-trial: 18 passed, 1 failed``
      - 1 min 25 s
+
+Fixes in the hand-off script
+----------------------------
+
+The three edits that the probe found fit are now made by the hand-off script, and the notch round the pins is
+not. flow/handoff.tcl marks every block terminal on a clock net as a clock before ``write_abstract_lef``, which
+then writes USE CLOCK on clk_core, clk_link, clk_ring and scan_clk. The terminals change in that session only, and
+no database is written. The script also adds the two rectangles of the outline less the keep-out as ``LAYER
+OVERLAP`` at the end of the obstructions. flow/handoff_timing.tcl puts the voltage map after ``nom_voltage`` and
+turns the plain VDD and VSS pins of ``write_timing_model`` into ``pg_pin`` groups before it measures the arcs
+again, and it stops if the voltage or either pin is not found.
+
+We ran the hand-off of r3_eco with these scripts, copied its abstract and models to ``views/``, and ran the
+checks and the trial on them:
+
+.. code-block:: sh
+
+   make handoff FLOW_VARIANT=r3_eco
+   make handoff-views
+   make handoff-check-selftest FLOW_VARIANT=r3_eco
+   make chip-trial
+   make chip-trial-selftest
+
+The final database's MD5 sum matched that of sign-off's extraction, so ``make handoff`` took the extraction as it
+was and did not run the sign-off command. scripts/model_check.tcl builds its wrapper from the ``pin`` and ``bus``
+groups of the late view, so VDD and VSS have left the wrapper, and the check needed no change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+     - time
+   * - ``make handoff FLOW_VARIANT=r3_eco``
+     - ``handoff-check: 28 passed, 0 failed``, with every slack and clock arrival equal to the hand-off of release
+       1.0
+     - 8 min 28 s
+   * - ``make handoff-check-selftest FLOW_VARIANT=r3_eco``
+     - the plain models failed as they must at slow and at fast (2 passed, 12 failed each), and so did a missing
+       view
+     - 1 min 25 s
+   * - ``make chip-trial``
+     - ``chip-trial: 19 passed, 0 failed``
+     - 1 min 24 s, of which the layout took 80 s
+   * - ``make chip-trial-selftest``
+     - ``chip-trial-selftest: 5 passed, 0 failed``
+     - 1 min 25 s
+
+Against release 1.0, only the intended lines of the views changed. Every ``values`` line of the six models is
+the same, and the abstract and models are byte for byte those of the probe's combined run
+(build/views_probe/rec_views). The GDS, both netlists, the SPEF files, the nine constraint files and the scan
+chain description have the MD5 sums of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.0
+     - now
+     - lines changed
+   * - abstract, clock pins
+     - USE SIGNAL
+     - USE CLOCK
+     - 4
+   * - abstract, obstructions
+     - Metal1 to TopMetal2 over the outline less the square
+     - the same, and OVERLAP with the same two rectangles
+     - 3 added
+   * - each of the six models
+     - VDD and VSS as plain inputs of 0 pF
+     - ``voltage_map`` of VDD at 1.08, 1.20 or 1.32 V and of VSS at 0 V, VDD ``primary_power`` and VSS
+       ``primary_ground`` as ``pg_pin``
+     - 2 added, 7 changed
+
+The top generator no longer notes USE SIGNAL on the clock pins or plain supply pins in the models. Every SLACK,
+ARRIVAL and FIGURE line of the trial equals that of the trial on release 1.0, and the layout log differs only in
+the DPL-0005 overlap report on u_clk_core_root, which is gone. ``check_placement`` still reports that cell with
+DPL-0004, because the trial cuts the rows under the block's whole rectangle, and the block with DPL-0011, so the
+trial keeps its placement exemption. All 355 chip wires still only abut their pins.
+
+Sign-off was not run on these views, so its rebuilt check has not compared them, and the release run that rebuilds
+them is still to come. The typical models were not compared with flat timing, as ``make handoff-check`` leaves
+them out, but their values are those of release 1.0. No tool other than OpenROAD and OpenSTA has read the views.

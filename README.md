@@ -44,10 +44,12 @@ at 8 threads, ended with exit status 0 and gave these results (*Release sign-off
   timing models, have the same MD5 sums as that build's. The GDS files differ only in their header dates and the
   SPEF files only in their `*DATE` line.
 
-The commits after 3f3aa53 change no input of the layout, its views or its sign-off. Up to the tag they change only
-README.md, doc/plan.rst and runs/. After the tag they change documents, run records and the CI script, and add the
-chip-level trial of the views (`make chip-trial`) and a unit test of the synchronizer (`make test-infra`), which
-`make signoff` does not run.
+Up to the tag the commits after 3f3aa53 change only README.md, doc/plan.rst and runs/. After the tag they change
+documents, run records and the CI script, and add the chip-level trial of the views (`make chip-trial`) and a unit
+test of the synchronizer (`make test-infra`), which `make signoff` does not run. None of these changes an input of the
+layout, its views or its sign-off. The hand-off script then gained three fixes of the views for the next release (see
+Open). They change lines of the abstract and the timing models in `views/`, but no other view and no input of the
+layout.
 
 ## Targets
 
@@ -119,14 +121,15 @@ Closed:
   nine runs, all passing on the RTL and on the synthesized and final netlists. The RTL was frozen at commit 37fe9fe.
 
 Open:
-- The chip-level trial found gaps in the released views (*Chip-level trial of the hand-off views*). The four clock
-  pins are USE SIGNAL in the abstract, the timing models list VDD and VSS as plain inputs, and the abstract's plain
-  rectangle makes a chip placer take the keep-out square as part of the block. A probe on copies closed all three
-  (USE CLOCK, supply pins with a voltage map, OVERLAP shapes of the outline less the square) with the trial still
-  passing, but the hand-off script and views/ are unchanged until a release run can rebuild them. The abstract's
-  obstructions also cover the pin shapes. In the trial every chip wire ended on the outline, touching its pin's
-  outer edge, and the probe traced that to the chip's track grid rather than to the obstructions. No chip power
-  grid, DRC, LVS or antenna check has been run with the views.
+- The chip-level trial found gaps in the views of release 1.0 (*Chip-level trial of the hand-off views*). The four
+  clock pins are USE SIGNAL in the abstract, the timing models list VDD and VSS as plain inputs, and the abstract's
+  plain rectangle makes a chip placer take the keep-out square as part of the block. The hand-off script now closes
+  all three (USE CLOCK, supply pins with a voltage map, OVERLAP shapes of the outline less the square). `make handoff
+  FLOW_VARIANT=r3_eco` with it passed `make handoff-check` 28 of 28 with unchanged timing values, and the trial on the
+  new `views/` passed 19 of 19 with the same slacks. The release run of these views, with sign-off's rebuilt check, is
+  still to come. The abstract's obstructions also cover the pin shapes. In the trial every chip wire ended on the
+  outline, touching its pin's outer edge, and the probe traced that to the chip's track grid rather than to the
+  obstructions. No chip power grid, DRC, LVS or antenna check has been run with the views.
 - The repair's slew step only resizes drivers. On r1's database it left an SRAM input at 0.86 ns behind a 490 um
   wire, which needs a repeater (r3 has no such pin). Its hold rounds time the rerouted layout on the flow's
   extraction rules, not sign-off's. Its count of removed wires reads 0 on r3, because OpenROAD has already taken
