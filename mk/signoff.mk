@@ -1,14 +1,26 @@
 # Full rebuild to GDS, the sign-off command and the project's own checks beyond it.
-.PHONY: signoff signoff-run own-signoff picture
+.PHONY: signoff signoff-tools signoff-tools-selftest signoff-views signoff-run own-signoff picture
 
 # The layout signed off is the routed repair of FLOW_VARIANT's final one (variant FLOW_VARIANT_eco, make eco).
 # Its hand-off views are written first, since sign-off's rebuilt check compares them with the committed ones.
 # The release bars apply, at a pinned core count. SIGNOFF_ARGS passes other options, such as --record.
 SIGNOFF_ARGS ?= -j 8 --release
 
-signoff: final
+# The own checks read sign-off's extraction as make handoff wrote it, the same files that sign-off's run writes
+# again, so that they can run beside the chip-level trial and sign-off instead of after them.
+signoff: signoff-tools
+	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory handoff signoff-run own-signoff FLOW_VARIANT=$(FLOW_VARIANT)_eco
+	$(MAKE) --no-print-directory handoff FLOW_VARIANT=$(FLOW_VARIANT)_eco
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-views own-signoff FLOW_VARIANT=$(FLOW_VARIANT)_eco \
+	  OWN_SPEF_DIR=$(BUILD)/handoff_extraction/$(FLOW_VARIANT)_eco/parasitics
+
+signoff-views:
+	status=0; \
+	for target in chip-trial chip-trial-selftest signoff-run; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/srio_exerciser.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS)
@@ -19,6 +31,39 @@ own-signoff:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# TOOLS
+# Every program that the rebuild, sign-off and the project's checks call, looked for before the hours of the flow
+SIGNOFF_TOOLS := signoff openroad sta yosys yosys-abc klayout magic verilator iverilog vvp rumur cc tclsh python3 \
+                 git md5sum prlimit timeout bc
+
+signoff-tools:
+	@missing=""; \
+	for tool in $(SIGNOFF_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	test -x /usr/bin/time || missing="$$missing /usr/bin/time"; \
+	python3 -c 'import tomllib' 2> /dev/null || missing="$$missing python3>=3.11"; \
+	$(PYTHON_EXE) -c 'import klayout.db' 2> /dev/null || missing="$$missing PYTHON_EXE(klayout)"; \
+	test -f "$(FLOW_HOME)/Makefile" || missing="$$missing FLOW_HOME"; \
+	test -d "$(PDK_ROOT)/ihp-sg13g2" || missing="$$missing PDK_ROOT/ihp-sg13g2"; \
+	if [ -n "$$missing" ]; then echo "signoff: missing:$$missing"; exit 1; fi
+	@echo "signoff: every tool found"
+
+# A search path that holds every tool but rumur must fail on rumur alone. python3 is linked to its interpreter,
+# since a version manager's shim finds it through the search path.
+SIGNOFF_TOOLS_SELFTEST := $(BUILD)/signoff_tools_selftest
+
+signoff-tools-selftest:
+	@rm -rf $(SIGNOFF_TOOLS_SELFTEST) && mkdir -p $(SIGNOFF_TOOLS_SELFTEST)/bin
+	@for tool in $(filter-out rumur python3,$(SIGNOFF_TOOLS)) make bash; do \
+	  ln -s "$$(command -v $$tool)" $(SIGNOFF_TOOLS_SELFTEST)/bin/$$tool || exit 1; \
+	done
+	@ln -s "$$(python3 -c 'import sys; print(sys.executable)')" $(SIGNOFF_TOOLS_SELFTEST)/bin/python3
+	@PATH=$(SIGNOFF_TOOLS_SELFTEST)/bin $(SIGNOFF_TOOLS_SELFTEST)/bin/make --no-print-directory signoff-tools \
+	  > $(SIGNOFF_TOOLS_SELFTEST)/without_rumur.log 2>&1; status=$$?; cat $(SIGNOFF_TOOLS_SELFTEST)/without_rumur.log; \
+	if [ $$status -eq 0 ]; then echo "signoff-tools-selftest: passed without rumur"; exit 1; fi; \
+	grep -qx 'signoff: missing: rumur' $(SIGNOFF_TOOLS_SELFTEST)/without_rumur.log \
+	  || { echo "signoff-tools-selftest: did not name rumur alone"; exit 1; }
+	@echo "signoff-tools-selftest: the check failed without rumur, as it must"
 
 # LAYOUT PICTURE
 # runs/routed_layout.png is written by this target from the final database, runs/placed_layout.png with
