@@ -58,6 +58,34 @@ foreach {name type} {VDD primary_power VSS primary_ground} {
 if {$edits != 3} {
   error "handoff: the model has no voltage or no plain VDD and VSS pins to replace"
 }
+
+# Every signal pin refers to the supply pair
+set pins [regsub -all -line {^( *)pin\("[^"]+"\) \{\n\s*direction : \w+;$} $text \
+  "&\n\\1  related_power_pin : VDD;\n\\1  related_ground_pin : VSS;" text]
+if {$pins != [llength [regexp -all -inline -line {^\s*pin\(} $text]]} {
+  error "handoff: $pins of the model's pins took the supply pins"
+}
+
+# AREA
+# write_timing_model counts the area of the block's cells. The model gives the abstract's footprint instead,
+# which is the die less the keep-out square at the northeast corner.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set keepout ""
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "TopMetal2" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set keepout $box
+  }
+}
+if {$keepout eq ""} {
+  error "handoff: no keep-out obstruction at the northeast corner"
+}
+set square_microns [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set footprint [expr {([$die dx] * [$die dy] - [$keepout getDX] * [$keepout getDY]) / $square_microns}]
+if {![regsub -line {^(\s*area :) \S+\s*;?\s*$} $text [format {\1 %.4f;} $footprint] text]} {
+  error "handoff: the model has no area"
+}
 set lines [split $text "\n"]
 
 set pin_capacitance {}

@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# make handoff FLOW_VARIANT=fp16_eco writes the views of that layout to build/handoff and checks the timing models
+# make handoff FLOW_VARIANT=r3_eco writes the views of that layout to build/handoff and checks the timing models
 # against flat timing. make handoff-views then copies the abstract and the timing models to views/, where
 # sign-off's rebuilt check compares them with the ones just built.
 HANDOFF_DIR        ?= $(BUILD)/handoff
@@ -64,14 +64,14 @@ handoff-views:
 	cp $(HANDOFF_DIR)/srio_exerciser.lef $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_MODELS)) views/
 
 # TIMING MODELS AGAINST FLAT TIMING
-# At the slow and fast corners, every port group is timed on the models in a wrapper with the boundary
-# constraints of the flat SDC, and flat on the routed database with sign-off's SPEF and the 5% derates. The check
-# fails where a model's slack is more than the tolerance above the flat one, or where its clock insertion lies
-# inside the flat range. It reads the database of FLOW_VARIANT, which must be the layout of the views. Flat
-# results are kept, since they depend only on the layout.
+# At every corner, each port group is timed on the models in a wrapper with the boundary constraints of the flat
+# SDC, and flat on the routed database with sign-off's SPEF and the 5% derates. The check fails where a model's
+# slack is more than the tolerance above the flat one, or where its clock insertion lies inside the flat range. It
+# reads the database of FLOW_VARIANT, which must be the layout of the views. Flat results are kept, since they
+# depend only on the layout.
 MODEL_CHECK_DIR     = $(HANDOFF_DIR)/model_check
 STA                ?= sta
-MODEL_CHECK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+MODEL_CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 MODEL_TOLERANCE_PS  := 1
 MODEL_GROUPS := phy_rx_data=phy_rx_data* phy_tx_data=phy_tx_data* host_in=host_in_* host_out=host_out_* \
                 ring_in=ring_in_* ring_out=ring_out_* scan_in=scan_in* scan_out=scan_out* scan_en=scan_en \
@@ -111,8 +111,8 @@ handoff-check:
 	test $$failed -eq 0
 
 # SELF-TEST
-# The models as handed off before the derates were measured (flow/handoff_timing.tcl of commit 409b4c0) must fail,
-# and so must a missing view.
+# The models as handed off before the derates were measured (flow/handoff_timing.tcl of commit 409b4c0) must fail
+# at every corner that the check compares, and so must a missing view.
 MODEL_SELFTEST_DIR = $(MODEL_CHECK_DIR)/selftest
 PLAIN_MODEL_COMMIT := 409b4c0
 
