@@ -22,6 +22,10 @@ Every figure below names one of these runs on ``r3_eco``:
    * - hand-off
      - ``make handoff FLOW_VARIANT=r3_eco``, which ends with ``make handoff-check``, at commit 19b1e84
      - *Layout at the outline with the channel-entry clock trunk*
+   * - hand-off of release 1.1
+     - ``make handoff FLOW_VARIANT=r3_eco`` in a clean clone at commit 272f30a, with ``HANDOFF_DIR`` set to a folder of its own,
+       then ``make handoff-views`` and ``make handoff-check-selftest``
+     - none (the manifest names the commit)
    * - own checks
      - ``make own-checks`` on sign-off's extraction of r3_eco with the flow's cell libraries, and ``make occ-sim
        xprop-sim``, at commit 19b1e84
@@ -29,7 +33,7 @@ Every figure below names one of these runs on ``r3_eco``:
 
 These views are release 1.0 (tag ``v1.0``). The release run, ``make signoff`` from a clean checkout of commit 3f3aa53 with an empty build folder, rebuilt them with the same MD5 sums, except the SPEF files, which differ only in their ``*DATE`` line, and the GDS, whose header dates differ (*Release sign-off and clean rebuilds*).
 
-The hand-off script has since gained three changes for the next release. The abstract marks the four clock pins USE CLOCK and carries OVERLAP shapes of the outline less the keep-out, and the timing models give VDD and VSS as supply pins with a voltage map. ``make handoff FLOW_VARIANT=r3_eco`` with that script, on the same database and extraction, changed only those lines of the abstract and the six models, and every other view has the MD5 sum of release 1.0. The abstract and models under ``views/`` are these, and no release run has rebuilt them yet (*Chip-level trial of the hand-off views*, section "Fixes in the hand-off script").
+The abstract and the timing models under ``views/`` are those of release 1.1, written from the same database and extraction by ``make handoff FLOW_VARIANT=r3_eco`` at commit 272f30a. Against release 1.0 the abstract marks the four clock pins USE CLOCK, carries OVERLAP shapes of the outline less the keep-out, and leaves every pin shape free of the obstructions. The models give VDD and VSS as supply pins with a voltage map and as the related supplies of every signal pin, and their area is the abstract's footprint. Every timing value and every other view is unchanged, with the MD5 sums of release 1.0. No release run has rebuilt these views yet.
 
 Hand-off views
 ==============
@@ -41,10 +45,10 @@ view                    file                                how it is made
 ======================  ==================================  ==================================================================
 layout                  srio_exerciser.gds                  the flow's 6_final.gds of r3_eco, with filler cells
 abstract                srio_exerciser.lef                  ``write_abstract_lef -bloat_occupied_layers`` on 6_final.odb, with
-                                                            the keep-out cut out of every layer's obstruction, OVERLAP
-                                                            shapes of the outline less the keep-out, USE CLOCK on the four
-                                                            clock pins and the antenna areas of metal, via cuts, gates and
-                                                            diffusion added to every signal pin
+                                                            the keep-out and every pin shape (section "Pins") cut out of
+                                                            its layer's obstruction, OVERLAP shapes of the outline less the
+                                                            keep-out, USE CLOCK on the four clock pins and the antenna areas
+                                                            of metal, via cuts, gates and diffusion added to every signal pin
 netlist                 srio_exerciser.v                    the flow's 6_final.v
 netlist with supplies   srio_exerciser.pg.v                 ``write_verilog -include_pwr_gnd``, every instance kept, for chip LVS
 parasitics              srio_exerciser_<corner>.spef        the sign-off command's own extraction of 6_final.odb, maximum RC at
@@ -52,7 +56,9 @@ parasitics              srio_exerciser_<corner>.spef        the sign-off command
 timing models           srio_exerciser_<corner>_late.lib    the arcs and load tables of OpenSTA ``write_timing_model`` in
                         srio_exerciser_<corner>_early.lib   functional mode, every value measured again on 6_final.odb with
                                                             that corner's SPEF and the 5% derates (section "Timing models"),
-                                                            and VDD and VSS as ``pg_pin`` at the corner's voltage
+                                                            VDD and VSS as ``pg_pin`` at the corner's voltage and as the
+                                                            related supplies of every signal pin, and the abstract's
+                                                            footprint as area
 constraints             srio_exerciser_<mode>_<corner>.sdc  constraints/<mode>.sdc read with propagated clocks and that corner's
                                                             SPEF, written flat by ``write_sdc``, so no project script is needed
 scan chains             srio_exerciser.scan_chains          written when the chains were stitched after global placement of r3
@@ -85,30 +91,32 @@ OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it builds a 
 
 Every value counts from the block's pins. Flat timing drives the RC of each port net from sg13g2_buf_4, while a chip timer drives the model's lumped pin capacitance. The delay of sg13g2_buf_4 into that lumped capacitance, measured on the same layout with each port net made a lumped load, is taken off each value, so the wire delay of the port net stays in the model. The arcs are exact for the driving cell and the 20 fF output load that the specification sets. An output table is scaled to the delay measured at 20 fF and keeps the load curve of the output buffer from ``write_timing_model`` elsewhere.
 
-``make handoff-check`` times every port group at slow and fast on the models, in a wrapper with the boundary constraints of the flat SDC (each ``-reference_pin`` replaced by that pin's clock arrival, late for ``-max`` and early for ``-min``), and flat on 6_final.odb with sign-off's SPEF. It compares the worst setup and hold slack of every port, and the earliest and latest clock arrival at the registers counted from the clock port. It fails where a model's slack is more than 1 ps above the flat one, where its clock arrivals lie inside the flat range by more than 1 ps, where a port is timed in one view only, and on a missing file, a line it cannot read or an empty group. On r3_eco no port's slack on the models is more than 0.01 ps above the flat one, every group's worst slack is the same in both to 1 ps, and the clock arrivals agree to 0.01 ps (28 passed, 0 failed), so the table holds both views. Four of the 28 items, scan_en and test_mode at each corner, compare nothing, because both pins are constant in functional mode and neither view times them, and the check counts such a group as passed:
+Every signal pin names VDD as its related power pin and VSS as its related ground pin. The cell's area is the footprint of the abstract, 3,899,233.7408 um^2, which is the die (2,113.92 x 1,920.24 um) less the 400 x 400 um keep-out square, taken from the database. It counts the keep-out's complement only, not the area of the block's cells, which ``write_timing_model`` would give (3,582,548.5 um^2).
 
-==================  ===========  ===========  ===========  ===========
-port group          setup, slow  hold, slow   setup, fast  hold, fast
-==================  ===========  ===========  ===========  ===========
-phy_rx_data         +2.060       +1.970       +3.783       +1.078
-phy_tx_data         +3.556       +0.872       +4.184       +0.562
-host_in_*           +1.199       +0.692       +2.661       +0.206
-host_out_*          +0.489       +0.726       +2.372       +0.244
-ring_in_*           +15.063      +0.301       +17.383      +0.079
-ring_out_*          +16.167      +2.115       +17.724      +0.872
-scan_in             +3.213       +0.752       +4.592       +0.229
-scan_out            +3.867       +0.485       +4.836       +0.161
-resets              +8.209       none         +9.266       none
-==================  ===========  ===========  ===========  ===========
+``make handoff-check`` times every port group at slow, typical and fast on the models, in a wrapper with the boundary constraints of the flat SDC (each ``-reference_pin`` replaced by that pin's clock arrival, late for ``-max`` and early for ``-min``), and flat on 6_final.odb with sign-off's SPEF. It compares the worst setup and hold slack of every port, and the earliest and latest clock arrival at the registers counted from the clock port. It fails where a model's slack is more than 1 ps above the flat one, where its clock arrivals lie inside the flat range by more than 1 ps, where a port is timed in one view only, and on a missing file, a line it cannot read or an empty group. On r3_eco no port's slack on the models is more than 0.01 ps above the flat one, every group's worst slack is the same in both to 1 ps, and the clock arrivals agree to 0.01 ps (42 passed, 0 failed, hand-off of release 1.1), so the table holds both views. Six of the 42 items, scan_en and test_mode at each corner, compare nothing, because both pins are constant in functional mode and neither view times them, and the check counts such a group as passed:
 
-Slacks are in ns against the functional budgets of *SRIO link exerciser: external interface*, section "Ports", which count from the mean clock arrival at the port registers. The resets have no hold check. test_mode and scan_en are held constant by case analysis in functional mode, so neither view times them. The clock arrival at the registers runs from 0.151 to 2.466 ns on clk_core, 0.171 to 2.138 ns on clk_link and 0.683 to 0.925 ns on clk_ring at slow, and from 0.064 to 1.089, 0.071 to 0.925 and 0.288 to 0.401 ns at fast, with the driving cell's delay included (hand-off). The method is recorded in *Timing models with on-chip variation*.
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+port group          setup, slow  hold, slow   setup, typ   hold, typ    setup, fast  hold, fast
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+phy_rx_data         +2.060       +1.970       +3.171       +1.386       +3.783       +1.078
+phy_tx_data         +3.556       +0.872       +3.959       +0.679       +4.184       +0.562
+host_in_*           +1.199       +0.692       +2.141       +0.376       +2.661       +0.206
+host_out_*          +0.489       +0.726       +1.693       +0.411       +2.372       +0.244
+ring_in_*           +15.063      +0.301       +16.552      +0.160       +17.383      +0.079
+ring_out_*          +16.167      +2.115       +17.176      +1.308       +17.724      +0.872
+scan_in             +3.213       +0.752       +4.091       +0.409       +4.592       +0.229
+scan_out            +3.867       +0.485       +4.489       +0.278       +4.836       +0.161
+resets              +8.209       none         +8.894       none         +9.266       none
+==================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Slacks are in ns against the functional budgets of *SRIO link exerciser: external interface*, section "Ports", which count from the mean clock arrival at the port registers. The resets have no hold check. test_mode and scan_en are held constant by case analysis in functional mode, so neither view times them. The clock arrival at the registers runs from 0.151 to 2.466 ns on clk_core, 0.171 to 2.138 ns on clk_link and 0.683 to 0.925 ns on clk_ring at slow, from 0.095 to 1.579, 0.106 to 1.360 and 0.431 to 0.589 ns at typical, and from 0.064 to 1.089, 0.071 to 0.925 and 0.288 to 0.401 ns at fast, with the driving cell's delay included (hand-off). The method is recorded in *Timing models with on-chip variation*.
 
 Outline and keep-out
 ====================
 
 The die is 2,113.92 by 1,920.24 um (4.06 mm^2) with its origin at the lower left, and the core lies 30.24 um inside every edge to hold the power ring. The block was built and checked in R0, and every coordinate here is in that orientation. It is meant to sit with its south edge towards the SerDes quad, its west edge towards the DMA and the register ring, and its north-east corner on the chip's PLL. The east edge has no pins.
 
-The keep-out is the 400 x 400 um square at x 1,713.92 to 2,113.92 and y 1,520.24 to 1,920.24. The block's database holds a placement blockage and routing obstructions on Metal1 to TopMetal2 there, and no cell, wire or strap of the block enters it. The abstract leaves the square free and obstructs every layer from Metal1 to TopMetal2 over the rest of the outline, so the chip places its PLL and loop filter in the square and routes nothing across the block. Its OVERLAP shapes cover the same region, so a placer that reads them does not take the square as part of the block.
+The keep-out is the 400 x 400 um square at x 1,713.92 to 2,113.92 and y 1,520.24 to 1,920.24. The block's database holds a placement blockage and routing obstructions on Metal1 to TopMetal2 there, and no cell, wire or strap of the block enters it. The abstract leaves the square free and obstructs every layer from Metal1 to TopMetal2 over the rest of the outline, except the openings round the pin shapes (section "Pins") and the supply straps (section "Power"). The chip places its PLL and loop filter in the square and routes nothing across the block. The OVERLAP shapes cover the outline less the square, so a placer that reads them does not take the square as part of the block. ``make handoff`` fails if any obstruction, pin or supply shape of the abstract enters the square.
 
 Pins
 ====
@@ -128,6 +136,8 @@ ring out, clk_ring, ring in, resets     west   Metal3  y 691.32 to 887.88       
 test_mode, scan_en, scan_clk, scan      west   Metal3  y 230.58 to 321.30               5.04
 ======================================  =====  ======  ===============================  ==========
 
+Every pin shape is cut out of its layer's obstruction together with the layer's minimum spacing of 0.21 um round it, so a north or south pin sits in an opening of 0.72 x 1.21 um and a west pin in one of 1.21 x 0.72 um, each open to the die edge. A chip router can therefore reach each of the 355 signal pins from beyond the edge and along its length, and no pin is left covered. The block's own wire is the only metal in an opening. ``make handoff`` fails if a wire, via or cell of another net lies in an opening, if an obstruction covers a pin, or if a signal pin does not touch the die edge.
+
 The PHY lanes run from lane 0 in the west to lane 3, and each lane puts its 20 transmit bits and then its 20 receive bits side by side. The whole PHY group lies west of the SRAM column, which starts at x 1,299.20. On the west edge the ring group runs from ring_out_data up through ring_out_ctrl, clk_ring, ring_in_data and ring_in_ctrl to rst_core_n, rst_link_n and rst_ring_n, and the test group puts scan_in[i] and scan_out[i] side by side above test_mode, scan_en and scan_clk.
 
 Power
@@ -146,7 +156,7 @@ TopMetal2   horizontal straps, ring sides north and south  4.0, 10.0   60       
 
 The VDD straps on TopMetal2 start at y 78.24 and the VSS straps at y 48.24, 4 um wide and 60 um apart, so the two nets alternate every 30 um. Every strap runs from x 1.24 to x 2,112.68, except those from y 1,518.24 up, which stop at x 1,711.92, 2 um short of the keep-out. The ring is 10 um wide with VDD outside, 1.24 um from the outline, and VSS 5 um inside it.
 
-TopMetal2 is the kit's top metal and the abstract obstructs it over the block, so the chip joins VDD and VSS at the strap ends, on the west edge and on the east edge below the keep-out. Where a chip TopMetal2 line runs beside the ring for over 50 um it must keep 5 um from it, because the ring is wider than 5 um (TM2.bR), which puts such lines at least 3.76 um outside the outline.
+VDD (USE POWER) and VSS (USE GROUND) are the abstract's supply pins. Each has its 31 TopMetal2 straps and its two ring sides as port shapes, and each shape is cut out of the TopMetal2 obstruction with 2 um round it, the layer's minimum spacing, so the openings reach the die edge at the strap ends. TopMetal2 is the kit's top metal, and Metal1 to TopMetal1 stay obstructed over the block, so the chip grid meets the block on TopMetal2 only. It can join a strap at its end, on the west edge or on the east edge below the keep-out, or lay its own TopMetal2 line over a strap of the same net, no wider than the strap. It uses no other layer over the block. A chip grid that continues the straps keeps their 4 um width and 60 um pitch per net, with VDD at y 78.24 + 60n and VSS at y 48.24 + 60n um in block coordinates. Where a chip TopMetal2 line runs beside the ring for over 50 um it must keep 5 um from it, because the ring is wider than 5 um (TM2.bR), which puts such lines at least 3.76 um outside the outline.
 
 The specification's static IR-drop limit of 3% per rail is the block's share, counted from its TopMetal2 pins. The block uses 0.111% on VDD (1.33 mV) and 0.100% on VSS (1.20 mV) with the activity of the sustained workload, 157.2 mW at the typical corner (sign-off). That analysis put ideal supplies on every TopMetal2 pin shape along its whole length, so the drop of the chip's grid up to and along the straps adds to the block's. The chip's own budget must hold that drop beside the block's 3%.
 
@@ -220,10 +230,10 @@ Limits of the views
 
 - The timing models cover functional mode only. Shift and capture are timed flat, with the netlist, the SPEF and that mode's constraints.
 - The timing models carry the derates only through their measured values. Their arcs are exact for sg13g2_buf_4 at every input and 20 fF at every output. Another driver or load is timed with the lumped pin capacitance and the load curve of the output buffer, and neither was compared with flat timing. Output transitions are those of ``write_timing_model`` in both views, without the early paths' own slews.
-- The single models written by ``write_timing_model`` alone, as handed off before (``srio_exerciser_<corner>.lib``), are optimistic by up to 0.32 ns at the port groups and 2.32 ns at the resets at slow (``make handoff-check-selftest`` on r3_eco), and must not be used.
+- The single models written by ``write_timing_model`` alone, as handed off before (``srio_exerciser_<corner>.lib``), are optimistic by up to 0.32 ns at the port groups and 2.32 ns at the resets at slow, and 0.20 ns and 1.48 ns at typical (``make handoff-check-selftest`` on r3_eco, which sees them fail at all three corners), and must not be used.
 - The flat constraints keep ``-reference_pin`` on every port delay. A chip timer that cannot read it must use the models.
 - The timing models give VDD and VSS as ``pg_pin`` groups (``primary_power`` at the corner's voltage, ``primary_ground`` at 0 V) without arcs. The netlist without supplies has no supply ports, and only the netlist with supplies has VDD and VSS as ports.
-- The abstract's obstructions on Metal2 and Metal3 cover the pin shapes. In our chip-level trial OpenROAD's router ended every wire on the outline, touching the pin's outer edge without overlapping it, and it landed on the north and south pins once no chip track ran along the outline, with or without the obstruction over the pins. The shapes merge in the layout, but a check that asks for overlap reports such a pin open.
+- OpenROAD's router ends a chip wire on the outline, touching the pin's outer edge without overlapping it. It did so in our chip-level trial with the obstruction over the pins, and again with the release 1.1 abstract in a probe run outside the repository, in which global and detailed routing reached eight pins (phy_rx_data[0], phy_tx_data[0] and clk_link on the south edge, host_in_data[0], host_out_data[0], ring_out_data[0] and clk_ring on the west edge, clk_core on the north edge) with 0 violations. The shapes merge in the layout, but a check that asks for overlap reports such a pin open.
 - With the OVERLAP shapes, OpenROAD's legalizer keeps a chip cell in the keep-out square and ``check_placement`` no longer reports it as overlapping the block. Its padding report (DPL-0011) still names the block's whole rectangle, and a chip that cuts its rows under that rectangle must give the square rows of its own, so the chip's placement check must still exempt a cell in the square. Global placement of a free cell in the square has not been tried.
 - The kit gives the SRAM's fast view at -55 C only, and the fast corner pairs it with the standard cells at -40 C.
 - The GDS holds filler cells but no metal or active density fill, so density is left to the chip's fill. Sign-off's DRC ran the kit's main rules without its extra rules.
@@ -232,7 +242,7 @@ Limits of the views
 Not checked
 ===========
 
-- The views were used at chip level in a trial top of our own (``make chip-trial``, recorded in *Chip-level trial of the hand-off views*), those of release 1.0 and those now under ``views/``, with the same results. OpenROAD placed the abstract, routed to every pin with no violation and kept every chip wire off the block and in the keep-out square where wanted, and OpenSTA timed every pin on the models at the three corners. That trial had no power grid and ran no chip DRC, LVS or antenna check, so the pin antenna areas have not been used by a chip tool.
-- The timing models are compared with flat timing at slow and fast in functional mode by ``make handoff-check``, with the specification's budgets, driving cell and load. The typical models were compared once from the command line on the same views (14 of 14 items, none optimistic, *Timing models with on-chip variation*), and the default check leaves them out. Other drivers and loads, and shift and capture modes (which have no models), were not compared.
+- The views were used at chip level in a trial top of our own (``make chip-trial``, recorded in *Chip-level trial of the hand-off views*), those of release 1.0 and those with USE CLOCK, OVERLAP shapes and supply pins only, with the same results. The release 1.1 abstract, with its pin openings, and the models with related supplies and footprint area have not been through the trial. OpenROAD placed the abstract, routed to every pin with no violation and kept every chip wire off the block and in the keep-out square where wanted, and OpenSTA timed every pin on the models at the three corners. That trial had no power grid and ran no chip DRC, LVS or antenna check, so the pin antenna areas have not been used by a chip tool.
+- The timing models are compared with flat timing at slow, typical and fast in functional mode by ``make handoff-check``, with the specification's budgets, driving cell and load. Other drivers and loads, and shift and capture modes (which have no models), were not compared.
 - IR drop was analysed static only, with ideal supplies on the TopMetal2 pins. No dynamic or electromigration check was signed off.
 - No test patterns were generated and no fault coverage was measured.
