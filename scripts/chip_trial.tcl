@@ -64,15 +64,16 @@ set instance u_$block_name
 
 if {$::env(STAGE) eq "layout"} {
 
-  require {TECH_LEF CELL_LEF BLOCK_LEF CELL_LIBS NETLIST RC_TCL MARGIN KEEPOUT KEEPOUT_CLOCK THREADS}
-  require_files [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(BLOCK_LEF) $::env(CELL_LIBS) $::env(NETLIST) \
-    $::env(RC_TCL) $::env(BLOCK_SDC)]
+  require {TECH_LEF CELL_LEF BLOCK_LEF PLL_LEF CELL_LIBS NETLIST RC_TCL MARGIN KEEPOUT KEEPOUT_CLOCK THREADS}
+  require_files [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(BLOCK_LEF) $::env(PLL_LEF) $::env(CELL_LIBS) \
+    $::env(NETLIST) $::env(RC_TCL) $::env(BLOCK_SDC)]
   set_thread_count $::env(THREADS)
 
   # DESIGN
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)
   read_lef $::env(BLOCK_LEF)
+  read_lef $::env(PLL_LEF)
   foreach file $::env(CELL_LIBS) {
     read_liberty $file
   }
@@ -114,14 +115,16 @@ if {$::env(STAGE) eq "layout"} {
                     [expr {$margin + $keepout_x1}] [expr {$margin + $keepout_y1}]]
   puts "floorplan: die $die_width x $die_height um, block at ($margin, $margin), keep-out [join $keepout { }]"
 
-  # The stand-in for the PLL's output buffer sits in the middle of the keep-out square. Rows are cut under the
+  # CLOCK ROOT
+  # The buffer that stands for the PLL's output sits in the square's south-west corner. Rows are cut under the
   # whole block, so it is placed by hand on the row grid and fixed.
+  lassign $keepout square_x0 square_y0 square_x1 square_y1
   set root [$block findInst u_$::env(KEEPOUT_CLOCK)_root]
   if {$root eq "NULL"} {
     give_up "no u_$::env(KEEPOUT_CLOCK)_root in the top netlist"
   }
-  set root_x [expr {round(([lindex $keepout 0] + [lindex $keepout 2]) / 2 / 0.48) * 0.48}]
-  set root_y [expr {round(([lindex $keepout 1] + [lindex $keepout 3]) / 2 / 3.78) * 3.78}]
+  set root_x [expr {round(($square_x0 + 40) / 0.48) * 0.48}]
+  set root_y [expr {round(($square_y0 + 40) / 3.78) * 3.78}]
   place_inst -name u_$::env(KEEPOUT_CLOCK)_root -origin [list $root_x $root_y] -orientation R0 -status FIRM
 
   # The crossing pair sits halfway up the east and west margins.
@@ -136,7 +139,7 @@ if {$::env(STAGE) eq "layout"} {
 
   # TOP PINS
   # A top pin faces the block pin that it feeds, on the die edge beyond it. The keep-out clock enters from the
-  # east edge level with the square, so its wire crosses the square to the buffer.
+  # east edge level with the buffer, so its wire crosses the square below the stand-in.
   set block_inst [$block findInst $instance]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -147,7 +150,7 @@ if {$::env(STAGE) eq "layout"} {
       }
     }
     if {$target eq ""} {
-      set y [expr {round(([lindex $keepout 1] + [lindex $keepout 3]) / 2 / 0.42) * 0.42}]
+      set y [expr {round(($root_y + 1.89) / 0.42) * 0.42}]
       place_pin -pin_name $name -layer Metal3 -location [list $die_width $y] -pin_size {1.0 0.3}
       continue
     }
@@ -166,6 +169,14 @@ if {$::env(STAGE) eq "layout"} {
 
   # PLACEMENT
   global_placement -density 0.6 -pad_left 1 -pad_right 1
+
+  # PLL STAND-IN
+  # The stand-in takes the square's north-east corner, 20 um inside its edges. It is placed after global
+  # placement, which takes the block's whole rectangle as occupied and diverges with a second macro inside it.
+  set pll [odb::dbInst_create $block [[ord::get_db] findMaster pll_standin] u_pll_standin]
+  set pll_size [to_um [[$pll getMaster] getWidth]]
+  place_inst -name u_pll_standin -origin [list [expr {$square_x1 - 20 - $pll_size}] [expr {$square_y1 - 20 - $pll_size}]] \
+    -orientation R0 -status FIRM
   detailed_placement
 
   # CLOCK TREES
@@ -182,13 +193,124 @@ if {$::env(STAGE) eq "layout"} {
   detailed_placement
   report_cts
 
+  # CHIP POWER GRID
+  # TopMetal1 stripes up the east and west margins and TopMetal2 lines along the north and south margins form two
+  # rings, VDD outside VSS. The block's supply pins are TopMetal2 straps that end 1.24 um or more inside the
+  # outline, under its obstruction, where pdngen does not reach. Each strap end within 20 um of the east or
+  # west edge is therefore joined by a TopMetal2 stub of its own net from the margin stripe to 2 um into the pin,
+  # where the abstract leaves that way open.
+  foreach {name type} {VDD POWER VSS GROUND} {
+    if {[set net [$block findNet $name]] eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+    }
+    $net setSpecial
+    $net setSigType $type
+    set supply_wire($name) [odb::dbSWire_create $net ROUTED]
+  }
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+
+  proc um {value} {
+    return [expr {round($value * $::dbu)}]
+  }
+  proc supply_box {net layer x0 y0 x1 y1 shape} {
+    odb::dbSBox_create $::supply_wire($net) [$::tech findLayer $layer] [um $x0] [um $y0] [um $x1] [um $y1] $shape
+  }
+  proc supply_vias {net x0 y0 x1 y1} {
+    set via [$::tech findVia TopVia2EWNS]
+    for {set x [expr {$x0 + 1.0}]} {$x <= $x1 - 1.0 + 1e-6} {set x [expr {$x + 2.0}]} {
+      for {set y [expr {$y0 + 1.0}]} {$y <= $y1 - 1.0 + 1e-6} {set y [expr {$y + 2.0}]} {
+        odb::dbSBox_create $::supply_wire($net) $via [um $x] [um $y] STRIPE
+      }
+    }
+  }
+
+  set ring_width 10.0
+  set ring_offset {VDD 10.0 VSS 30.0}
+  foreach net {VDD VSS} {
+    set low [dict get $ring_offset $net]
+    set west [list $low [expr {$low + $ring_width}]]
+    set east [list [expr {$die_width - $low - $ring_width}] [expr {$die_width - $low}]]
+    set south [list $low [expr {$low + $ring_width}]]
+    set north [list [expr {$die_height - $low - $ring_width}] [expr {$die_height - $low}]]
+    set stripe($net,west) $west
+    set stripe($net,east) $east
+    foreach side [list $west $east] {
+      supply_box $net TopMetal1 [lindex $side 0] $low [lindex $side 1] [expr {$die_height - $low}] RING
+    }
+    foreach side [list $south $north] {
+      supply_box $net TopMetal2 $low [lindex $side 0] [expr {$die_width - $low}] [lindex $side 1] RING
+      foreach column [list $west $east] {
+        supply_vias $net [lindex $column 0] [lindex $side 0] [lindex $column 1] [lindex $side 1]
+      }
+    }
+  }
+
+  set top_obstructions {}
+  foreach obstruction [$macro getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq "TopMetal2"} {
+      lappend top_obstructions [lmap value [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]] {to_um $value}]
+    }
+  }
+  proc channel_open {x0 y0 x1 y1} {
+    foreach box $::top_obstructions {
+      lassign $box left bottom right top
+      if {max($x0, $left) < min($x1, $right) && max($y0, $bottom) < min($y1, $top)} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  set reach 20.0
+  set joins {VDD 0 VSS 0}
+  foreach mterm [$macro getMTerms] {
+    set net [$mterm getName]
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "TopMetal2"} continue
+        set x0 [expr {$margin + [to_um [$box xMin]]}]
+        set x1 [expr {$margin + [to_um [$box xMax]]}]
+        set y0 [expr {$margin + [to_um [$box yMin]]}]
+        set y1 [expr {$margin + [to_um [$box yMax]]}]
+        if {$x0 - $margin <= $reach && [channel_open 0 [expr {$y0 - $margin}] [expr {$x0 - $margin + 2.0}] [expr {$y1 - $margin}]]} {
+          lassign $stripe($net,west) stripe_x0 stripe_x1
+          supply_box $net TopMetal2 $stripe_x0 $y0 [expr {$x0 + 2.0}] $y1 STRIPE
+          supply_vias $net $stripe_x0 $y0 $stripe_x1 $y1
+          dict incr joins $net
+        }
+        if {$margin + $width - $x1 <= $reach && [channel_open [expr {$x1 - $margin - 2.0}] [expr {$y0 - $margin}] $width [expr {$y1 - $margin}]]} {
+          lassign $stripe($net,east) stripe_x0 stripe_x1
+          supply_box $net TopMetal2 [expr {$x1 - 2.0}] $y0 $stripe_x1 $y1 STRIPE
+          supply_vias $net $stripe_x0 $y0 $stripe_x1 $y1
+          dict incr joins $net
+        }
+      }
+    }
+  }
+  puts "power grid: stubs drawn [join [lmap {net count} $joins {string cat $net " " $count}] {, }]"
+
   # ROUTING
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2-Metal5 0.05
   global_route -congestion_report_file $out/congestion.rpt
+
+  # The chip's own long nets (the crossing net and the trees in the margins) need diodes, which the block's pins
+  # do not, so the repair is made before the check below.
+  repair_antennas
   file delete $out/route_drc.rpt
   detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  set repairs 0
+  while {[check_antennas] > 0 && $repairs < 3} {
+    repair_antennas
+    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+    incr repairs
+  }
+  puts "antenna repairs after detailed routing: $repairs"
   write_db $out/chip_trial.odb
+  write_def $out/chip_trial.def
 
   set violations [detailed_route_num_drvs]
   judge detailed_route [expr {$violations == 0 && [file exists $out/route_drc.rpt]}] \
@@ -345,6 +467,7 @@ if {$::env(STAGE) in {layout checks}} {
   set abutted {}
   set pin_shapes {}
   foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set terminals {}
     foreach iterm [$net getITerms] {
       lappend terminals $iterm
@@ -452,13 +575,27 @@ if {$::env(STAGE) in {layout checks}} {
     lappend obstructions [list $layer [expr {[$obstruction xMin] + $origin_x}] [expr {[$obstruction yMin] + $origin_y}] \
       [expr {[$obstruction xMax] + $origin_x}] [expr {[$obstruction yMax] + $origin_y}]]
   }
+  # Openings round the pin shapes, at the layer's minimum spacing for a signal pin and 2 um for a supply shape
+  set openings {}
+  foreach mterm [$macro getMTerms] {
+    set margin_dbu [expr {[$mterm getSigType] in {POWER GROUND} ? round(2.0 * $dbu) : round(0.21 * $dbu)}]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend openings [list [[$box getTechLayer] getName] [expr {[$box xMin] + $origin_x - $margin_dbu}] \
+          [expr {[$box yMin] + $origin_y - $margin_dbu}] [expr {[$box xMax] + $origin_x + $margin_dbu}] \
+          [expr {[$box yMax] + $origin_y + $margin_dbu}]]
+      }
+    }
+  }
   set uncovered {}
+  set opened 0
   foreach layer $guarded_layers {
     # Area of the guarded region on this layer that the obstructions cover, on a grid of their edges
     set xs {}
     set ys {}
     set boxes [lsearch -all -inline -index 0 $obstructions $layer]
-    foreach box [concat $boxes [lsearch -all -inline -index 0 $guarded $layer]] {
+    set layer_openings [lsearch -all -inline -index 0 $openings $layer]
+    foreach box [concat $boxes $layer_openings [lsearch -all -inline -index 0 $guarded $layer]] {
       lappend xs [lindex $box 1] [lindex $box 3]
       lappend ys [lindex $box 2] [lindex $box 4]
     }
@@ -481,8 +618,19 @@ if {$::env(STAGE) in {layout checks}} {
             set covered 1
           }
         }
-        if {!$covered} {
-          set missing [expr {$missing + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+        if {$covered} continue
+        set area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+        set open 0
+        foreach box $layer_openings {
+          if {[inside $cell $box]} {
+            set open 1
+            break
+          }
+        }
+        if {$open} {
+          set opened [expr {$opened + $area}]
+        } else {
+          set missing [expr {$missing + $area}]
         }
       }
     }
@@ -496,8 +644,8 @@ if {$::env(STAGE) in {layout checks}} {
       lappend uncovered "obstruction [box_text $box] enters the keep-out"
     }
   }
-  judge abstract_obstruction [expr {[llength $uncovered] == 0}] \
-    [expr {[llength $uncovered] ? [summary $uncovered] : "[join $guarded_layers {, }] obstructed over the outline less the keep-out"}]
+  judge abstract_obstruction [expr {[llength $uncovered] == 0}] [expr {[llength $uncovered] ? [summary $uncovered] \
+    : [format "%s obstructed over the outline less the keep-out, but for %.0f um2 of openings round the pins" [join $guarded_layers {, }] $opened]}]
 
   # CHIP WIRES AND CELLS OVER THE BLOCK
   # No chip wire or via may enter the guarded region, except on the pin shape of its own net.
@@ -565,9 +713,198 @@ if {$::env(STAGE) in {layout checks}} {
       [expr {$clear ? "overlapping no chip cell" : "overlapping a chip cell"}] \
       $length [dict size $in_square] [join [lsort [dict keys $in_square]] {, }]]
 
+  # STAND-IN IN THE SQUARE
+  # The stand-in must lie inside the square and clear of the block's footprint, which is the abstract's OVERLAP
+  # shapes, or its whole rectangle where it has none, as a placer takes it.
+  set footprint {}
+  foreach obstruction [$macro getObstructions] {
+    if {[[$obstruction getTechLayer] getType] eq "OVERLAP"} {
+      lappend footprint [list {} [expr {[$obstruction xMin] + $origin_x}] [expr {[$obstruction yMin] + $origin_y}] \
+        [expr {[$obstruction xMax] + $origin_x}] [expr {[$obstruction yMax] + $origin_y}]]
+    }
+  }
+  set footprint_text "the block's OVERLAP outline ([llength $footprint] shapes)"
+  if {![llength $footprint]} {
+    set footprint [list $outline_box]
+    set footprint_text "the block's rectangle (no OVERLAP shapes in the abstract)"
+  }
+  set pll [$block findInst u_pll_standin]
+  if {$pll eq "NULL"} {
+    judge keepout_macro 0 "no u_pll_standin in the chip"
+  } else {
+    set box [$pll getBBox]
+    set pll_box [list {} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set problems {}
+    if {![inside $pll_box $square]} {
+      lappend problems "it is not inside the square"
+    }
+    foreach shape $footprint {
+      if {[overlap $pll_box $shape]} {
+        lappend problems "it overlaps $footprint_text at [box_text [clip $pll_box $shape]]"
+      }
+    }
+    if {[$pll getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend problems "it is [$pll getPlacementStatus], not fixed"
+    }
+    judge keepout_macro [expr {[llength $problems] == 0}] [format "u_pll_standin (%s, %.2f x %.2f um) at (%.2f %.2f): %s" \
+      [[$pll getMaster] getName] [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[llength $problems] ? [join $problems {; }] : "inside the square and clear of $footprint_text"}]]
+  }
+
+  # CHIP POWER GRID
+  # A supply's chip shapes are grouped into conductors as the signal wires are, and its grid is the conductor
+  # with the most shapes. A block supply pin shape is joined where a shape of its own net's grid overlaps it.
+  # Inside the outline a chip supply shape may not touch the abstract's obstruction or a pin of the other net.
+  set supply_pins {}
+  foreach mterm [$macro getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend supply_pins [list [$mterm getName] [list [[$box getTechLayer] getName] [expr {[$box xMin] + $origin_x}] \
+          [expr {[$box yMin] + $origin_y}] [expr {[$box xMax] + $origin_x}] [expr {[$box yMax] + $origin_y}]]]
+      }
+    }
+  }
+  set problems {}
+  set joins {}
+  set joined_pins {}
+  if {![llength $supply_pins]} {
+    lappend problems "the abstract has no supply pin shape"
+  }
+  foreach name [lsort -unique [lmap pin $supply_pins {lindex $pin 0}]] {
+    dict set joins $name 0
+    dict set joined_pins $name 0
+    set net [$block findNet $name]
+    set pieces {}
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            set via_box [$via getBBox]
+            set dx [expr {([$sbox xMin] + [$sbox xMax] - [$via_box xMin] - [$via_box xMax]) / 2}]
+            set dy [expr {([$sbox yMin] + [$sbox yMax] - [$via_box yMin] - [$via_box yMax]) / 2}]
+            set piece {}
+            foreach box [$via getBoxes] {
+              if {[[$box getTechLayer] getType] eq "ROUTING"} {
+                lappend piece [list [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                  [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+              }
+            }
+            lappend pieces $piece
+          } else {
+            lappend pieces [list [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+          }
+        }
+      }
+    }
+    if {![llength $pieces]} {
+      lappend problems "$name has no chip grid"
+      continue
+    }
+
+    # Conductors, sweeping the pieces in order of their west edge
+    set count [llength $pieces]
+    unset -nocomplain parent
+    for {set i 0} {$i < $count} {incr i} {
+      set parent($i) $i
+      set piece_east($i) [tcl::mathfunc::max {*}[lmap box [lindex $pieces $i] {lindex $box 3}]]
+      set piece_west($i) [tcl::mathfunc::min {*}[lmap box [lindex $pieces $i] {lindex $box 1}]]
+    }
+    set sorted [lmap item [lsort -integer -index 1 [lmap i [array names parent] {list $i $piece_west($i)}]] {lindex $item 0}]
+    for {set k 0} {$k < $count} {incr k} {
+      set i [lindex $sorted $k]
+      for {set l [expr {$k + 1}]} {$l < $count} {incr l} {
+        set j [lindex $sorted $l]
+        if {$piece_west($j) > $piece_east($i)} break
+        if {[root_of $i] == [root_of $j]} continue
+        foreach a [lindex $pieces $i] {
+          foreach b [lindex $pieces $j] {
+            if {[touch $a $b]} {
+              set parent([root_of $j]) [root_of $i]
+              break
+            }
+          }
+          if {[root_of $i] == [root_of $j]} break
+        }
+      }
+    }
+    set sizes {}
+    for {set i 0} {$i < $count} {incr i} {
+      dict incr sizes [root_of $i]
+    }
+    set grid [lindex [lsort -integer -decreasing -stride 2 -index 1 $sizes] 0]
+
+    foreach pin $supply_pins {
+      lassign $pin pin_net pin_box
+      set joined 0
+      for {set i 0} {$i < $count} {incr i} {
+        foreach box [lindex $pieces $i] {
+          if {[lindex $box 0] ne [lindex $pin_box 0] || ![overlap $box $pin_box]} continue
+          if {$pin_net ne $name} {
+            lappend problems "$name [box_text $box] overlaps a $pin_net pin shape"
+          } elseif {[root_of $i] == $grid} {
+            incr joined
+          }
+        }
+      }
+      if {$pin_net eq $name} {
+        dict incr joins $name $joined
+        if {$joined} {
+          dict incr joined_pins $name
+        } else {
+          lappend problems "$name [box_text $pin_box] is not joined"
+        }
+      }
+    }
+
+    foreach piece $pieces {
+      foreach box $piece {
+        foreach region [lsearch -all -inline -index 0 $guarded [lindex $box 0]] {
+          if {![overlap $box $region]} continue
+          set part [clip $box $region]
+          foreach obstruction [lsearch -all -inline -index 0 $obstructions [lindex $box 0]] {
+            if {[overlap $part $obstruction]} {
+              lappend problems "$name [box_text [clip $part $obstruction]] is on the abstract's obstruction"
+            }
+          }
+        }
+      }
+    }
+    array unset parent
+  }
+  dict for {name count} $joins {
+    puts "FIGURE power_joins_$name $count"
+  }
+  set shapes {}
+  foreach pin $supply_pins {
+    dict incr shapes [lindex $pin 0]
+  }
+  judge power_grid [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [summary $problems] \
+    : [join [lmap {name count} $joins {format "%s %d of %d pin shapes joined at %d places" $name [dict get $joined_pins $name] [dict get $shapes $name] $count}] {, }]}]
+
+  # ANTENNAS
+  # The block pins carry the abstract's antenna areas, so the chip's wire up to each pin is judged against them.
+  file delete $out/antenna.rpt
+  set violations [check_antennas -report_file $out/antenna.rpt]
+  set over {}
+  if {[file readable $out/antenna.rpt]} {
+    set input [open $out/antenna.rpt]
+    foreach {-> name} [regexp -all -inline -line {^Net: (\S+)} [read $input]] {
+      set to_block [llength [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm getInst] eq $block_inst ? 1 : [continue]}}]]
+      lappend over [expr {$to_block ? "$name (block pin)" : $name}]
+    }
+    close $input
+  }
+  set block_pin_nets [llength [lsearch -all $over "* (block pin)"]]
+  judge antennas [expr {$violations == 0 && [llength $over] == 0 && [file exists $out/antenna.rpt]}] \
+    [format "%d nets over the ratio, %d of them on block pins (%s)%s" $violations $block_pin_nets \
+      [expr {[file exists $out/antenna.rpt] ? "report written" : "no report"}] [expr {[llength $over] ? ": [summary $over]" : ""}]]
+
   # OUTPUTS FOR TIMING
   if {$::env(STAGE) eq "layout"} {
-    write_verilog $out/chip_trial_routed.v
+    write_verilog -remove_cells pll_standin $out/chip_trial_routed.v
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out/chip_trial.spef
   }

@@ -35,7 +35,7 @@ proc read_text {file} {
   return $text
 }
 
-foreach name {BLOCK_LEF BLOCK_LIBS BLOCK_NETLIST BLOCK_SDC KEEPOUT_CLOCK CROSSING_CLOCK FLOP OUT_DIR} {
+foreach name {BLOCK_LEF BLOCK_LIBS BLOCK_NETLIST BLOCK_SDC KEEPOUT_CLOCK CROSSING_CLOCK FLOP PLL_SIZE OUT_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     give_up "$name is not set"
   }
@@ -99,6 +99,7 @@ proc liberty_ports {file supplies} {
   set ranges {}
   set current ""
   set plain {}
+  set pg_types {}
   foreach line [split [read_text $file] "\n"] {
     if {[regexp {^\s*type \("(\S+)"\)} $line -> type]} {
     } elseif {[regexp {^\s*bit_from : (\d+);} $line -> from]} {
@@ -113,6 +114,9 @@ proc liberty_ports {file supplies} {
       dict set ports $current range [dict get $ranges $type]
     } elseif {[regexp {^\s*pg_pin\("(\S+)"\)} $line -> current]} {
       set kind supply
+      set supply $current
+    } elseif {[regexp {^\s*pg_type : (\S+);} $line -> pg_type] && [info exists supply]} {
+      dict set pg_types $supply $pg_type
     } elseif {[regexp {^\s*pin\("(\S+)"\)} $line -> current]} {
       set kind pin
     } elseif {[regexp {^\s*direction : (\S+);} $line -> direction] && $current ne ""} {
@@ -129,7 +133,7 @@ proc liberty_ports {file supplies} {
       set current ""
     }
   }
-  return [list $ports $plain]
+  return [list $ports $plain $pg_types]
 }
 
 # NETLIST
@@ -196,24 +200,27 @@ proc compare_ports {label reference view} {
     [expr {[llength $problems] ? [summary $problems] : "[dict size $reference] ports, $count bits, as in the abstract"}]
 }
 
-set plain_supplies {}
+set supply_problems {}
 foreach file $::env(BLOCK_LIBS) {
   if {[catch {liberty_ports $file $supplies} result]} {
     give_up "$file is not read: $result"
   }
-  lassign $result ports plain
+  lassign $result ports plain pg_types
   compare_ports [file rootname [file tail $file]] $abstract $ports
-  if {[llength $plain]} {
-    lappend plain_supplies [file tail $file]
-    set plain_names $plain
+  dict for {name use} $supplies {
+    set wanted [expr {$use eq "POWER" ? "primary_power" : "primary_ground"}]
+    if {$name in $plain} {
+      lappend supply_problems "$name is a plain pin in [file tail $file]"
+    } elseif {![dict exists $pg_types $name]} {
+      lappend supply_problems "$name is missing from [file tail $file]"
+    } elseif {[dict get $pg_types $name] ne $wanted} {
+      lappend supply_problems "$name is [dict get $pg_types $name] in [file tail $file]"
+    }
   }
 }
 compare_ports netlist $abstract [netlist_ports $::env(BLOCK_NETLIST) $block]
 judge supply_pins [expr {[dict size $supplies] == 2}] \
   "the abstract gives [join [lmap {name use} $supplies {string cat $name " " [string tolower $use]}] {, }]"
-if {[llength $plain_supplies]} {
-  puts "NOTE [join $plain_names {, }] are plain input pins, not pg_pin, in [llength $plain_supplies] of [llength $::env(BLOCK_LIBS)] timing models"
-}
 
 # PORT CLOCKS
 # The functional constraints give each data port its clock through its port delay. Ports held by case analysis
@@ -246,10 +253,6 @@ foreach command $commands {
   }
 }
 
-set signal_clocks [lmap pin [dict keys $clocks] {expr {[dict exists $clock_use $pin] && [dict get $clock_use $pin] ne "CLOCK" ? $pin : [continue]}}]
-if {[llength $signal_clocks]} {
-  puts "NOTE the clock pins [join $signal_clocks {, }] are USE SIGNAL in the abstract"
-}
 
 set roles {}
 set problems {}
@@ -376,6 +379,28 @@ puts $output ""
 puts $output "  $block u_$block ([join [lmap {name net} $connections {string cat ".$name" "($net)"}] {, }]);"
 puts $output "endmodule"
 close $output
+
+# PLL STAND-IN
+# A bare block with every layer obstructed, placed in the keep-out square by the layout stage. It has no pins,
+# so it stays out of the netlist and the timing.
+set size $::env(PLL_SIZE)
+set output [open [file join $::env(OUT_DIR) pll_standin.lef] w]
+puts $output "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+puts $output "MACRO pll_standin\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE $size BY $size ;\n  SYMMETRY X Y ;\n  OBS"
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  puts $output "    LAYER $layer ;\n      RECT 0 0 $size $size ;"
+}
+puts $output "  END\nEND pll_standin\n\nEND LIBRARY"
+close $output
+
+# VIEWS FOR THE CHIP'S TOOLS
+# These are judged after the netlist is written, so that a layout can still be tried on such views.
+set signal_clocks [lmap pin [dict keys $clocks] {expr {[dict exists $clock_use $pin] && [dict get $clock_use $pin] ne "CLOCK" ? $pin : [continue]}}]
+judge clock_pins [expr {[llength $signal_clocks] == 0}] [expr {[llength $signal_clocks] \
+  ? "[join $signal_clocks {, }] are USE [dict get $clock_use [lindex $signal_clocks 0]] in the abstract" \
+  : "[join [dict keys $clocks] {, }] are USE CLOCK in the abstract"}]
+judge supply_models [expr {[llength $supply_problems] == 0}] [expr {[llength $supply_problems] ? [summary $supply_problems] \
+  : "[join [lmap {name use} $supplies {string cat $name " " [expr {$use eq "POWER" ? "primary_power" : "primary_ground"}]}] { and }] pg_pin in all [llength $::env(BLOCK_LIBS)] timing models"}]
 
 puts "top: [llength $top_ports] top ports, [llength [dict keys [dict filter $roles script {pin role} {expr {[lindex $role 0] in {launch capture}}}]]] chip registers"
 puts "$passed passed, $failed failed"
