@@ -187,7 +187,15 @@ proc via_layers {via} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
+# The abstract draws no block shape in the keep-out, so the database must hold none there either.
+proc in_keepout {shape} {
+  global keepout
+  expr {[$shape xMax] > [$keepout xMin] && [$shape yMax] > [$keepout yMin]
+        && [$shape xMin] < [$keepout xMax] && [$shape yMin] < [$keepout yMax]}
+}
+
 set exposures {}
+set keepout_shapes {}
 foreach net [$block getNets] {
   set name [$net getName]
   set wire [$net getWire]
@@ -211,6 +219,9 @@ foreach net [$block getNets] {
         foreach layer $layers {
           lappend exposures {*}[exposed $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $name]
         }
+        if {[in_keepout $shape]} {
+          lappend keepout_shapes "$name on [join $layers /]"
+        }
       }
     }
   }
@@ -227,6 +238,9 @@ foreach net [$block getNets] {
       }
       foreach layer $layers {
         lappend exposures {*}[exposed $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $name]
+      }
+      if {[in_keepout $sbox]} {
+        lappend keepout_shapes "$name on [join $layers /]"
       }
     }
   }
@@ -255,15 +269,21 @@ foreach inst [$block getInsts] {
       expr {[dict exists $cutouts $layer] ? $layer : [continue]}
     }]]
   }
+  set box [$inst getBBox]
+  if {[in_keepout $box]} {
+    lappend keepout_shapes "instance [$inst getName]"
+  }
   set layers [dict get $master_layers $master_name]
   if {![llength $layers]} continue
-  set box [$inst getBBox]
   foreach layer $layers {
     lappend exposures {*}[exposed $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
   }
 }
 if {[llength $exposures]} {
   error "handoff: [llength $exposures] block shapes inside pin cut-outs, first [lindex $exposures 0]"
+}
+if {[llength $keepout_shapes]} {
+  error "handoff: [llength $keepout_shapes] block shapes in the keep-out, first [lindex $keepout_shapes 0]"
 }
 
 # OUTLINE LESS THE KEEP-OUT

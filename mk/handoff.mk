@@ -149,10 +149,11 @@ handoff-check-selftest:
 # on it with the error named below. The unchanged database must pass and give exactly the abstract in views/.
 HANDOFF_SELFTEST_DIR   = $(BUILD)/handoff_selftest
 HANDOFF_SELFTEST_ODB   = $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/r3_eco/6_final.odb
-HANDOFF_SELFTEST_CASES := cutout_strap cutout_wire keepout_pin inward_pin supply_use supply_layer
+HANDOFF_SELFTEST_CASES := cutout_strap cutout_wire keepout_pin keepout_wire inward_pin supply_use supply_layer
 HANDOFF_EXPECT_cutout_strap := 1 block shapes inside pin cut-outs, first [^ ]+ on Metal2 at [0-9.]+ [0-9.]+ in the cut-out of [^ ]+$$
 HANDOFF_EXPECT_cutout_wire  := 1 block shapes inside pin cut-outs, first planted_in_cutout on Metal3 at [0-9.]+ [0-9.]+ in the cut-out of [^ ]+$$
 HANDOFF_EXPECT_keepout_pin  := the cut-out of planted_in_keepout on Metal3 enters the keep-out$$
+HANDOFF_EXPECT_keepout_wire := 1 block shapes in the keep-out, first planted_in_keepout on Metal5$$
 HANDOFF_EXPECT_inward_pin   := signal pins away from the die edge: [^ ,]+$$
 HANDOFF_EXPECT_supply_use   := VDD and VSS are not USE POWER and USE GROUND$$
 HANDOFF_EXPECT_supply_layer := VDD has a shape on TopMetal1$$
