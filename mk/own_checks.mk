@@ -74,10 +74,25 @@ PHY_PORTS := PHY_CLOCK=clk_link PHY_INPUTS="phy_rx_data*" PHY_OUTPUTS="phy_tx_da
 .PHONY: own-checks own-clock-tree clock-tree-grt own-phy-timing own-tm2-spacing own-antenna-strict own-utilization own-scan-sim \
   own-checks-selftest
 
+# The checks go in three groups side by side, each one after the other within its group. The clock tree and PHY
+# checks share their work folder, and the antenna check alone takes about half an hour.
+OWN_CHECKS      := own-clock-tree own-phy-timing own-tm2-spacing own-antenna-strict own-utilization own-scan-sim
+OWN_CHECK_GROUPS := own-clock-tree,own-phy-timing own-antenna-strict own-tm2-spacing,own-utilization,own-scan-sim
+OWN_CHECK_LOGS   = $(OWN_BUILD)/check_logs
+
 own-checks:
-	@failed=""; \
-	for check in own-clock-tree own-phy-timing own-tm2-spacing own-antenna-strict own-utilization own-scan-sim; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	@rm -rf $(OWN_CHECK_LOGS) && mkdir -p $(OWN_CHECK_LOGS)
+	@for group in $(OWN_CHECK_GROUPS); do \
+	  ( for check in $${group//,/ }; do \
+	      $(MAKE) --no-print-directory $$check > $(OWN_CHECK_LOGS)/$$check.log 2>&1; \
+	      echo $$? > $(OWN_CHECK_LOGS)/$$check.status; \
+	    done ) & \
+	done; \
+	wait; \
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  cat $(OWN_CHECK_LOGS)/$$check.log 2> /dev/null; \
+	  test "$$(cat $(OWN_CHECK_LOGS)/$$check.status 2> /dev/null)" = 0 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"

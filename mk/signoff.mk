@@ -1,33 +1,40 @@
 # Full rebuild to GDS, the sign-off command and the project's own checks beyond it.
-.PHONY: signoff signoff-tools signoff-tools-selftest signoff-views signoff-run own-signoff picture
+.PHONY: signoff signoff-tools signoff-tools-selftest signoff-run chip-trial-checks own-sims own-signoff picture
 
 # The layout signed off is the routed repair of FLOW_VARIANT's final one (variant FLOW_VARIANT_eco, make eco).
 # Its hand-off views are written first, since sign-off's rebuilt check compares them with the committed ones.
 # The release bars apply, at a pinned core count. SIGNOFF_ARGS passes other options, such as --record.
 SIGNOFF_ARGS ?= -j 8 --release
 
-# The own checks read sign-off's extraction as make handoff wrote it, the same files that sign-off's run writes
-# again, so that they can run beside the chip-level trial and sign-off instead of after them.
+# After the views, sign-off, the chip-level trial and the own checks run side by side. The own checks read
+# sign-off's extraction as make handoff wrote it, the same files that sign-off's run writes again.
 signoff: signoff-tools
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory handoff FLOW_VARIANT=$(FLOW_VARIANT)_eco
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-views own-signoff FLOW_VARIANT=$(FLOW_VARIANT)_eco \
-	  OWN_SPEF_DIR=$(BUILD)/handoff_extraction/$(FLOW_VARIANT)_eco/parasitics
-
-signoff-views:
-	status=0; \
-	for target in chip-trial chip-trial-selftest signoff-run; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=recurse signoff-run chip-trial-checks own-checks own-sims \
+	  FLOW_VARIANT=$(FLOW_VARIANT)_eco OWN_SPEF_DIR=$(BUILD)/handoff_extraction/$(FLOW_VARIANT)_eco/parasitics
 
 signoff-run:
 	signoff run signoff/srio_exerciser.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS)
 
+chip-trial-checks:
+	status=0; \
+	for target in chip-trial chip-trial-selftest; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+own-sims:
+	status=0; \
+	for target in occ-sim xprop-sim model; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
 own-signoff:
 	status=0; \
-	for target in own-checks occ-sim xprop-sim model; do \
+	for target in own-checks own-sims; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

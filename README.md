@@ -165,15 +165,18 @@ Narrow margins that pass:
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off),
-OpenROAD-flow-scripts with the ihp-sg13g2 platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog,
-KLayout with its Python module, and for `make model` the Debian package `rumur`.
+OpenROAD-flow-scripts with the ihp-sg13g2 platform (`FLOW_HOME`) and the kit (`PDK_ROOT`), OpenROAD and OpenSTA,
+Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python module (`PYTHON_EXE`), Magic, a C compiler,
+Python 3.11 or later, and for `make model` the Debian package `rumur`. `make signoff` first looks for every program
+that it will call (`make signoff-tools`) and stops within a second, naming each one that is missing. `make
+signoff-tools-selftest`, which CI runs, shows that check failing on a search path without rumur.
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: the document check, sign-off of the sources, bench, coverage and mutants, the flow through placement with its checks, the early sign-off run, and the floorplan check with its self-test |
-| `make signoff` | the full flow to GDS of the released variant r3 at 8 threads, the routed repair, the hand-off views with their model check, `signoff run --release` on the repaired variant and the project's own checks |
+| `make signoff` | the tool check, the full flow to GDS of the released variant r3 at 8 threads, the routed repair and the hand-off views with their model check, then side by side `signoff run --release` on the repaired variant, the chip-level trial with its self-test, and the project's own checks |
 | `make bench`, `make bench RUN=workload` | the top-level testbench |
 | `make model` | the Murphi models (outside CI) |
 | `make test-infra`, `make test-infra-selftest` | the unit tests of the synchronizer, the FIFO and the register ring, and the synchronizer without its stage 1 reset |
