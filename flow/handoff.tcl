@@ -149,6 +149,22 @@ foreach bterm [$block getBTerms] {
       }
       set cut [list [expr {max(0, $x0 - $spacing)}] [expr {max(0, $y0 - $spacing)}] \
                  [expr {min($die_width, $x1 + $spacing)}] [expr {min($die_height, $y1 + $spacing)}]]
+
+      # The inner ring sides stop short of the die edge, so their cut-out runs on along them to the edge, where
+      # that stays out of the keep-out, to give the chip grid a way in.
+      if {!$signal} {
+        if {$x1 - $x0 >= $y1 - $y0} {
+          lset cut 0 0
+          if {[lindex $cut 3] <= [$keepout yMin]} {
+            lset cut 2 $die_width
+          }
+        } else {
+          lset cut 1 0
+          if {[lindex $cut 2] <= [$keepout xMin]} {
+            lset cut 3 $die_height
+          }
+        }
+      }
       if {[lindex $cut 2] > [$keepout xMin] && [lindex $cut 3] > [$keepout yMin]} {
         error "handoff: the cut-out of [$bterm getName] on [$layer getName] enters the keep-out"
       }

@@ -575,15 +575,26 @@ if {$::env(STAGE) in {layout checks}} {
     lappend obstructions [list $layer [expr {[$obstruction xMin] + $origin_x}] [expr {[$obstruction yMin] + $origin_y}] \
       [expr {[$obstruction xMax] + $origin_x}] [expr {[$obstruction yMax] + $origin_y}]]
   }
-  # Openings round the pin shapes, at the layer's minimum spacing for a signal pin and 2 um for a supply shape
+  # Openings round the pin shapes, at the layer's minimum spacing for a signal pin and 2 um for a supply shape.
+  # A supply shape's opening may run on along it to the outline, as the integration notes give for the inner
+  # ring sides.
   set openings {}
   foreach mterm [$macro getMTerms] {
-    set margin_dbu [expr {[$mterm getSigType] in {POWER GROUND} ? round(2.0 * $dbu) : round(0.21 * $dbu)}]
+    set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+    set margin_dbu [expr {$supply ? round(2.0 * $dbu) : round(0.21 * $dbu)}]
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        lappend openings [list [[$box getTechLayer] getName] [expr {[$box xMin] + $origin_x - $margin_dbu}] \
+        set opening [list [[$box getTechLayer] getName] [expr {[$box xMin] + $origin_x - $margin_dbu}] \
           [expr {[$box yMin] + $origin_y - $margin_dbu}] [expr {[$box xMax] + $origin_x + $margin_dbu}] \
           [expr {[$box yMax] + $origin_y + $margin_dbu}]]
+        if {$supply && [$box getDX] >= [$box getDY]} {
+          lset opening 1 [lindex $outline 0]
+          lset opening 3 [lindex $outline 2]
+        } elseif {$supply} {
+          lset opening 2 [lindex $outline 1]
+          lset opening 4 [lindex $outline 3]
+        }
+        lappend openings $opening
       }
     }
   }
