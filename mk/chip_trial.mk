@@ -183,7 +183,7 @@ chip-trial-drc:
 	[ $$status -eq 0 ] || echo "FAIL the trial's GDS was not written (drc/merge.log)"; \
 	if [ $$status -eq 0 ]; then \
 	  $(PYTHON_EXE) $(CHIP_TRIAL_KIT_DRC) --path=$(CHIP_TRIAL_DIR)/chip_trial.gds --topcell=chip_trial --run_dir=$(CHIP_TRIAL_DIR)/drc \
-	    --mp=$(CHIP_TRIAL_DRC_THREADS) --no_density --disable_extra_rules > $(CHIP_TRIAL_DIR)/drc/run_drc.log 2>&1 || echo "FAIL run_drc.py ended with an error"; \
+	    --mp=$(CHIP_TRIAL_DRC_THREADS) --no_density --disable_extra_rules > $(CHIP_TRIAL_DIR)/drc/run_drc.log 2>&1; \
 	  $(PYTHON_EXE) scripts/chip_trial_gds.py summary $(CHIP_TRIAL_DIR)/drc; status=$$?; \
 	fi; \
 	echo "chip-trial-drc: $$(( ($$(date +%s) - start) / 60 )) min"; \

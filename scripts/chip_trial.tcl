@@ -309,6 +309,12 @@ if {$::env(STAGE) eq "layout"} {
     incr repairs
   }
   puts "antenna repairs after detailed routing: $repairs"
+
+  # FILL
+  # Without fill the N-wells of neighbouring cells stand closer than the kit's spacing (NW.b, NW.b1). Decap cells
+  # are left out, since they break M1.b.
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
   write_db $out/chip_trial.odb
   write_def $out/chip_trial.def
 

@@ -42,9 +42,10 @@ def merge(map_file, def_file, out_file, lef_files, gds_files, allowed_empty):
 
 
 def summary(run_dir):
-    files = sorted(glob.glob("%s/*.lyrdb" % run_dir))
+    # run_drc.py exits 1 on any violation as well as on a fault, so its merged result database decides.
+    files = sorted(glob.glob("%s/*_full.lyrdb" % run_dir))
     if not files:
-        print("FAIL drc: no result database in %s" % run_dir)
+        print("FAIL drc: no merged result database in %s" % run_dir)
         return 1
     counts = {}
     for file in files:
@@ -55,7 +56,7 @@ def summary(run_dir):
     for category in sorted(counts):
         print("DRC %s %d" % (category, counts[category]))
     total = sum(counts.values())
-    print("chip-trial-drc: %d rules fired, %d markers in %d result files" % (len(counts), total, len(files)))
+    print("chip-trial-drc: %d rules fired, %d markers" % (len(counts), total))
     return 1 if total else 0
 
 
