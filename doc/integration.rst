@@ -5,7 +5,7 @@ SRIO link exerciser: integration notes
 Design
 ======
 
-``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``r3_eco``, which is the layout ``r3`` built by ``make final FLOW_VARIANT=r3 NUM_CORES=8`` with the flow inputs of commit c0d85b7 and repaired on its routed database by ``make eco FLOW_VARIANT=r3`` with the repair script of commit 19b1e84. The views of release 1.0 were written at commit 19b1e84 and committed at 1cc2bb2. Sign-off of r3_eco passes every check (SIGNOFF PASS). It times setup and hold in functional, shift and capture modes at the slow, typical and fast corners, and checks clock-pin slew and power at the typical corner and static IR drop with ideal supplies. Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
+``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``r3_eco``, which is the layout ``r3`` built by ``make final FLOW_VARIANT=r3 NUM_CORES=8`` with the flow inputs of commit c0d85b7 and repaired on its routed database by ``make eco FLOW_VARIANT=r3`` with the repair script of commit 19b1e84. The views of release 1.0 were written at commit 19b1e84 and committed at 1cc2bb2, and those of release 1.1 (under ``views/``) come from the same database by the hand-off script of commit 0aa5438. Sign-off of r3_eco passes every check (SIGNOFF PASS). It times setup and hold in functional, shift and capture modes at the slow, typical and fast corners, and checks clock-pin slew and power at the typical corner and static IR drop with ideal supplies. Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
 
 Every figure below names one of these runs on ``r3_eco``:
 
@@ -24,16 +24,22 @@ Every figure below names one of these runs on ``r3_eco``:
      - *Layout at the outline with the channel-entry clock trunk*
    * - hand-off of release 1.1
      - ``make handoff FLOW_VARIANT=r3_eco`` in a clean clone at commit 272f30a, with ``HANDOFF_DIR`` set to a folder of its own,
-       then ``make handoff-views`` and ``make handoff-check-selftest``
+       then ``make handoff-views`` and ``make handoff-check-selftest``. The abstract was written again by
+       flow/handoff.tcl of commit 0aa5438 on the same database, with only the openings of the inner VSS ring sides
+       added
      - none (the manifest names the commit)
+   * - chip-level trial of release 1.1
+     - ``make chip-trial`` and ``make chip-trial-selftest`` at commit 0aa5438 on ``views/``, and ``make chip-trial-drc``
+       at commit 6fd570f
+     - *Chip-level trial of the hand-off views*, *Kit DRC of the chip-level trial*
    * - own checks
      - ``make own-checks`` on sign-off's extraction of r3_eco with the flow's cell libraries, and ``make occ-sim
        xprop-sim``, at commit 19b1e84
      - *Layout at the outline with the channel-entry clock trunk*
 
-These views are release 1.0 (tag ``v1.0``). The release run, ``make signoff`` from a clean checkout of commit 3f3aa53 with an empty build folder, rebuilt them with the same MD5 sums, except the SPEF files, which differ only in their ``*DATE`` line, and the GDS, whose header dates differ (*Release sign-off and clean rebuilds*).
+Release 1.0's views were rebuilt by its release run, ``make signoff`` from a clean checkout of commit 3f3aa53 with an empty build folder, rebuilt them with the same MD5 sums, except the SPEF files, which differ only in their ``*DATE`` line, and the GDS, whose header dates differ (*Release sign-off and clean rebuilds*).
 
-The abstract and the timing models under ``views/`` are those of release 1.1, written from the same database and extraction by ``make handoff FLOW_VARIANT=r3_eco`` at commit 272f30a. Against release 1.0 the abstract marks the four clock pins USE CLOCK, carries OVERLAP shapes of the outline less the keep-out, and leaves every pin shape free of the obstructions. The models give VDD and VSS as supply pins with a voltage map and as the related supplies of every signal pin, and their area is the abstract's footprint. Every timing value and every other view is unchanged, with the MD5 sums of release 1.0. No release run has rebuilt these views yet.
+The abstract and the timing models under ``views/`` are those of release 1.1, written from the same database and extraction by ``make handoff FLOW_VARIANT=r3_eco`` at commit 272f30a and, for the abstract, at 0aa5438. Against release 1.0 the abstract marks the four clock pins USE CLOCK, carries OVERLAP shapes of the outline less the keep-out, and leaves every pin shape free of the obstructions. The models give VDD and VSS as supply pins with a voltage map and as the related supplies of every signal pin, and their area is the abstract's footprint. Every timing value and every other view is unchanged, with the MD5 sums of release 1.0. The release run of commit 0aa5438 (*Release sign-off and clean rebuilds*) rebuilds them with ``make signoff`` from a clean checkout.
 
 Hand-off views
 ==============
@@ -156,7 +162,7 @@ TopMetal2   horizontal straps, ring sides north and south  4.0, 10.0   60       
 
 The VDD straps on TopMetal2 start at y 78.24 and the VSS straps at y 48.24, 4 um wide and 60 um apart, so the two nets alternate every 30 um. Every strap runs from x 1.24 to x 2,112.68, except those from y 1,518.24 up, which stop at x 1,711.92, 2 um short of the keep-out. The ring is 10 um wide with VDD outside, 1.24 um from the outline, and VSS 5 um inside it.
 
-VDD (USE POWER) and VSS (USE GROUND) are the abstract's supply pins. Each has its 31 TopMetal2 straps and its two ring sides as port shapes, and each shape is cut out of the TopMetal2 obstruction with 2 um round it, the layer's minimum spacing, so the openings reach the die edge at the strap ends. TopMetal2 is the kit's top metal, and Metal1 to TopMetal1 stay obstructed over the block, so the chip grid meets the block on TopMetal2 only. It can join a strap at its end, on the west edge or on the east edge below the keep-out, or lay its own TopMetal2 line over a strap of the same net, no wider than the strap. It uses no other layer over the block. A chip grid that continues the straps keeps their 4 um width and 60 um pitch per net, with VDD at y 78.24 + 60n and VSS at y 48.24 + 60n um in block coordinates. Where a chip TopMetal2 line runs beside the ring for over 50 um it must keep 5 um from it, because the ring is wider than 5 um (TM2.bR), which puts such lines at least 3.76 um outside the outline.
+VDD (USE POWER) and VSS (USE GROUND) are the abstract's supply pins. Each has its 31 TopMetal2 straps and its two ring sides as port shapes, and each shape is cut out of the TopMetal2 obstruction with 2 um round it, the layer's minimum spacing, so the openings reach the die edge at the strap ends. The two inner VSS ring sides on TopMetal2 (y 16.24 to 26.24 and 1,894 to 1,904) start 16.24 um in from the west edge, so their openings run on along them to the west edge, and for the southern one to the east edge too, with nothing of the block in those channels. TopMetal2 is the kit's top metal, and Metal1 to TopMetal1 stay obstructed over the block, so the chip grid meets the block on TopMetal2 only. It can join a strap at its end, on the west edge or on the east edge below the keep-out, or lay its own TopMetal2 line over a strap of the same net, no wider than the strap. It uses no other layer over the block. A chip grid that continues the straps keeps their 4 um width and 60 um pitch per net, with VDD at y 78.24 + 60n and VSS at y 48.24 + 60n um in block coordinates. Where a chip TopMetal2 line runs beside the ring for over 50 um it must keep 5 um from it, because the ring is wider than 5 um (TM2.bR), which puts such lines at least 3.76 um outside the outline.
 
 The specification's static IR-drop limit of 3% per rail is the block's share, counted from its TopMetal2 pins. The block uses 0.111% on VDD (1.33 mV) and 0.100% on VSS (1.20 mV) with the activity of the sustained workload, 157.2 mW at the typical corner (sign-off). That analysis put ideal supplies on every TopMetal2 pin shape along its whole length, so the drop of the chip's grid up to and along the straps adds to the block's. The chip's own budget must hold that drop beside the block's 3%.
 
@@ -242,7 +248,8 @@ Limits of the views
 Not checked
 ===========
 
-- The views were used at chip level in a trial top of our own (``make chip-trial``, recorded in *Chip-level trial of the hand-off views*), those of release 1.0 and those with USE CLOCK, OVERLAP shapes and supply pins only, with the same results. The release 1.1 abstract, with its pin openings, and the models with related supplies and footprint area have not been through the trial. OpenROAD placed the abstract, routed to every pin with no violation and kept every chip wire off the block and in the keep-out square where wanted, and OpenSTA timed every pin on the models at the three corners. That trial had no power grid and ran no chip DRC, LVS or antenna check, so the pin antenna areas have not been used by a chip tool.
+- The views of release 1.1 were used at chip level in a trial top of our own (``make chip-trial``, recorded in *Chip-level trial of the hand-off views*). OpenROAD placed the abstract with a 240 um PLL stand-in in the keep-out square clear of the OVERLAP outline, routed to every pin with no violation, kept every chip wire off the block, joined a chip grid to all 33 VDD and 33 VSS shapes (58 and 59 joins), and found no antenna violation with the pin antenna areas. OpenSTA timed every pin on the models at the three corners. The stand-in has no pins or layout, and the chip grid was drawn as special wires, not by a grid generator.
+- The kit's DRC (main rules, without density and extra rules) ran on the trial top with the block's GDS merged in (*Kit DRC of the chip-level trial*). Nothing fired at the outline, the pin openings, the supply joins or in the keep-out square. The only rule that fired, metal1_pin_Offgrid (8,192 markers), comes from Metal1 pin shapes off the 5 nm grid in the kit's own SRAM layout, in all eight copies. Sign-off's DRC of the block takes the kit's macros as black boxes and does not report them. No LVS was run at chip level.
 - The timing models are compared with flat timing at slow, typical and fast in functional mode by ``make handoff-check``, with the specification's budgets, driving cell and load. Other drivers and loads, and shift and capture modes (which have no models), were not compared.
 - IR drop was analysed static only, with ideal supplies on the TopMetal2 pins. No dynamic or electromigration check was signed off.
 - No test patterns were generated and no fault coverage was measured.

@@ -325,5 +325,6 @@ runs/signoff.csv holds the figures of the last recorded sign-off run and is writ
      - release_signoff.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count), chip_trial.rst
-(the views of r3_eco placed, routed and timed in a chip top, ``make chip-trial``), mutant_survivors.rst (the two
+(the views of r3_eco placed, routed and timed in a chip top, ``make chip-trial``), chip_trial_drc.rst (the kit's DRC
+on that chip top with the block's GDS merged in, ``make chip-trial-drc``), mutant_survivors.rst (the two
 mutants that survive sign-off's draw).

@@ -14,15 +14,16 @@ commit 1cc2bb2, which adds to 19b1e84 only the views and the record that the run
 passed, and four (frozen, levels, faults and record) had nothing to judge. Every project check passes on r3_eco
 (*Layout at the outline with the channel-entry clock trunk*).
 
-`make signoff` with no arguments rebuilds r3 and its repair, because the variant and the thread count are the
-defaults. It then writes the hand-off views, runs sign-off with the release criteria (`signoff run --release`) and
-runs the project's own checks.
+`make signoff` with no arguments first looks for every tool that it will call, then rebuilds r3 and its repair,
+because the variant and the thread count are the defaults. It then writes the hand-off views and runs side by side
+sign-off with the release criteria (`signoff run --release`), the chip-level trial of the views with its self-test,
+and the project's own checks.
 
 `make handoff` writes the hand-off views of r3_eco: the GDS, the abstract LEF, the netlists, the SPEF, late and
 early timing models at three corners, the constraints of each mode and the scan chain description. It also times
-every port group on the models against flat timing. The abstract and the models are committed in `views/` as
-generated files, and sign-off's `rebuilt` check compares them with the ones just built. The integration notes
-(*SRIO link exerciser: integration notes*) describe the views for chip integration.
+every port group on the models against flat timing at slow, typical and fast. The abstract and the models are
+committed in `views/` as generated files, and sign-off's `rebuilt` check compares them with the ones just built. The
+integration notes (*SRIO link exerciser: integration notes*) describe the views for chip integration.
 
 ![Routed layout of the full design](runs/routed_layout.png)
 
@@ -30,26 +31,49 @@ generated files, and sign-off's `rebuilt` check compares them with the ones just
 their read registers, the capture store on the north edge west of the keep-out, the PHY pins along the south
 edge.*
 
-## Release 1.0
+## Releases
 
-Release 1.0 (tag `v1.0`) is the layout r3_eco and its hand-off views, built from commit 3f3aa53. The release run was
-`make signoff` from a clean checkout of 3f3aa53 with an empty build folder on 2026-12-27. It took 5 hours 26 minutes
-at 8 threads, ended with exit status 0 and gave these results (*Release sign-off and clean rebuilds*):
+Releases are named by their commit on main.
+
+### Release 1.1
+
+Release 1.1 is the same layout, r3_eco, with hand-off views that a chip integration can use as delivered, built by
+`make signoff` from commit 0aa5438. Against release 1.0 only the abstract and the timing models differ, and no input
+of the layout changed (RTL, constraints, flow scripts and settings, the routed repair):
+
+- The abstract marks clk_core, clk_link, clk_ring and scan_clk USE CLOCK, and gives the outline as OVERLAP shapes of
+  the die less the 400 x 400 um keep-out square, with no obstruction, pin or supply shape in the square. Every pin
+  shape is cut out of its layer's obstruction with the layer's minimum spacing, so a chip router reaches each of
+  the 355 signal pins from beyond the die edge and along the pin. VDD and VSS carry their 33 TopMetal2 shapes each
+  (31 straps and two ring sides), all reachable from the die edge.
+- The six timing models give VDD and VSS as supply pins with a voltage map at each corner's voltage, related_power_pin
+  and related_ground_pin on every signal pin, and the abstract's footprint (3,899,233.74 um2) as area. Every timing
+  value is unchanged.
+- `make handoff` fails on a signal pin away from the edge, on another net's shape inside a pin's opening, on any
+  block shape in the keep-out and on supply pins off TopMetal2 (`make handoff-abstract-selftest` plants each fault).
+  `make handoff-check` compares the typical corner too (42 items).
+- `make chip-trial` now places a PLL stand-in in the keep-out square, joins a chip power grid to every VDD and VSS
+  shape, and runs the router's antenna check. Its self-test also fails release 1.0's views on each of their gaps.
+  `make signoff` runs both.
+
+The release run, `make signoff` from a clean checkout of 0aa5438 with an empty build folder, started at 17:17 UTC on
+2026-12-27 and had not ended when this README was written. Its outcome is recorded in *Release sign-off and clean
+rebuilds* once it ends; until then release 1.1 is not signed off.
+
+### Release 1.0
+
+Release 1.0 is the layout r3_eco and its hand-off views, built from commit 3f3aa53 and recorded at commit 67262f3.
+An earlier README named it by a tag, which the repository does not hold. The release run was `make signoff` from a
+clean checkout of 3f3aa53 with an empty build folder on 2026-12-27. It took 5 hours 26 minutes at 8 threads, ended
+with exit status 0 and gave these results (*Release sign-off and clean rebuilds*):
 
 - SIGNOFF PASS with the release criteria, 31 checks passed. The record check passed 18 of 18 items, with every
   figure of runs/signoff.csv measured again at the same value.
-- `make handoff-check` passed 28 of 28 items, and every project check passed with the same 66 figures as the build
+- `make handoff-check` passed 28 of 28 items, and every project check passed with the same 67 figures as the build
   that the recorded run read.
 - 6_final.odb, 6_final.v and 1_2_yosys.v of r3 and r3_eco, and the hand-off netlists, abstract, constraints and
   timing models, have the same MD5 sums as that build's. The GDS files differ only in their header dates and the
   SPEF files only in their `*DATE` line.
-
-Up to the tag the commits after 3f3aa53 change only README.md, doc/plan.rst and runs/. After the tag they change
-documents, run records and the CI script, and add the chip-level trial of the views (`make chip-trial`) and a unit
-test of the synchronizer (`make test-infra`), which `make signoff` does not run. None of these changes an input of the
-layout, its views or its sign-off. The hand-off script then gained three fixes of the views for the next release (see
-Open). They change lines of the abstract and the timing models in `views/`, but no other view and no input of the
-layout.
 
 ## Targets
 
@@ -85,7 +109,7 @@ trunk*). The release run gave the same figures.
 | LVS | every pin on its net | passed, 471,973 instances, 81,858 nets and 357 ports compared | sign-off `lvs` |
 | coverage | 90% of lines and branches | 96.9% of lines, 95.2% of branches | sign-off `coverage` |
 | mutants | 85% of 30 over all modules, 70% of 20 in control logic | 29 of 30 and 19 of 20 caught, one more mutant proved equivalent and replaced | sign-off `mutants` |
-| timing models against flat timing | no port group optimistic | 24 timed items of 28 within 0.01 ps; scan_en and test_mode are constant in func and compare nothing | `make handoff-check` |
+| timing models against flat timing | no port group optimistic | 36 timed items of 42 within 0.01 ps at slow, typical and fast; scan_en and test_mode are constant in func and compare nothing | `make handoff-check` |
 | scan shift through every chain | all chains flush | 8 of 8 chains, 11,472 flops, no flop error | `make own-scan-sim` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 violations | `make own-tm2-spacing` |
 
@@ -94,6 +118,12 @@ trunk*). The release run gave the same figures.
 Closed:
 - Release 1.0. `make signoff` from a clean checkout of 3f3aa53 signed off the layout that this table reports and
   rebuilt its views unchanged (*Release sign-off and clean rebuilds*).
+- The gaps that the chip-level trial found in release 1.0's views: the clock pins are USE CLOCK, the outline is
+  given as OVERLAP shapes less the keep-out square, every pin shape is free of obstruction and reachable from the
+  die edge, and the models give VDD and VSS as supply pins with a voltage map and as every signal pin's related
+  supplies, with the footprint as area. `signoff run --release` on the main build's r3_eco with these views gave
+  SIGNOFF PASS, 31 checks passed, `rebuilt` 7 of 7 (views of 6dc309b, and `--only rebuilt` 7 of 7 with the abstract
+  of 0aa5438). The release run of these views is open (Releases).
 - Outline and its sign-off. The die is derived from the frozen netlist's floorplan cells at 53% (*SRIO link
   exerciser: plan*, Outline), and r3_eco at that outline is signed off in every mode and corner with every project
   check passing. The first layout at the outline (r1_eco) failed on hold and slew, and the first repair of r3 on
@@ -102,43 +132,54 @@ Closed:
 - Clock trees. A trunk with one entry per SRAM channel gives clk_core 0.314 ns and clk_link 0.270 ns of skew (0.510
   and 0.437 ns on r1_eco), 286 and 330 ps inside the limit (*Clock trunk branch points*).
 - Hand-off views with timing models that carry the 5% derates in their arcs, a late and an early view per corner.
-  `make handoff-check` finds no port group where a model is optimistic against flat timing at slow and fast, and
-  `make handoff-check-selftest` on r3_eco shows the models of the earlier hand-off failing it (*Layout at the
+  `make handoff-check` finds no port group where a model is optimistic against flat timing at slow, typical and
+  fast (42 items), and `make handoff-check-selftest` on r3_eco shows the models of the earlier hand-off failing it
+  at all three (*Layout at the
   outline with the channel-entry clock trunk*). The abstract gives gate, diffusion, partial metal and via cut areas
   on every signal pin.
 - Four-state simulation on the routed netlist, with reset values during each reset, overlapping resets in seven
   orders, a register ring access after every release, and link, core and ring resets in looped-back traffic.
   `make xprop-sim-selftest`, run on fp16_eco, sees four planted faults fail.
 - Chip-level trial of the views (`make chip-trial`). The committed abstract and models were placed, routed and
-  timed in a chip top in OpenROAD and OpenSTA. The port lists agree, every block pin is routed to, no chip wire lies
-  over the block, the keep-out square takes a cell and wires, and every block pin is on a constrained path at every
-  corner (19 checks passed). With the chip registers clocked at the block pin's arrival plus the mean arrival of
-  the integration notes, every port group has positive setup and hold slack, the worst +0.092 ns hold at fast.
-  `make chip-trial-selftest` sees five bad inputs fail (*Chip-level trial of the hand-off views*).
+  timed in a chip top in OpenROAD and OpenSTA, with a PLL stand-in in the keep-out square, a chip power grid joined
+  to every VDD and VSS shape, and the router's antenna check on the abstract's areas. On the views of 0aa5438, 24
+  checks passed. With the chip registers clocked at the block pin's arrival plus the mean arrival of the
+  integration notes, every port group has positive setup and hold slack, the worst +0.093 ns hold at fast. `make
+  chip-trial-selftest` sees ten bad inputs fail, among them release 1.0's abstract and models on each of their gaps
+  (*Chip-level trial of the hand-off views*).
+- The kit's DRC on the trial top with the block's GDS merged in (`make chip-trial-drc`, main rules, 51 minutes).
+  Nothing fires at the outline, the pin openings, the supply joins or in the keep-out square, after fill cells were
+  added to the trial's margins (*Kit DRC of the chip-level trial*). The one rule that still fires is listed under
+  Open.
 - Specification (*SRIO link exerciser: external interface*), plan (*SRIO link exerciser: plan*), design review
   (*SRIO link exerciser: design review*) and the Murphi models of the link protocol (`make model`, both pass).
 - Every unit of the plan in RTL at full size, with unit benches. The top-level testbench and reference model have
   nine runs, all passing on the RTL and on the synthesized and final netlists. The RTL was frozen at commit 37fe9fe.
 
 Open:
-- The chip-level trial found gaps in the views of release 1.0 (*Chip-level trial of the hand-off views*). The four
-  clock pins are USE SIGNAL in the abstract, the timing models list VDD and VSS as plain inputs, and the abstract's
-  plain rectangle makes a chip placer take the keep-out square as part of the block. The hand-off script now closes
-  all three (USE CLOCK, supply pins with a voltage map, OVERLAP shapes of the outline less the square). `make handoff
-  FLOW_VARIANT=r3_eco` with it passed `make handoff-check` 28 of 28 with unchanged timing values, and the trial on the
-  new `views/` passed 19 of 19 with the same slacks. The release run of these views, with sign-off's rebuilt check, is
-  still to come. The abstract's obstructions also cover the pin shapes. In the trial every chip wire ended on the
-  outline, touching its pin's outer edge, and the probe traced that to the chip's track grid rather than to the
-  obstructions. No chip power grid, DRC, LVS or antenna check has been run with the views.
+- Release 1.1's release run (Releases). Until it ends with SIGNOFF PASS and the rebuilt views equal to the committed
+  ones, release 1.1 is not signed off.
+- The kit's DRC reports 8,192 metal1_pin_Offgrid markers in the trial top, all at Metal1 pin shapes of the kit's
+  own SRAM layout (667 of its 19,361 pin shapes are off the 5 nm grid, in each of the eight copies), so `make
+  chip-trial-drc` exits non-zero. Sign-off's DRC takes the kit's macros as black boxes, so it does not report
+  them on the block. The run left out density, the
+  extra rules and the antenna rules, and no LVS was run at chip level.
+- In the chip-level trial OpenROAD's router ends every chip wire on the outline, touching its pin's outer edge
+  without overlapping it (355 pins abutted, none landed on). The PLL stand-in has no pins or layout, the chip grid
+  is drawn as special wires rather than by a grid generator, and the chip's own cells have no rails on it. The
+  integration notes' rule that a chip TopMetal2 line laid on a block strap be no wider than the strap is held by no
+  check.
+- Two error lines of the hand-off script's abstract checks have not been seen to fail (a shape of the written
+  abstract in the keep-out, an obstruction over a pin), because no database reaches them past the earlier checks.
+  `make handoff-abstract-selftest` plants no via or cell in a pin opening, picks its pins and nets from r3_eco, and
+  has no time-out.
 - The repair's slew step only resizes drivers. On r1's database it left an SRAM input at 0.86 ns behind a 490 um
   wire, which needs a repeater (r3 has no such pin). Its hold rounds time the rerouted layout on the flow's
   extraction rules, not sign-off's. Its count of removed wires reads 0 on r3, because OpenROAD has already taken
   the wires off the changed nets by then (a probe in *Layout at the outline with the channel-entry clock trunk*),
   so that log line does not show what is routed again.
 - The models are exact at the specification's input driver and 20 fF output load only. test_mode and scan_en are
-  held by case analysis and not timed on the models, and the resets have no hold arc. `make handoff-check` leaves
-  the typical corner out. It was run once from the command line at 3f3aa53 with the typical corner added, and no
-  group was optimistic (*Timing models with on-chip variation*).
+  held by case analysis and not timed on the models, and the resets have no hold arc.
 - Four-state simulation starts traffic only after a scan load. Bit 0 of the core-to-link FIFO's read pointer has no
   reset and is cleared through a gate that is unknown in four-state logic, so it stays unknown after a power-up
   reset alone. Resets in traffic fall at one fixed offset each, and none falls during overlapping resets.
@@ -184,9 +225,12 @@ signoff-tools-selftest`, which CI runs, shows that check failing on a search pat
 | `make synth floorplan place cts grt route final` | the flow stages, each restartable (`FLOW_VARIANT`, `NUM_CORES`) |
 | `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco`, on sign-off's extraction of it |
 | `make handoff FLOW_VARIANT=r3_eco`, `make handoff-views` | the hand-off views in build/handoff with `make handoff-check`, and the copy of the abstract and timing models in views/ |
+| `make handoff-check-selftest`, `make handoff-abstract-selftest` | the models without on-chip variation failing the model check, and faults planted in copies of r3_eco's database failing the abstract checks |
 | `make channel-nets`, `make clock-tree-grt` | the nets at the SRAM channel entries of a placement, and the clock trees at global route on the flow's estimate |
 | `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, antennas without diode credit, utilization and the scan shift simulation |
-| `make chip-trial`, `make chip-trial-selftest` | the committed abstract and models placed, routed and timed in a chip top, and its bad inputs (after `make handoff`) |
+| `make chip-trial`, `make chip-trial-selftest` | the committed abstract and models placed with a PLL stand-in, joined to a chip power grid, routed, antenna-checked and timed in a chip top, and its bad inputs, release 1.0's views among them (after `make handoff`) |
+| `make chip-trial-drc` | the kit's DRC on the routed trial top with the block's GDS merged in (after `make chip-trial`, about 50 minutes) |
+| `make signoff-tools`, `make signoff-tools-selftest` | the tool check that `make signoff` runs first, and the same check on a search path without rumur |
 | `make picture` | the routed layout picture in runs/ |
 
 Results go to `build/`, which the flow creates. `runs/` holds the run table and the records of runs that decided
