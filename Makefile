@@ -2,6 +2,8 @@
 SHELL := /bin/bash
 ROOT  := $(CURDIR)
 BUILD := $(ROOT)/build
+# The scripts that read layouts need a Python with KLayout's module
+PYTHON_EXE ?= python3
 
 .PHONY: all
 all: signoff
