@@ -149,9 +149,13 @@ handoff-check-selftest:
 # on it with the error named below. The unchanged database must pass and give exactly the abstract in views/.
 HANDOFF_SELFTEST_DIR   = $(BUILD)/handoff_selftest
 HANDOFF_SELFTEST_ODB   = $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/r3_eco/6_final.odb
-HANDOFF_SELFTEST_CASES := cutout_strap cutout_wire keepout_pin keepout_wire inward_pin supply_use supply_layer
+HANDOFF_SELFTEST_CASES := cutout_strap cutout_wire cutout_strap_via cutout_wire_via cutout_cell keepout_pin keepout_wire \
+  inward_pin supply_use supply_layer
 HANDOFF_EXPECT_cutout_strap := 1 block shapes inside pin cut-outs, first [^ ]+ on Metal2 at [0-9.]+ [0-9.]+ in the cut-out of [^ ]+$$
 HANDOFF_EXPECT_cutout_wire  := 1 block shapes inside pin cut-outs, first planted_in_cutout on Metal3 at [0-9.]+ [0-9.]+ in the cut-out of [^ ]+$$
+HANDOFF_EXPECT_cutout_strap_via := 1 block shapes inside pin cut-outs, first planted_in_cutout on Metal2 at [0-9.]+ 0.395 in the cut-out of [^ ]+$$
+HANDOFF_EXPECT_cutout_wire_via  := 1 block shapes inside pin cut-outs, first planted_in_cutout on Metal3 at 0.355 [0-9.]+ in the cut-out of [^ ]+$$
+HANDOFF_EXPECT_cutout_cell      := 1 block shapes inside pin cut-outs, first planted_in_cutout on Metal2 at [0-9.]+ 0.000 in the cut-out of [^ ]+$$
 HANDOFF_EXPECT_keepout_pin  := the cut-out of planted_in_keepout on Metal3 enters the keep-out$$
 HANDOFF_EXPECT_keepout_wire := 1 block shapes in the keep-out, first planted_in_keepout on Metal5$$
 HANDOFF_EXPECT_inward_pin   := signal pins away from the die edge: [^ ,]+$$
@@ -160,10 +164,15 @@ HANDOFF_EXPECT_supply_layer := VDD has a shape on TopMetal1$$
 
 .PHONY: handoff-abstract-selftest
 
+# Every OpenROAD run is stopped after this many seconds, and killed 30 s later if it is still there, so that a
+# hung run fails its case (status 124 or 137) instead of holding the target.
+HANDOFF_SELFTEST_TIMEOUT ?= 600
+HANDOFF_SELFTEST_OPENROAD = timeout --foreground -k 30 $(HANDOFF_SELFTEST_TIMEOUT) $(OPENROAD) -exit -no_splash -no_init -threads 1
+
 # $(1) database, $(2) output folder
 define handoff_abstract
 ODB_FILE=$(1) CELL_LEF=$(HANDOFF_CELL_LEF) OUT_DIR=$(2) \
-  $(OPENROAD) -exit -no_splash -no_init -threads 1 flow/handoff.tcl > $(2)/handoff.log 2>&1
+  $(HANDOFF_SELFTEST_OPENROAD) flow/handoff.tcl > $(2)/handoff.log 2>&1
 endef
 
 $(HANDOFF_SELFTEST_DIR)/good/status:
@@ -173,25 +182,36 @@ $(HANDOFF_SELFTEST_DIR)/good/status:
 $(HANDOFF_SELFTEST_DIR)/%/status: tests/cases/handoff/%.tcl
 	@mkdir -p $(@D)
 	@GOOD_ODB=$(HANDOFF_SELFTEST_ODB) BAD_ODB=$(@D)/6_final.odb \
-	  $(OPENROAD) -exit -no_splash -no_init -threads 1 $< > $(@D)/plant.log 2>&1 && test -s $(@D)/6_final.odb \
-	  || { echo unplanted > $@; exit 0; }
-	@$(call handoff_abstract,$(@D)/6_final.odb,$(@D)); echo $$? > $@
+	  $(HANDOFF_SELFTEST_OPENROAD) $< > $(@D)/plant.log 2>&1; planted=$$?; \
+	if [ $$planted -eq 124 ] || [ $$planted -eq 137 ]; then echo "plant $$planted" > $@; \
+	elif [ $$planted -ne 0 ] || [ ! -s $(@D)/6_final.odb ]; then echo unplanted > $@; \
+	else $(call handoff_abstract,$(@D)/6_final.odb,$(@D)); echo $$? > $@; fi
 
 handoff-abstract-selftest:
 	@test -s $(HANDOFF_SELFTEST_ODB) || { echo "handoff-abstract-selftest: $(HANDOFF_SELFTEST_ODB) is missing"; exit 1; }
 	@rm -rf $(HANDOFF_SELFTEST_DIR)
 	@$(MAKE) --no-print-directory -j 2 $(foreach case,good $(HANDOFF_SELFTEST_CASES),$(HANDOFF_SELFTEST_DIR)/$(case)/status)
 	@passed=0; failed=0; \
+	stopped() { \
+	  case "$$2" in \
+	    "plant 124"|"plant 137") echo "selftest: planting $$1 ran over $(HANDOFF_SELFTEST_TIMEOUT) s and was stopped";; \
+	    124|137) echo "selftest: $$1 ran over $(HANDOFF_SELFTEST_TIMEOUT) s and was stopped";; \
+	    unplanted) echo "selftest: $$1 could not be planted";; \
+	    *) return 1;; \
+	  esac; \
+	  failed=$$((failed + 1)); \
+	}; \
 	expect() { \
 	  log=$(HANDOFF_SELFTEST_DIR)/$$1/handoff.log; status=$$(cat $(HANDOFF_SELFTEST_DIR)/$$1/status); \
-	  if [ "$$status" = unplanted ]; then echo "selftest: $$1 could not be planted"; failed=$$((failed + 1)); \
+	  if stopped $$1 "$$status"; then :; \
 	  elif [ "$$status" -eq 0 ]; then echo "selftest: $$1 passed"; failed=$$((failed + 1)); \
 	  elif ! grep -Eq "^Error: handoff.tcl, [0-9]+ handoff: $$2" $$log; then \
 	    echo "selftest: $$1 failed without 'handoff: $$2'"; tail -1 $$log | cut -c1-200 | sed 's/^/  /'; failed=$$((failed + 1)); \
 	  else echo "selftest: $$1 failed as it must"; grep '^Error: ' $$log | cut -c1-200 | sed 's/^/  /'; passed=$$((passed + 1)); fi; \
 	}; \
 	good=$(HANDOFF_SELFTEST_DIR)/good; \
-	if [ "$$(cat $$good/status)" -ne 0 ]; then echo "selftest: good failed"; tail -1 $$good/handoff.log | sed 's/^/  /'; failed=$$((failed + 1)); \
+	if stopped good "$$(cat $$good/status)"; then :; \
+	elif [ "$$(cat $$good/status)" -ne 0 ]; then echo "selftest: good failed"; tail -1 $$good/handoff.log | sed 's/^/  /'; failed=$$((failed + 1)); \
 	elif ! cmp -s $$good/srio_exerciser.lef views/srio_exerciser.lef; then \
 	  echo "selftest: good passed, but its abstract differs from views/srio_exerciser.lef"; failed=$$((failed + 1)); \
 	else echo "selftest: good passed as it must, its abstract equal to views/srio_exerciser.lef"; passed=$$((passed + 1)); fi; \
