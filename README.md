@@ -171,8 +171,8 @@ Open:
   check.
 - Two error lines of the hand-off script's abstract checks have not been seen to fail (a shape of the written
   abstract in the keep-out, an obstruction over a pin), because no database reaches them past the earlier checks.
-  `make handoff-abstract-selftest` plants no via or cell in a pin opening, picks its pins and nets from r3_eco, and
-  has no time-out.
+  `make handoff-abstract-selftest` (11 cases, among them a via and a cell in a pin opening, each run under a
+  time-out) picks its pins and nets from r3_eco, and its expected lines give the coordinates of that layout.
 - The repair's slew step only resizes drivers. On r1's database it left an SRAM input at 0.86 ns behind a 490 um
   wire, which needs a repeater (r3 has no such pin). Its hold rounds time the rerouted layout on the flow's
   extraction rules, not sign-off's. Its count of removed wires reads 0 on r3, because OpenROAD has already taken
@@ -225,7 +225,7 @@ signoff-tools-selftest`, which CI runs, shows that check failing on a search pat
 | `make synth floorplan place cts grt route final` | the flow stages, each restartable (`FLOW_VARIANT`, `NUM_CORES`) |
 | `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco`, on sign-off's extraction of it |
 | `make handoff FLOW_VARIANT=r3_eco`, `make handoff-views` | the hand-off views in build/handoff with `make handoff-check`, and the copy of the abstract and timing models in views/ |
-| `make handoff-check-selftest`, `make handoff-abstract-selftest` | the models without on-chip variation failing the model check, and faults planted in copies of r3_eco's database failing the abstract checks |
+| `make handoff-check-selftest`, `make handoff-abstract-selftest` | the models without on-chip variation failing the model check, and faults planted in copies of r3_eco's database failing the abstract checks (11 cases, about 6 minutes) |
 | `make channel-nets`, `make clock-tree-grt` | the nets at the SRAM channel entries of a placement, and the clock trees at global route on the flow's estimate |
 | `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, antennas without diode credit, utilization and the scan shift simulation |
 | `make chip-trial`, `make chip-trial-selftest` | the committed abstract and models placed with a PLL stand-in, joined to a chip power grid, routed, antenna-checked and timed in a chip top, and its bad inputs, release 1.0's views among them (after `make handoff`) |
