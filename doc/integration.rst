@@ -39,7 +39,7 @@ Every figure below names one of these runs on ``r3_eco``:
 
 Release 1.0's views were rebuilt by its release run, ``make signoff`` from a clean checkout of commit 3f3aa53 with an empty build folder, rebuilt them with the same MD5 sums, except the SPEF files, which differ only in their ``*DATE`` line, and the GDS, whose header dates differ (*Release sign-off and clean rebuilds*).
 
-The abstract and the timing models under ``views/`` are those of release 1.1, written from the same database and extraction by ``make handoff FLOW_VARIANT=r3_eco`` at commit 272f30a and, for the abstract, at 0aa5438. Against release 1.0 the abstract marks the four clock pins USE CLOCK, carries OVERLAP shapes of the outline less the keep-out, and leaves every pin shape free of the obstructions. The models give VDD and VSS as supply pins with a voltage map and as the related supplies of every signal pin, and their area is the abstract's footprint. Every timing value and every other view is unchanged, with the MD5 sums of release 1.0. The release run of commit 0aa5438 (*Release sign-off and clean rebuilds*) rebuilds them with ``make signoff`` from a clean checkout.
+The abstract and the timing models under ``views/`` are those of release 1.1, written from the same database and extraction by ``make handoff FLOW_VARIANT=r3_eco`` at commit 272f30a and, for the abstract, at 0aa5438. Against release 1.0 the abstract marks the four clock pins USE CLOCK, carries OVERLAP shapes of the outline less the keep-out, and leaves every pin shape free of the obstructions. The models give VDD and VSS as supply pins with a voltage map and as the related supplies of every signal pin, and their area is the abstract's footprint. Every timing value and every other view is unchanged, with the MD5 sums of release 1.0. The release run, ``make signoff`` from a clean checkout of commit 0aa5438 with an empty build folder, rebuilt them unchanged and signed off the layout with the release criteria (*Release sign-off and clean rebuilds*).
 
 Hand-off views
 ==============

@@ -1,6 +1,112 @@
 Release sign-off and clean rebuilds
 ===================================
 
+Release run at commit 0aa5438
+-----------------------------
+
+Release 1.1 changes only the hand-off views of r3_eco, so its release run had to rebuild the same layout and
+write the new views from it. A fresh clone of commit 0aa5438, with its own empty build folder, ran ``make signoff``
+without arguments. The command first found every tool it calls (``signoff: every tool found``), then built flow
+variant r3 at 8 threads, the routed repair into r3_eco and ``make handoff``, and then ran side by side ``signoff
+run signoff/srio_exerciser.toml -D variant=r3_eco -j 8 --release``, the chip-level trial with its self-test, the own
+checks and the simulations. It started at 17:17 UTC on 2026-12-27. Beside it ran, at up to 6 threads, the kit's DRC
+of the chip trial and the self-tests of the abstract checks on the main build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - time
+   * - synthesis, floorplan, placement, clock trees, global route
+     - 18:14
+     - 57 minutes
+   * - detailed route (four antenna rounds)
+     - 19:38
+     - 84 minutes
+   * - fill, final report and GDS
+     - 19:49
+     - 11 minutes
+   * - routed repair (``make eco``)
+     - 20:45
+     - 56 minutes
+   * - hand-off views (``make handoff``: sign-off's extraction of r3_eco, views, ``make handoff-check`` 42 of 42)
+     - 21:07
+     - 22 minutes
+   * - side by side: ``signoff run`` with the release bars, the chip-level trial and its self-test, the own checks
+       in their three groups, the controller and four-state simulations and the Murphi models
+     - 21:44
+     - 37 minutes
+
+The sign-off run (log lines as printed; notes shortened to those that say what was not checked):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 156 s
+   PASS  equiv        6 of 6 items passed, 205 s
+           note: compared only with scan_en = 0
+   PASS  coverage     3 of 3 items passed, 364 s
+   PASS  electrical   28 of 28 items passed, 967 s
+   PASS  slack        57 of 57 items passed, 1042 s
+   PASS  gatesim      18 of 18 items passed, 1360 s
+   PASS  clocks       27 of 27 items passed, 1386 s
+   PASS  ir           2 of 2 items passed, 1511 s
+           note: static, with ideal supplies: VSS over its 33 pin shapes on TopMetal2; VDD over its 33 pin shapes on TopMetal2
+   PASS  routing      6 of 6 items passed, 1539 s
+   PASS  mutants      2 of 2 items passed, 1832 s
+           note: survivor 21 (all): rtl/sync_2ff.sv:17: u_reg_ring.u_core_sender.u_far_reset_sync.stage1 is never reset
+           note: survivor 107 (control): rtl/link_tx.sv:1256: u_link_tx.status_due is never reset
+   PASS  lvs          10 of 10 items passed, 2199 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+   PASS  drc          3 of 3 items passed, 2391 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=157.23 period_ns=7.518 setup_slack_ns=0.090747 hold_slack_ns=0.017298 timed_endpoints=87543 ...
+   SIGNOFF PASS srio_exerciser: 31 passed; not applicable: frozen, levels, faults
+
+The other checks (design, size, structure, antenna, crossings, grid, placement, parasitics, macros, corners, power,
+constrained, exceptions, sdc, rtl, goals) passed as well. ``record`` found all 18 figures of runs/signoff.csv equal,
+and ``rebuilt`` found the committed abstract and six timing models of release 1.1 equal to those that the clone had
+just built.
+
+The clone's build was compared with release 1.0's clean build (the run at 3f3aa53 below) file by file (MD5):
+
+- r3 and r3_eco: 1_2_yosys.v, 6_final.odb, 6_final.v and the scan chain description equal; r3's 2_floorplan.odb,
+  3_place.odb, 4_cts.odb, 5_1_grt.odb and 5_2_route.odb equal as well.
+- Both pairs of 6_final.gds, and the hand-off GDS, hash alike once the dates in their library and cell headers are
+  set to zero (a short Python reading of the GDS records, not kept in the repository).
+- Hand-off: both netlists, the scan chain description and the nine SDC files equal; the three SPEF files equal but
+  for their ``*DATE`` line. The abstract and the six models differ from release 1.0's only as the views of release
+  1.1 do, and equal the committed ones. The manifest names commit 0aa5438 with no local change.
+
+So release 1.1 is the layout of release 1.0 with the views under ``views/``.
+
+Beside sign-off, every other step passed:
+
+- ``make handoff``: the abstract checks (``pin shapes cut out of the obstructions (Metal2 162, Metal3 193, TopMetal2
+  66), 421 pin shapes clear of them, 66 of them VDD and VSS on TopMetal2, no other net's shape exposed, nothing in
+  the keep-out``) and ``handoff-check: 42 passed, 0 failed`` at slow, typical and fast.
+- ``chip-trial: 24 passed, 0 failed``, with ``PASS power_grid: VDD 33 of 33 pin shapes joined at 58 places, VSS 33
+  of 33 pin shapes joined at 59 places``, the PLL stand-in clear of the OVERLAP outline and no antenna violation,
+  and ``chip-trial-selftest: 10 passed, 0 failed``, release 1.0's abstract and models among the bad inputs.
+- ``own-checks: all passed``, with each of the 67 FIGURE lines of release 1.0's run at the same value (skew 0.314
+  and 0.270 ns, insertion 2.466 and 2.138 ns, PHY receive hold +0.179 ns at slow, TopMetal2 spacing 0, no gate over
+  the antenna limit without diode credit, utilization 53.00%, 8 scan chains flushed). 47,829 controller checks and
+  33,193 four-state checks passed, and both Murphi models.
+
+The whole command took 4 hours 27 minutes (``real 266m42``, 17:17 to 21:44) against 5 hours 26 minutes for release
+1.0, because the steps after the views now run side by side. No make target failed. Not run in this release run:
+``make chip-trial-drc`` (about 50 minutes, recorded in *Kit DRC of the chip-level trial* at a later commit, which
+adds fill cells to the trial's margins) and the self-tests of the abstract and model checks, which ran on the main
+build.
+
 Release run at commit 3f3aa53
 -----------------------------
 
@@ -92,7 +198,7 @@ The clone's build and the main build's were compared file by file (MD5):
 
 So the release run rebuilt exactly the layout that the README reports, and the views that views/ holds.
 
-The project's checks that ``make signoff`` runs after the command all passed, and each of their 66 FIGURE lines
+The project's checks that ``make signoff`` runs after the command all passed, and each of their 67 FIGURE lines
 equals the main build's on r3_eco: skew 0.314 ns (clk_core) and 0.270 ns (clk_link) and insertion 2.466 and 2.138 ns
 at slow, PHY receive hold +0.179 ns and transmit setup +1.566 ns at slow, TopMetal2 spacing 0 violations, no gate
 over the antenna limit without diode credit, utilization 53.00%, all 8 scan chains flushed with no flop error,

@@ -323,6 +323,17 @@ runs/signoff.csv holds the figures of the last recorded sign-off run and is writ
      - 0 (router); DRC, LVS, routing and antenna pass in sign-off
      - databases and netlists equal to the main build's
      - release_signoff.rst
+   * - release run of release 1.1: ``make signoff`` from a clean checkout, r3 and r3_eco rebuilt, views of 1.1
+     - 0aa5438
+     - GDS, views; sign-off with the release bars, SIGNOFF PASS (31 passed, rebuilt 7 of 7, record 18 of 18); chip
+       trial 24 of 24; own checks pass with the same figures
+     - +0.091 in sign-off
+     - 0.0
+     - +0.017 in sign-off
+     - 0 (as r3)
+     - 0 (router); DRC, LVS, routing and antenna pass in sign-off
+     - databases and netlists equal to release 1.0's
+     - release_signoff.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count), chip_trial.rst
 (the views of r3_eco placed, routed and timed in a chip top, ``make chip-trial``), chip_trial_drc.rst (the kit's DRC

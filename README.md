@@ -56,9 +56,21 @@ of the layout changed (RTL, constraints, flow scripts and settings, the routed r
   shape, and runs the router's antenna check. Its self-test also fails release 1.0's views on each of their gaps.
   `make signoff` runs both.
 
-The release run, `make signoff` from a clean checkout of 0aa5438 with an empty build folder, started at 17:17 UTC on
-2026-12-27 and had not ended when this README was written. Its outcome is recorded in *Release sign-off and clean
-rebuilds* once it ends; until then release 1.1 is not signed off.
+The release run was `make signoff` from a clean checkout of 0aa5438 with an empty build folder on 2026-12-27. It
+took 4 hours 27 minutes at 8 threads (17:17 to 21:44 UTC), no target failed, and it gave these results (*Release
+sign-off and clean rebuilds*):
+
+- SIGNOFF PASS with the release criteria, 31 checks passed, `rebuilt` 7 of 7 (the committed views equal to those
+  built), `record` 18 of 18 with every figure of runs/signoff.csv measured again at the same value.
+- `make handoff-check` 42 of 42, `make chip-trial` 24 of 24 and its self-test 10 of 10, and every project check
+  passing with the same 67 figures as release 1.0's run.
+- 6_final.odb, 6_final.v and 1_2_yosys.v of r3 and r3_eco, the hand-off netlists, constraints and scan chains have
+  the same MD5 sums as release 1.0's clean build. The GDS files differ only in their header dates and the SPEF
+  files only in their `*DATE` line.
+
+The commits after 0aa5438 change documents, records, the CI script, the chip trial (fill cells in its margins for
+the kit's DRC), the abstract self-test and the default of `PYTHON_EXE`. None of them changes an input of the layout,
+its views or its sign-off.
 
 ### Release 1.0
 
@@ -79,7 +91,7 @@ with exit status 0 and gave these results (*Release sign-off and clean rebuilds*
 
 Sign-off figures come from `signoff run --record` on r3_eco (runs/signoff.csv). The others come from the project's
 own checks on r3_eco at commit 19b1e84 with the same views (*Layout at the outline with the channel-entry clock
-trunk*). The release run gave the same figures.
+trunk*). The release runs of 3f3aa53 and 0aa5438 gave the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -116,14 +128,12 @@ trunk*). The release run gave the same figures.
 ## Status
 
 Closed:
-- Release 1.0. `make signoff` from a clean checkout of 3f3aa53 signed off the layout that this table reports and
-  rebuilt its views unchanged (*Release sign-off and clean rebuilds*).
+- Release 1.1 and release 1.0. `make signoff` from a clean checkout of 0aa5438, and before it of 3f3aa53, signed
+  off the layout that this table reports and rebuilt its views unchanged (*Release sign-off and clean rebuilds*).
 - The gaps that the chip-level trial found in release 1.0's views: the clock pins are USE CLOCK, the outline is
   given as OVERLAP shapes less the keep-out square, every pin shape is free of obstruction and reachable from the
   die edge, and the models give VDD and VSS as supply pins with a voltage map and as every signal pin's related
-  supplies, with the footprint as area. `signoff run --release` on the main build's r3_eco with these views gave
-  SIGNOFF PASS, 31 checks passed, `rebuilt` 7 of 7 (views of 6dc309b, and `--only rebuilt` 7 of 7 with the abstract
-  of 0aa5438). The release run of these views is open (Releases).
+  supplies, with the footprint as area. These views are release 1.1.
 - Outline and its sign-off. The die is derived from the frozen netlist's floorplan cells at 53% (*SRIO link
   exerciser: plan*, Outline), and r3_eco at that outline is signed off in every mode and corner with every project
   check passing. The first layout at the outline (r1_eco) failed on hold and slew, and the first repair of r3 on
@@ -157,8 +167,6 @@ Closed:
   nine runs, all passing on the RTL and on the synthesized and final netlists. The RTL was frozen at commit 37fe9fe.
 
 Open:
-- Release 1.1's release run (Releases). Until it ends with SIGNOFF PASS and the rebuilt views equal to the committed
-  ones, release 1.1 is not signed off.
 - The kit's DRC reports 8,192 metal1_pin_Offgrid markers in the trial top, all at Metal1 pin shapes of the kit's
   own SRAM layout (667 of its 19,361 pin shapes are off the 5 nm grid, in each of the eight copies), so `make
   chip-trial-drc` exits non-zero. Sign-off's DRC takes the kit's macros as black boxes, so it does not report
