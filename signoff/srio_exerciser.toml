@@ -84,12 +84,13 @@ modes = ["func"]
 reason = "a domain's synchronized reset reaches the other domains only through their far-reset synchronizers"
 
 # HAND-OFF VIEWS
-# The abstract and the functional timing models are committed under views/ and written again by make handoff.
+# Release 1.1's abstract and functional timing models, as committed with it, are taken from its commit by
+# make signoff-release11, which also writes them again from this layout.
 
 [[rebuilt]]
-committed = "views/srio_exerciser.lef"
-built = "build/handoff/srio_exerciser.lef"
+committed = "build/release_1.1/views/srio_exerciser.lef"
+built = "build/release_1.1/handoff/srio_exerciser.lef"
 
 [[rebuilt]]
-committed = "views/srio_exerciser_*.lib"
-built = "build/handoff/srio_exerciser_*.lib"
+committed = "build/release_1.1/views/srio_exerciser_*.lib"
+built = "build/release_1.1/handoff/srio_exerciser_*.lib"

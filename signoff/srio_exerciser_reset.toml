@@ -1,0 +1,130 @@
+include = "signoff/srio_exerciser.limits.toml"
+design = "build/eco/design.json"
+patience = 4
+
+[vars]
+variant = "r3_reset"
+stage = "6_final"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/srio_exerciser/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/srio_exerciser/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/srio_exerciser/$variant/6_final.gds"
+
+# FROZEN LAYOUT
+# Release 1.1's routed database as make rebuilds it. The ECO adds two flip-flops (the core-to-link FIFO's top
+# position bits, which synthesis had merged with the Gray pointer's top bits while neither had a reset), a
+# buffer for each group of new reset pins, and removes the tie cells that held those pins; the filler cells
+# are placed again around them.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/srio_exerciser/r3_eco/6_final.odb"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_c2l_fifo.rd_position[3]*", "u_c2l_fifo.wr_position[3]*", "eco_reset_*", "*_DFF_P__*", "FILLER*"]
+reason = "the ECO's own cells: two position flip-flops split from the Gray pointers, reset buffers, the removed tie cells, and filler cells placed again"
+
+# DECKS
+# The kit's extra rules are left out, as a release run of over 10,000 cells does. On this 4.2 mm2 die they
+# kept the drc check running for over two hours.
+[decks]
+extra_rules = false
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped into the synthesized netlist, but the chains are stitched by location after global placement"
+
+# MACRO PINS
+
+[[timing.macro_pin]]
+name = ["*.u_macro/A_DOUT*"]
+reason = "the kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, a limit that no wire meets, so the read-data pins are held to the range of their delay tables"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_c2l_fifo.rd_gray", "u_c2l_fifo.wr_gray", "u_l2c_fifo.rd_gray", "u_l2c_fifo.wr_gray",
+        "u_script_engine.response_freed_gray", "u_script_engine.freed_count[3]"]
+reason = "Gray pointers of the two FIFOs and the Gray count of freed response entries; synthesis merges the count's top bit with its binary twin freed_count[3]"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.u_core_sender.request", "u_reg_ring.u_link_sender.request",
+        "u_reg_ring.u_core_receiver.acknowledge", "u_reg_ring.u_link_receiver.acknowledge"]
+reason = "four-phase handshakes between the register ring and the core and link domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_c2l_fifo.memory", "u_l2c_fifo.memory"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.u_core_sender.data", "u_reg_ring.u_core_sender.address",
+        "u_reg_ring.u_link_sender.data[0]", "u_reg_ring.u_link_sender.address",
+        "u_reg_ring.u_core_receiver.status_held", "u_reg_ring.u_link_receiver.status_held"]
+reason = "register ring words and status, held while a handshake is open and taken on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset pin is released through a two-flop reset synchronizer in its own clock, and the expected-ackID reset through one in the link clock from all three pins"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_release.q", "u_link_reset.u_release.q", "u_ring_reset.u_release.q"]
+modes = ["func"]
+reason = "a domain's synchronized reset reaches the other domains only through their far-reset synchronizers"
+
+# GOALS OF THE ECO
+# Set before the run from the netlist difference: 16 position flip-flops move from tie cells to their
+# domain's reset, two are added, and each of the four groups of new reset pins gets one buffer.
+
+[[goal]]
+figure = "cells_added"
+max = 6
+
+[[goal]]
+figure = "cells_removed"
+max = 16
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
+
+# HAND-OFF VIEWS
+# Release 1.2's abstract and timing models are committed under views/ and written again by make handoff.
+
+[[rebuilt]]
+committed = "views/srio_exerciser.lef"
+built = "build/handoff/srio_exerciser.lef"
+
+[[rebuilt]]
+committed = "views/srio_exerciser_*.lib"
+built = "build/handoff/srio_exerciser_*.lib"
