@@ -1,6 +1,8 @@
 # CLOCK CONTROLLER AND FOUR-STATE SIMULATIONS
 
-INFRA_BUILD     := $(BUILD)/infra
+RTL_DIR         ?= rtl
+UNITS_BUILD     ?= $(BUILD)
+INFRA_BUILD     := $(UNITS_BUILD)/infra
 KIT_CELL_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_CELL_MODELS := $(KIT_CELL_DIR)/sg13g2_udp.v $(KIT_CELL_DIR)/sg13g2_stdcell.v
 KIT_SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -18,7 +20,8 @@ define icarus_run
 	@grep -q '^[0-9]* passed, 0 failed$$' $(INFRA_BUILD)/$(1).log || { echo "$(1): no passing summary"; exit 1; }
 endef
 
-OCC_SOURCES := tests/occ/occ_tb.sv tests/occ/occ_bench.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/occ.sv
+OCC_SOURCES := tests/occ/occ_tb.sv tests/occ/occ_bench.sv $(RTL_DIR)/sync_2ff.sv $(RTL_DIR)/clock_gate.sv \
+               $(RTL_DIR)/clock_mux.sv $(RTL_DIR)/occ.sv
 
 .PHONY: occ-sim
 occ-sim:
@@ -40,17 +43,23 @@ XPROP_CHAINS  ?= $(FLOW_RESULTS)/srio_exerciser.scan_chains
 XPROP_CELLS    = $(INFRA_BUILD)/xprop_stdcell_delayed_q.v
 XPROP_DEFINES  = -DFUNCTIONAL -DSCAN_CHAINS=\"$(XPROP_CHAINS)\" $(if $(INJECT_SCAN_FAULT),-DINJECT_SCAN_FAULT) \
                  $(if $(INJECT_RESET_FAULT),-DINJECT_RESET_FAULT) $(if $(INJECT_RING_FAULT),-DINJECT_RING_FAULT)
+XPROP_SOURCES  = tests/xprop/xprop_tb.sv $(XPROP_NETLIST) $(KIT_CELL_DIR)/sg13g2_udp.v $(XPROP_CELLS) $(KIT_SRAM_MODELS)
+
+# Delayed-Q cell models: $(1) run name
+define xprop_cells
+	@mkdir -p $(INFRA_BUILD)
+	@awk '/^module /{cell = $$2} cell ~ /^sg13g2_(s?df|dl)/ {sub(/^[ \t]*buf \(Q/, "\tbuf #0.1 (Q")} {print}' \
+	  $(KIT_CELL_DIR)/sg13g2_stdcell.v > $(XPROP_CELLS)
+	@grep -q 'buf #0.1 (Q,' $(XPROP_CELLS) || { echo "$(1): no flop output delayed in $(XPROP_CELLS)"; exit 1; }
+endef
 
 .PHONY: xprop-sim
 xprop-sim: INFRA_BUILD = $(XPROP_BUILD)
 xprop-sim:
 	@test -s $(XPROP_NETLIST) || { echo "xprop_sim: netlist $(XPROP_NETLIST) missing, build FLOW_VARIANT=$(FLOW_VARIANT) first"; exit 1; }
 	@test -s $(XPROP_CHAINS) || { echo "xprop_sim: chain description $(XPROP_CHAINS) missing"; exit 1; }
-	@mkdir -p $(INFRA_BUILD)
-	@awk '/^module /{cell = $$2} cell ~ /^sg13g2_(s?df|dl)/ {sub(/^[ \t]*buf \(Q/, "\tbuf #0.1 (Q")} {print}' \
-	  $(KIT_CELL_DIR)/sg13g2_stdcell.v > $(XPROP_CELLS)
-	@grep -q 'buf #0.1 (Q,' $(XPROP_CELLS) || { echo "xprop_sim: no flop output delayed in $(XPROP_CELLS)"; exit 1; }
-	$(call icarus_run,xprop_sim,xprop_tb,$(XPROP_DEFINES) tests/xprop/xprop_tb.sv $(XPROP_NETLIST) $(KIT_CELL_DIR)/sg13g2_udp.v $(XPROP_CELLS) $(KIT_SRAM_MODELS))
+	$(call xprop_cells,xprop_sim)
+	$(call icarus_run,xprop_sim,xprop_tb,$(XPROP_DEFINES) $(XPROP_SOURCES))
 
 # Each planted fault must fail the run for its own reason. The four runs go side by side, one thread each.
 XPROP_SELFTEST = $(XPROP_BUILD)/xprop_selftest
@@ -75,3 +84,36 @@ xprop-sim-selftest:
 	  else echo "xprop-sim-selftest: $$fault failed as it must"; fi; \
 	done; \
 	exit $$failed
+
+# TRAFFIC STRAIGHT AFTER POWER-UP
+# The script is loaded and started after the power-up reset alone, with no scan load, and the run names the first
+# port seen unknown. The chain description is not read. On release 1.1's netlist this run must fail, because bit 0
+# of the core-to-link FIFO's read pointer has no reset, so xprop-powerup-release11 passes only on that failure.
+XPROP_RELEASE11_NETLIST ?= $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/r3_eco/6_final.v
+XPROP_RELEASE11_BUILD    = $(XPROP_BUILD)/release11
+XPROP_RELEASE11_LOG      = $(XPROP_RELEASE11_BUILD)/powerup/xprop_powerup.log
+
+.PHONY: xprop-powerup
+xprop-powerup: INFRA_BUILD = $(XPROP_BUILD)/powerup
+xprop-powerup:
+	@test -s $(XPROP_NETLIST) || { echo "xprop_powerup: netlist $(XPROP_NETLIST) missing, build FLOW_VARIANT=$(FLOW_VARIANT) first"; exit 1; }
+	$(call xprop_cells,xprop_powerup)
+	$(call icarus_run,xprop_powerup,xprop_tb,-DPOWERUP_TRAFFIC $(XPROP_DEFINES) $(XPROP_SOURCES))
+
+# Only a run that ends with its totals and a first unknown port counts, so a missing netlist, a failed compile or a
+# run that stops early fails this target too.
+.PHONY: xprop-powerup-release11
+xprop-powerup-release11:
+	@test -s $(XPROP_RELEASE11_NETLIST) || { echo "xprop-powerup-release11: netlist $(XPROP_RELEASE11_NETLIST) missing"; exit 1; }
+	@mkdir -p $(XPROP_RELEASE11_BUILD)
+	@rm -f $(XPROP_RELEASE11_LOG)
+	@if $(MAKE) --no-print-directory xprop-powerup XPROP_NETLIST=$(XPROP_RELEASE11_NETLIST) \
+	  XPROP_BUILD=$(XPROP_RELEASE11_BUILD) > $(XPROP_RELEASE11_BUILD)/make.log 2>&1; then \
+	  echo "xprop-powerup-release11: the run passed on $(XPROP_RELEASE11_NETLIST), which must fail"; exit 1; \
+	fi
+	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(XPROP_RELEASE11_LOG) 2>/dev/null \
+	  && grep -q '^xprop: first unknown: ' $(XPROP_RELEASE11_LOG) \
+	  || { tail -n 20 $(XPROP_RELEASE11_BUILD)/make.log; \
+	       echo "xprop-powerup-release11: the run failed without its totals and a first unknown port"; exit 1; }
+	@grep -E '^xprop: first unknown: |^[0-9]+ passed, [0-9]+ failed$$' $(XPROP_RELEASE11_LOG)
+	@echo "xprop-powerup-release11: failed on release 1.1's netlist as it must"

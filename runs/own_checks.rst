@@ -645,3 +645,78 @@ Not checked:
 - The configuration in effect in the core and the link after a reset. The ring reads its own copy, and only the
   snapshot handshake shows that the far domains answer.
 - The synthesized netlist was not run again.
+
+Traffic straight after power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench compiled with ``POWERUP_TRAFFIC`` (``make xprop-powerup``) runs the case that the list above leaves
+out. All three domains are reset together for 320 ns, the ring access that follows the power-up reset in the main
+run is made, and then the same script is loaded over host in, started with CONTROL and run in loopback for 10 us,
+with no test mode and no scan load. The control outputs are watched as in the main run, and host_out_data and
+host_out_last while host_out_valid is 1. scan_out is printed but not checked, since outside shift mode it has no
+defined value. The traffic must run: LINK_RX_STATUS0 must count, ENGINE_STATUS0 and LINK_RX_STATUS0 must go on
+counting to the end, and host_out_valid must be 1 at least once. The first port seen unknown is printed as
+``xprop: first unknown: <port> at <time> ns``, and any failure fails the run through its totals line.
+
+``make xprop-powerup-release11`` runs the same testbench on release 1.1's routed netlist
+(``results/ihp-sg13g2/srio_exerciser/r3_eco/6_final.v``) and passes only if that run fails with its totals and a
+first unknown port. A missing netlist, a failed compile or a run that stops early fails the target, and so does a
+run that passes.
+
+We ran both on release 1.1's routed netlist, one thread each:
+
+.. code-block:: text
+
+   make xprop-powerup FLOW_VARIANT=r3_eco XPROP_BUILD=build/xprop_powerup
+   make xprop-powerup-release11 XPROP_BUILD=build/xprop_powerup
+
+The first failed in 1 min 4 s and the second passed in 1 min 17 s. Both runs logged these lines:
+
+.. code-block:: text
+
+   xprop: ring access after the power-up reset, 988 passed, 0 failed
+   xprop: CONTROL written at 2560.000 ns
+   FAIL at 2845.563 ns: host_in_ready unknown (x)
+   xprop: first unknown: host_in_ready at 2845.563 ns
+   FAIL at 3084.000 ns: phy_tx_data unknown (xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx1110x)
+   FAIL at 3100.000 ns: ring_out_data unknown (0000000000000xxx)
+   FAIL at 3296.643 ns: host_out_valid unknown (x)
+   xprop: LINK_RX_STATUS0 x after 2 snapshots at 5960 ns
+   xprop: script load and start after the power-up reset, 507 passed, 1162 failed
+   xprop: traffic watched for 10000 ns after the start, 610 passed, 4597 failed
+   2355 passed, 5759 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - passed
+     - failed
+   * - reset values during the power-up reset
+     - 250
+     - 0
+   * - ring access after the power-up reset
+     - 988
+     - 0
+   * - script load and start
+     - 507
+     - 1,162
+   * - traffic for 10 us
+     - 610
+     - 4,597
+
+The order is the one seen before: host_in_ready 286 ns after the CONTROL write, then phy_tx_data, ring_out_data
+and host_out_valid, and no packet is counted. A run of the same sequence with a probe on the FIFO nets shows
+u_c2l_fifo.rd_position[0] unknown through the whole reset, c2l_rd_valid and c2l_wr_ready unknown from 356 ns (36
+ns after the release), and the write pointer unknown from the first packet word (2,680 ns).
+So on this netlist a clean run after power-up still needs the scan load, and the check now fails for as long as
+the read pointer has no reset. The reset phase has 40 checks fewer than the main run's 290, because host_out_last
+is checked here only while host_out_valid is 1.
+
+The release target was also seen to fail with a missing netlist, with a netlist that does not compile, and with
+a netlist on which the run passes. That one was on a synthesized netlist of the RTL with an asynchronous reset on the read and
+write pointers of both FIFOs (no clock tree, scan_out tied low), where ``make xprop-powerup`` passes 9,676 checks
+with no unknown port, LINK_RX_STATUS0 at 19 and ENGINE_STATUS0 at 205. The RTL in the repository is unchanged.
+
+The main run without the define gives the same log on this netlist as before the change (33,193 passed, 0
+failed, 5 min 6 s). Not checked: resets in traffic after power-up, and traffic for longer than 10 us.

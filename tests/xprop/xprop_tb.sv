@@ -6,6 +6,7 @@ module xprop_tb;
   localparam realtime RESET_SETTLE = 80.0;
   localparam realtime RELEASE_STEP = 200.0;
   localparam realtime WATCH_LENGTH = 10000.0;
+  localparam realtime TRAFFIC_WATCH = 10000.0;
   localparam realtime AFTER_RESET_WATCH = 1000.0;
   localparam realtime AFTER_TEST_WATCH = 2000.0;
   localparam realtime MODE_WAIT = 200.0;
@@ -88,6 +89,7 @@ module xprop_tb;
   bit core_seen_ready;    // host_in_ready was 1 since the last release
   bit link_seen_sending;  // phy_tx_data was not all zeros since the last release
   bit host_seen_valid;    // host_out_valid was 1 since the traffic started
+  string first_unknown = "";
 
   function automatic string bit_string(input logic [79:0] value, input int width);
     string bits = "";
@@ -115,6 +117,16 @@ module xprop_tb;
     report(!$isunknown(value), value, width, {name, " unknown"});
   endtask
 
+  task automatic check_port(input logic [79:0] value, input int width, input string name);
+    check_known(value, width, name);
+`ifdef POWERUP_TRAFFIC
+    if ($isunknown(value) && first_unknown == "") begin
+      first_unknown = name;
+      $display("xprop: first unknown: %s at %0.3f ns", name, $realtime);
+    end
+`endif
+  endtask
+
   task automatic check_zero(input logic [79:0] value, input int width, input string name);
     report(value === '0, value, width, {name, " not zero"});
   endtask
@@ -123,9 +135,16 @@ module xprop_tb;
   // end on a data register without reset. It is checked after a load in shift mode instead.
   always @(posedge clk_core) begin
     if (watching || core_held) begin
-      check_known(80'(host_in_ready), 1, "host_in_ready");
-      check_known(80'(host_out_valid), 1, "host_out_valid");
-      check_known(80'(host_out_last), 1, "host_out_last");
+      check_port(80'(host_in_ready), 1, "host_in_ready");
+      check_port(80'(host_out_valid), 1, "host_out_valid");
+`ifdef POWERUP_TRAFFIC
+      if (host_out_valid === 1'b1) begin
+        check_port(80'(host_out_last), 1, "host_out_last");
+        check_port(80'(host_out_data), 64, "host_out_data");
+      end
+`else
+      check_port(80'(host_out_last), 1, "host_out_last");
+`endif
     end
     if (watching && host_in_ready === 1'b1) core_seen_ready = 1'b1;
     if (watching && host_out_valid === 1'b1) host_seen_valid = 1'b1;
@@ -136,15 +155,15 @@ module xprop_tb;
   end
 
   always @(posedge clk_link) begin
-    if (watching || link_held) check_known(phy_tx_data, 80, "phy_tx_data");
+    if (watching || link_held) check_port(phy_tx_data, 80, "phy_tx_data");
     if (link_held) check_zero(phy_tx_data, 80, "phy_tx_data in link reset");
     if (watching && !$isunknown(phy_tx_data) && phy_tx_data != '0) link_seen_sending = 1'b1;
   end
 
   always @(posedge clk_ring) begin
     if (watching || ring_held) begin
-      check_known(80'(ring_out_ctrl), 2, "ring_out_ctrl");
-      check_known(80'(ring_out_data), 16, "ring_out_data");
+      check_port(80'(ring_out_ctrl), 2, "ring_out_ctrl");
+      check_port(80'(ring_out_data), 16, "ring_out_data");
     end
     if (ring_held) begin
       check_zero(80'(ring_out_ctrl), 2, "ring_out_ctrl in ring reset");
@@ -466,6 +485,7 @@ module xprop_tb;
   end
 
   // SEQUENCE
+`ifndef POWERUP_TRAFFIC
   initial begin
     int phase_passed;
     int phase_failed;
@@ -633,5 +653,58 @@ module xprop_tb;
     if (failed != 0 || passed == 0) $fatal(1);
     $finish;
   end
+
+`else
+  // TRAFFIC AFTER POWER-UP
+  // The script starts straight after the power-up reset and the first ring access, with no scan load, so a flop
+  // gets a known value only from its reset or from logic that clears it. scan_out is left unchecked, as above.
+  initial begin
+    int phase_passed;
+    int phase_failed;
+    logic [15:0] written;
+    logic [15:0] accepted;
+
+    phase_passed = 0;
+    phase_failed = 0;
+
+    // POWER-UP RESET
+    apply_resets(0.0, RESET_LENGTH, 0.0, RESET_LENGTH, 0.0, RESET_LENGTH);
+    report_phase($sformatf("reset values of all three domains during a %0.0f ns power-up reset", RESET_LENGTH),
+                 phase_passed, phase_failed);
+
+    // RING ACCESS
+    ring_access(1'b1, 1'b1);
+    check_running();
+    report_phase("ring access after the power-up reset", phase_passed, phase_failed);
+
+    // SCRIPT LOAD AND START
+    loopback = 1'b1;
+    host_seen_valid = 1'b0;
+    load_script();
+    @(negedge clk_ring);
+    ring_write(ADDR_CONTROL, 16'h0001);
+    $display("xprop: CONTROL written at %0.3f ns", $realtime);
+    wait_for_count(LINK_RX_STATUS0, 16'd0, "no packet accepted in loopback after the power-up reset");
+    written = status[ENGINE_STATUS0];
+    accepted = status[LINK_RX_STATUS0];
+    report_phase("script load and start after the power-up reset", phase_passed, phase_failed);
+
+    // TRAFFIC
+    #(TRAFFIC_WATCH);
+    wait_for_count(ENGINE_STATUS0, written, "ENGINE_STATUS0 did not go on counting in traffic");
+    report(status[LINK_RX_STATUS0] > accepted, 80'(status[LINK_RX_STATUS0]), 16,
+           "LINK_RX_STATUS0 did not go on counting in traffic");
+    report(host_seen_valid, 80'(host_out_valid), 1, "host_out_valid never 1 in traffic");
+    report_phase($sformatf("traffic watched for %0.0f ns after the start", TRAFFIC_WATCH), phase_passed,
+                 phase_failed);
+    watching = 1'b0;
+
+    $display("xprop: scan_out in functional mode %b", scan_out);
+    if (first_unknown == "") $display("xprop: no unknown port");
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) $fatal(1);
+    $finish;
+  end
+`endif
 
 endmodule
