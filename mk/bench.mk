@@ -7,7 +7,8 @@ BENCH_SEEDS   ?= 1 2 3
 BENCH_RUNS    := workload recovery timeouts flood outstanding link_reset errors capture resets
 RUN           ?= $(BENCH_RUNS)
 
-BENCH_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_DIR       ?= rtl
+BENCH_RTL     = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 BENCH_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_MODELS  := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

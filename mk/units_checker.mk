@@ -1,9 +1,13 @@
 # UNIT TEST OF THE PACKET CHECKER, THE CAPTURE STORE AND THE HOST DRAIN
 
-CHECKER_TEST_BUILD   := $(BUILD)/checker/test
+RTL_DIR     ?= rtl
+UNITS_BUILD ?= $(BUILD)
+
+CHECKER_TEST_BUILD   := $(UNITS_BUILD)/checker/test
 CHECKER_SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CHECKER_TEST_SOURCES := rtl/srio_pkg.sv rtl/prbs31_word.sv rtl/tid_table.sv rtl/packet_checker.sv \
-                        rtl/sram_256x64.sv rtl/capture_store.sv rtl/host_if.sv \
+CHECKER_TEST_SOURCES := $(RTL_DIR)/srio_pkg.sv $(RTL_DIR)/prbs31_word.sv $(RTL_DIR)/tid_table.sv \
+                        $(RTL_DIR)/packet_checker.sv $(RTL_DIR)/sram_256x64.sv $(RTL_DIR)/capture_store.sv \
+                        $(RTL_DIR)/host_if.sv \
                         $(CHECKER_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                         $(CHECKER_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                         tests/units/checker/packet_checker_tb.sv

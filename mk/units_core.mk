@@ -1,9 +1,12 @@
 # UNIT TESTS OF THE SCRIPT ENGINE, SCRIPT STORE AND HOST INTERFACE
 
-CORE_TEST_BUILD   := $(BUILD)/core/test
+RTL_DIR     ?= rtl
+UNITS_BUILD ?= $(BUILD)
+
+CORE_TEST_BUILD   := $(UNITS_BUILD)/core/test
 CORE_SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CORE_TEST_SOURCES := rtl/srio_pkg.sv rtl/prbs31_word.sv rtl/sram_256x64.sv rtl/script_store.sv rtl/host_if.sv \
-                     rtl/script_engine.sv \
+CORE_TEST_SOURCES := $(RTL_DIR)/srio_pkg.sv $(RTL_DIR)/prbs31_word.sv $(RTL_DIR)/sram_256x64.sv \
+                     $(RTL_DIR)/script_store.sv $(RTL_DIR)/host_if.sv $(RTL_DIR)/script_engine.sv \
                      $(CORE_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                      $(CORE_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                      tests/units/core/script_engine_tb.sv

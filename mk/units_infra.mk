@@ -1,12 +1,14 @@
 # UNIT TESTS OF THE FIFO AND THE REGISTER RING
 
-FIFO_TEST_SOURCES := tests/units/async_fifo_tb.sv rtl/sync_2ff.sv rtl/async_fifo.sv
-RING_TEST_SOURCES := rtl/srio_pkg.sv tests/units/reg_ring_tb.sv rtl/sync_2ff.sv rtl/ring_config_sender.sv \
-                     rtl/ring_config_receiver.sv rtl/reg_ring.sv
+RTL_DIR ?= rtl
+
+FIFO_TEST_SOURCES := tests/units/async_fifo_tb.sv $(RTL_DIR)/sync_2ff.sv $(RTL_DIR)/async_fifo.sv
+RING_TEST_SOURCES := $(RTL_DIR)/srio_pkg.sv tests/units/reg_ring_tb.sv $(RTL_DIR)/sync_2ff.sv \
+                     $(RTL_DIR)/ring_config_sender.sv $(RTL_DIR)/ring_config_receiver.sv $(RTL_DIR)/reg_ring.sv
 
 .PHONY: test-infra test-infra-selftest
 test-infra:
-	$(call icarus_run,sync_2ff,sync_2ff_tb,tests/units/sync_2ff_tb.sv rtl/sync_2ff.sv)
+	$(call icarus_run,sync_2ff,sync_2ff_tb,tests/units/sync_2ff_tb.sv $(RTL_DIR)/sync_2ff.sv)
 	$(call icarus_run,async_fifo_12,async_fifo_tb,-DFIFO_DEPTH=12 $(FIFO_TEST_SOURCES))
 	$(call icarus_run,async_fifo_8,async_fifo_tb,-DFIFO_DEPTH=8 $(FIFO_TEST_SOURCES))
 	$(call icarus_run,reg_ring,reg_ring_tb,$(RING_TEST_SOURCES))
@@ -16,8 +18,8 @@ test-infra:
 # edge early after its own reset.
 test-infra-selftest:
 	@mkdir -p $(INFRA_BUILD)/selftest
-	@sed '/stage1 <= .0;/d' rtl/sync_2ff.sv > $(INFRA_BUILD)/selftest/sync_2ff.sv
-	@! cmp -s rtl/sync_2ff.sv $(INFRA_BUILD)/selftest/sync_2ff.sv || { echo "selftest: the synchronizer was not changed"; exit 1; }
+	@sed '/stage1 <= .0;/d' $(RTL_DIR)/sync_2ff.sv > $(INFRA_BUILD)/selftest/sync_2ff.sv
+	@! cmp -s $(RTL_DIR)/sync_2ff.sv $(INFRA_BUILD)/selftest/sync_2ff.sv || { echo "selftest: the synchronizer was not changed"; exit 1; }
 	@iverilog -g2012 -s sync_2ff_tb -o $(INFRA_BUILD)/selftest/sync_2ff.vvp tests/units/sync_2ff_tb.sv \
 	  $(INFRA_BUILD)/selftest/sync_2ff.sv || { echo "selftest: compile failed"; exit 1; }
 	@vvp -n $(INFRA_BUILD)/selftest/sync_2ff.vvp > $(INFRA_BUILD)/selftest/sync_2ff.log

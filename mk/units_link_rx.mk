@@ -1,7 +1,10 @@
 # UNIT TEST AND SYNTHESIS CHECK OF THE LINK RECEIVER
 
-LINK_RX_BUILD   := $(BUILD)/link_rx
-LINK_RX_RTL     := rtl/srio_pkg.sv rtl/sync_2ff.sv rtl/link_rx.sv
+RTL_DIR     ?= rtl
+UNITS_BUILD ?= $(BUILD)
+
+LINK_RX_BUILD   := $(UNITS_BUILD)/link_rx
+LINK_RX_RTL     := $(RTL_DIR)/srio_pkg.sv $(RTL_DIR)/sync_2ff.sv $(RTL_DIR)/link_rx.sv
 LINK_RX_SOURCES := $(LINK_RX_RTL) tests/units/link_rx/link_rx_tb.sv
 
 # Compile and run the bench: $(1) run name, $(2) extra options. Icarus notes on always_comb sensitivity go to

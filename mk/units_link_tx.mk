@@ -1,8 +1,11 @@
 # UNIT TEST AND SYNTHESIS CHECK OF THE LINK TRANSMITTER AND THE RETRY STORE
 
-LINK_TX_BUILD    := $(BUILD)/link_tx
+RTL_DIR     ?= rtl
+UNITS_BUILD ?= $(BUILD)
+
+LINK_TX_BUILD    := $(UNITS_BUILD)/link_tx
 LINK_TX_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-LINK_TX_RTL      := rtl/srio_pkg.sv rtl/sram_256x64.sv rtl/retry_store.sv rtl/link_tx.sv
+LINK_TX_RTL      := $(RTL_DIR)/srio_pkg.sv $(RTL_DIR)/sram_256x64.sv $(RTL_DIR)/retry_store.sv $(RTL_DIR)/link_tx.sv
 LINK_TX_MODELS   := $(LINK_TX_SRAM_DIR)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                     $(LINK_TX_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 LINK_TX_LIBERTY  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -16,7 +19,7 @@ LINK_TX_VERILATOR := verilator --binary --timing --assert -j 2 -DFUNCTIONAL -Wno
 
 test-link-tx:
 	@mkdir -p $(LINK_TX_BUILD)
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET --top-module link_tx rtl/srio_pkg.sv rtl/link_tx.sv
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET --top-module link_tx $(RTL_DIR)/srio_pkg.sv $(RTL_DIR)/link_tx.sv
 	$(LINK_TX_VERILATOR) --top-module link_tx_tb -Mdir $(LINK_TX_BUILD)/obj $(LINK_TX_MODELS) $(LINK_TX_RTL) \
 	  tests/units/link_tx/link_tx_tb.sv > $(LINK_TX_BUILD)/compile.log 2>&1 \
 	  || { grep '%Error' $(LINK_TX_BUILD)/compile.log; echo "link_tx: compile failed"; exit 1; }

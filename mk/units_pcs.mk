@@ -1,8 +1,11 @@
 # PCS UNIT TESTS AND SYNTHESIS CHECK
 
-PCS_BUILD   := $(BUILD)/pcs
+RTL_DIR     ?= rtl
+UNITS_BUILD ?= $(BUILD)
+
+PCS_BUILD   := $(UNITS_BUILD)/pcs
 PCS_TESTS   := $(ROOT)/tests/units/pcs
-PCS_SOURCES := $(addprefix $(ROOT)/rtl/,srio_pkg.sv encoder_8b10b.sv decoder_8b10b.sv pcs_tx.sv pcs_rx.sv)
+PCS_SOURCES := $(addprefix $(abspath $(RTL_DIR))/,srio_pkg.sv encoder_8b10b.sv decoder_8b10b.sv pcs_tx.sv pcs_rx.sv)
 PCS_SEEDS   := 1 2 3
 PCS_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
