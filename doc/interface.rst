@@ -913,6 +913,8 @@ The indirect effects follow from these:
 - A ring reset stops the script, because run returns to 0.
 - The receiver's expected ackID is cleared only when all three reset pins are low at the same time, as at power-up. After a link reset alone the partner can continue its ackID sequence.
 
+In each FIFO a reset clears the side in its own domain at once and the far side through that side's synchronizer. A core reset clears the core-side positions and flags of both FIFOs asynchronously, so they are known as soon as the reset is asserted at power-up, before any clk_core edge, and the core-side Gray pointers take the code of position 0 at the next clk_core edge. The positions, Gray pointers and flags on the link side of both FIFOs are cleared at the third clk_link edge after the reset is asserted. A link reset acts in the same way with the two clocks exchanged, and a ring reset does not reach the FIFOs. Release 1.2 added the asynchronous clear of the positions. Before it, the positions had no reset of their own and were cleared only at an edge of their own clock.
+
 Where requests meet
 ===================
 
