@@ -373,8 +373,9 @@ foreach split $eco_splits {
 
 # RESET PINS
 # Each moved register takes its domain's reset. The pins are joined to the domain's reset tree in groups, one
-# for each side of each FIFO. The registers take their names from the patched netlist only once routed, so
-# that the other nets on their pins keep their wires.
+# for each side of each FIFO. The registers keep their cell names: the patched netlist ends them in $_DFF_PN0_
+# for $_DFF_P_, synthesis's note of the new cell type, and a renamed cell reads as removed and added in the
+# frozen placement and clock tree.
 set ties {}
 foreach move $eco_resets {
   lassign $move old_name new_name reset
@@ -597,12 +598,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antenna.log
 
 # FINISH
 report_state "after (the last extraction; wires of the last round's nets are new)"
-foreach move $eco_resets {
-  lassign $move old_name new_name
-  if {![[find_inst $old_name] rename [db_name $new_name]]} {
-    error "eco: $old_name cannot be renamed $new_name"
-  }
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,7 +1,7 @@
-# CI: sign-off of the sources and bench, the flow through global placement, early sign-off and the floorplan check.
+# CI: sign-off of the sources and bench, the unit benches on release 1.2's sources, the flow through global placement, early sign-off and the floorplan check.
 .PHONY: ci ci-signoff ci-eco-signoff ci-early
 
-ci: doc-check signoff-tools-selftest ci-signoff ci-eco-signoff ci-flow ci-early check-floorplan check-floorplan-selftest
+ci: doc-check signoff-tools-selftest ci-signoff ci-eco-signoff eco-units ci-flow ci-early check-floorplan check-floorplan-selftest
 	@echo "ci: all steps passed"
 
 ci-signoff:

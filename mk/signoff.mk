@@ -40,7 +40,7 @@ signoff-release11: signoff-tools
 	  git show $(RELEASE11_COMMIT):$$file > $(RELEASE11_DIR)/$$file || exit 1; \
 	done
 	$(MAKE) --no-print-directory handoff FLOW_VARIANT=$(RESET_BASE) HANDOFF_DIR=$(RELEASE11_DIR)/handoff
-	signoff run signoff/srio_exerciser.toml -D variant=$(RESET_BASE) $(SIGNOFF_ARGS)
+	signoff run signoff/srio_exerciser.toml -D variant=$(RESET_BASE) $(SIGNOFF_ARGS) --out $(RELEASE11_DIR)/signoff
 
 chip-trial-checks:
 	status=0; \
@@ -51,7 +51,7 @@ chip-trial-checks:
 
 own-sims:
 	status=0; \
-	for target in occ-sim xprop-sim model; do \
+	for target in occ-sim xprop-sim xprop-powerup xprop-powerup-release11 model; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -66,7 +66,7 @@ own-signoff:
 # TOOLS
 # Every program that the rebuild, sign-off and the project's checks call, looked for before the hours of the flow
 SIGNOFF_TOOLS := signoff openroad sta yosys yosys-abc klayout magic verilator iverilog vvp rumur cc tclsh python3 \
-                 git md5sum prlimit timeout bc
+                 git md5sum prlimit timeout bc patch
 
 signoff-tools:
 	@missing=""; \

@@ -1,4 +1,6 @@
 include = "signoff/srio_exerciser.limits.toml"
+# The same block as release 1.1's configuration, so the lock holds this one to the block's locked limits too.
+name = "srio_exerciser"
 design = "build/eco/design.json"
 patience = 4
 
@@ -13,14 +15,14 @@ gds = "build/flow/results/ihp-sg13g2/srio_exerciser/$variant/6_final.gds"
 
 # FROZEN LAYOUT
 # Release 1.1's routed database as make rebuilds it. The ECO adds two flip-flops (the core-to-link FIFO's top
-# position bits, which synthesis had merged with the Gray pointer's top bits while neither had a reset), a
-# buffer for each group of new reset pins, and removes the tie cells that held those pins; the filler cells
-# are placed again around them.
+# position bits, which synthesis had merged with the Gray pointers' top bits while neither had a reset), which
+# are new clock sinks, and removes the tie cells that held the moved reset pins. Its reset buffers are added
+# cells, which neither the placement nor the clock tree counts.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/srio_exerciser/r3_eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_c2l_fifo.rd_position[3]*", "u_c2l_fifo.wr_position[3]*", "eco_reset_*", "*_DFF_P__*", "FILLER*"]
-reason = "the ECO's own cells: two position flip-flops split from the Gray pointers, reset buffers, the removed tie cells, and filler cells placed again"
+except = ["u_c2l_fifo.rd_position[3]$_DFF_PN0_", "u_c2l_fifo.wr_position[3]$_DFF_PN0_", "u_*_fifo.*_position*$_DFF_P__*"]
+reason = "the two position flip-flops split from the Gray pointers are new clock sinks, and the 16 tie cells of the moved reset pins are removed"
 
 # DECKS
 # The kit's extra rules are left out, as a release run of over 10,000 cells does. On this 4.2 mm2 die they
