@@ -14,15 +14,15 @@ odb = "build/flow/results/ihp-sg13g2/srio_exerciser/$variant/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/srio_exerciser/$variant/6_final.gds"
 
 # FROZEN LAYOUT
-# Release 1.1's routed database as make rebuilds it. The ECO adds two flip-flops (the core-to-link FIFO's top
-# position bits, which synthesis had merged with the Gray pointers' top bits while neither had a reset), which
-# are new clock sinks, and removes the tie cells that held the moved reset pins. Its reset buffers are added
-# cells, which neither the placement nor the clock tree counts.
+# Release 1.1's routed database as make rebuilds it. The ECO adds one flip-flop (the core-to-link FIFO's top
+# read position bit, which synthesis had merged with the read Gray pointer's top bit while neither had a
+# reset), which is a new clock sink, and removes the tie cells that held the moved reset pins. Its reset
+# buffers are added cells, which neither the placement nor the clock tree counts.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/srio_exerciser/r3_eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_c2l_fifo.rd_position[3]$_DFF_PN0_", "u_c2l_fifo.wr_position[3]$_DFF_PN0_", "u_*_fifo.*_position*$_DFF_P__*"]
-reason = "the two position flip-flops split from the Gray pointers are new clock sinks, and the 16 tie cells of the moved reset pins are removed"
+except = ["u_c2l_fifo.rd_position[3]$_DFF_PN0_", "u_*_fifo.rd_position*$_DFF_P__*"]
+reason = "the read position flip-flop split from the read Gray pointer is a new clock sink, and the 8 tie cells of the moved reset pins are removed"
 
 # DECKS
 # The kit's extra rules are left out, as a release run of over 10,000 cells does. On this 4.2 mm2 die they
@@ -97,16 +97,18 @@ modes = ["func"]
 reason = "a domain's synchronized reset reaches the other domains only through their far-reset synchronizers"
 
 # GOALS OF THE ECO
-# Set before the run from the netlist difference: 16 position flip-flops move from tie cells to their
-# domain's reset, two are added, and each of the four groups of new reset pins gets one buffer.
+# Set before the run from the netlist difference: 8 read position flip-flops move from tie cells to their
+# domain's reset, one is split off, and each of the two groups of new reset pins gets at most one buffer. The
+# nets are the ten or so whose pins change, and those next to them whose wires the router touches up at a pin:
+# the first ECO run of a wider change rerouted 59 nets, 17 of them edited.
 
 [[goal]]
 figure = "cells_added"
-max = 6
+max = 3
 
 [[goal]]
 figure = "cells_removed"
-max = 16
+max = 8
 
 [[goal]]
 figure = "cells_resized"
@@ -118,7 +120,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 60
 
 # HAND-OFF VIEWS
 # Release 1.2's abstract and timing models are committed under views/ and written again by make handoff.
