@@ -33,10 +33,11 @@ if {[info exists ::env(HELD_MODES)]} {
 set held [expr {$mode in $held_modes}]
 
 # RESET PINS
-# RESET_PINS names them directly. Otherwise they are the reset pins of the registers in the ECO's change list,
-# by the names that the patched netlist gives them, which the ECO writes into the database.
+# RESET_PINS names them directly. Otherwise they are the reset pins of the registers in the ECO's change list.
+# A moved register is looked up by its released name, which the ECO keeps, or by the patched netlist's, which
+# an earlier ECO run gave it, and exactly one of the two must be in the database.
 if {[info exists ::env(RESET_PINS)] && [string trim $::env(RESET_PINS)] ne ""} {
-  set reset_pins $::env(RESET_PINS)
+  set reset_pins [lmap name $::env(RESET_PINS) {list $name}]
   set origin RESET_PINS
 } else {
   if {![info exists ::env(RESET_CHANGES)] || ![file readable $::env(RESET_CHANGES)]} {
@@ -56,10 +57,10 @@ if {[info exists ::env(RESET_PINS)] && [string trim $::env(RESET_PINS)] ne ""} {
   interp delete $changes
   set reset_pins {}
   foreach move $resets {
-    lappend reset_pins "[lindex $move 1]/RESET_B"
+    lappend reset_pins [list "[lindex $move 0]/RESET_B" "[lindex $move 1]/RESET_B"]
   }
   foreach split $splits {
-    lappend reset_pins "[lindex $split 0]/RESET_B"
+    lappend reset_pins [list "[lindex $split 0]/RESET_B"]
   }
 }
 if {![llength $reset_pins]} {
@@ -170,12 +171,23 @@ proc clock_name {clock} {
 }
 
 set worst [dict create recovery {} removal {}]
-foreach name $reset_pins {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL"} {
-    fail "$name is not in the database"
+foreach names $reset_pins {
+  set found {}
+  foreach name $names {
+    if {[sta::find_pin $name] ne "NULL"} {
+      lappend found $name
+    }
+  }
+  if {![llength $found]} {
+    fail "[join $names " or "] is not in the database"
     continue
   }
+  if {[llength $found] > 1} {
+    fail "both [join $found " and "] are in the database"
+    continue
+  }
+  set name [lindex $found 0]
+  set pin [sta::find_pin $name]
   set value [sta::pin_sim_logic_value $pin]
 
   foreach {side check} {max recovery min removal} {
