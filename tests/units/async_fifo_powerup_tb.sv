@@ -112,20 +112,33 @@ module async_fifo_powerup_tb;
   end
 
   // CLEARED SIDES
-  // A side in clear has position 0, its flags at their reset values and its far-reset flag set.
-  task automatic check_write_cleared(input int c, input string when);
+  // A side in clear has position 0, its flags at their reset values and its far-reset flag set. The write
+  // position is cleared only at an own edge, so the flags are also checked on their own.
+  function automatic logic [POINTER_BITS-1:0] write_position(input int c);
+    return (c == 0) ? g_case[0].dut.wr_position : g_case[1].dut.wr_position;
+  endfunction
+
+  task automatic check_write_position(input int c, input string when);
     logic [POINTER_BITS-1:0] position;
-    logic                    ready;
-    logic [4:0]              level;
-    logic                    far_reset;
-    position  = (c == 0) ? g_case[0].dut.wr_position : g_case[1].dut.wr_position;
+    position = write_position(c);
+    check(position === '0, $sformatf("case %0d %s: write position %b", c, when, position));
+  endtask
+
+  task automatic check_write_flags(input int c, input string when);
+    logic       ready;
+    logic [4:0] level;
+    logic       far_reset;
     ready     = (c == 0) ? g_case[0].wr_ready : g_case[1].wr_ready;
     level     = (c == 0) ? g_case[0].wr_level : g_case[1].wr_level;
     far_reset = (c == 0) ? g_case[0].wr_far_reset : g_case[1].wr_far_reset;
-    check(position === '0, $sformatf("case %0d %s: write position %b", c, when, position));
     check(ready === 1'b0, $sformatf("case %0d %s: wr_ready %b", c, when, ready));
     check(level === 5'(DEPTH), $sformatf("case %0d %s: wr_level %b", c, when, level));
     check(far_reset === 1'b1, $sformatf("case %0d %s: wr_far_reset %b", c, when, far_reset));
+  endtask
+
+  task automatic check_write_cleared(input int c, input string when);
+    check_write_position(c, when);
+    check_write_flags(c, when);
   endtask
 
   task automatic check_read_cleared(input int c, input string when);
@@ -157,6 +170,17 @@ module async_fifo_powerup_tb;
                                         write_side ? "write" : "read", gray, GRAY_ZERO));
   endtask
 
+  // Every side of both FIFOs cleared by the end of a reset of the minimum length with clocks running
+  task automatic check_end_of_reset(input realtime start);
+    check($realtime <= start + 320.0,
+          $sformatf("end of the reset checked late, %0.3f ns after it fell", $realtime - start));
+    #(start + 320.0 - $realtime);
+    for (int c = 0; c < 2; c++) begin
+      check_write_cleared(c, "320 ns into the reset");
+      check_read_cleared(c, "320 ns into the reset");
+    end
+  endtask
+
   // Words through both FIFOs from empty, then all read back
   task automatic run_words(input int unsigned count);
     g_case[0].written = 0;
@@ -176,16 +200,21 @@ module async_fifo_powerup_tb;
   endtask
 
   // SEQUENCE
+  realtime reset_start;
+  logic [POINTER_BITS-1:0] position_before;
+
   initial begin
     g_case[0].rd_rst_n = 1'b1;
     g_case[1].wr_rst_n = 1'b1;
 
     // Own reset alone at power-up, before any clock edge
+    // Only the read position has an asynchronous clear. The write position stays unknown until the first
+    // write edge, so at this instant only the write flags are checked.
     #0.5;
     g_case[0].wr_rst_n = 1'b0;
     g_case[1].rd_rst_n = 1'b0;
     #0.5;
-    check_write_cleared(0, "at power-up");
+    check_write_flags(0, "at power-up");
     check_read_cleared(1, "at power-up");
 
     // The far reset follows before the clocks start. A far side that runs from power-up without a reset has an
@@ -195,10 +224,13 @@ module async_fifo_powerup_tb;
     g_case[1].wr_rst_n = 1'b0;
     #8;
     clocks_on = 1'b1;
+    reset_start = $realtime;
     fork
       begin
         @(posedge wr_clk);
         @(negedge wr_clk);
+        check_write_position(0, "after the first edge");
+        check_write_position(1, "after the first edge");
         check_gray(0, 1'b1, "after the first edge");
         check_gray(1, 1'b1, "after the first edge");
       end
@@ -212,7 +244,7 @@ module async_fifo_powerup_tb;
     watch = 1'b1;
 
     // Release each reset at its own clock edge after the minimum length, as the reset synchronizers do
-    #320;
+    check_end_of_reset(reset_start);
     fork
       begin @(posedge wr_clk); g_case[0].wr_rst_n <= 1'b1; g_case[1].wr_rst_n <= 1'b1; end
       begin @(posedge rd_clk); g_case[0].rd_rst_n <= 1'b1; g_case[1].rd_rst_n <= 1'b1; end
@@ -230,21 +262,34 @@ module async_fifo_powerup_tb;
           && g_case[1].dut.wr_position !== '0 && g_case[1].dut.rd_position !== '0, "a position at zero before the reset");
     traffic = 1'b0;
 
-    // Own reset alone between clock edges: positions and flags clear at once, the Gray pointer at the next
-    // own edge, and the far side through its synchronizer and one more edge of its own clock.
+    // Own reset alone between clock edges: the read position and the flags clear at once, the write position
+    // and the Gray pointers at the next own edge. The far side sets its far-reset flag after two edges of its
+    // own clock and clears at the third.
+    // The write position must hold until that edge, because it addresses the memory. An asynchronous clear
+    // would move the address under a push in flight.
     @(negedge wr_clk);
     #1;
+    position_before = g_case[0].dut.wr_position;
     g_case[0].wr_rst_n = 1'b0;
     g_case[1].rd_rst_n = 1'b0;
+    reset_start = $realtime;
     #0.1;
-    check_write_cleared(0, "as the write reset falls");
+    check_write_flags(0, "as the write reset falls");
+    check(write_position(0) === position_before,
+          $sformatf("case 0 as the write reset falls: write position moved from %b to %b before a write edge",
+                    position_before, write_position(0)));
     check_read_cleared(1, "as the read reset falls");
     fork
       begin
         @(posedge wr_clk);
         @(negedge wr_clk);
+        check_write_position(0, "at the next own edge");
         check_gray(0, 1'b1, "at the next own edge");
-        repeat (2) @(posedge wr_clk);
+        @(posedge wr_clk);
+        @(negedge wr_clk);
+        check(g_case[1].wr_far_reset === 1'b1,
+              $sformatf("case 1 two write edges after the read reset: wr_far_reset %b", g_case[1].wr_far_reset));
+        @(posedge wr_clk);
         @(negedge wr_clk);
         check_write_cleared(1, "three write edges after the read reset");
         check_gray(1, 1'b1, "three write edges after the read reset");
@@ -253,14 +298,18 @@ module async_fifo_powerup_tb;
         @(posedge rd_clk);
         @(negedge rd_clk);
         check_gray(1, 1'b0, "at the next own edge");
-        repeat (2) @(posedge rd_clk);
+        @(posedge rd_clk);
+        @(negedge rd_clk);
+        check(g_case[0].rd_far_reset === 1'b1,
+              $sformatf("case 0 two read edges after the write reset: rd_far_reset %b", g_case[0].rd_far_reset));
+        @(posedge rd_clk);
         @(negedge rd_clk);
         check_read_cleared(0, "three read edges after the write reset");
         check_gray(0, 1'b0, "three read edges after the write reset");
       end
     join
 
-    #320;
+    check_end_of_reset(reset_start);
     fork
       begin @(posedge wr_clk); g_case[0].wr_rst_n <= 1'b1; end
       begin @(posedge rd_clk); g_case[1].rd_rst_n <= 1'b1; end
@@ -272,6 +321,14 @@ module async_fifo_powerup_tb;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
     $finish;
+  end
+
+  // TIME LIMIT
+  // A wait that never ends would leave the totals unprinted, so the run stops with a failure instead.
+  initial begin
+    #20000;
+    $display("FAIL at %0.3f ns: time limit, the sequence did not finish", $realtime);
+    $fatal(1);
   end
 
 endmodule
