@@ -913,7 +913,29 @@ The indirect effects follow from these:
 - A ring reset stops the script, because run returns to 0.
 - The receiver's expected ackID is cleared only when all three reset pins are low at the same time, as at power-up. After a link reset alone the partner can continue its ackID sequence.
 
-In each FIFO a reset clears the side in its own domain at once and the far side through that side's synchronizer. A core reset clears the core-side positions and flags of both FIFOs asynchronously, so they are known as soon as the reset is asserted at power-up, before any clk_core edge, and the core-side Gray pointers take the code of position 0 at the next clk_core edge. The positions, Gray pointers and flags on the link side of both FIFOs are cleared at the third clk_link edge after the reset is asserted. A link reset acts in the same way with the two clocks exchanged, and a ring reset does not reach the FIFOs. Release 1.2 added the asynchronous clear of the positions. Before it, the positions had no reset of their own and were cleared only at an edge of their own clock.
+In each FIFO a reset acts at once on the side in its own domain and reaches the far side through that side's two-flop synchronizer. The core side is the write side of the core-to-link FIFO and the read side of the link-to-core FIFO, and the link side holds the other two. A ring reset does not reach the FIFOs. The table gives when each register of a side is cleared, counted in rising edges of that side's own clock after the reset is asserted. A far reset asserted inside the synchronizer's sampling window can take one edge more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - register of a side
+     - reset of this side
+     - reset of the far side
+   * - read position
+     - at once
+     - third edge
+   * - write position, Gray pointer
+     - first edge
+     - third edge
+   * - wr_ready, wr_level, rd_valid, rd_level, rd_end_visible
+     - at once
+     - third edge
+   * - wr_far_reset, rd_far_reset (set to 1)
+     - at once
+     - second edge
+
+At power-up a core reset therefore gives the link-to-core FIFO's read position and the core-side flags known values before any clk_core edge, while the core-to-link FIFO's write position stays unknown until the first clk_core edge in the reset. A link reset acts in the same way on the link side. Release 1.2 added the asynchronous clear of the read positions. Before it, they were cleared at the first own edge, as the write positions still are. The write positions have no asynchronous clear because a write position addresses the memory, and moving it under a push in flight could overwrite a word that the far side has not yet read.
 
 Where requests meet
 ===================
