@@ -278,7 +278,9 @@ which puts delay cells on every receive bit.
 Resets
 ======
 
-Each domain has its own active-low reset, asserted asynchronously and released through a two-flop reset synchronizer in the domain's clock. In test mode the synchronizers are bypassed. The FIFO pointers have no asynchronous reset. Each side clears its pointers synchronously while its own reset, delayed by two of its own cycles, or the synchronized far reset is high. A Gray pointer therefore changes only at its own clock edge, and it falls to zero only after the far side already sees the reset. While a side clears, the FIFO reports full on the write side and empty on the read side. A FIFO reset is a packet boundary at both ends.
+Each domain has its own active-low reset, asserted asynchronously and released through a two-flop reset synchronizer in the domain's clock. In test mode the synchronizers are bypassed. Each side of a FIFO clears its pointers synchronously while its own reset, delayed by two of its own cycles, or the synchronized far reset is high. A Gray pointer has no asynchronous reset, so it changes only at its own clock edge, and it falls to zero only after the far side already sees the reset. The far side therefore clears at its third edge after the reset is asserted, and a word that it pushes or pops before then belongs to the packet that the reset abandons. While a side clears, the FIFO reports full on the write side and empty on the read side. A FIFO reset is a packet boundary at both ends.
+
+Since release 1.2 the read position is also cleared asynchronously by the read side's own reset, so it is known from power-up on, before any clock edge. The write position keeps only the synchronous clear, because it addresses the memory and a reset that moved it under a push in flight could overwrite a word that the far side has yet to read (cases R20 and R21 of *SRIO link exerciser: design review*).
 
 The receiver's expected ackID has its own reset, taken from all three reset pins low together, so it survives a link reset alone.
 
