@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# make handoff FLOW_VARIANT=r3_eco writes the views of that layout to build/handoff and checks the timing models
+# make handoff FLOW_VARIANT=r3_reset writes the views of that layout to build/handoff and checks the timing models
 # against flat timing. make handoff-views then copies the abstract and the timing models to views/, where
 # sign-off's rebuilt check compares them with the ones just built.
 HANDOFF_DIR        ?= $(BUILD)/handoff
@@ -145,10 +145,10 @@ handoff-check-selftest:
 	exit $$failed
 
 # ABSTRACT CHECKS SELF-TEST
-# Every fault is planted in its own copy of r3_eco's database, the layout of views/, and flow/handoff.tcl must stop
-# on it with the error named below. The unchanged database must pass and give exactly the abstract in views/.
+# Every fault is planted in its own copy of r3_reset's database, the layout of views/, and flow/handoff.tcl must
+# stop on it with the error named below. The unchanged database must pass and give exactly the abstract in views/.
 HANDOFF_SELFTEST_DIR   = $(BUILD)/handoff_selftest
-HANDOFF_SELFTEST_ODB   = $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/r3_eco/6_final.odb
+HANDOFF_SELFTEST_ODB   = $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/$(RESET_VARIANT)/6_final.odb
 HANDOFF_SELFTEST_CASES := cutout_strap cutout_wire cutout_strap_via cutout_wire_via cutout_cell keepout_pin keepout_wire \
   inward_pin supply_use supply_layer
 HANDOFF_EXPECT_cutout_strap := 1 block shapes inside pin cut-outs, first [^ ]+ on Metal2 at [0-9.]+ [0-9.]+ in the cut-out of [^ ]+$$

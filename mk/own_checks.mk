@@ -76,8 +76,9 @@ PHY_PORTS := PHY_CLOCK=clk_link PHY_INPUTS="phy_rx_data*" PHY_OUTPUTS="phy_tx_da
 
 # The checks go in three groups side by side, each one after the other within its group. The clock tree and PHY
 # checks share their work folder, and the antenna check alone takes about half an hour.
-OWN_CHECKS      := own-clock-tree own-phy-timing own-tm2-spacing own-antenna-strict own-utilization own-scan-sim
-OWN_CHECK_GROUPS := own-clock-tree,own-phy-timing own-antenna-strict own-tm2-spacing,own-utilization,own-scan-sim
+OWN_CHECKS      := own-clock-tree own-phy-timing own-tm2-spacing own-antenna-strict own-utilization own-scan-sim \
+                    own-reset-arcs
+OWN_CHECK_GROUPS := own-clock-tree,own-phy-timing own-antenna-strict own-tm2-spacing,own-utilization,own-scan-sim,own-reset-arcs
 OWN_CHECK_LOGS   = $(OWN_BUILD)/check_logs
 
 own-checks:
