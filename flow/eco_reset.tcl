@@ -160,9 +160,11 @@ proc place_changed {before} {
   }
 }
 
+set ::eco_touched {}
 proc destroy_wires {names} {
   set block [ord::get_db_block]
   set count 0
+  lappend ::eco_touched {*}$names
   foreach name $names {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -292,6 +294,22 @@ proc remove_dead_tie {net} {
 # own output for every load that is not the twin's (the far side's synchronizer, reached through hold buffers,
 # and the next cell of the twin's scan chain).
 remove_fillers
+
+# WIRES OF RELEASE 1.1
+# A copy of every signal net's wire, so that nets that the ECO does not touch can be given back their wires once
+# routed. The detailed router rewrites some nets far from any change: on the first run of this script 56 of the
+# 65 nets that it changed were untouched, most of them clock nets whose pin segments lost their taper, and the
+# clock arrivals that moved took 0.6 ps from the worst hold slack at the fast corner.
+set kept_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  dict set kept_wires [$net getName] $copy
+}
+
 set before [snapshot]
 global_route -start_incremental
 
@@ -595,6 +613,75 @@ for {set round 0} {$round < 2} {incr round} {
 }
 file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/5_eco_routed_*.spef]
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antenna.log
+
+# UNTOUCHED NETS
+# Every net that no step touched gets its wire of release 1.1 back, unless its pins lie within 10 um of a
+# touched net's, where the router may have moved it to make room.
+proc pin_box {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    set rect [$iterm getBBox]
+    set box [merge_box $box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+  }
+  foreach bterm [$net getBTerms] {
+    set rect [$bterm getBBox]
+    set box [merge_box $box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]
+  }
+  return $box
+}
+
+proc merge_box {box other} {
+  if {![llength $box]} {
+    return $other
+  }
+  lassign $box x0 y0 x1 y1
+  lassign $other u0 v0 u1 v1
+  return [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+}
+
+set margin [ord::microns_to_dbu 10.0]
+set regions {}
+foreach name [lsort -unique $::eco_touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [set box [pin_box $net]]]} {
+    lassign $box x0 y0 x1 y1
+    lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+}
+set restored 0
+set near 0
+dict for {name copy} $kept_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [lsearch -exact $::eco_touched $name] >= 0} {
+    odb::dbWire_destroy $copy
+    continue
+  }
+  set box [pin_box $net]
+  if {![llength $box]} {
+    error "eco: net $name has a wire but no pins"
+  }
+  lassign $box x0 y0 x1 y1
+  set close 0
+  foreach region $regions {
+    lassign $region u0 v0 u1 v1
+    if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+      set close 1
+      break
+    }
+  }
+  if {$close} {
+    odb::dbWire_destroy $copy
+    incr near
+    continue
+  }
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $copy attach $net
+  incr restored
+}
+puts "eco: wires of release 1.1 given back to $restored untouched nets, $near nets near a touched net keep the router's"
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antenna_final.log
 
 # FINISH
 report_state "after (the last extraction; wires of the last round's nets are new)"
