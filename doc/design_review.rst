@@ -189,7 +189,7 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - serious
      - Only the read positions are cleared asynchronously. The write position, which addresses the memory, keeps its synchronous clear, so a reset can only drop the push, as in release 1.1.
      - make eco-reset-race (resets swept around pushing and popping edges with the reset skew), make eco-reset-fanin (no flop on a domain reset in the fan-in of a FIFO memory flop but wr_ready and the far-reset synchronizers)
-     - see *Reset races of the FIFO positions*
+     - passed on the final form, 0 wrong words in 8,256 resets, and failed on the first form with 311 (make eco-reset-race and its self-test); make eco-reset-fanin passed on r3_reset and failed on the first form at its eight write position flops (*Reset race of the FIFO positions (release 1.2)*)
    * - R21
      - After a reset of one side the far side clears through its two-flop synchronizer, so it still pushes or pops until its third edge (7.5 to 15.0 ns on the core side, 8.0 to 16.0 ns on the link side), while the plan said that either reset asserts asynchronously on both sides' pointer logic.
      - minor

@@ -5,7 +5,7 @@ SRIO link exerciser: integration notes
 Design
 ======
 
-``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over is flow variant ``r3_eco``, which is the layout ``r3`` built by ``make final FLOW_VARIANT=r3 NUM_CORES=8`` with the flow inputs of commit c0d85b7 and repaired on its routed database by ``make eco FLOW_VARIANT=r3`` with the repair script of commit 19b1e84. The views of release 1.0 were written at commit 19b1e84 and committed at 1cc2bb2, and those of release 1.1 (under ``views/``) come from the same database by the hand-off script of commit 0aa5438. Sign-off of r3_eco passes every check (SIGNOFF PASS). It times setup and hold in functional, shift and capture modes at the slow, typical and fast corners, and checks clock-pin slew and power at the typical corner and static IR drop with ideal supplies. Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
+``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over in release 1.2 is flow variant ``r3_reset``, a functional ECO on the routed database of ``r3_eco`` (section Release 1.2 below). Release 1.1's layout is ``r3_eco``, which is the layout ``r3`` built by ``make final FLOW_VARIANT=r3 NUM_CORES=8`` with the flow inputs of commit c0d85b7 and repaired on its routed database by ``make eco FLOW_VARIANT=r3`` with the repair script of commit 19b1e84. The views of release 1.0 were written at commit 19b1e84 and committed at 1cc2bb2, and those of release 1.1 (under ``views/``) come from the same database by the hand-off script of commit 0aa5438. Sign-off of r3_eco passes every check (SIGNOFF PASS). It times setup and hold in functional, shift and capture modes at the slow, typical and fast corners, and checks clock-pin slew and power at the typical corner and static IR drop with ideal supplies. Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
 
 Every figure below names one of these runs on ``r3_eco``:
 
@@ -40,6 +40,18 @@ Every figure below names one of these runs on ``r3_eco``:
 Release 1.0's views were rebuilt by its release run, ``make signoff`` from a clean checkout of commit 3f3aa53 with an empty build folder, rebuilt them with the same MD5 sums, except the SPEF files, which differ only in their ``*DATE`` line, and the GDS, whose header dates differ (*Release sign-off and clean rebuilds*).
 
 The abstract and the timing models under ``views/`` are those of release 1.1, written from the same database and extraction by ``make handoff FLOW_VARIANT=r3_eco`` at commit 272f30a and, for the abstract, at 0aa5438. Against release 1.0 the abstract marks the four clock pins USE CLOCK, carries OVERLAP shapes of the outline less the keep-out, and leaves every pin shape free of the obstructions. The models give VDD and VSS as supply pins with a voltage map and as the related supplies of every signal pin, and their area is the abstract's footprint. Every timing value and every other view is unchanged, with the MD5 sums of release 1.0. The release run, ``make signoff`` from a clean checkout of commit 0aa5438 with an empty build folder, rebuilt them unchanged and signed off the layout with the release criteria (*Release sign-off and clean rebuilds*).
+
+Release 1.2
+===========
+
+Release 1.2 changes the FIFOs' read positions inside the block: each is now cleared asynchronously by the read side's own reset, so a gate-level simulation of the chip started by a power-up reset alone sees no unknown leave the block and needs no force on a net inside it. The layout is ``r3_reset``, made by ``make eco-reset`` on a copy of r3_eco's routed database: three cells added, eight tie cells removed, nine nets edited and routed again, and every other cell and wire as in release 1.1, but for three nets near the change that the router touched up (*Functional ECO of the FIFO read positions' reset*).
+
+For the chip:
+
+- Pins, outline, keep-out and supplies are unchanged. The abstract is byte-equal to release 1.1's.
+- The six timing models differ from release 1.1's in 36 of 5,553 table values at slow and typical and 67 at fast, by at most 5.7 ps (``scripts/model_compare.py`` against the models of commit 0aa5438). The largest change is at host_in_data[3] against clk_core: its setup constraint is 5.68 ps smaller and its hold constraint 4.90 ps larger at slow, 1.85 and 1.60 ps at fast. No other pin's value moves by more than 0.67 ps (host_in_data[1], setup constraint at slow).
+- What each reset clears at the ports is unchanged. *SRIO link exerciser: external interface*, section "Resets", gives the FIFO clears in full.
+- The figures below come from the runs on r3_eco. On r3_reset sign-off (``signoff run signoff/srio_exerciser_reset.toml -j 8 --release`` at commit 776b16d, SIGNOFF PASS), ``make handoff FLOW_VARIANT=r3_reset`` (42 of 42), the chip-level trial (24 of 24) and the own checks gave the same setup, hold, skew, insertion, IR drop and port figures, and power of 157.24 mW against 157.23.
 
 Hand-off views
 ==============

@@ -482,6 +482,6 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/``. It co
 Status
 ======
 
-RTL freeze is at commit 37fe9fe, the last change to rtl/, and no layout since has called for an RTL change. The signed-off layout is flow variant r3_eco, the routed repair of r3 on the die derived under Outline. Its recorded sign-off run ended in SIGNOFF PASS, and every project check passes on it. Release 1.0 is that layout with its hand-off views, built from commit 3f3aa53. ``make signoff`` from a clean checkout of that commit rebuilt the same databases and netlists and signed them off with the release criteria (``signoff run --release``). Release 1.1 keeps the layout and corrects the views for chip integration (commit 0aa5438). Its release run is recorded in the same document.
+RTL freeze is at commit 37fe9fe, the last change to rtl/, and no layout since has called for an RTL change. The signed-off layout is flow variant r3_eco, the routed repair of r3 on the die derived under Outline. Its recorded sign-off run ended in SIGNOFF PASS, and every project check passes on it. Release 1.0 is that layout with its hand-off views, built from commit 3f3aa53. ``make signoff`` from a clean checkout of that commit rebuilt the same databases and netlists and signed them off with the release criteria (``signoff run --release``). Release 1.1 keeps the layout and corrects the views for chip integration (commit 0aa5438). Its release run is recorded in the same document. Release 1.2 changes the FIFOs' read positions as a functional ECO on release 1.1's routed database: rtl/ stays as frozen, the RTL change is a patch in eco/ that make applies to a copy, and the layout is the variant r3_reset, signed off with a configuration of its own (*Functional ECO of the FIFO read positions' reset*). Its release run from a clean checkout has not been made yet.
 
 The sign-off of r3_eco and the project checks on it are recorded in *Layout at the outline with the channel-entry clock trunk*, and the release run in *Release sign-off and clean rebuilds*. The earlier layouts, what failed on each and the fixes that followed are listed in *Runs*, the table of runs, with a record of each run that decided something.

@@ -51,7 +51,7 @@ chip-trial-checks:
 
 own-sims:
 	status=0; \
-	for target in occ-sim xprop-sim xprop-powerup xprop-powerup-release11 model; do \
+	for target in occ-sim xprop-sim xprop-powerup xprop-powerup-release11 eco-reset-fanin eco-reset-race model; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -334,8 +334,39 @@ runs/signoff.csv holds the figures of the last recorded sign-off run and is writ
      - 0 (router); DRC, LVS, routing and antenna pass in sign-off
      - databases and netlists equal to release 1.0's
      - release_signoff.rst
+   * - r3_reset, first form of the change (read and write positions), ``make eco-reset``
+     - 7a28dc3
+     - GDS; equivalence passed, frozen failed on the 16 renamed flops; withdrawn after review case R20
+     - +0.17 (flow's extraction)
+     - 0.0
+     - +0.04 (flow's extraction)
+     - incremental
+     - 0 (router)
+     - 16 reset pins, 2 flops and 4 buffers added, 16 tie cells removed
+     - eco_reset.rst
+   * - r3_reset, final form, first sign-off
+     - 7296041
+     - GDS, views; sign-off failed on one goal, nets_rerouted 75 (at most 60); own checks pass
+     - +0.091 in sign-off
+     - 0.0
+     - +0.0167 in sign-off
+     - incremental
+     - 0 (router); DRC, LVS, routing and antenna pass in sign-off
+     - 3 cells added, 8 removed, 75 nets rerouted
+     - eco_reset.rst
+   * - r3_reset, final form with untouched wires given back, ``signoff run --release``
+     - 776b16d
+     - GDS, views; SIGNOFF PASS with the release bars; own checks pass
+     - +0.091 in sign-off
+     - 0.0
+     - +0.017 in sign-off
+     - incremental
+     - 0 (router); DRC, LVS, routing and antenna pass in sign-off
+     - 3 cells added, 8 removed, 21 nets rerouted
+     - eco_reset.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count), chip_trial.rst
 (the views of r3_eco placed, routed and timed in a chip top, ``make chip-trial``), chip_trial_drc.rst (the kit's DRC
 on that chip top with the block's GDS merged in, ``make chip-trial-drc``), mutant_survivors.rst (the two
-mutants that survive sign-off's draw).
+mutants that survive sign-off's draw), eco_reset_rtl.rst (release 1.2's sources under the unit benches and
+sign-off's function groups), eco_reset_race.rst (the reset race of review case R20 and its checks).

@@ -7,33 +7,77 @@ packets for replay in five SRAMs, and a checker compares every response and payl
 block with eight 256x64 SRAMs, four asynchronous clocks (clk_core 133 MHz, clk_link 125 MHz, clk_ring 25 MHz,
 scan_clk), two on-chip clock controllers and three modes (func, shift, capture).
 
-The design is **signed off at the specification's outline**. Flow variant `r3_eco` is the routed repair of `r3` on a
-die of 2,113.92 x 1,920.24 um (4.059 mm2, 53.00% utilization at the floorplan), built at 8 threads (`make final`,
-then `make eco`) from the flow inputs of commit 19b1e84. `signoff run --record` on it ended in **SIGNOFF PASS** at
-commit 1cc2bb2, which adds to 19b1e84 only the views and the record that the run read and wrote. Thirty checks
-passed, and four (frozen, levels, faults and record) had nothing to judge. Every project check passes on r3_eco
-(*Layout at the outline with the channel-entry clock trunk*).
+The design is **signed off at the specification's outline**. Release 1.2 is flow variant `r3_reset`, a functional
+ECO on the routed database of release 1.1 (`r3_eco`, the routed repair of `r3` on a die of 2,113.92 x 1,920.24 um,
+4.059 mm2, 53.00% utilization at the floorplan). It gives each FIFO's read position an asynchronous clear from the
+read side's own reset, so that a gate-level simulation started by a power-up reset alone, without a scan load,
+shows no unknown at the ports. rtl/ is unchanged, the RTL change is the patch in eco/, and the ECO is a scripted
+stage on release 1.1's database (*Functional ECO of the FIFO read positions' reset*).
 
-`make signoff` with no arguments first looks for every tool that it will call, then rebuilds r3 and its repair,
-because the variant and the thread count are the defaults. It then writes the hand-off views and runs side by side
-sign-off with the release criteria (`signoff run --release`), the chip-level trial of the views with its self-test,
-and the project's own checks.
+`signoff run signoff/srio_exerciser_reset.toml --release` on r3_reset ended in **SIGNOFF PASS** on the main build at
+commit 776b16d (32 checks passed, frozen and goals among them), and every project check passes on it. The release run of release 1.2, `make signoff` from a clean
+checkout of its commit with an empty build folder, has not been made yet.
 
-`make handoff` writes the hand-off views of r3_eco: the GDS, the abstract LEF, the netlists, the SPEF, late and
-early timing models at three corners, the constraints of each mode and the scan chain description. It also times
-every port group on the models against flat timing at slow, typical and fast. The abstract and the models are
-committed in `views/` as generated files, and sign-off's `rebuilt` check compares them with the ones just built. The
-integration notes (*SRIO link exerciser: integration notes*) describe the views for chip integration.
+`make signoff` with no arguments first looks for every tool that it will call, then rebuilds r3 and its repair
+r3_eco at 8 threads and checks them against the MD5 sums of release 1.1's release run (`make release11-check`).
+It then applies the patch to a copy of the RTL, synthesizes it, carries the change into a copy of r3_eco's
+database (`make eco-reset`), writes the hand-off views and runs side by side sign-off with the release criteria,
+the chip-level trial of the views with its self-test, the project's own checks and simulations.
+`make signoff-release11` signs off release 1.1 with its own configuration and its views taken from its commit.
+
+`make handoff FLOW_VARIANT=r3_reset` writes the hand-off views of release 1.2: the GDS, the abstract LEF, the
+netlists, the SPEF, late and early timing models at three corners, the constraints of each mode and the scan chain
+description. It also times every port group on the models against flat timing at slow, typical and fast. The
+abstract and the models are committed in `views/` as generated files, and sign-off's `rebuilt` check compares them
+with the ones just built. The integration notes (*SRIO link exerciser: integration notes*) describe the views for
+chip integration.
 
 ![Routed layout of the full design](runs/routed_layout.png)
 
-*Routed layout (flow variant `r3_eco`): the SRAM column on the east edge under the keep-out, with its channels and
-their read registers, the capture store on the north edge west of the keep-out, the PHY pins along the south
+*Routed layout (flow variant `r3_eco`, release 1.1, whose routed database release 1.2 changes as
+runs/eco_layout.png shows): the SRAM column on the east edge under the keep-out, with its channels and their read
+registers, the capture store on the north edge west of the keep-out, the PHY pins along the south
 edge.*
 
 ## Releases
 
 Releases are named by their commit on main.
+
+### Release 1.2
+
+Release 1.2 is a functional ECO of release 1.1. In release 1.1 the FIFOs' read positions have no reset of their
+own and are cleared at an edge of their own clock through gates that cannot resolve an unknown bit in four-state
+simulation. After a power-up reset alone, a gate-level simulation of the routed netlist therefore made host_in_ready
+unknown 286 ns after CONTROL was written, then phy_tx_data, ring_out_data and host_out_valid. A chip was not
+affected, but a chip integration's gate-level simulation from reset would have had to force nets inside the
+block. The change, its checks and its figures:
+
+- eco/reset_pointers.patch clears each FIFO's read position asynchronously from the read side's own reset. The
+  write position keeps its synchronous clear, because it addresses the memory: an asynchronous clear of it, in a
+  first form of the change, could move the write address under a push in flight and overwrite a word that the far
+  side then reads (case R20 of *SRIO link exerciser: design review*).
+- The ECO moves 8 flip-flop reset pins from tie cells to core_rst_n and link_rst_n, adds the flop that synthesis had
+  merged with the read Gray pointer's top bit, and adds two reset buffers. It removes the 8 tie cells, moves no
+  cell, resizes none, and reroutes 21 nets (sign-off's frozen figures, against goals of 3, 8, 0 and 60 set before the run). Pins, outline and supplies are
+  unchanged, and the abstract is byte-equal to release 1.1's.
+- `make xprop-powerup` now passes on the routed netlist (9,676 checks), and `make xprop-powerup-release11` sees the
+  same run fail on release 1.1's netlist (5,759 failures, the first at host_in_ready).
+- Setup (+0.091 ns at slow), hold (+0.017 ns at fast, +0.074 ns at slow), skew, insertion, IR drop and every
+  figure of the own checks are those of release 1.1, power is 157.24 mW against 157.23, and the new reset pins
+  have +2.675 ns of recovery and +1.122 ns of removal slack at worst (`make own-reset-arcs`). The six timing
+  models differ from release 1.1's by at most 5.7 ps, at host_in_data[3]. handoff-check passed 42 of 42, the
+  chip-level trial 24 of 24 and its self-test 10 of 10 on the new views.
+
+The change was worked through the cases of a review from the specification, the plan and the patch alone (R20 to
+R30). `make eco-reset-race` sweeps one-side resets around pushing and popping edges with 0.3 ns of reset skew in an
+RTL model and `make eco-reset-fanin` checks the netlist, both seen to fail on the first form
+(*Reset race of the FIFO positions (release 1.2)*). The unit benches, the top-level bench, coverage and mutants pass on the
+patched sources (*Release 1.2 sources: unit benches and sign-off of the function*).
+
+![ECO changes](runs/eco_layout_zoom.png)
+
+*Release 1.2's changes (`make eco-picture`): added cells filled red, removed tie cells outlined blue, new wire in
+dark green.*
 
 ### Release 1.1
 
@@ -89,6 +133,9 @@ with exit status 0 and gave these results (*Release sign-off and clean rebuilds*
 
 ## Targets
 
+The figures of this table are release 1.1's, and release 1.2's sign-off (`signoff run
+signoff/srio_exerciser_reset.toml --release` on r3_reset at 776b16d, with its record check of 18 items against
+runs/signoff.csv) and own checks gave the same values, but for power (157.24 mW) and the cell counts of the ECO.
 Sign-off figures come from `signoff run --record` on r3_eco (runs/signoff.csv). The others come from the project's
 own checks on r3_eco at commit 19b1e84 with the same views (*Layout at the outline with the channel-entry clock
 trunk*). The release runs of 3f3aa53 and 0aa5438 gave the same figures.
@@ -128,6 +175,12 @@ trunk*). The release runs of 3f3aa53 and 0aa5438 gave the same figures.
 ## Status
 
 Closed:
+- Release 1.2's ECO, signed off on the main build: `signoff run signoff/srio_exerciser_reset.toml --release` on
+  r3_reset ended in SIGNOFF PASS at 776b16d, with the [frozen] table against release 1.1's database and the
+  ECO's goals met, and every project check passes on r3_reset, among them the recovery and removal of every new
+  reset pin in every mode and corner (`make own-reset-arcs`), the four-state run from a power-up reset alone, the
+  reset-race sweep and the netlist check of the FIFO memories' fan-in (*Functional ECO of the FIFO read positions'
+  reset*).
 - Release 1.1 and release 1.0. `make signoff` from a clean checkout of 0aa5438, and before it of 3f3aa53, signed
   off the layout that this table reports and rebuilt its views unchanged (*Release sign-off and clean rebuilds*).
 - The gaps that the chip-level trial found in release 1.0's views: the clock pins are USE CLOCK, the outline is
@@ -149,7 +202,9 @@ Closed:
   on every signal pin.
 - Four-state simulation on the routed netlist, with reset values during each reset, overlapping resets in seven
   orders, a register ring access after every release, and link, core and ring resets in looped-back traffic.
-  `make xprop-sim-selftest`, run on fp16_eco, sees four planted faults fail.
+  `make xprop-sim-selftest`, run on fp16_eco, sees four planted faults fail. Since release 1.2 traffic also runs
+  straight after a power-up reset alone, with no scan load (`make xprop-powerup`, 9,676 checks on r3_reset), and
+  `make xprop-powerup-release11` requires the same run to fail on release 1.1's netlist.
 - Chip-level trial of the views (`make chip-trial`). The committed abstract and models were placed, routed and
   timed in a chip top in OpenROAD and OpenSTA, with a PLL stand-in in the keep-out square, a chip power grid joined
   to every VDD and VSS shape, and the router's antenna check on the abstract's areas. On the views of 0aa5438, 24
@@ -167,6 +222,22 @@ Closed:
   nine runs, all passing on the RTL and on the synthesized and final netlists. The RTL was frozen at commit 37fe9fe.
 
 Open:
+- The release run of release 1.2, `make signoff` from a clean checkout of its commit with an empty build folder,
+  has not been made. Its figures above come from the main build.
+- The reset race of review case R20 is tested in an RTL model with one modelled reset skew of 0.3 ns and by a
+  netlist check, not by a gate-level simulation with SDF across the reset tree. In that model a pop at an edge
+  after the reader's own reset has reached the position flops is counted but not checked, since the same reset
+  clears the reader, and resets of both sides together are not swept. A reset that reaches one of the allowed flops
+  (wr_ready, the far-reset synchronizers) inside a write edge's sampling window can still make the memory and the
+  write pointer disagree about one push, as in release 1.1.
+- The write positions keep only their synchronous clear. In four-state simulation it resolves on this netlist,
+  but another synthesis could map it through gates that do not, which `make xprop-powerup` would show.
+- Sign-off's mutant draw holds no mutant of the new clear. Removing it gives release 1.1's FIFO, which only the
+  FIFO's power-up unit bench (`make eco-units`, in CI) catches, and the two-state top-level bench cannot see an
+  unknown position.
+- `make own-checks` on r3_eco needs `RESET_CHANGES`, since own-reset-arcs reads the ECO's change list, and that
+  check takes the modes in which the resets are held from a setting, not from the constraints.
+  scripts/eco_changes.py accepts only the two kinds of register change that this ECO makes and fails on any other.
 - The kit's DRC reports 8,192 metal1_pin_Offgrid markers in the trial top, all at Metal1 pin shapes of the kit's
   own SRAM layout (667 of its 19,361 pin shapes are off the 5 nm grid, in each of the eight copies), so `make
   chip-trial-drc` exits non-zero. Sign-off's DRC takes the kit's macros as black boxes, so it does not report
@@ -188,9 +259,7 @@ Open:
   so that log line does not show what is routed again.
 - The models are exact at the specification's input driver and 20 fF output load only. test_mode and scan_en are
   held by case analysis and not timed on the models, and the resets have no hold arc.
-- Four-state simulation starts traffic only after a scan load. Bit 0 of the core-to-link FIFO's read pointer has no
-  reset and is cleared through a gate that is unknown in four-state logic, so it stays unknown after a power-up
-  reset alone. Resets in traffic fall at one fixed offset each, and none falls during overlapping resets.
+- Four-state resets in traffic fall at one fixed offset each, and none falls during overlapping resets.
 - Two mutants survive sign-off's draw (*Mutants that survive sign-off's draw*). With the ring's far-reset
   synchronizer first stage left without reset, the resend to the core comes one clk_ring cycle earlier, which the
   specification's upper bounds allow, so the top-level bench cannot tell it apart. A unit test of the synchronizer
@@ -224,18 +293,25 @@ signoff-tools-selftest`, which CI runs, shows that check failing on a search pat
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: the document check, sign-off of the sources, bench, coverage and mutants, the flow through placement with its checks, the early sign-off run, and the floorplan check with its self-test |
-| `make signoff` | the tool check, the full flow to GDS of the released variant r3 at 8 threads, the routed repair and the hand-off views with their model check, then side by side `signoff run --release` on the repaired variant, the chip-level trial with its self-test, and the project's own checks |
+| `make ci` | the test command of CI: the document check, sign-off of the sources, bench, coverage and mutants, the bench on release 1.2's sources and its unit benches, the flow through placement with its checks, the early sign-off run, and the floorplan check with its self-test |
+| `make signoff` | the tool check, the full flow to GDS of r3 at 8 threads, the routed repair r3_eco, the check against release 1.1's MD5 sums, the ECO r3_reset and its hand-off views with their model check, then side by side `signoff run --release` on r3_reset, the chip-level trial with its self-test, and the project's own checks and simulations |
+| `make signoff-release11` | release 1.1 again: r3 and r3_eco, their MD5 check, their views written again beside those of its commit, and its own sign-off configuration |
+| `make eco-rtl`, `make eco-synth`, `make eco-reset` | the patched copy of the RTL, its synthesis, and the ECO on release 1.1's routed database into the variant r3_reset |
+| `make release11-check` | r3 and r3_eco's databases and netlists against the MD5 sums of release 1.1's run |
+| `make eco-units` | every unit bench on the patched sources and the FIFO's power-up bench with its self-test |
+| `make eco-reset-race`, `make eco-reset-fanin` and their `-selftest` | the reset-race sweep of the FIFO with a modelled reset skew, and the check of the reset flops in the FIFO memories' fan-in, each seen to fail on the first form of the change |
+| `make xprop-powerup`, `make xprop-powerup-release11` | the four-state run of traffic straight after a power-up reset alone, and the same run required to fail on release 1.1's netlist |
+| `make eco-picture` | the pictures of the ECO's changes in runs/ |
 | `make bench`, `make bench RUN=workload` | the top-level testbench |
 | `make model` | the Murphi models (outside CI) |
 | `make test-infra`, `make test-infra-selftest` | the unit tests of the synchronizer, the FIFO and the register ring, and the synchronizer without its stage 1 reset |
 | `make occ-sim`, `make xprop-sim`, `make xprop-sim-selftest` | the controller simulation, the four-state reset simulation and its planted faults |
 | `make synth floorplan place cts grt route final` | the flow stages, each restartable (`FLOW_VARIANT`, `NUM_CORES`) |
 | `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco`, on sign-off's extraction of it |
-| `make handoff FLOW_VARIANT=r3_eco`, `make handoff-views` | the hand-off views in build/handoff with `make handoff-check`, and the copy of the abstract and timing models in views/ |
-| `make handoff-check-selftest`, `make handoff-abstract-selftest` | the models without on-chip variation failing the model check, and faults planted in copies of r3_eco's database failing the abstract checks (11 cases, about 6 minutes) |
+| `make handoff FLOW_VARIANT=r3_reset`, `make handoff-views` | the hand-off views in build/handoff with `make handoff-check`, and the copy of the abstract and timing models in views/ |
+| `make handoff-check-selftest`, `make handoff-abstract-selftest` | the models without on-chip variation failing the model check, and faults planted in copies of r3_reset's database failing the abstract checks (11 cases, about 6 minutes) |
 | `make channel-nets`, `make clock-tree-grt` | the nets at the SRAM channel entries of a placement, and the clock trees at global route on the flow's estimate |
-| `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, antennas without diode credit, utilization and the scan shift simulation |
+| `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, antennas without diode credit, utilization, the scan shift simulation and the recovery and removal of the ECO's reset pins |
 | `make chip-trial`, `make chip-trial-selftest` | the committed abstract and models placed with a PLL stand-in, joined to a chip power grid, routed, antenna-checked and timed in a chip top, and its bad inputs, release 1.0's views among them (after `make handoff`) |
 | `make chip-trial-drc` | the kit's DRC on the routed trial top with the block's GDS merged in (after `make chip-trial`, about 50 minutes) |
 | `make signoff-tools`, `make signoff-tools-selftest` | the tool check that `make signoff` runs first, and the same check on a search path without rumur |
