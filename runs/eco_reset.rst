@@ -17,6 +17,16 @@ maps with release 1.1's settings (``make eco-synth``). The write position keeps 
 it addresses the memory (case R20 of *SRIO link exerciser: design review*, below). The Gray pointers have no
 asynchronous reset, as before.
 
+``make release11-check`` compares r3 and r3_eco's synthesized netlists, final databases and final netlists with
+the MD5 sums of release 1.1's release run (eco/release_1.1.md5), and passed on the main build. Given r3_reset's
+database in place of r3_eco's, it failed as it must:
+
+.. code-block:: text
+
+   r3_eco/6_final.odb: FAILED
+   md5sum: WARNING: 1 computed checksum did NOT match
+   make: *** [mk/signoff.mk:32: release11-check] Error 1
+
 Registers, cells and nets
 -------------------------
 

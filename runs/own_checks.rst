@@ -718,5 +718,9 @@ a netlist on which the run passes. That one was on a synthesized netlist of the 
 write pointers of both FIFOs (no clock tree, scan_out tied low), where ``make xprop-powerup`` passes 9,676 checks
 with no unknown port, LINK_RX_STATUS0 at 19 and ENGINE_STATUS0 at 205. The RTL in the repository is unchanged.
 
+On release 1.2's routed netlist (r3_reset, *Functional ECO of the FIFO read positions' reset*) ``make
+xprop-powerup`` passes 9,676 checks with no unknown port, in the run of ``make signoff``'s last step at commit
+776b16d.
+
 The main run without the define gives the same log on this netlist as before the change (33,193 passed, 0
 failed, 5 min 6 s). Not checked: resets in traffic after power-up, and traffic for longer than 10 us.
