@@ -193,8 +193,22 @@ What failed on the way
   fast corner fell from +0.0173 to +0.0167 ns. The script now copies every signal net's wire before routing and
   gives it back to each untouched net away from the change. The second run's sign-off is the one reported above.
 
+``make chip-trial-drc`` on the trial top with release 1.2's GDS merged in (after the chip trial of the same run,
+41 minutes) gave what it gave on release 1.1: only the kit SRAM layout's Metal1 pin shapes off the grid fire.
+
+.. code-block:: text
+
+   DRC metal1_pin_Offgrid 8192
+   chip-trial-drc: 1 rules fired, 8192 markers
+
+A clean clone of commit 3d2b1f2 with an empty build folder and an empty HOME passed ``make ci`` in 44 minutes,
+the ECO configuration's lock, design and bench groups and the unit benches on the patched sources included.
+
 Not checked
 -----------
+
+- ``make signoff-release11`` has not been run end to end. Its extraction of release 1.1's views from commit 0aa5438
+  was tried and gives the committed abstract of that commit.
 
 - No gate-level simulation with SDF sweeps a reset across a clock edge. The race of case R20 is covered by an RTL
   model with one modelled skew and by the netlist check (*Reset race of the FIFO positions (release 1.2)*).

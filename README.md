@@ -238,7 +238,8 @@ Open:
 - `make own-checks` on r3_eco needs `RESET_CHANGES`, since own-reset-arcs reads the ECO's change list, and that
   check takes the modes in which the resets are held from a setting, not from the constraints.
   scripts/eco_changes.py accepts only the two kinds of register change that this ECO makes and fails on any other.
-- The kit's DRC reports 8,192 metal1_pin_Offgrid markers in the trial top, all at Metal1 pin shapes of the kit's
+- `make signoff-release11` has not been run end to end since release 1.2 moved views/ on.
+- The kit's DRC reports 8,192 metal1_pin_Offgrid markers in the trial top (the same with release 1.2's GDS), all at Metal1 pin shapes of the kit's
   own SRAM layout (667 of its 19,361 pin shapes are off the 5 nm grid, in each of the eight copies), so `make
   chip-trial-drc` exits non-zero. Sign-off's DRC takes the kit's macros as black boxes, so it does not report
   them on the block. The run left out density, the
