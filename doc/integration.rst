@@ -208,8 +208,6 @@ Port timing
 Functional and capture budgets are those of *SRIO link exerciser: external interface*, section "Ports". The constraints add the points below.
 
 - Port delays count from the mean clock arrival at the port registers. The PHY ports are also met against clk_link at its pin, as above.
-- The ring ports are timed against scan_clk in capture, since the ring registers run on it there.
-- Outside shift, scan_in[i] and scan_out[i] are budgeted at a quarter of their chain's clock period, 1.88 ns (chains 0 to 3, clk_core), 2.0 ns (4 to 6, clk_link) and 10 ns (7, clk_ring).
 - In shift every port, the resets included, has 0 to 10 ns each way against scan_clk, and scan_en reaches the controllers' synchronizers within 18 ns.
 - Setup uncertainty is 3% of the period and hold uncertainty 50 ps, with derates of 0.95 early and 1.05 late on cell and net delays. Every input, the clock pins included, is driven by sg13g2_buf_4 and every output drives 20 fF.
 

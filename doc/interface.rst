@@ -183,11 +183,23 @@ Every output is driven straight from a flop. The external delays that the block 
      - 0 / 3.75
      - 0 / 3.75
    * - ring_*
-     - clk_ring
+     - clk_ring (scan_clk in capture)
      - 0 / 20
      - 0 / 20
-   * - test_mode, scan_en, scan_in, scan_out
+   * - test_mode, scan_en
      - scan_clk
+     - 0 / 10
+     -
+   * - scan_in[3:0], scan_out[3:0]
+     - clk_core
+     - 0 / 1.88
+     - 0 / 1.88
+   * - scan_in[6:4], scan_out[6:4]
+     - clk_link
+     - 0 / 2.0
+     - 0 / 2.0
+   * - scan_in[7], scan_out[7]
+     - clk_ring (scan_clk in capture)
      - 0 / 10
      - 0 / 10
 
@@ -285,16 +297,18 @@ A SEND with another ftype, or with ftype 2 or 5 and another ttype, acts as HALT.
 Normal operation runs as follows.
 
 - A write that changes CONTROL[0] (run) from 0 to 1 starts the script at SCRIPT_START. While run is 1 the engine executes descriptors in index order, wrapping from 255 to 0.
+- The engine reads each descriptor when the one before it in execution order starts, and follows a LOOP as soon as it is read. A run reads one descriptor past the one at which it stops.
 - Packet n of a SEND (n from 0) uses the address plus n times the payload size. All packets of a SEND carry the descriptor's destID, prio and size, and DEVICE_ID as srcID.
 - The generator is loaded with the seed at the first packet of each SEND and runs on across the SEND's packets. An NWRITE, NWRITE_R or SWRITE sends the next bytes of the sequence as its payload.
 - An NREAD sends no payload. It records the generator state as the expected data of its response and then advances the generator by the read size, exactly as if it had sent that payload.
 - NREAD and NWRITE_R take a TID first and wait while none is free (see TIDs). NWRITE carries TID 0.
-- The gap counts from the cycle after a packet's last word is built. An NREAD or NWRITE_R takes its TID only when the gap has run out, so with a gap above 0 it follows the previous packet after gap + 1 idle cycles instead of gap. An NREAD also waits until the generator has advanced past the previous NREAD of its SEND, one payload word per cycle, so back-to-back NREADs of W words with gap 0 leave W idle cycles between them. Responses may be built during a gap.
+- The gap counts from the cycle after a packet's last word is built. An NREAD or NWRITE_R takes its TID only when the gap has run out, so with a gap above 0 it follows the previous packet after gap + 1 idle cycles instead of gap. An NREAD also waits until the generator has advanced past the previous NREAD of its SEND, one payload word per cycle. The generator advances during the gap, so an NREAD of W words follows the previous one after the larger of gap + 1 and W idle cycles. Responses may be built during a gap.
+- A WAIT starts once the last packet of the SEND before it has been taken for building, so the two overlap.
 - Injections act on the first transmission of each packet of the SEND. Replays are sent clean. Bit 0 inverts bit 0 of the final CRC-16. Bit 1 inverts bit 0 of the CRC-5 of the symbol that starts the packet. Bit 2 sends the packet's byte 4 (counting from 0, the first character of the second data column) as the invalid code group 001111 0001, or 110000 1110 at positive running disparity (abcdei fghj). It is outside the code table at either disparity, leaves the running disparity unchanged and forms no comma with its neighbours, so the partner sees exactly one invalid character.
 - LOOP jumps to its target while its count is not used up. The engine keeps one loop counter, so loops must not be nested.
 - SYNC waits until every TID is free or held.
 - HALT stops the engine, and only a new 0 to 1 change of run starts it again.
-- When run is written to 0 the engine stops after the packet it is writing, without the rest of the SEND. A WAIT in progress is ended.
+- When run is written to 0 the engine stops after the packet it is writing, without the rest of the SEND. A WAIT in progress is ended. The gap after the last packet still runs and delays the first packet of the next run.
 
 Responses to the partner's requests are sent whether or not the script runs. They go ahead of script packets at packet boundaries.
 
@@ -590,7 +604,7 @@ Link initialization
 - Every time the link comes up the transmitter sends a link-request/input-status before any packet and handles the link-response as in output-error recovery below. With its window empty it takes the returned ackID as its next one.
 - With LINK_CONTROL[0] (port_enable) at 0 the transmitter sends only idle and the receiver ignores the link, so the link stays down.
 
-While the link is down, script packets wait in the core-to-link FIFO and the engine stalls when it is full.
+While the link is down, script packets wait in the core-to-link FIFO and in up to 8 words that the transmitter has read from it, and the engine stalls when the FIFO is full.
 
 Acknowledgement and the window
 ------------------------------
@@ -604,7 +618,7 @@ The transmitter gives each new packet the next ackID (mod 32) and keeps at most 
 - In output-error-stopped, packet-accepted for the oldest packet still releases it, and every other acknowledgement and packet-not-accepted is dropped.
 - The link-response is taken only while one is awaited. It gives the ackID that the partner expects. Every packet before it in the window is released, and the transmitter resends the rest in order, the first of them with the returned ackID. A returned ackID outside the window and not equal to the next ackID empties the window, and the transmitter takes it as its next one.
 
-Both time-outs are 2,048 link cycles. When the oldest packet has no acknowledgement, the link-request appears at ``phy_tx_data`` 2,049 link cycles after that packet's last data column. A link-request that has no link-response is sent again 2,049 link cycles after it went out, and nothing else repeats it. A started clock-compensation sequence can delay either by one cycle.
+Both time-outs are 2,048 link cycles. When the oldest packet has no acknowledgement, the link-request appears at ``phy_tx_data`` 2,050 link cycles after that packet's last data column, or 2,051 when a clock-compensation sequence starts in the cycle in which the link-request falls due. A link-request that has no link-response is sent again 2,049 link cycles after it went out, and nothing else repeats it. A started clock-compensation sequence can delay the repeat by one cycle.
 
 Replays send whole packets. A packet cut by a restart-from-retry or a link-request is resent whole from its start.
 
@@ -665,10 +679,10 @@ Each NREAD and NWRITE_R takes a TID from 0 to 31. A TID is free, busy or held.
 - A free TID becomes busy when the engine takes it for a request.
 - A busy TID becomes free when its response arrives.
 - A busy TID becomes held when it times out, which is counted in CHECKER_STATUS2[7:0].
-- A held TID becomes free after one more time-out period. A change of TIMEOUT restarts that period for every held TID.
+- A held TID becomes free after one more time-out period.
 - A core reset makes every TID held.
 
-A time-out fires between TIMEOUT x 64 and (TIMEOUT + 1) x 64 clk_core cycles after the TID changed state. With TIMEOUT 0 busy TIDs never time out and held TIDs are freed at once. The engine never sends a TID that is busy or held, and it always takes the lowest free TID.
+A time-out fires between TIMEOUT x 64 and (TIMEOUT + 1) x 64 clk_core cycles after the TID changed state. A change of TIMEOUT restarts the period of every busy and held TID. With TIMEOUT 0 busy TIDs never time out and held TIDs are freed at once. The engine never sends a TID that is busy or held, and it always takes the lowest free TID.
 
 A response to a busy TID frees it. It is counted in CHECKER_STATUS0 when its status is DONE, its ttype is 8 for an NREAD and 0 for an NWRITE_R, and its data matches the expected data in length and value. Otherwise it is counted in CHECKER_STATUS1. A response to a free or held TID, or with a targetTID above 31, is late or unexpected. It is dropped and counted in CHECKER_STATUS2[15:8].
 
@@ -812,7 +826,7 @@ All registers have 16 bits. Bits not listed read 0 and ignore writes, and so do 
 
 The default CAPTURE_SELECT captures bad ends, unexpected or late responses and payload mismatches. The default TIMEOUT is 65,536 clk_core cycles (about 0.49 ms).
 
-The ring side sends every configuration word to its domain over a toggle handshake. A written value reaches its domain within 32 clk_ring cycles of the frame's data word. When writes come faster, intermediate values of one register may be skipped, but its last value always arrives. A core or link register takes its default at its own domain's reset and keeps it until a word arrives.
+The ring side sends every configuration word to its domain over a toggle handshake. A written value reaches its domain within 32 clk_ring cycles of the frame's data word. When writes come faster, intermediate values of one register may be skipped, but its last value always arrives. A CONTROL word reaches the core only after every core word written before it, and after a core reset only after every other core word. A core or link register takes its default at its own domain's reset and keeps it until a word arrives.
 
 A write to SNAPSHOT, while no snapshot is in progress, asks the core and the link to copy their live status words at once into held registers, which the ring side then copies. SNAPSHOT[0] reads 1 until both have answered, which takes at most 8 clk_ring cycles from the edge that takes the frame's data word while neither is in reset. A snapshot goes ahead of configuration words that wait to be sent. A write while a snapshot is in progress is ignored. After a ring reset the status registers read 0 until the first snapshot.
 
@@ -853,13 +867,13 @@ Counters have 16 bits unless a field is given. They saturate at their largest va
    * - LINK_RX_STATUS0
      - packets accepted
    * - LINK_RX_STATUS1
-     - packet-retry sent
+     - packet-retry decided by the receiver
    * - LINK_RX_STATUS2
-     - packet-not-accepted sent
+     - packet-not-accepted decided by the receiver
    * - LINK_RX_STATUS3
      - [4:0] expected ackID, [8:5] lane sync for lanes 0 to 3, [9] lanes aligned, [10] input-error-stopped, [11] input-retry-stopped
 
-A packet is counted in ENGINE_STATUS0 or 1 when its last word is written, so a packet restarted after a link reset counts once.
+A packet is counted in ENGINE_STATUS0 or 1 when its last word is written, so a packet restarted after a link reset counts once. LINK_RX_STATUS1 and 2 count an answer also when the link goes down before it is sent.
 
 Resets
 ======
@@ -909,7 +923,7 @@ The host must drop any words received since the last ``host_out_last`` when it r
 The indirect effects follow from these:
 
 - After a core reset the core runs with the default configuration until the ring sends it again. If CONTROL[0] was 1, the resent run bit starts the script at SCRIPT_START. Every TID is held, and queued responses are lost.
-- A link reset clears both FIFOs, so the engine restarts its packet in progress from the header and drops its queued responses. A script packet whose last word is built but not yet written to the FIFO is dropped instead, and it is not counted in ENGINE_STATUS0. Requests outstanding at the partner time out in the checker.
+- A link reset clears both FIFOs and drops the words that the transmitter holds and the packets in the window, so the engine restarts its packet in progress from the header and drops its queued responses. A script packet whose last word is built but not yet written to the FIFO is dropped instead, and it is not counted in ENGINE_STATUS0. Requests outstanding at the partner time out in the checker.
 - A ring reset stops the script, because run returns to 0.
 - The receiver's expected ackID is cleared only when all three reset pins are low at the same time, as at power-up. After a link reset alone the partner can continue its ackID sequence.
 
@@ -949,7 +963,7 @@ Where requests meet
      - outcome
    * - script store
      - a load and a descriptor fetch in one cycle
-     - The fetch wins and host_in_ready is 0 for that cycle. A fetch of an index that a transfer is loading may see the old or the new descriptor until 4 clk_core cycles after the transfer's last word, after which it sees the new one.
+     - The fetch wins and host_in_ready is 0 for that cycle. A fetch of an index that a transfer is loading may see the old or the new descriptor until 4 clk_core cycles after the transfer's last word, after which it sees the new one. A load reaches a running script only at indices that the engine has not yet read.
    * - capture store
      - a record write and a drain read in one cycle
      - The write wins and the drain waits. No word is lost.
@@ -970,7 +984,7 @@ Where requests meet
      - Fixed priority as in Column choice. A started clock-compensation sequence delays a recovery symbol by at most one link cycle.
    * - transmitter
      - packet-retry and packet-not-accepted
-     - Output-error recovery wins.
+     - Output-error recovery wins. A restart-from-retry already chosen may go out before the link-request, which meets the recovery response.
    * - ring register
      - a write while its domain is in reset
      - The ring keeps the value and sends it when the domain leaves reset.
