@@ -95,7 +95,10 @@
       "+test=link_reset",
       "+test=errors",
       "+test=capture",
-      "+test=resets"
+      "+test=resets",
+      "+test=config_after_reset",
+      "+test=config_order",
+      "+test=timeout_restart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -172,7 +172,8 @@ module reg_ring
   logic [CORE_STATUS_WORDS*16-1:0] core_status_held;
 
   ring_config_sender #(
-    .WORD_MASK (CORE_WORDS)
+    .WORD_MASK (CORE_WORDS),
+    .LAST_WORD (int'(ADDR_CONTROL))
   ) u_core_sender (
     .clk              (ring_clk),
     .rst_n            (ring_rst_n),
@@ -220,7 +221,8 @@ module reg_ring
   logic [LINK_STATUS_WORDS*16-1:0] link_status_held;
 
   ring_config_sender #(
-    .WORD_MASK (LINK_WORDS)
+    .WORD_MASK (LINK_WORDS),
+    .LAST_WORD (int'(ADDR_CONTROL))
   ) u_link_sender (
     .clk              (ring_clk),
     .rst_n            (ring_rst_n),

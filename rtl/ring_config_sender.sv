@@ -1,6 +1,7 @@
 // Ring-side end of a configuration and snapshot handshake to one far clock domain.
 module ring_config_sender #(
-  parameter logic [7:0] WORD_MASK = 8'h80  // register addresses that this far domain receives
+  parameter logic [7:0] WORD_MASK = 8'h80,  // register addresses that this far domain receives
+  parameter int         LAST_WORD = 1       // the run word, sent once no other word is pending
 )
 (
   input  logic            clk,
@@ -38,20 +39,31 @@ module ring_config_sender #(
 
   // WORD CHOICE
   logic [7:0] dirty;
+  logic [7:0] ahead;            // words written before the pending run word
+  logic       far_seen;         // the far domain has run since this side's reset
+  logic [7:0] others;
+  logic [7:0] sent;
   logic       in_flight;
   logic       complete;
   logic       send;
+  logic       last_ready;
   logic [2:0] choice;
 
+  assign others        = WORD_MASK & 8'h7F & ~(8'h01 << LAST_WORD);
   assign complete      = far_running && in_flight && (acknowledge_sync == request);
   assign send          = far_running && (!in_flight || complete) && (dirty != '0);
+  assign sent          = send ? 8'h01 << choice : '0;
+  assign last_ready    = (ahead & dirty) == '0;
   assign snapshot_done = complete && (address == 3'(SNAPSHOT));
 
-  // A snapshot goes first, then the lowest address
+  // A snapshot goes first, then the lowest address. The run word waits for the words written ahead of it, and
+  // after a reset of the far domain for every other word, so that a run starts with the configuration written
+  // for it. After this side's own reset nothing is ahead of it, so the default run word stops a running script
+  // before the other defaults reach the core.
   always_comb begin
-    choice = '0;
+    choice = 3'(LAST_WORD);
     for (int i = 6; i >= 0; i--) begin
-      if (dirty[i]) choice = 3'(i);
+      if (dirty[i] && (i != LAST_WORD || last_ready)) choice = 3'(i);
     end
     if (dirty[SNAPSHOT]) begin
       choice = 3'(SNAPSHOT);
@@ -64,6 +76,8 @@ module ring_config_sender #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dirty            <= WORD_MASK & 8'h7F;
+      ahead            <= '0;
+      far_seen         <= 1'b0;
       in_flight        <= 1'b0;
       request          <= 1'b0;
       snapshot_pending <= 1'b0;
@@ -72,10 +86,17 @@ module ring_config_sender #(
         snapshot_pending <= 1'b1;
       end
 
+      if (far_running) begin
+        far_seen <= 1'b1;
+      end
+
       if (!far_running) begin
         dirty     <= WORD_MASK & {snapshot_pending | mark[SNAPSHOT], 7'h7F};
         in_flight <= 1'b0;
         request   <= 1'b0;
+        if (far_seen || mark[LAST_WORD]) begin
+          ahead <= others;
+        end
       end else begin
         if (complete) begin
           in_flight <= 1'b0;
@@ -83,6 +104,12 @@ module ring_config_sender #(
 
         if (snapshot_done) begin
           snapshot_pending <= 1'b0;
+        end
+
+        if (mark[LAST_WORD]) begin
+          ahead <= dirty & ~sent & others;
+        end else begin
+          ahead <= ahead & ~sent;
         end
 
         if (send) begin

@@ -91,7 +91,7 @@ module tid_table (
       take_select[i]    = take & (free_tid == 5'(i)) & (state[i] == FREE);
       release_select[i] = release_valid & (release_tid == 5'(i)) & (state[i] == BUSY);
       expire_select[i]  = unit_start & (unit_count == deadline[i]);
-      expired[i]        = expire_select[i] & ~never_expire & (state[i] == BUSY) & ~release_select[i];
+      expired[i]        = expire_select[i] & ~never_expire & ~timeout_changed & (state[i] == BUSY) & ~release_select[i];
       free_vector[i]    = state[i] == FREE;
       busy_vector[i]    = state[i] == BUSY;
     end
@@ -118,7 +118,7 @@ module tid_table (
             end
           end
           default: begin
-            if (expire_select[i] || never_expire) begin
+            if ((expire_select[i] && !timeout_changed) || never_expire) begin
               state[i] <= FREE;
             end
           end
@@ -128,11 +128,12 @@ module tid_table (
   end
 
   // Every entry is held after reset and takes its first deadline in the cycle after reset. A new
-  // TIMEOUT restarts the hold of every held entry, so TIDs held by a core reset follow the value that
-  // the ring sends after it.
+  // TIMEOUT restarts the period of every busy and held entry, so TIDs held by a core reset follow the
+  // value that the ring sends after it, and a TID taken under TIMEOUT 0 never keeps a deadline that has
+  // passed. The old deadlines are not compared in the cycle of the restart.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
-      if (take_select[i] || expired[i] || !started || (timeout_changed && state[i] == HELD)) begin
+      if (take_select[i] || expired[i] || !started || (timeout_changed && state[i] != FREE)) begin
         deadline[i] <= next_deadline;
       end
       if (take_select[i]) begin

@@ -76,6 +76,45 @@ module ring_master
     frame(1'b1, NODE_ID, address, value, data, answered);
   endtask
 
+  // WRITES BACK TO BACK
+  // Each frame's command follows the previous frame's data word in the next cycle. Every word must come
+  // back one cycle later, data words answered.
+  task automatic write_burst(input logic [7:0] addresses [$], input logic [15:0] values [$]);
+    logic [15:0] sent_data [$];
+    logic [1:0]  sent_ctrl [$];
+    logic [15:0] seen_data [$];
+    logic [1:0]  seen_ctrl [$];
+
+    foreach (addresses[i]) begin
+      sent_data.push_back({1'b1, NODE_ID, addresses[i]});
+      sent_ctrl.push_back(CTRL_COMMAND);
+      sent_data.push_back(values[i]);
+      sent_ctrl.push_back(CTRL_DATA);
+    end
+    sent_data.push_back(16'h0000);
+    sent_ctrl.push_back(CTRL_IDLE);
+    sent_data.push_back(16'h0000);
+    sent_ctrl.push_back(CTRL_IDLE);
+    foreach (sent_data[i]) begin
+      @(negedge clk);
+      seen_data.push_back(ring_out_data);
+      seen_ctrl.push_back(ring_out_ctrl);
+      ring_in_data = sent_data[i];
+      ring_in_ctrl = sent_ctrl[i];
+    end
+
+    if (checking) begin
+      for (int i = 1; i < sent_data.size(); i++) begin
+        logic [1:0] want_ctrl;
+
+        want_ctrl = (sent_ctrl[i - 1] == CTRL_DATA) ? CTRL_ANSWERED : sent_ctrl[i - 1];
+        check(seen_ctrl[i] == want_ctrl && (want_ctrl == CTRL_IDLE || seen_data[i] == sent_data[i - 1]),
+              $sformatf("ring: word %0d of a burst came back as %0d:%04h, sent as %0d:%04h", i - 1, seen_ctrl[i],
+                        seen_data[i], sent_ctrl[i - 1], sent_data[i - 1]));
+      end
+    end
+  endtask
+
   task automatic read(input logic [7:0] address, output logic [15:0] value);
     bit answered;
 

@@ -22,6 +22,7 @@ module scoreboard
   longint         tid_seen_cycle [int];
   answer_kind_t   tid_answer [int];
   record_t        expected_records [$];
+  int             records_taken = 0;
   int             scripts_matched = 0;
 
   // After a reset the stream may lose the packets that were in flight, or start the script again. The
@@ -31,11 +32,6 @@ module scoreboard
   int             skipped = 0;
   bit             loose = 0;
   expected_packet by_address [logic [31:0]];
-
-  // The ring sends the configuration again after a core reset one word at a time, so the first
-  // packets of a restarted script may still carry the default DEVICE_ID.
-  bit             default_source_allowed = 0;
-  int             default_source_packets = 0;
 
   // Packets in flight when the core is reset may or may not reach the capture store.
   bit             records_resync = 0;
@@ -60,7 +56,6 @@ module scoreboard
     checker_dropped = 0;
     capture_drops = 0;
     expected_records = {};
-    default_source_allowed = 1;
     records_resync = 1;
     tid_open.delete();
   endfunction
@@ -153,12 +148,6 @@ module scoreboard
     end
     scripts_matched++;
     engine_packets++;
-    if (packet.source == device_id) begin
-      default_source_allowed = 0;
-    end else if (default_source_allowed && packet.source == 8'h01) begin
-      packet.source = device_id;
-      default_source_packets++;
-    end
     where = $sformatf("scoreboard: script packet %0d (descriptor %0d)", scripts_matched - 1, want.descriptor);
     check(packet.ftype == want.packet.ftype && packet.prio == want.packet.prio && packet.dest == want.packet.dest &&
           packet.source == want.packet.source && packet.address == want.packet.address,
@@ -280,11 +269,13 @@ module scoreboard
     record_t     want;
 
     mask = 64'hFFFF_FFFF_FF00_0000;
+    records_taken++;
     if (record[0][24]) begin
       return;
     end
     if (expected_records.size() == 0) begin
-      fail($sformatf("scoreboard: capture record %016h beyond those expected", record[0]));
+      fail($sformatf("scoreboard: capture record %016h beyond those expected (ftype %0d, TID %0d, reason %05b)",
+                     record[0], record[0][47:44], record[0][39:32], record[0][28:24]));
       return;
     end
     while (records_resync && expected_records.size() > 1 && record[1] != expected_records[0][1]) begin

@@ -126,8 +126,11 @@ module srio_exerciser_tb;
   scoreboard u_scoreboard ();
 
   // PARTNER TO SCOREBOARD
-  bit tid_used [32];
-  bit tid_used_write [32];   // by an NWRITE_R
+  bit         tid_used [32];
+  bit         tid_used_write [32];   // by an NWRITE_R
+  srio_packet last_script_packet;    // newest of our packets other than responses
+  int         script_packets_seen = 0;
+  longint     tid_request_cycle [32];  // partner cycle of the newest request with each TID
 
   always @(posedge clk_link) begin
     srio_packet    packet;
@@ -139,9 +142,14 @@ module srio_exerciser_tb;
       answer = u_partner.answers.pop_front();
       if (packet.ftype == FTYPE_NREAD || (packet.ftype == FTYPE_NWRITE && packet.ttype == TTYPE_NWRITE_R)) begin
         tid_used[packet.tid[4:0]] = 1'b1;
+        tid_request_cycle[packet.tid[4:0]] = u_partner.cycle;
       end
       if (packet.ftype == FTYPE_NWRITE && packet.ttype == TTYPE_NWRITE_R) begin
         tid_used_write[packet.tid[4:0]] = 1'b1;
+      end
+      if (packet.ftype != FTYPE_RESPONSE) begin
+        last_script_packet = packet;
+        script_packets_seen++;
       end
       response_cycle = -1;
       if (u_partner.response_sent_cycle.exists(int'(packet.tid))) begin
@@ -309,7 +317,7 @@ module srio_exerciser_tb;
     return u_scoreboard.expected.size() == 0 && u_partner.idle() && u_partner.requests_open() == 0;
   endfunction
 
-  task automatic wait_done(input int limit_us);
+  task automatic wait_done(input int limit_us, input int tail_ns = 2000);
     int waited = 0;
 
     while (!traffic_done() && waited < limit_us * 10) begin
@@ -318,7 +326,7 @@ module srio_exerciser_tb;
     end
     check(traffic_done(), $sformatf("traffic not done after %0d us: %0d script packets missing, partner %s",
                                     limit_us, u_scoreboard.expected.size(), u_partner.state()));
-    #2000;
+    #(tail_ns * 1ns);
   endtask
 
   // STATUS
@@ -1333,6 +1341,313 @@ module srio_exerciser_tb;
     expect_status(11, 16'h0020, 16'h0020, "LINK_TX_STATUS3 link up after shift mode");
   endtask
 
+  // SCRIPT PACKETS AND SPACED CONFIGURATION
+  task automatic load_script(input logic [7:0] first, input logic [127:0] descriptors [$]);
+    u_host.load(first, descriptors);
+    u_scoreboard.model.load(first, descriptors);
+  endtask
+
+  // The run bit goes out 34 ring cycles after the other words, when every one of them has arrived.
+  task automatic start_script_spaced(input logic [127:0] descriptors [$], input logic [7:0] start);
+    u_ring.write(REG_CONTROL, 16'h0000);
+    load_script(start, descriptors);
+    u_ring.write(REG_SCRIPT_START, {8'h00, start});
+    repeat (34) @(posedge clk_ring);
+    u_scoreboard.predict(start);
+    u_ring.write(REG_CONTROL, 16'h0001);
+  endtask
+
+  task automatic expect_script_packet(input int packets_seen, input logic [31:0] address, input logic [7:0] source,
+                                      input string what, input int limit_us = 10);
+    int waited = 0;
+
+    while (script_packets_seen == packets_seen && waited < limit_us * 125) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (script_packets_seen == packets_seen) begin
+      fail($sformatf("%s: no script packet within %0d us", what, limit_us));
+      return;
+    end
+    if (last_script_packet.address == address && last_script_packet.source == source &&
+        last_script_packet.dest == PARTNER_ID) begin
+      note($sformatf("%s: first packet to %08h from srcID %02h", what, address, source));
+    end else begin
+      fail($sformatf("%s: the first packet is %s, expected address %08h, destID %02h and srcID %02h", what,
+                     last_script_packet.describe(), address, PARTNER_ID, source));
+    end
+  endtask
+
+  // CONFIGURATION AFTER A CORE RESET
+  // The ring sends every core word again after a core reset, with the run bit last, so the restarted script
+  // begins at the SCRIPT_START that the ring reads back and its first packet carries the DEVICE_ID in effect.
+  // Index 0 sends to another device, as a restart from the default SCRIPT_START would.
+  task automatic run_config_after_reset();
+    logic [127:0] other [$];
+    logic [127:0] halting [$];
+    logic [127:0] waiting [$];
+    int           packets_seen;
+
+    other.push_back(send_descriptor(FTYPE_SWRITE, 4'd0, 8'h66, 8, 32'h0000_BAD0, 31'h0000_0BAD));
+    other.push_back(halt_descriptor());
+    halting.push_back(send_descriptor(FTYPE_SWRITE, 4'd0, PARTNER_ID, 8, 32'h0000_5000, 31'h0000_0050));
+    halting.push_back(wait_descriptor(100));
+    halting.push_back(halt_descriptor());
+    waiting.push_back(send_descriptor(FTYPE_SWRITE, 4'd0, PARTNER_ID, 8, 32'h0000_5800, 31'h0000_0080));
+    waiting.push_back(wait_descriptor(100000));
+    waiting.push_back(halt_descriptor());
+    load_script(8'd0, other);
+    load_script(8'd80, waiting);
+
+    // Core reset with the script halted and run still 1
+    packets_seen = script_packets_seen;
+    start_script_spaced(halting, 8'd50);
+    expect_script_packet(packets_seen, 32'h0000_5000, OUR_ID, "config_after_reset: run from SCRIPT_START 50");
+    wait_done(20, 4000);
+    packets_seen = script_packets_seen;
+    pulse_reset(1, 0, 0, 320.0);
+    u_scoreboard.core_reset();
+    u_scoreboard.restart(8'd50);
+    expect_script_packet(packets_seen, 32'h0000_5000, OUR_ID,
+                         "config_after_reset: restart after a core reset with the script halted, SCRIPT_START 50");
+    wait_done(20, 500);
+    u_ring.expect_read(REG_SCRIPT_START, 16'd50, "SCRIPT_START after the core reset");
+    u_ring.expect_read(REG_CONTROL, 16'h0001, "CONTROL after the core reset");
+    u_ring.expect_read(REG_DEVICE_ID, {8'h00, OUR_ID}, "DEVICE_ID after the core reset");
+    check_status();
+
+    // Core reset in a WAIT, with a new DEVICE_ID
+    u_ring.write(REG_CONTROL, 16'h0000);
+    u_ring.write(REG_DEVICE_ID, 16'h003C);
+    u_scoreboard.device_id = 8'h3C;
+    packets_seen = script_packets_seen;
+    start_script_spaced(waiting, 8'd80);
+    expect_script_packet(packets_seen, 32'h0000_5800, 8'h3C, "config_after_reset: run from SCRIPT_START 80");
+    wait_done(20, 2000);
+    packets_seen = script_packets_seen;
+    pulse_reset(1, 0, 0, 320.0);
+    u_scoreboard.core_reset();
+    u_scoreboard.restart(8'd80);
+    expect_script_packet(packets_seen, 32'h0000_5800, 8'h3C,
+                         "config_after_reset: restart after a core reset in a WAIT, SCRIPT_START 80 and DEVICE_ID 3c");
+    wait_done(20, 500);
+    u_ring.write(REG_CONTROL, 16'h0000);
+    repeat (34) @(posedge clk_ring);
+    check_status(0);
+    expect_status(2, 16'h0100, 16'h0000, "ENGINE_STATUS2 stopped after run went to 0 in a WAIT");
+  endtask
+
+  // CONFIGURATION ORDER
+  // With the engine stopped, frames back to back write TIMEOUT, CAPTURE_SELECT, a new SCRIPT_START or
+  // DEVICE_ID or both, and CONTROL = 1 last. Each round's run must start at the new SCRIPT_START, and its
+  // first packet must carry the new srcID. The last round uses frames with two idle cycles between them.
+  task automatic run_config_order();
+    logic [7:0]  starts [3] = '{8'd0, 8'd40, 8'd72};
+    logic [31:0] addresses [3] = '{32'h0000_6000, 32'h0000_6400, 32'h0000_6800};
+    int          round_start [7] = '{1, 1, 0, 0, 2, 1, 0};
+    logic [7:0]  round_device [7] = '{8'h01, 8'h5A, 8'h5A, 8'h33, 8'h33, 8'h6C, 8'h01};
+    int          start = 0;
+    logic [7:0]  device = 8'h01;
+
+    foreach (starts[i]) begin
+      logic [127:0] script [$];
+
+      script.push_back(send_descriptor(FTYPE_SWRITE, 4'd0, PARTNER_ID, 8, addresses[i], 31'(i + 5)));
+      script.push_back(halt_descriptor());
+      load_script(starts[i], script);
+    end
+    u_ring.write(REG_DEVICE_ID, 16'h0001);
+    u_ring.write(REG_SCRIPT_START, 16'h0000);
+    repeat (34) @(posedge clk_ring);
+
+    foreach (round_start[r]) begin
+      logic [7:0]  registers [$];
+      logic [15:0] values [$];
+      string       change;
+      int          packets_seen;
+
+      registers = {REG_TIMEOUT, REG_CAPTURE_SELECT};
+      values = {16'(timeout_units + r + 1), (r % 2 == 0) ? 16'h001D : 16'h0019};
+      change = "";
+      if (round_start[r] != start) begin
+        registers.push_back(REG_SCRIPT_START);
+        values.push_back({8'h00, starts[round_start[r]]});
+        change = $sformatf(" SCRIPT_START %0d to %0d", starts[start], starts[round_start[r]]);
+      end
+      if (round_device[r] != device) begin
+        registers.push_back(REG_DEVICE_ID);
+        values.push_back({8'h00, round_device[r]});
+        change = {change, $sformatf(" DEVICE_ID %02h to %02h", device, round_device[r])};
+      end
+      registers.push_back(REG_CONTROL);
+      values.push_back(16'h0001);
+      start = round_start[r];
+      device = round_device[r];
+      u_scoreboard.device_id = device;
+      u_scoreboard.predict(starts[start]);
+
+      packets_seen = script_packets_seen;
+      if (r < 6) begin
+        u_ring.write_burst(registers, values);
+      end else begin
+        foreach (registers[i]) begin
+          u_ring.write(registers[i], values[i]);
+        end
+      end
+      expect_script_packet(packets_seen, addresses[start], device,
+                           $sformatf("config_order: round %0d,%s", r, change));
+      wait_done(20, 0);
+      u_ring.write(REG_CONTROL, 16'h0000);
+      repeat (34) @(posedge clk_ring);
+    end
+
+    u_ring.write(REG_TIMEOUT, 16'(timeout_units));
+    u_ring.write(REG_CAPTURE_SELECT, 16'h0019);
+    u_ring.expect_read(REG_SCRIPT_START, {8'h00, starts[start]}, "SCRIPT_START after the last round");
+    u_ring.expect_read(REG_DEVICE_ID, {8'h00, device}, "DEVICE_ID after the last round");
+    check_status();
+  endtask
+
+  // TIMEOUT CHANGED WITH REQUESTS IN FLIGHT
+  // NWRITE_R go back to back with TIMEOUT at 0, and the partner answers each within 300 link cycles. A few
+  // microseconds in, TIMEOUT becomes 0x400 while TIDs are busy, first by a write and then by a ring reset,
+  // which returns it to its default. The change restarts the period of every busy TID, so no request may
+  // time out and no response may count as late.
+  bit      timeout_run_active = 0;
+  int      slowest_answer = 0;       // link cycles from a request to the start of its response at the partner
+  int      records_at_change = 0;
+  realtime timeout_changed_at = -1;
+  realtime first_record_at = -1;
+
+  function automatic int busy_tids();
+    int busy = 0;
+
+    foreach (u_scoreboard.tid_open[tid]) begin
+      busy += int'(u_scoreboard.tid_open[tid]);
+    end
+    return busy;
+  endfunction
+
+  task automatic timeout_change(input bit by_ring_reset, inout logic [15:0] status_base);
+    logic [127:0] script [$];
+    logic [7:0]   first;
+    int           gaps [4] = '{0, 7, 19, 3};
+    int           busy;
+    int           waited;
+    logic [7:0]   timeouts;
+    logic [7:0]   late;
+    string        how;
+
+    how = by_ring_reset ? "a ring reset" : "a write of 0x400";
+    first = by_ring_reset ? 8'd128 : 8'd0;
+    foreach (gaps[i]) begin
+      script.push_back(send_descriptor(FTYPE_NWRITE, TTYPE_NWRITE_R, PARTNER_ID, 8,
+                                       32'h0700_0000 + 32'(int'(first) * 65536 + i * 4096), 31'(int'(first) + i + 1),
+                                       8, gaps[i]));
+    end
+    script.push_back(loop_descriptor(first, 100));
+    script.push_back(halt_descriptor());
+    start_script_spaced(script, first);
+
+    #($urandom_range(2000, 6000) * 1ns);
+    busy = busy_tids();
+    note($sformatf("timeout_restart: TIMEOUT from 0 to 0x400 by %s with %0d TIDs busy", how, busy));
+    check(busy > 0, $sformatf("timeout_restart: no TID busy at %s", how));
+    records_at_change = u_scoreboard.records_taken;
+    first_record_at = -1;
+    if (by_ring_reset) begin
+      pulse_reset(0, 0, 1, 320.0);
+      timeout_changed_at = $realtime;
+      u_ring.checking = 0;
+      repeat (3) @(posedge clk_ring);
+      u_ring.checking = 1;
+      check_defaults();
+    end else begin
+      u_ring.write(REG_TIMEOUT, 16'h0400);
+      timeout_changed_at = $realtime;
+      #3000;
+      u_ring.write(REG_CONTROL, 16'h0000);
+    end
+    u_scoreboard.timeout_cycles = 1024 * 64 * 7518 / 8000;
+
+    // Run stopped, every request in flight answered
+    repeat (34) @(posedge clk_ring);
+    waited = 0;
+    while (!(u_partner.idle() && busy_tids() == 0) && waited < 1000) begin
+      link_cycles(10);
+      waited++;
+    end
+    check(u_partner.idle() && busy_tids() == 0,
+          $sformatf("timeout_restart: %0d requests unanswered after the run stopped, partner %s", busy_tids(),
+                    u_partner.state()));
+    u_scoreboard.expected = {};
+    link_cycles(400);
+
+    u_ring.snapshot();
+    timeouts = u_ring.status[6][7:0] - status_base[7:0];
+    late = u_ring.status[6][15:8] - status_base[15:8];
+    check(timeouts == 0 && late == 0,
+          {$sformatf("timeout_restart: after %s, CHECKER_STATUS2 counts %0d more time-outs and %0d more late ",
+                     how, timeouts, late),
+           $sformatf("responses, although the partner answered every request within %0d link cycles",
+                     slowest_answer)});
+    check(u_scoreboard.records_taken == records_at_change,
+          $sformatf("timeout_restart: %0d capture records after %s, the first %0.1f ns after it, none expected",
+                    u_scoreboard.records_taken - records_at_change, how, first_record_at - timeout_changed_at));
+    status_base = u_ring.status[6];
+    check_status(0);
+  endtask
+
+  task automatic run_timeout_restart();
+    logic [15:0] status_base = 16'h0000;
+
+    foreach (tid_request_cycle[tid]) begin
+      tid_request_cycle[tid] = -1;
+    end
+    timeout_run_active = 1;
+
+    // Response delays, answer times and the first capture record after each change
+    fork
+      for (int cycle = 0; timeout_run_active; cycle++) begin
+        if (cycle % 25 == 0) begin
+          u_partner.response_delay = $urandom_range(10, 260);
+        end
+        foreach (tid_request_cycle[tid]) begin
+          longint answered;
+
+          answered = u_partner.cycle;
+          if (u_partner.response_sent_cycle.exists(tid) &&
+              u_partner.response_sent_cycle[tid] >= tid_request_cycle[tid]) begin
+            answered = u_partner.response_sent_cycle[tid];
+          end
+          if (tid_request_cycle[tid] >= 0 && answered - tid_request_cycle[tid] > slowest_answer) begin
+            slowest_answer = int'(answered - tid_request_cycle[tid]);
+          end
+        end
+        if (first_record_at < 0 && u_scoreboard.records_taken > records_at_change) begin
+          first_record_at = $realtime;
+        end
+        link_cycles(1);
+      end
+    join_none
+    timeout_change(0, status_base);
+
+    // DEVICE_ID at its default, so that the ring reset leaves it unchanged and the responses still reach us
+    u_ring.write(REG_DEVICE_ID, 16'h0001);
+    u_ring.write(REG_TIMEOUT, 16'h0000);
+    repeat (34) @(posedge clk_ring);
+    u_scoreboard.device_id = 8'h01;
+    u_scoreboard.timeout_cycles = 0;
+    u_partner.peer_id = 8'h01;
+    timeout_change(1, status_base);
+    timeout_run_active = 0;
+
+    note($sformatf("timeout_restart: slowest answer %0d link cycles", slowest_answer));
+    check(slowest_answer > 0 && slowest_answer <= 300,
+          $sformatf("timeout_restart: the partner took up to %0d link cycles to answer, the run needs at most 300",
+                    slowest_answer));
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1342,18 +1657,24 @@ module srio_exerciser_tb;
     if (test == "outstanding") begin
       timeout_units = 16;
     end
+    if (test == "timeout_restart") begin
+      timeout_units = 0;
+    end
     power_up();
     case (test)
-      "workload":    run_workload();
-      "recovery":    run_recovery();
-      "timeouts":    run_timeouts();
-      "flood":       run_flood();
-      "outstanding": run_outstanding();
-      "link_reset":  run_link_reset();
-      "errors":      run_errors();
-      "capture":     run_capture();
-      "resets":      run_resets();
-      default:       fail($sformatf("no run named %s", test));
+      "workload":           run_workload();
+      "recovery":           run_recovery();
+      "timeouts":           run_timeouts();
+      "flood":              run_flood();
+      "outstanding":        run_outstanding();
+      "link_reset":         run_link_reset();
+      "errors":             run_errors();
+      "capture":            run_capture();
+      "resets":             run_resets();
+      "config_after_reset": run_config_after_reset();
+      "config_order":       run_config_order();
+      "timeout_restart":    run_timeout_restart();
+      default:              fail($sformatf("no run named %s", test));
     endcase
     finish_run();
   end
