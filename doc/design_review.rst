@@ -4,7 +4,7 @@ SRIO link exerciser: design review
 
 The plan was worked through concrete cases before any design work: ordinary traffic, limits and errors, mode changes, area and pins against the floorplan, and every budget recomputed. Cases R1 to R15 failed against the first plan. Cases S1 to S6 came from a second pass over the fixed plan and the specification. Each row gives the failing case, its severity, the fix now in *SRIO link exerciser: plan* and *SRIO link exerciser: external interface*, and the run that covers it.
 
-The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the latest result. Testbench runs pass in sign-off on the frozen RTL and on the synthesized and final netlists of the signed-off layout r3_eco. Every other result is from r3_eco, recorded in *Layout at the outline with the channel-entry clock trunk*, unless the row names an earlier layout. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification, case S10 by the first global route, case S11 by the DRC deck on the first GDS, and cases S12 and S13 by sign-off on the second layout. Cases R20 to R30 were worked through the RTL change of release 1.2, the asynchronous clear of the FIFO positions, from the specification, the plan and the change alone. R20 failed against the first form of the change, which also cleared the write positions at once, and R21 and R22 hold for release 1.1's FIFO as well. The other cases found no fault: a core or a link reset alone in mid-traffic with a pointer about to wrap (R23, R24), both resets at one instant and released in either order (R25), a reset just after a pushing edge (R26), the Gray pointers' one-step rule at the far side (R27), scan shift and capture, where the new reset pins sit on the domain reset that test mode holds inactive (R28), power-up from a reset alone (R29) and the rest of the plan's reset rules (R30).
+The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the latest result. Testbench runs pass in sign-off on the frozen RTL and on the synthesized and final netlists of the signed-off layout r3_eco. Every other result is from r3_eco, recorded in *Layout at the outline with the channel-entry clock trunk*, unless the row names an earlier layout. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification, case S10 by the first global route, case S11 by the DRC deck on the first GDS, and cases S12 and S13 by sign-off on the second layout. Cases R20 to R30 were worked through the RTL change of release 1.2, the asynchronous clear of the FIFO positions, from the specification, the plan and the change alone. R20 failed against the first form of the change, which also cleared the write positions at once, and R21 and R22 hold for release 1.1's FIFO as well. The other cases found no fault: a core or a link reset alone in mid-traffic with a pointer about to wrap (R23, R24), both resets at one instant and released in either order (R25), a reset just after a pushing edge (R26), the Gray pointers' one-step rule at the far side (R27), scan shift and capture, where the new reset pins sit on the domain reset that test mode holds inactive (R28), power-up from a reset alone (R29) and the rest of the plan's reset rules (R30). Cases R31 to R35 are faults of release 1.2 seen at the ports or in its netlist, and R33 failed against the first form of the fix of R31 and R32.
 
 .. list-table::
    :header-rows: 1
@@ -188,17 +188,47 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - With the write position cleared asynchronously too, a core reset asserted 0.268 ns before a pushing clk_core edge moves the core-to-link FIFO's write address to slot 0 while the push is still enabled, since the reset reaches the position flops before wr_ready. The word meant for slot 4 lands in slot 0 over the next packet's header, the link side pops it before its own clear starts as a one-word packet, and the transmitter sends a payload word as a header with a good CRC and keeps it in the retry store. The same race in the link-to-core FIFO ends a packet with a wrong last word. An RTL model with 0.3 ns of reset skew gave 13 packets with a wrong word in 9,269 resets, and none with release 1.1's FIFO.
      - serious
      - Only the read positions are cleared asynchronously. The write position, which addresses the memory, keeps its synchronous clear, so a reset can only drop the push, as in release 1.1.
-     - make eco-reset-race (resets swept around pushing and popping edges with the reset skew), make eco-reset-fanin (no flop on a domain reset in the fan-in of a FIFO memory flop but wr_ready and the far-reset synchronizers)
-     - passed on the final form, 0 wrong words in 8,256 resets, and failed on the first form with 311 (make eco-reset-race and its self-test); make eco-reset-fanin passed on r3_reset and failed on the first form at its eight write position flops (*Reset race of the FIFO positions (release 1.2)*)
+     - make fifo-reset-race (resets swept around pushing and popping edges with the reset skew), make fifo-reset-fanin (no flop on a domain reset in the fan-in of a FIFO memory flop but wr_ready and the far-reset synchronizers)
+     - passed on the final form, 0 wrong words in 8,256 resets, and failed on the first form with 311 (make fifo-reset-race and its self-test); make fifo-reset-fanin passed on r3_reset and failed on the first form at its eight write position flops (*Reset race of the FIFO positions (release 1.2)*)
    * - R21
      - After a reset of one side the far side clears through its two-flop synchronizer, so it still pushes or pops until its third edge (7.5 to 15.0 ns on the core side, 8.0 to 16.0 ns on the link side), while the plan said that either reset asserts asynchronously on both sides' pointer logic.
      - minor
      - The plan and the interface now state what is built: the far side clears at its third edge, and a word that it moves before then belongs to the packet that the reset abandons. An asynchronous far assertion is not used, because it would bring an unsynchronized reset edge into logic that is not in reset.
-     - test=resets in each cycle of a transfer, make eco-fifo-powerup (far side cleared at its third edge)
-     - passed (test=resets, make eco-fifo-powerup)
+     - test=resets in each cycle of a transfer, make fifo-powerup (far side cleared at its third edge)
+     - passed (test=resets, make fifo-powerup)
    * - R22
      - In the first cycle of a clear caused by the far reset the registered flags still show their old values while the far-reset flag is 1, so a handshake can complete on ready or valid alone and its word is dropped.
      - minor
      - The far-reset flag overrides ready and valid in the same cycle, as the interface states. Every user qualifies the handshake with it: the script engine's write, the checker's read, the link transmitter's read and the link receiver's write.
      - reading of the four users' RTL, test=resets
      - passed (test=resets)
+   * - R31
+     - Script loaded at index 50 and at index 0, SCRIPT_START 50, CONTROL 1, the script halted. A core reset of 320 ns makes the ring send every core word again, lowest address first, so CONTROL reaches the core ahead of SCRIPT_START and the restart takes the default, index 0.
+     - serious
+     - The run word reaches the core only after every other core word once a core reset ends (Register ring).
+     - test=config_after_reset (halted and in a WAIT, with a new DEVICE_ID)
+     - failed on release 1.2's RTL (index 0's packet, srcID 01), passed after the fix
+   * - R32
+     - Engine stopped. TIMEOUT, CAPTURE_SELECT, SCRIPT_START = 40 and CONTROL = 1 written in frames back to back. TIMEOUT is in flight when the others are written, and CONTROL, the lowest pending address, goes next, so the run starts at the old SCRIPT_START with the old srcID.
+     - serious
+     - The run word waits for the words written before it (Register ring).
+     - test=config_order (seven rounds, SCRIPT_START and DEVICE_ID)
+     - failed on release 1.2's RTL in rounds 0 to 5, passed after the fix
+   * - R33
+     - A first form of the R31 and R32 fix sent the run word after every other pending word. After a ring reset alone the ring sends every default again, and the running script then built four packets with the default DEVICE_ID before the default CONTROL 0 stopped it.
+     - major
+     - The run word waits only for the words written before it, and after a far reset for all of them. After a ring reset nothing is ahead of it, so the stop goes first.
+     - test=resets (ring reset alone while the script runs)
+     - failed on the first form, passed on the final one
+   * - R34
+     - TIMEOUT 0 with NWRITE_R requests outstanding, then TIMEOUT written 0x400 (or restored by a ring reset). A TID taken under TIMEOUT 0 keeps the deadline one unit after its take, which fires as soon as TIMEOUT is not 0, so answers within 2.4 us are counted late and captured.
+     - serious
+     - A change of TIMEOUT restarts the period of every busy and held TID, and the old deadlines are not compared in the cycle of the restart (TIDs).
+     - test=timeout_restart (a write and a ring reset)
+     - failed on release 1.2's RTL (3 time-outs, 3 late answers), passed after the fix
+   * - R35
+     - Release 1.2's ECO split the link-side read position's wrap bit off the read Gray pointer as a new scan flop with SCD on its own Q and left the chains as they were, so 11,473 scan flops stood outside the controllers and 11,472 in the chains.
+     - major
+     - The layout is built again by the flow from the fixed RTL, which stitches every scan flop, and the chain description of the hand-off is written from the stitched database. The chain rule runs on the handed-off database.
+     - make check-chains on the handed-off database, make own-scan-sim
+     - pending

@@ -53,6 +53,12 @@ For the chip:
 - What each reset clears at the ports is unchanged. *SRIO link exerciser: external interface*, section "Resets", gives the FIFO clears in full.
 - The figures below come from the runs on r3_eco. On r3_reset sign-off (``signoff run signoff/srio_exerciser_reset.toml -j 8 --release`` at commit 776b16d, SIGNOFF PASS), ``make handoff FLOW_VARIANT=r3_reset`` (42 of 42), the chip-level trial (24 of 24) and the own checks gave the same setup, hold, skew, insertion, IR drop and port figures, and power of 157.24 mW against 157.23.
 
+Release 1.2 has three faults, which the RTL of release 1.3 and its new layout remove (cases R31 to R35 of *SRIO link exerciser: design review*):
+
+- A script restarted by a core reset with CONTROL[0] at 1 starts at the default SCRIPT_START, and a run programmed by frames back to back can start with the old SCRIPT_START and DEVICE_ID. Written with 34 clk_ring cycles between the writes, and with CONTROL written last, a run starts as programmed.
+- A TID taken while TIMEOUT is 0 times out at once when TIMEOUT becomes non-zero, so a good answer is counted late and captured.
+- The link side's read position bit u_c2l_fifo.rd_position[3] is a scan flop in no chain (SCD on its own Q), so a load cannot set it and an unload cannot observe it. ATPG must take it as an unknown source. The chain description of release 1.2 lists 11,472 flops of the 11,473.
+
 Hand-off views
 ==============
 
@@ -79,11 +85,11 @@ timing models           srio_exerciser_<corner>_late.lib    the arcs and load ta
                                                             footprint as area
 constraints             srio_exerciser_<mode>_<corner>.sdc  constraints/<mode>.sdc read with propagated clocks and that corner's
                                                             SPEF, written flat by ``write_sdc``, so no project script is needed
-scan chains             srio_exerciser.scan_chains          written when the chains were stitched after global placement of r3
+scan chains             srio_exerciser.scan_chains          the chains traced in 6_final.odb from each scan_out back to scan_in
 manifest                manifest.txt                        the commit, the layout and the MD5 sum of every file
 ======================  ==================================  ==================================================================
 
-The constraints are written per corner because the port delays refer to the clock pin of the register nearest the mean clock arrival at that corner (``-reference_pin``). The chain description has one header line per chain (``chain N domain D scan_in[N] scan_out[N] length L``) followed by the chain's flops in shift order from ``scan_in``.
+The constraints are written per corner because the port delays refer to the clock pin of the register nearest the mean clock arrival at that corner (``-reference_pin``). The chain description has one header line per chain (``chain N domain D scan_in[N] scan_out[N] length L``) followed by the chain's flops in shift order from ``scan_in``. ``make handoff`` writes it only when the traced chains hold every scan register exactly once, stay in their domains, end on no synchronizer's first stage and equal the chains that the flow stitched. ``make handoff-check`` traces them again against the written file with ``make check-chains``.
 
 Timing models
 -------------

@@ -280,7 +280,7 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and released through a two-flop reset synchronizer in the domain's clock. In test mode the synchronizers are bypassed. Each side of a FIFO clears its pointers synchronously while its own reset, delayed by two of its own cycles, or the synchronized far reset is high. A Gray pointer has no asynchronous reset, so it changes only at its own clock edge, and it falls to zero only after the far side already sees the reset. The far side therefore clears at its third edge after the reset is asserted, and a word that it pushes or pops before then belongs to the packet that the reset abandons. While a side clears, the FIFO reports full on the write side and empty on the read side. A FIFO reset is a packet boundary at both ends.
 
-Since release 1.2 the read position is also cleared asynchronously by the read side's own reset, so it is known from power-up on, before any clock edge. The write position keeps only the synchronous clear, because it addresses the memory and a reset that moved it under a push in flight could overwrite a word that the far side has yet to read (cases R20 and R21 of *SRIO link exerciser: design review*).
+The read position is also cleared asynchronously by the read side's own reset, so it is known from power-up on, before any clock edge. The write position keeps only the synchronous clear, because it addresses the memory and a reset that moved it under a push in flight could overwrite a word that the far side has yet to read (cases R20 and R21 of *SRIO link exerciser: design review*).
 
 The receiver's expected ackID has its own reset, taken from all three reset pins low together, so it survives a link reset alone.
 
@@ -308,7 +308,7 @@ The plan sized the die from an estimate of 34,400 cells (about 780,000 um^2), wh
 - With the die 1.1 times as wide as high, (1.1 H - 60.48)(H - 60.48) = 3,818,765 gives H = 1,920.95 um and a core 1,860.47 um high.
 - The core is rounded to whole rows and sites: 492 rows (1,859.76 um) and then the site count that brings utilization nearest 53%, 4,278 sites (2,053.44 um), which gives 52.998% against 53.011% for 4,277 sites.
 
-The die is 2,113.92 by 1,920.24 um (4.059 mm^2, W:H 1.1009). ``make own-utilization`` holds the floorplan to 53% within 0.02 points. One site column moves utilization by 0.013 points and one row by 0.10 points. The rows are fixed by the aspect ratio, so the sites leave at most half a column (0.007 points), and 0.02 points covers that with margin. The first layouts used a die sized from the first flat synthesis (2,141.28 by 1,946.70 um, 4.168 mm^2), which gives 51.52% with the frozen RTL and fails the check.
+The die is 2,113.92 by 1,920.24 um (4.059 mm^2, W:H 1.1009). ``make own-utilization`` holds the floorplan to 53% within 0.02 points. One site column moves utilization by 0.013 points and one row by 0.10 points. The rows are fixed by the aspect ratio, so the sites leave at most half a column (0.007 points), and 0.02 points covers that with margin. The first layouts used a die sized from the first flat synthesis (2,141.28 by 1,946.70 um, 4.168 mm^2), which gives 51.52% with the frozen RTL and fails the check. The repaired RTL of release 1.3 gives 1,206,561 um^2 of cells and 53.01% on the same die, so the outline is kept.
 
 SRAM column
 -----------
@@ -482,6 +482,6 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/``. It co
 Status
 ======
 
-RTL freeze is at commit 37fe9fe, the last change to rtl/, and no layout since has called for an RTL change. The signed-off layout is flow variant r3_eco, the routed repair of r3 on the die derived under Outline. Its recorded sign-off run ended in SIGNOFF PASS, and every project check passes on it. Release 1.0 is that layout with its hand-off views, built from commit 3f3aa53. ``make signoff`` from a clean checkout of that commit rebuilt the same databases and netlists and signed them off with the release criteria (``signoff run --release``). Release 1.1 keeps the layout and corrects the views for chip integration (commit 0aa5438). Its release run is recorded in the same document. Release 1.2 changes the FIFOs' read positions as a functional ECO on release 1.1's routed database: rtl/ stays as frozen, the RTL change is a patch in eco/ that make applies to a copy, and the layout is the variant r3_reset, signed off with a configuration of its own (*Functional ECO of the FIFO read positions' reset*). Its release run from a clean checkout has not been made yet.
+RTL freeze was at commit 37fe9fe. Two faults found after release 1.2 changed rtl/ again, the order in which the ring sends the run word to the core and the TID time-out after a change of TIMEOUT, and release 1.2's asynchronous clear of the read positions is now in rtl/ as well. A third fault, a register of release 1.2's ECO outside every scan chain, goes with that ECO (cases R31 to R35 of *SRIO link exerciser: design review*). The layout is built again from that RTL by the flow as flow variant r4 on the same die, and its routed repair r4_eco is the layout of release 1.3. Release 1.3 is not signed off yet, and the README gives its state. Releases 1.0 and 1.1 are the layout r3_eco, built from the frozen RTL and signed off by release runs of commits 3f3aa53 and 0aa5438, and release 1.2 is the functional ECO r3_reset on r3_eco's routed database, whose scripts, patch and configuration now lie under eco/release_1.2 and run at commit 37fe38c (*Functional ECO of the FIFO read positions' reset*, *Release sign-off and clean rebuilds*).
 
 The sign-off of r3_eco and the project checks on it are recorded in *Layout at the outline with the channel-entry clock trunk*, and the release run in *Release sign-off and clean rebuilds*. The earlier layouts, what failed on each and the fixes that followed are listed in *Runs*, the table of runs, with a record of each run that decided something.

@@ -40,7 +40,8 @@ export REMOVE_ABC_BUFFERS     = 1
 # and the SRAMs take 745,444 um2, so the core needs 1,951,483 / 0.53 + 136,722 = 3,818,766 um2, and
 # (1.1 H - 60.48) (H - 60.48) = 3,818,766 gives a die 1,920.95 um high. The core is rounded to 492 rows
 # (1,859.76 um) and to the site count nearest 53%, 4,278 sites (2,053.44 um) for 52.998%. The margin of
-# 30.24 um holds the core ring.
+# 30.24 um holds the core ring. The outline is kept for later RTL: the repaired RTL gives 1,206,561 um2 and
+# 53.01%, inside the 0.02 points that make own-utilization allows.
 export DIE_AREA  = 0 0 2113.92 1920.24
 export CORE_AREA = 30.24 30.24 2083.68 1890.00
 export PLACE_SITE = CoreSite

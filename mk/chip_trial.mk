@@ -2,7 +2,7 @@
 # make chip-trial places the committed abstract in a chip top of its own with a register on every data pin and
 # a PLL stand-in in the keep-out square, joins a chip power grid to its supply straps, routes it, checks its
 # antennas, and times it on the committed models at every corner. It reads the hand-off netlist and functional
-# SDC from HANDOFF_DIR, so make handoff FLOW_VARIANT=r3_reset must have run. CHIP_TRIAL_VIEWS names another folder
+# SDC from HANDOFF_DIR, so make handoff FLOW_VARIANT=r4_eco must have run. CHIP_TRIAL_VIEWS names another folder
 # with the abstract and the six models.
 CHIP_TRIAL_DIR      := $(BUILD)/chip_trial
 CHIP_TRIAL_SELFTEST := $(BUILD)/chip_trial_selftest

@@ -1,7 +1,9 @@
 # ORFS flow of srio_exerciser, run from the project root so that the constraints find their shared file.
 FLOW_WORK    ?= $(BUILD)/flow
-# The released layout is variant r3 at 8 threads: the flow repeats exactly only at a fixed thread count.
-FLOW_VARIANT ?= r3
+# The flow's run is variant r4 at 8 threads, since the flow repeats exactly only at a fixed thread count. Its
+# routed repair r4_eco is the released layout.
+FLOW_VARIANT    ?= r4
+RELEASE_VARIANT := r4_eco
 NUM_CORES    ?= 8
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/$(FLOW_VARIANT)
 PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
@@ -64,8 +66,8 @@ check-floorplan:
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACED_ODB) SCAN_CHAINS=$(SCAN_CHAINS) \
 	  FLOW_CONFIG=$(ROOT)/flow/config.mk $(OPENROAD) -exit -no_init $(ROOT)/scripts/check_floorplan.tcl
 
-# The check must fail on a layout with a flipped SRAM, a cell in the keep-out, a mixed chain and a
-# raised top routing layer, and name each of them.
+# The check must fail on a layout with a flipped SRAM, a cell in the keep-out, chains that mix domains, a flop
+# listed in two chains of the description and a raised top routing layer, and name each of them.
 SELFTEST = $(FLOW_WORK)/selftest
 check-floorplan-selftest:
 	mkdir -p $(SELFTEST)
@@ -75,7 +77,8 @@ check-floorplan-selftest:
 	if FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(SELFTEST)/broken.odb SCAN_CHAINS=$(SELFTEST)/broken.scan_chains \
 	  FLOW_CONFIG=$(SELFTEST)/config.mk $(OPENROAD) -exit -no_init $(ROOT)/scripts/check_floorplan.tcl \
 	  > $(SELFTEST)/check.log; then echo "check_floorplan passed a broken layout"; exit 1; fi
-	for failure in 'MAX_ROUTING_LAYER' 'is R0, expected MX' 'keep-out: cell' 'mixes the domains'; do \
+	for failure in 'MAX_ROUTING_LAYER' 'is R0, expected MX' 'keep-out: cell' 'chain 0 mixes the domains' \
+	  'chain 7 mixes the domains' 'listed 2 times in the description, in chains 0 and 7'; do \
 	  grep -q "$$failure" $(SELFTEST)/check.log || { echo "check_floorplan missed: $$failure"; exit 1; }; \
 	done
 	@echo "check-floorplan-selftest: the broken layout failed as expected"

@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# make handoff FLOW_VARIANT=r3_reset writes the views of that layout to build/handoff and checks the timing models
+# make handoff FLOW_VARIANT=r4_eco writes the views of that layout to build/handoff and checks the timing models
 # against flat timing. make handoff-views then copies the abstract and the timing models to views/, where
 # sign-off's rebuilt check compares them with the ones just built.
 HANDOFF_DIR        ?= $(BUILD)/handoff
@@ -32,7 +32,13 @@ handoff:
 
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/srio_exerciser.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/srio_exerciser.v
-	cp $(FLOW_RESULTS)/srio_exerciser.scan_chains $(HANDOFF_DIR)/
+
+# Chain description traced in the final database, written only when the chains pass and equal the stitched ones
+	CHAINS_ODB=$(FLOW_RESULTS)/6_final.odb CHAINS_FILE=$(FLOW_RESULTS)/srio_exerciser.scan_chains \
+	  CHAINS_WRITE=$(HANDOFF_DIR)/srio_exerciser.scan_chains $(CHAINS_OPENROAD) scripts/check_chains.tcl \
+	  > $(HANDOFF_DIR)/chains.log 2>&1 || { grep '^FAIL\|^check_chains' $(HANDOFF_DIR)/chains.log; exit 1; }
+	test -s $(HANDOFF_DIR)/srio_exerciser.scan_chains
+
 	ODB_FILE=$(FLOW_RESULTS)/6_final.odb CELL_LEF=$(HANDOFF_CELL_LEF) OUT_DIR=$(HANDOFF_DIR) \
 	  $(OPENROAD) -exit -no_splash -no_init -threads 1 flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
 	  || { tail -5 $(HANDOFF_DIR)/handoff.log; exit 1; }
@@ -97,6 +103,8 @@ STAGE=model CORNER=$(1) ROLE=$(ROLE_$(1)) LIB_FILES="$(LIBS_$(1))" LATE_LIB=$(2)
 endef
 
 handoff-check:
+	@$(MAKE) --no-print-directory check-chains CHAINS_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  CHAINS_FILE=$(HANDOFF_DIR)/srio_exerciser.scan_chains
 	@$(MAKE) --no-print-directory -j 2 $(MODEL_FLAT)
 	@passed=0; failed=0; \
 	$(foreach corner,$(MODEL_CHECK_CORNERS),\
@@ -145,10 +153,10 @@ handoff-check-selftest:
 	exit $$failed
 
 # ABSTRACT CHECKS SELF-TEST
-# Every fault is planted in its own copy of r3_reset's database, the layout of views/, and flow/handoff.tcl must
+# Every fault is planted in its own copy of the released database, the layout of views/, and flow/handoff.tcl must
 # stop on it with the error named below. The unchanged database must pass and give exactly the abstract in views/.
 HANDOFF_SELFTEST_DIR   = $(BUILD)/handoff_selftest
-HANDOFF_SELFTEST_ODB   = $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/$(RESET_VARIANT)/6_final.odb
+HANDOFF_SELFTEST_ODB   = $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/$(RELEASE_VARIANT)/6_final.odb
 HANDOFF_SELFTEST_CASES := cutout_strap cutout_wire cutout_strap_via cutout_wire_via cutout_cell keepout_pin keepout_wire \
   inward_pin supply_use supply_layer
 HANDOFF_EXPECT_cutout_strap := 1 block shapes inside pin cut-outs, first [^ ]+ on Metal2 at [0-9.]+ [0-9.]+ in the cut-out of [^ ]+$$

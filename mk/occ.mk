@@ -87,11 +87,7 @@ xprop-sim-selftest:
 
 # TRAFFIC STRAIGHT AFTER POWER-UP
 # The script is loaded and started after the power-up reset alone, with no scan load, and the run names the first
-# port seen unknown. The chain description is not read. On release 1.1's netlist this run must fail, because bit 0
-# of the core-to-link FIFO's read pointer has no reset, so xprop-powerup-release11 passes only on that failure.
-XPROP_RELEASE11_NETLIST ?= $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser/r3_eco/6_final.v
-XPROP_RELEASE11_BUILD    = $(XPROP_BUILD)/release11
-XPROP_RELEASE11_LOG      = $(XPROP_RELEASE11_BUILD)/powerup/xprop_powerup.log
+# port seen unknown. The chain description is not read.
 
 .PHONY: xprop-powerup
 xprop-powerup: INFRA_BUILD = $(XPROP_BUILD)/powerup
@@ -99,21 +95,3 @@ xprop-powerup:
 	@test -s $(XPROP_NETLIST) || { echo "xprop_powerup: netlist $(XPROP_NETLIST) missing, build FLOW_VARIANT=$(FLOW_VARIANT) first"; exit 1; }
 	$(call xprop_cells,xprop_powerup)
 	$(call icarus_run,xprop_powerup,xprop_tb,-DPOWERUP_TRAFFIC $(XPROP_DEFINES) $(XPROP_SOURCES))
-
-# Only a run that ends with its totals and a first unknown port counts, so a missing netlist, a failed compile or a
-# run that stops early fails this target too.
-.PHONY: xprop-powerup-release11
-xprop-powerup-release11:
-	@test -s $(XPROP_RELEASE11_NETLIST) || { echo "xprop-powerup-release11: netlist $(XPROP_RELEASE11_NETLIST) missing"; exit 1; }
-	@mkdir -p $(XPROP_RELEASE11_BUILD)
-	@rm -f $(XPROP_RELEASE11_LOG)
-	@if $(MAKE) --no-print-directory xprop-powerup XPROP_NETLIST=$(XPROP_RELEASE11_NETLIST) \
-	  XPROP_BUILD=$(XPROP_RELEASE11_BUILD) > $(XPROP_RELEASE11_BUILD)/make.log 2>&1; then \
-	  echo "xprop-powerup-release11: the run passed on $(XPROP_RELEASE11_NETLIST), which must fail"; exit 1; \
-	fi
-	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(XPROP_RELEASE11_LOG) 2>/dev/null \
-	  && grep -q '^xprop: first unknown: ' $(XPROP_RELEASE11_LOG) \
-	  || { tail -n 20 $(XPROP_RELEASE11_BUILD)/make.log; \
-	       echo "xprop-powerup-release11: the run failed without its totals and a first unknown port"; exit 1; }
-	@grep -E '^xprop: first unknown: |^[0-9]+ passed, [0-9]+ failed$$' $(XPROP_RELEASE11_LOG)
-	@echo "xprop-powerup-release11: failed on release 1.1's netlist as it must"

@@ -76,9 +76,8 @@ PHY_PORTS := PHY_CLOCK=clk_link PHY_INPUTS="phy_rx_data*" PHY_OUTPUTS="phy_tx_da
 
 # The checks go in three groups side by side, each one after the other within its group. The clock tree and PHY
 # checks share their work folder, and the antenna check alone takes about half an hour.
-OWN_CHECKS      := own-clock-tree own-phy-timing own-tm2-spacing own-antenna-strict own-utilization own-scan-sim \
-                    own-reset-arcs
-OWN_CHECK_GROUPS := own-clock-tree,own-phy-timing own-antenna-strict own-tm2-spacing,own-utilization,own-scan-sim,own-reset-arcs
+OWN_CHECKS      := own-clock-tree own-phy-timing own-tm2-spacing own-antenna-strict own-utilization own-scan-sim
+OWN_CHECK_GROUPS := own-clock-tree,own-phy-timing own-antenna-strict own-tm2-spacing,own-utilization,own-scan-sim
 OWN_CHECK_LOGS   = $(OWN_BUILD)/check_logs
 
 own-checks:
@@ -159,27 +158,6 @@ own-scan-sim:
 	@echo "== scan_sim $(OWN_CHAINS)"
 	@python3 scripts/scan_sim/scan_sim.py --odb $(OWN_ODB) --chains $(OWN_CHAINS) --work $(OWN_BUILD)/scan_sim
 
-# RESET ARCS OF THE ECO
-# Recovery and removal at every reset pin that the ECO moved or added, by default those of the change list of
-# OWN_RESULTS. The SDC holds the resets inactive in capture only, and times them against scan_clk in shift, so
-# in capture each such pin must be constant instead.
-RESET_ARC_MODES      := func shift capture
-RESET_ARC_HELD_MODES := capture
-RESET_ARC_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-RESET_CHANGES        ?= $(OWN_RESULTS)/eco_changes.tcl
-RESET_PINS           ?=
-
-.PHONY: own-reset-arcs
-own-reset-arcs:
-	@failed=0; \
-	$(foreach mode,$(RESET_ARC_MODES),$(foreach corner,$(RESET_ARC_CORNERS),\
-	  { $(call own_openroad,reset_arcs.tcl,$(mode),$(corner),RESET_CHANGES=$(RESET_CHANGES) \
-	    RESET_PINS='$(value RESET_PINS)' HELD_MODES="$(RESET_ARC_HELD_MODES)"); } || failed=1;)) \
-	exit $$failed
-
-# A reset synchronizer's own flop, whose reset pin has no removal check in func, and a register that is not there
-RESET_ARC_SELFTEST_PINS := u_core_reset.u_release.q$$_DFF_PN0_/RESET_B u_c2l_fifo.no_such_register/RESET_B
-
 # SELF-TEST
 # Each script must fail on a bad input, and for the reason planted there.
 OWN_SELFTEST := $(OWN_BUILD)/selftest
@@ -216,8 +194,6 @@ own-checks-selftest:
 	  OWN_BUILD=$(OWN_SELFTEST) OWN_SPEF_DIR=$(OWN_SELFTEST)/short_spef,clock_tree_spef,driven nets without parasitics) \
 	$(call expect_failure,$(MAKE) --no-print-directory own-phy-timing OWN_MODES=func PHY_TIMING_CORNERS=fast_1p32V_m40C \
 	  PHY_INPUT_DELAY="-5 12" PHY_OUTPUT_DELAY="-7 12" OWN_BUILD=$(OWN_SELFTEST),phy_timing,0 passed$(COMMA) 4 failed) \
-	$(call expect_failure,$(MAKE) --no-print-directory own-reset-arcs RESET_ARC_MODES=func RESET_ARC_CORNERS=fast_1p32V_m40C \
-	  RESET_PINS='$(RESET_ARC_SELFTEST_PINS)' OWN_BUILD=$(OWN_SELFTEST),reset_arcs,1 passed$(COMMA) 2 failed) \
 	$(call expect_failure,$(PYTHON_EXE) scripts/tm2_spacing.py $(OWN_SELFTEST)/close_tm2_lines.gds,tm2_spacing,FIGURE tm2_spacing_violations 2) \
 	$(call expect_failure,$(MAKE) --no-print-directory own-utilization OWN_FLOORPLAN=$(OWN_SELFTEST)/floorplan_40.odb \
 	  OWN_BUILD=$(OWN_SELFTEST),utilization,FIGURE floorplan_utilization_pct 40) \

@@ -1,10 +1,9 @@
 # Full rebuild to GDS, the sign-off command and the project's own checks beyond it.
 .PHONY: signoff signoff-tools signoff-tools-selftest signoff-run chip-trial-checks own-sims own-signoff picture
 
-# Release 1.2 is the functional ECO of release 1.1 (variant r3_reset, make eco-reset). Release 1.1's layouts,
-# r3 and its routed repair r3_eco, are built first and must equal those of its release run. The hand-off views
-# of release 1.2 are written next, since sign-off's rebuilt check compares them with the committed ones. The
-# release bars apply, at a pinned core count. SIGNOFF_ARGS passes other options, such as --record.
+# The released layout is RELEASE_VARIANT, the routed repair of the flow's run. Its hand-off views are written
+# first, since sign-off's rebuilt check compares them with the committed ones. The release bars apply, at a
+# pinned core count. SIGNOFF_ARGS passes other options, such as --record.
 SIGNOFF_ARGS ?= -j 8 --release
 
 # After the views, sign-off, the chip-level trial and the own checks run side by side. The own checks read
@@ -12,35 +11,12 @@ SIGNOFF_ARGS ?= -j 8 --release
 signoff: signoff-tools
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory release11-check
-	$(MAKE) --no-print-directory eco-reset
-	$(MAKE) --no-print-directory handoff FLOW_VARIANT=$(RESET_VARIANT)
+	$(MAKE) --no-print-directory handoff FLOW_VARIANT=$(RELEASE_VARIANT)
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=recurse signoff-run chip-trial-checks own-checks own-sims \
-	  FLOW_VARIANT=$(RESET_VARIANT) OWN_SPEF_DIR=$(BUILD)/handoff_extraction/$(RESET_VARIANT)/parasitics
+	  FLOW_VARIANT=$(RELEASE_VARIANT) OWN_SPEF_DIR=$(BUILD)/handoff_extraction/$(RELEASE_VARIANT)/parasitics
 
 signoff-run:
-	signoff run signoff/srio_exerciser_reset.toml $(SIGNOFF_ARGS)
-
-# RELEASE 1.1
-# Its layouts as its release run built them, its views as committed with it, and its own configuration.
-RELEASE11_COMMIT := 0aa5438
-RELEASE11_DIR     = $(BUILD)/release_1.1
-
-.PHONY: release11-check signoff-release11
-
-release11-check:
-	cd $(FLOW_WORK)/results/ihp-sg13g2/srio_exerciser && md5sum --check --strict $(ROOT)/eco/release_1.1.md5
-
-signoff-release11: signoff-tools
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory release11-check
-	rm -rf $(RELEASE11_DIR)/views && mkdir -p $(RELEASE11_DIR)/views
-	for file in $$(git ls-tree --name-only $(RELEASE11_COMMIT) views/); do \
-	  git show $(RELEASE11_COMMIT):$$file > $(RELEASE11_DIR)/$$file || exit 1; \
-	done
-	$(MAKE) --no-print-directory handoff FLOW_VARIANT=$(RESET_BASE) HANDOFF_DIR=$(RELEASE11_DIR)/handoff
-	signoff run signoff/srio_exerciser.toml -D variant=$(RESET_BASE) $(SIGNOFF_ARGS) --out $(RELEASE11_DIR)/signoff
+	signoff run signoff/srio_exerciser.toml $(SIGNOFF_ARGS)
 
 chip-trial-checks:
 	status=0; \
@@ -51,7 +27,7 @@ chip-trial-checks:
 
 own-sims:
 	status=0; \
-	for target in occ-sim xprop-sim xprop-powerup xprop-powerup-release11 eco-reset-fanin eco-reset-race model; do \
+	for target in occ-sim xprop-sim xprop-powerup fifo-reset-fanin fifo-reset-race model; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -271,86 +271,9 @@ if {[info exists clk_link_x] && [dict exists $lane_x 1] && [dict exists $lane_x 
 }
 
 # SCAN CHAINS
-# Each chain stays in its domain, traced here from the clock pins of its flops, and every scan flop is in
-# exactly one chain.
-source [file join [file dirname [info script]] .. flow scan.tcl]
-# The net behind any buffers that repair put in front of a port.
-proc buffered_source {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $net
-}
-
-set chain_domains {0 core 1 core 2 core 3 core 4 link 5 link 6 link 7 ring}
-set chains {}
-set current ""
-foreach line [split [read [open $::env(SCAN_CHAINS)]] "\n"] {
-  if {[regexp {^chain (\d+) domain (\S+)} $line -> current domain]} {
-    dict set chains $current {}
-  } elseif {[string trim $line] ne ""} {
-    dict lappend chains $current [string trim $line]
-  }
-}
-if {[dict size $chains] != 8} {
-  fail "scan: [dict size $chains] chains in $::env(SCAN_CHAINS), expected 8"
-}
-set seen {}
-set lengths {}
-dict for {chain flops} $chains {
-  set domains {}
-  foreach name $flops {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      fail "scan: chain $chain names $name, which is not in the design"
-      continue
-    }
-    dict incr seen $name
-    set domain [scan_domain $inst]
-    if {$domain ni $domains} {
-      lappend domains $domain
-    }
-  }
-  if {[llength $domains] > 1} {
-    fail "scan: chain $chain mixes the domains $domains"
-  } elseif {[dict exists $chain_domains $chain] && $domains ne [dict get $chain_domains $chain]} {
-    fail "scan: chain $chain holds $domains flops, expected [dict get $chain_domains $chain]"
-  }
-  set last [lindex $flops end]
-  if {[string match *_sync.stage1* $last]} {
-    fail "scan: chain $chain ends on the synchronizer stage $last"
-  }
-  set first [$block findInst [lindex $flops 0]]
-  if {$first ne "NULL" && [buffered_source [[$first findITerm SCD] getNet]] ne [[$block findBTerm "scan_in\[$chain\]"] getNet]} {
-    fail "scan: scan_in\[$chain\] does not reach the first flop of chain $chain"
-  }
-  set end [$block findInst $last]
-  if {$end ne "NULL" && [[$end findITerm Q] getNet] ne [buffered_source [[$block findBTerm "scan_out\[$chain\]"] getNet]]} {
-    fail "scan: the last flop of chain $chain does not drive scan_out\[$chain\]"
-  }
-  dict lappend lengths [dict get $chain_domains $chain] [llength $flops]
-}
-dict for {domain counts} $lengths {
-  if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 2} {
-    fail "scan: $domain chains are unbalanced, lengths $counts"
-  }
-}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
-  set count [expr {[dict exists $seen [$inst getName]] ? [dict get $seen [$inst getName]] : 0}]
-  if {$count != 1} {
-    fail "scan: [$inst getName] is in $count chains"
-  }
-}
+# Traced in the placed database and held against the chain description that the stitching wrote
+source [file join [file dirname [info script]] scan_chains.tcl]
+check_scan_chains $block [read_chain_description $::env(SCAN_CHAINS)]
 
 if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] failures"

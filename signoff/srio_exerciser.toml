@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "r3_eco"
+variant = "r4_eco"
 stage = "6_final"
 
 [files]
@@ -84,13 +84,12 @@ modes = ["func"]
 reason = "a domain's synchronized reset reaches the other domains only through their far-reset synchronizers"
 
 # HAND-OFF VIEWS
-# Release 1.1's abstract and functional timing models, as committed with it, are taken from its commit by
-# make signoff-release11, which also writes them again from this layout.
+# The abstract and the timing models are committed under views/ and written again by make handoff.
 
 [[rebuilt]]
-committed = "build/release_1.1/views/srio_exerciser.lef"
-built = "build/release_1.1/handoff/srio_exerciser.lef"
+committed = "views/srio_exerciser.lef"
+built = "build/handoff/srio_exerciser.lef"
 
 [[rebuilt]]
-committed = "build/release_1.1/views/srio_exerciser_*.lib"
-built = "build/release_1.1/handoff/srio_exerciser_*.lib"
+committed = "views/srio_exerciser_*.lib"
+built = "build/handoff/srio_exerciser_*.lib"

@@ -18,11 +18,33 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# The first flops of chains 0 and 7 change places in the database, so each chain mixes core and ring flops
+set chains [read [open $::env(SCAN_CHAINS)]]
+regexp {chain 0 [^\n]*\n\s+(\S+)\n\s+(\S+)} $chains -> core_flop core_next
+regexp {chain 7 [^\n]*\n\s+(\S+)\n\s+(\S+)} $chains -> ring_flop ring_next
+proc scan_sink {block flop next} {
+  set sink [[$block findInst $next] findITerm SCD]
+  while {[[[$sink getNet] getFirstOutput] getInst] ne [$block findInst $flop]} {
+    set sink [[[[$sink getNet] getFirstOutput] getInst] findITerm A]
+  }
+  return $sink
+}
+set core_sink [scan_sink $block $core_flop $core_next]
+set ring_sink [scan_sink $block $ring_flop $ring_next]
+set core_input [[[$block findInst $core_flop] findITerm SCD] getNet]
+set ring_input [[[$block findInst $ring_flop] findITerm SCD] getNet]
+foreach {iterm net} [list \
+  [[$block findInst $core_flop] findITerm SCD] $ring_input \
+  [[$block findInst $ring_flop] findITerm SCD] $core_input \
+  $core_sink [[[$block findInst $ring_flop] findITerm Q] getNet] \
+  $ring_sink [[[$block findInst $core_flop] findITerm Q] getNet]] {
+  $iterm disconnect
+  $iterm connect $net
+}
 write_db $::env(OUT)/broken.odb
 
-# The first ring flop listed in chain 0
-set chains [read [open $::env(SCAN_CHAINS)]]
-regexp {chain 7 [^\n]*\n\s+(\S+)} $chains -> ring_flop
+# The first ring flop listed in chain 0 too
 set out [open $::env(OUT)/broken.scan_chains w]
 foreach line [split $chains "\n"] {
   puts $out $line
