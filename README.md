@@ -7,34 +7,32 @@ packets for replay in five SRAMs, and a checker compares every response and payl
 block with eight 256x64 SRAMs, four asynchronous clocks (clk_core 133 MHz, clk_link 125 MHz, clk_ring 25 MHz,
 scan_clk), two on-chip clock controllers and three modes (func, shift, capture).
 
-The design is **signed off at the specification's outline**. Release 1.2 is flow variant `r3_reset`, a functional
-ECO on the routed database of release 1.1 (`r3_eco`, the routed repair of `r3` on a die of 2,113.92 x 1,920.24 um,
-4.059 mm2, 53.00% utilization at the floorplan). It gives each FIFO's read position an asynchronous clear from the
-read side's own reset, so that a gate-level simulation started by a power-up reset alone, without a scan load,
-shows no unknown at the ports. rtl/ is unchanged, the RTL change is the patch in eco/, and the ECO is a scripted
-stage on release 1.1's database (*Functional ECO of the FIFO read positions' reset*).
+Release 1.2, the last release, is **signed off** at the specification's outline but has three faults, so a chip
+should not take it: a script restarted by a core reset, or programmed by ring frames back to back, can start with
+the wrong SCRIPT_START and DEVICE_ID; a TID taken while TIMEOUT is 0 times out at once when TIMEOUT becomes
+non-zero; and one scan flop of its ECO is in no chain. The RTL at this commit repairs the first two and carries
+release 1.2's asynchronous clear of the FIFO read positions (cases R31 to R35 of *SRIO link exerciser: design
+review*). Release 1.3 builds the layout again from it as flow variant `r4` on the same die (2,113.92 x 1,920.24 um,
+4.059 mm2, 53.01% at the floorplan), and its routed repair `r4_eco` is the layout to hand off. **Release 1.3 is not
+signed off yet**: its layout run is in progress, and the figures below are release 1.2's unless a line says
+otherwise.
 
-`signoff run signoff/srio_exerciser_reset.toml --release` on r3_reset ended in **SIGNOFF PASS** on the main build at
-commit 776b16d (32 checks passed, frozen and goals among them), and every project check passes on it. The release run of release 1.2, `make signoff` from a clean
-checkout of its commit with an empty build folder, has not been made yet.
+`make signoff` with no arguments first looks for every tool that it will call, then builds r4 at 8 threads and its
+routed repair r4_eco, writes the hand-off views and runs side by side sign-off with the release criteria, the
+chip-level trial of the views with its self-test, the project's own checks and simulations. Release 1.2's
+functional ECO no longer runs in the build: its scripts, patch, checks and sign-off configuration are kept under
+`eco/release_1.2/` and run at commit 37fe38c from their places then.
 
-`make signoff` with no arguments first looks for every tool that it will call, then rebuilds r3 and its repair
-r3_eco at 8 threads and checks them against the MD5 sums of release 1.1's release run (`make release11-check`).
-It then applies the patch to a copy of the RTL, synthesizes it, carries the change into a copy of r3_eco's
-database (`make eco-reset`), writes the hand-off views and runs side by side sign-off with the release criteria,
-the chip-level trial of the views with its self-test, the project's own checks and simulations.
-`make signoff-release11` signs off release 1.1 with its own configuration and its views taken from its commit.
-
-`make handoff FLOW_VARIANT=r3_reset` writes the hand-off views of release 1.2: the GDS, the abstract LEF, the
-netlists, the SPEF, late and early timing models at three corners, the constraints of each mode and the scan chain
-description. It also times every port group on the models against flat timing at slow, typical and fast. The
-abstract and the models are committed in `views/` as generated files, and sign-off's `rebuilt` check compares them
-with the ones just built. The integration notes (*SRIO link exerciser: integration notes*) describe the views for
-chip integration.
+`make handoff FLOW_VARIANT=r4_eco` writes the hand-off views: the GDS, the abstract LEF, the netlists, the SPEF, late
+and early timing models at three corners, the constraints of each mode and the scan chain description, which it
+writes from the chains traced in the handed-off database. It also times every port group on the models against
+flat timing at slow, typical and fast. The abstract and the models are committed in `views/` as generated files
+(release 1.2's until release 1.3's are written), and sign-off's `rebuilt` check compares them with the ones just
+built. The integration notes (*SRIO link exerciser: integration notes*) describe the views for chip integration.
 
 ![Routed layout of the full design](runs/routed_layout.png)
 
-*Routed layout (flow variant `r3_eco`, release 1.1, whose routed database release 1.2 changes as
+*Routed layout (flow variant `r3_eco`, releases 1.1 and 1.2, whose routed database release 1.2 changes as
 runs/eco_layout.png shows): the SRAM column on the east edge under the keep-out, with its channels and their read
 registers, the capture store on the north edge west of the keep-out, the PHY pins along the south
 edge.*
@@ -42,6 +40,28 @@ edge.*
 ## Releases
 
 Releases are named by their commit on main.
+
+### Release 1.3 (in progress)
+
+Release 1.3 repairs two faults of the function and carries release 1.2's FIFO change in the RTL, and its layout is
+built again by the flow rather than by an ECO, because the TID table's fix touches an enable in each of its 32
+entries and the ring fix adds a register set to each sender:
+
+- The ring sends the run word (CONTROL) to the core only after the core words written before it, and after a core
+  reset only after every other core word, so a restarted or newly programmed run starts with its own SCRIPT_START and
+  DEVICE_ID. After the ring's own reset the default CONTROL 0 goes first and stops a running script before the other
+  defaults arrive.
+- A change of TIMEOUT restarts the period of every busy and held TID, so a TID taken under TIMEOUT 0 no longer times
+  out when TIMEOUT becomes non-zero.
+- Every scan flop is stitched by the flow, the hand-off's chain description is written from the chains traced in
+  the handed-off database, and `make check-chains` holds that database to the description. On release 1.2's routed
+  database it fails: `u_c2l_fifo.rd_position[3]` is in no chain, its SCD tied to its own Q (11,472 of 11,473).
+
+The top-level testbench has three new runs, config_after_reset, config_order and timeout_restart. Each fails on
+release 1.2's RTL and passes on this one, and the bench passes 12 of 12 runs. Sign-off of the sources (`signoff run
+--only lock,design,bench,coverage,mutants`) passes with 18 of 18 bench items, 97.39% of lines, 95.81% of branches
+and 29 of 30 and 19 of 20 mutants caught (*Configuration order and the response time-out after TIMEOUT 0*). The
+layout r4, its repair r4_eco, their views and their sign-off have not been completed at this commit.
 
 ### Release 1.2
 
@@ -60,8 +80,8 @@ block. The change, its checks and its figures:
   merged with the read Gray pointer's top bit, and adds two reset buffers. It removes the 8 tie cells, moves no
   cell, resizes none, and reroutes 21 nets (sign-off's frozen figures, against goals of 3, 8, 0 and 60 set before the run). Pins, outline and supplies are
   unchanged, and the abstract is byte-equal to release 1.1's.
-- `make xprop-powerup` now passes on the routed netlist (9,676 checks), and `make xprop-powerup-release11` sees the
-  same run fail on release 1.1's netlist (5,759 failures, the first at host_in_ready).
+- `make xprop-powerup` passes on the routed netlist (9,676 checks), and `make xprop-powerup-release11` saw the same
+  run fail on release 1.1's netlist (5,759 failures, the first at host_in_ready).
 - Setup (+0.091 ns at slow), hold (+0.017 ns at fast, +0.074 ns at slow), skew, insertion, IR drop and every
   figure of the own checks are those of release 1.1, power is 157.24 mW against 157.23, and the new reset pins
   have +2.675 ns of recovery and +1.122 ns of removal slack at worst (`make own-reset-arcs`). The six timing
@@ -69,10 +89,14 @@ block. The change, its checks and its figures:
   chip-level trial 24 of 24 and its self-test 10 of 10 on the new views.
 
 The change was worked through the cases of a review from the specification, the plan and the patch alone (R20 to
-R30). `make eco-reset-race` sweeps one-side resets around pushing and popping edges with 0.3 ns of reset skew in an
-RTL model and `make eco-reset-fanin` checks the netlist, both seen to fail on the first form
-(*Reset race of the FIFO positions (release 1.2)*). The unit benches, the top-level bench, coverage and mutants pass on the
-patched sources (*Release 1.2 sources: unit benches and sign-off of the function*).
+R30). `make eco-reset-race` swept one-side resets around pushing and popping edges with 0.3 ns of reset skew in an
+RTL model and `make eco-reset-fanin` checked the netlist, both seen to fail on the first form
+(*Reset race of the FIFO positions (release 1.2)*). The unit benches, the top-level bench, coverage and mutants
+passed on the patched sources (*Release 1.2 sources: unit benches and sign-off of the function*). The targets named
+in this section run at commit 37fe38c. The sweep, the fan-in check and the FIFO's power-up bench now run on rtl/
+as `make fifo-reset-race`, `make fifo-reset-fanin` and `make fifo-powerup`.
+
+Release 1.2 has the three faults that release 1.3 repairs (section above), and the integration notes list them.
 
 ![ECO changes](runs/eco_layout_zoom.png)
 
@@ -133,7 +157,7 @@ with exit status 0 and gave these results (*Release sign-off and clean rebuilds*
 
 ## Targets
 
-The figures of this table are release 1.1's, and release 1.2's sign-off (`signoff run
+No figure of this table is release 1.3's, whose layout is not yet measured. The figures are release 1.1's, and release 1.2's sign-off (`signoff run
 signoff/srio_exerciser_reset.toml --release` on r3_reset at 776b16d, with its record check of 18 items against
 runs/signoff.csv) and own checks gave the same values, but for power (157.24 mW) and the cell counts of the ECO.
 Sign-off figures come from `signoff run --record` on r3_eco (runs/signoff.csv). The others come from the project's
@@ -169,18 +193,26 @@ trunk*). The release runs of 3f3aa53 and 0aa5438 gave the same figures.
 | coverage | 90% of lines and branches | 96.9% of lines, 95.2% of branches | sign-off `coverage` |
 | mutants | 85% of 30 over all modules, 70% of 20 in control logic | 29 of 30 and 19 of 20 caught, one more mutant proved equivalent and replaced | sign-off `mutants` |
 | timing models against flat timing | no port group optimistic | 36 timed items of 42 within 0.01 ps at slow, typical and fast; scan_en and test_mode are constant in func and compare nothing | `make handoff-check` |
-| scan shift through every chain | all chains flush | 8 of 8 chains, 11,472 flops, no flop error | `make own-scan-sim` |
+| scan shift through every chain | all chains flush | 8 of 8 chains, 11,472 flops, no flop error; the simulation reads the chain description, so it missed release 1.2's 11,473rd scan flop, which is in no chain (`make check-chains` finds it) | `make own-scan-sim` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 violations | `make own-tm2-spacing` |
 
 ## Status
 
 Closed:
+- The order of configuration words on the ring and the response time-out after a change of TIMEOUT, repaired in
+  rtl/ (cases R31 to R34). The three new bench runs fail on release 1.2's RTL and pass on this one, the bench passes
+  12 of 12, and sign-off of the sources passes (*Configuration order and the response time-out after TIMEOUT 0*).
+- The chain rule on the handed-off database: `make handoff` writes the chain description from the traced chains
+  and `make handoff-check` checks it again (`make check-chains`). It fails on release 1.2's routed database, naming
+  the register in no chain, and its self-test fails four planted faults. CI runs both on the placement.
+- Corrections of the specification: the acknowledgement time-out's first link-request (2,050 link cycles, 2,051 when
+  a clock-compensation sequence starts in the cycle in which it falls due), the scan ports' budgets outside shift,
+  when descriptors are read, when a WAIT starts, NREAD spacing against the gap, the gap after run 0, the
+  transmitter's held words, a chosen restart-from-retry ahead of the link-request, when LINK_RX_STATUS1 and 2
+  count, the TIMEOUT restart and the order of CONTROL on the ring.
 - Release 1.2's ECO, signed off on the main build: `signoff run signoff/srio_exerciser_reset.toml --release` on
-  r3_reset ended in SIGNOFF PASS at 776b16d, with the [frozen] table against release 1.1's database and the
-  ECO's goals met, and every project check passes on r3_reset, among them the recovery and removal of every new
-  reset pin in every mode and corner (`make own-reset-arcs`), the four-state run from a power-up reset alone, the
-  reset-race sweep and the netlist check of the FIFO memories' fan-in (*Functional ECO of the FIFO read positions'
-  reset*).
+  r3_reset ended in SIGNOFF PASS at 776b16d, with the [frozen] table against release 1.1's database and the ECO's
+  goals met, and every project check passed on r3_reset (*Functional ECO of the FIFO read positions' reset*).
 - Release 1.1 and release 1.0. `make signoff` from a clean checkout of 0aa5438, and before it of 3f3aa53, signed
   off the layout that this table reports and rebuilt its views unchanged (*Release sign-off and clean rebuilds*).
 - The gaps that the chip-level trial found in release 1.0's views: the clock pins are USE CLOCK, the outline is
@@ -202,9 +234,9 @@ Closed:
   on every signal pin.
 - Four-state simulation on the routed netlist, with reset values during each reset, overlapping resets in seven
   orders, a register ring access after every release, and link, core and ring resets in looped-back traffic.
-  `make xprop-sim-selftest`, run on fp16_eco, sees four planted faults fail. Since release 1.2 traffic also runs
-  straight after a power-up reset alone, with no scan load (`make xprop-powerup`, 9,676 checks on r3_reset), and
-  `make xprop-powerup-release11` requires the same run to fail on release 1.1's netlist.
+  `make xprop-sim-selftest`, run on fp16_eco, sees four planted faults fail. Traffic also runs straight after a
+  power-up reset alone, with no scan load (`make xprop-powerup`, 9,676 checks on r3_reset), and at commit 37fe38c
+  `make xprop-powerup-release11` saw the same run fail on release 1.1's netlist.
 - Chip-level trial of the views (`make chip-trial`). The committed abstract and models were placed, routed and
   timed in a chip top in OpenROAD and OpenSTA, with a PLL stand-in in the keep-out square, a chip power grid joined
   to every VDD and VSS shape, and the router's antenna check on the abstract's areas. On the views of 0aa5438, 24
@@ -219,26 +251,43 @@ Closed:
 - Specification (*SRIO link exerciser: external interface*), plan (*SRIO link exerciser: plan*), design review
   (*SRIO link exerciser: design review*) and the Murphi models of the link protocol (`make model`, both pass).
 - Every unit of the plan in RTL at full size, with unit benches. The top-level testbench and reference model have
-  nine runs, all passing on the RTL and on the synthesized and final netlists. The RTL was frozen at commit 37fe9fe.
+  twelve runs, all passing on the RTL. Nine of them passed on release 1.2's synthesized and final netlists, and the
+  three new ones have not yet run on a netlist of release 1.3. The RTL was frozen at commit 37fe9fe and changed
+  again for release 1.3.
 
 Open:
-- The release run of release 1.2, `make signoff` from a clean checkout of its commit with an empty build folder,
-  has not been made. Its figures above come from the main build.
+- Release 1.3's layout: r4, its routed repair r4_eco, their hand-off views and their sign-off with the release
+  criteria, the project's checks on them (among them the scan shift simulation through all eight chains on the
+  new netlist) and the release run from a clean checkout have not been completed. views/ still holds release 1.2's
+  abstract and models, which the `rebuilt` check will compare with release 1.3's until they are written again.
+- Release 1.2 keeps its three faults. Its release run (below) rebuilds it as it was.
+- The new bench runs do not see the order of TIMEOUT and CAPTURE_SELECT against CONTROL, wait about 4 us rather than
+  30 us before the core reset of case A, and do not run a real time-out after a change of TIMEOUT (about 0.5 ms),
+  held TIDs across a change, a change between two non-zero values or the wrap of an old deadline. They ran at one
+  seed and the default FIFO depth only.
+- A core reset at the same instant as a ring reset sends the default CONTROL 0 to the core ahead of the other
+  defaults. The core has just taken the same defaults, so nothing at the ports changes, but the specification's
+  rule reads "after a core reset only after every other core word", and no run checks this case.
+- The timeouts run accepts the first link-request of the acknowledgement time-out at 2,049 or 2,050 link cycles,
+  measured at the partner, while the specification now gives 2,050 or 2,051. It measured 2,050, but it would pass
+  2,049 and fail 2,051.
+- The flow's stitcher keeps only the synchronizers' first stages (``*_sync.stage1``) away from chain ends, while the
+  chain check rejects every ``*.stage1`` flop there, the reset synchronizers' among them. No placed or routed
+  database has ended a chain on one, but an unplaced trial stitch did.
 - The reset race of review case R20 is tested in an RTL model with one modelled reset skew of 0.3 ns and by a
   netlist check, not by a gate-level simulation with SDF across the reset tree. In that model a pop at an edge
   after the reader's own reset has reached the position flops is counted but not checked, since the same reset
   clears the reader, and resets of both sides together are not swept. A reset that reaches one of the allowed flops
   (wr_ready, the far-reset synchronizers) inside a write edge's sampling window can still make the memory and the
   write pointer disagree about one push, as in release 1.1.
-- The write positions keep only their synchronous clear. In four-state simulation it resolves on this netlist,
-  but another synthesis could map it through gates that do not, which `make xprop-powerup` would show.
-- Sign-off's mutant draw holds no mutant of the new clear. Removing it gives release 1.1's FIFO, which only the
-  FIFO's power-up unit bench (`make eco-units`, in CI) catches, and the two-state top-level bench cannot see an
-  unknown position.
-- `make own-checks` on r3_eco needs `RESET_CHANGES`, since own-reset-arcs reads the ECO's change list, and that
-  check takes the modes in which the resets are held from a setting, not from the constraints.
-  scripts/eco_changes.py accepts only the two kinds of register change that this ECO makes and fails on any other.
-- `make signoff-release11` has not been run end to end since release 1.2 moved views/ on.
+- The write positions keep only their synchronous clear. In four-state simulation it resolves on release 1.2's
+  netlist, but another synthesis could map it through gates that do not, which `make xprop-powerup` would show.
+- Sign-off's mutant draw holds no mutant of the read positions' asynchronous clear. Removing it gives release 1.1's
+  FIFO, which only the FIFO's power-up unit bench (`make fifo-powerup`, in CI) catches, and the two-state top-level
+  bench cannot see an unknown position.
+- Release 1.2's archived checks are not run any more: own-reset-arcs needed the ECO's change list and took the
+  modes in which the resets are held from a setting, eco_changes.py accepted only the two kinds of register change
+  of that ECO, and `make signoff-release11` was not run end to end after release 1.2 moved views/ on.
 - The kit's DRC reports 8,192 metal1_pin_Offgrid markers in the trial top (the same with release 1.2's GDS), all at Metal1 pin shapes of the kit's
   own SRAM layout (667 of its 19,361 pin shapes are off the 5 nm grid, in each of the eight copies), so `make
   chip-trial-drc` exits non-zero. Sign-off's DRC takes the kit's macros as black boxes, so it does not report
@@ -294,25 +343,22 @@ signoff-tools-selftest`, which CI runs, shows that check failing on a search pat
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: the document check, sign-off of the sources, bench, coverage and mutants, the bench on release 1.2's sources and its unit benches, the flow through placement with its checks, the early sign-off run, and the floorplan check with its self-test |
-| `make signoff` | the tool check, the full flow to GDS of r3 at 8 threads, the routed repair r3_eco, the check against release 1.1's MD5 sums, the ECO r3_reset and its hand-off views with their model check, then side by side `signoff run --release` on r3_reset, the chip-level trial with its self-test, and the project's own checks and simulations |
-| `make signoff-release11` | release 1.1 again: r3 and r3_eco, their MD5 check, their views written again beside those of its commit, and its own sign-off configuration |
-| `make eco-rtl`, `make eco-synth`, `make eco-reset` | the patched copy of the RTL, its synthesis, and the ECO on release 1.1's routed database into the variant r3_reset |
-| `make release11-check` | r3 and r3_eco's databases and netlists against the MD5 sums of release 1.1's run |
-| `make eco-units` | every unit bench on the patched sources and the FIFO's power-up bench with its self-test |
-| `make eco-reset-race`, `make eco-reset-fanin` and their `-selftest` | the reset-race sweep of the FIFO with a modelled reset skew, and the check of the reset flops in the FIFO memories' fan-in, each seen to fail on the first form of the change |
-| `make xprop-powerup`, `make xprop-powerup-release11` | the four-state run of traffic straight after a power-up reset alone, and the same run required to fail on release 1.1's netlist |
-| `make eco-picture` | the pictures of the ECO's changes in runs/ |
+| `make ci` | the test command of CI: the document check, the tool check's self-test, sign-off of the sources, bench, coverage and mutants, the unit benches, the flow through placement with its checks, the early sign-off run, the floorplan check with its self-test, and the chain check with its self-test on the placement |
+| `make signoff` | the tool check, the full flow to GDS of r4 at 8 threads, the routed repair r4_eco and its hand-off views with their chain and model checks, then side by side `signoff run --release` on r4_eco, the chip-level trial with its self-test, and the project's own checks and simulations |
+| `make fifo-reset-race`, `make fifo-reset-fanin` and their `-selftest` | the reset-race sweep of the FIFO with a modelled reset skew, and the check of the reset flops in the FIFO memories' fan-in, each seen to fail on a FIFO that also clears its write position asynchronously |
+| `make fifo-powerup`, `make fifo-powerup-selftest` | the FIFO's power-up unit bench, and the same bench failing on a FIFO whose read position is cleared only at clock edges |
+| `make xprop-powerup` | the four-state run of traffic straight after a power-up reset alone |
 | `make bench`, `make bench RUN=workload` | the top-level testbench |
 | `make model` | the Murphi models (outside CI) |
 | `make test-infra`, `make test-infra-selftest` | the unit tests of the synchronizer, the FIFO and the register ring, and the synchronizer without its stage 1 reset |
 | `make occ-sim`, `make xprop-sim`, `make xprop-sim-selftest` | the controller simulation, the four-state reset simulation and its planted faults |
 | `make synth floorplan place cts grt route final` | the flow stages, each restartable (`FLOW_VARIANT`, `NUM_CORES`) |
 | `make eco` | the routed repair of `FLOW_VARIANT`'s final database, into the variant `FLOW_VARIANT_eco`, on sign-off's extraction of it |
-| `make handoff FLOW_VARIANT=r3_reset`, `make handoff-views` | the hand-off views in build/handoff with `make handoff-check`, and the copy of the abstract and timing models in views/ |
-| `make handoff-check-selftest`, `make handoff-abstract-selftest` | the models without on-chip variation failing the model check, and faults planted in copies of r3_reset's database failing the abstract checks (11 cases, about 6 minutes) |
+| `make handoff FLOW_VARIANT=r4_eco`, `make handoff-views` | the hand-off views in build/handoff with `make handoff-check`, and the copy of the abstract and timing models in views/ |
+| `make handoff-check-selftest`, `make handoff-abstract-selftest` | the models without on-chip variation failing the model check, and faults planted in copies of the released database failing the abstract checks (11 cases, about 6 minutes) |
+| `make check-chains`, `make check-chains-selftest` | the scan chains traced in the released database against the hand-off's description (`CHAINS_ODB` and `CHAINS_FILE` name another pair), and the check failing on a register with its SCD tied to its own Q, on two chains swapped, on a flop listed twice and on a missing description |
 | `make channel-nets`, `make clock-tree-grt` | the nets at the SRAM channel entries of a placement, and the clock trees at global route on the flow's estimate |
-| `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, antennas without diode credit, utilization, the scan shift simulation and the recovery and removal of the ECO's reset pins |
+| `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, antennas without diode credit, utilization and the scan shift simulation |
 | `make chip-trial`, `make chip-trial-selftest` | the committed abstract and models placed with a PLL stand-in, joined to a chip power grid, routed, antenna-checked and timed in a chip top, and its bad inputs, release 1.0's views among them (after `make handoff`) |
 | `make chip-trial-drc` | the kit's DRC on the routed trial top with the block's GDS merged in (after `make chip-trial`, about 50 minutes) |
 | `make signoff-tools`, `make signoff-tools-selftest` | the tool check that `make signoff` runs first, and the same check on a search path without rumur |
