@@ -58,6 +58,12 @@ What failed on the way:
   not running failed the same way, since the ring's own reset also clears its far-reset synchronizer. The final form
   fills the set after a far reset only once the far domain has been seen running since the ring's reset.
 
+The layout was started again from each form. The first form's synthesis gave 1,201,516 um2 of cells at the
+floorplan, 0.4% less than the frozen RTL's through a different mapping, and 52.88% on the released die, so the die
+was recomputed to 2,109.12 um wide for 53.00%. The second form's run on that die reached global route with no
+overflow and a worst slack of -0.02 ns. The final form's synthesis gave 1,206,561 um2, 53.14% on the narrower die
+and 53.01% on the released one, so the released die was kept and the layout started again on it as variant r4.
+
 With the final RTL, ``make bench`` passed 12 of 12 runs, ``make test-infra`` passed (the register ring's unit bench
 among them), and ``signoff run signoff/srio_exerciser.toml --only lock,design,bench,coverage,mutants -j 3`` gave
 SIGNOFF PARTIAL with every check run passing: bench 18 of 18, lines 97.39%, branches 95.81% (no line or branch of

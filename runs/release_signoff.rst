@@ -1,6 +1,91 @@
 Release sign-off and clean rebuilds
 ===================================
 
+Release run of release 1.2 at commit 37fe38c
+--------------------------------------------
+
+A fresh clone of commit 37fe38c, with its own empty build folder on a replaced machine, ran ``make signoff`` without
+arguments on 2026-12-28. The command found every tool (rumur was installed from its Debian package first), built r3
+at 8 threads and its repair r3_eco, checked both against release 1.1's MD5 sums (``make release11-check``), applied
+the patch, synthesized it, carried the ECO into r3_reset (``make eco-reset``), wrote its views and then ran side by
+side ``signoff run signoff/srio_exerciser_reset.toml -j 8 --release``, the chip-level trial with its self-test, the
+own checks and the simulations. Beside it ran, on the main build, layout runs of release 1.3 at 8 threads and
+testbench builds at 3, so the machine was oversubscribed at times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - time
+   * - r3: synthesis to GDS (detailed route 41 minutes)
+     - 20:00
+     - 82 minutes
+   * - routed repair r3_eco (``make eco``)
+     - 20:25
+     - 25 minutes
+   * - ``make release11-check``, the patched sources, their synthesis and ``make eco-reset`` into r3_reset
+     - 20:43
+     - 18 minutes
+   * - hand-off views of r3_reset (``make handoff``, ``handoff-check: 42 passed, 0 failed``)
+     - 20:53
+     - 10 minutes
+   * - side by side: ``signoff run`` with the release bars, the chip-level trial and its self-test, the own checks
+       and the simulations
+     - 21:16
+     - 23 minutes
+
+The command started at 18:38 UTC and ended with exit status 0 after 2 hours 38 minutes. The sign-off run (log
+lines as printed, notes shortened to those that say what was not checked):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 124 s
+   PASS  equiv        6 of 6 items passed, 197 s
+   PASS  frozen       6 of 6 items passed, 341 s
+           note: clock_tree: frozen.except allows 1 changes
+           note: placement: frozen.except allows 8 changes
+   PASS  slack        57 of 57 items passed, 353 s
+   PASS  routing      6 of 6 items passed, 697 s
+   PASS  clocks       27 of 27 items passed, 737 s
+   PASS  ir           2 of 2 items passed, 815 s
+   PASS  gatesim      18 of 18 items passed, 864 s
+   PASS  mutants      2 of 2 items passed, 1001 s
+   PASS  lvs          10 of 10 items passed, 1132 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+   PASS  rtl          6 of 6 items passed, 1159 s
+   PASS  drc          3 of 3 items passed, 1215 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS srio_exerciser: 32 passed; not applicable: levels, faults
+
+The other checks (design, size, structure, antenna, placement, coverage, crossings, grid, parasitics, electrical,
+corners, macros, power, constrained, exceptions, sdc) passed as well, with power 157.24 mW as on the main build.
+``rebuilt`` found release 1.2's committed abstract and six timing models equal to those just built, and
+``record`` all 18 figures of runs/signoff.csv equal. The two mutant survivors are those of earlier runs.
+
+Beside sign-off: ``chip-trial: 24 passed, 0 failed`` and ``chip-trial-selftest: 10 passed, 0 failed``;
+``own-checks: all passed`` with skew 0.314 and 0.270 ns and insertion 2.466 and 2.138 ns at slow, utilization
+53.00%, 8 chains flushed (1,410, 1,410, 1,410, 1,410, 1,822, 1,821, 1,821 and 368 flops) and the new reset pins at
++2.675 ns recovery and +1.122 ns removal at worst; 47,829 controller checks, 33,193 four-state checks, 9,676 checks
+of the power-up run, ``xprop-powerup-release11`` failing on release 1.1's netlist as it must (5,759 failures), the
+reset-race sweep (122,221 checks), the fan-in check and both Murphi models.
+
+``make release11-check`` passed inside the run, so r3 and r3_eco were rebuilt with release 1.1's MD5 sums. The main
+build of release 1.2 was lost with the replaced machine, so r3_reset's database and netlists were compared with
+nothing but the committed views.
+
+The same database fails the chain rule that release 1.3 adds: ``make check-chains`` on r3_reset's 6_final.odb and
+chain description gives ``FAIL scan: u_c2l_fifo.rd_position\[3\]$_DFF_PN0_ is in no chain, its SCD tied to its own
+Q`` and ``scan: 8 chains traced with 11472 flops, 11473 scan registers in the design``. The release run itself
+does not run that check, and its scan shift simulation, which reads the chain description, passed.
+
 Release run at commit 0aa5438
 -----------------------------
 

@@ -364,6 +364,27 @@ runs/signoff.csv holds the figures of the last recorded sign-off run and is writ
      - 0 (router); DRC, LVS, routing and antenna pass in sign-off
      - 3 cells added, 8 removed, 21 nets rerouted
      - eco_reset.rst
+   * - release run of release 1.2: ``make signoff`` from a clean checkout, r3, r3_eco and r3_reset rebuilt
+     - 37fe38c
+     - GDS, views; SIGNOFF PASS with the release bars (32 passed, rebuilt 7 of 7, record 18 of 18); chip trial 24 of
+       24; own checks pass; 2 h 38 min
+     - +0.091 in sign-off
+     - 0.0
+     - +0.017 in sign-off
+     - 0 (as r3)
+     - 0 (router); DRC, LVS, routing and antenna pass in sign-off
+     - r3 and r3_eco equal to release 1.1's MD5 sums; make check-chains fails (one flop in no chain)
+     - release_signoff.rst
+   * - r4 trials with earlier forms of the ring fix, die recomputed from the first synthesis (2,109.12 um wide)
+     - trial, not committed
+     - global route, stopped when the RTL changed
+     - -0.02 (second form)
+     - -0.15
+     - not measured
+     - 0
+     - not run
+     - 1,201,516 of cells at the floorplan and 53.00% (first form); the final RTL gives 1,206,561 and 53.14% there
+     - config_timeout_repair.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count), chip_trial.rst
 (the views of r3_eco placed, routed and timed in a chip top, ``make chip-trial``), chip_trial_drc.rst (the kit's DRC

@@ -96,7 +96,16 @@ passed on the patched sources (*Release 1.2 sources: unit benches and sign-off o
 in this section run at commit 37fe38c. The sweep, the fan-in check and the FIFO's power-up bench now run on rtl/
 as `make fifo-reset-race`, `make fifo-reset-fanin` and `make fifo-powerup`.
 
+The release run was `make signoff` from a clean checkout of 37fe38c with an empty build folder on 2026-12-28. It
+took 2 hours 38 minutes at 8 threads (18:38 to 21:16 UTC), no target failed, and it gave SIGNOFF PASS with the
+release criteria (32 checks passed, `rebuilt` 7 of 7 with the committed views equal to those built, `record` 18 of
+18, frozen and goals met), handoff-check 42 of 42, the chip-level trial 24 of 24 and its self-test 10 of 10, and
+every project check passing with release 1.2's figures. r3 and r3_eco were rebuilt with release 1.1's MD5 sums.
+The main build of release 1.2 was lost with a replaced machine, so r3_reset's database was compared only through
+the committed views (*Release sign-off and clean rebuilds*).
+
 Release 1.2 has the three faults that release 1.3 repairs (section above), and the integration notes list them.
+`make check-chains` on the database of its release run fails on the flop in no chain.
 
 ![ECO changes](runs/eco_layout_zoom.png)
 
@@ -210,9 +219,10 @@ Closed:
   when descriptors are read, when a WAIT starts, NREAD spacing against the gap, the gap after run 0, the
   transmitter's held words, a chosen restart-from-retry ahead of the link-request, when LINK_RX_STATUS1 and 2
   count, the TIMEOUT restart and the order of CONTROL on the ring.
-- Release 1.2's ECO, signed off on the main build: `signoff run signoff/srio_exerciser_reset.toml --release` on
-  r3_reset ended in SIGNOFF PASS at 776b16d, with the [frozen] table against release 1.1's database and the ECO's
-  goals met, and every project check passed on r3_reset (*Functional ECO of the FIFO read positions' reset*).
+- Release 1.2's ECO and its release run: `make signoff` from a clean checkout of 37fe38c rebuilt r3, r3_eco and
+  r3_reset and ended in SIGNOFF PASS with the release criteria, with the [frozen] table against release 1.1's
+  database and the ECO's goals met, and every project check passed (*Functional ECO of the FIFO read positions'
+  reset*, *Release sign-off and clean rebuilds*).
 - Release 1.1 and release 1.0. `make signoff` from a clean checkout of 0aa5438, and before it of 3f3aa53, signed
   off the layout that this table reports and rebuilt its views unchanged (*Release sign-off and clean rebuilds*).
 - The gaps that the chip-level trial found in release 1.0's views: the clock pins are USE CLOCK, the outline is
@@ -260,7 +270,7 @@ Open:
   criteria, the project's checks on them (among them the scan shift simulation through all eight chains on the
   new netlist) and the release run from a clean checkout have not been completed. views/ still holds release 1.2's
   abstract and models, which the `rebuilt` check will compare with release 1.3's until they are written again.
-- Release 1.2 keeps its three faults. Its release run (below) rebuilds it as it was.
+- Release 1.2 keeps its three faults. Its release run rebuilds it as it was.
 - The new bench runs do not see the order of TIMEOUT and CAPTURE_SELECT against CONTROL, wait about 4 us rather than
   30 us before the core reset of case A, and do not run a real time-out after a change of TIMEOUT (about 0.5 ms),
   held TIDs across a change, a change between two non-zero values or the wrap of an old deadline. They ran at one
