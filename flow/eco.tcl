@@ -1,9 +1,9 @@
 # ROUTED REPAIR
 # One incremental round on the routed database, timed on the sign-off command's own parasitics of that layout
-# (ECO_SPEF_DIR): clock pins over the slew limit, antenna ratio and capacitance by sizing, setup by sizing,
-# a buffer at each output port that also feeds logic, and hold by delay cells. Cells that are not edited keep
-# their places, and only the nets whose pins changed or moved lose their wires and are routed again; every
-# other wire stays as the full route left it.
+# (ECO_SPEF_DIR): clock pins over the slew limit, antenna ratio by sizing or a buffer ahead of the gate,
+# capacitance and setup by sizing, a buffer at each output port that also feeds logic, and hold by delay cells.
+# Cells that are not edited keep their places, and only the nets whose pins changed or moved lose their wires and
+# are routed again; every other wire stays as the full route left it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 set_propagated_clock [all_clocks]
@@ -403,12 +403,27 @@ proc antenna_victims {report} {
 # A macro input has no larger drive. It gets a diode beside the pin instead, outside the strip kept clear along
 # the macro's pin edge, as the flow gives the SRAMs' signal pins. The clock pins have none from the flow, and a
 # leaf buffer moved for clock slew can leave a long wire into one.
+# A cell with no larger drive, such as a hold delay cell at the end of a channel net, gets a buffer in front of
+# the pin, whose larger input gate takes the wire. Every delay cell has the same input gate, so another one would
+# not help.
 set ::eco_diodes 0
+set ::eco_antenna_buffers 0
 proc protect_gate {pin} {
   set why "the antenna ratio at $pin"
   set inst [pin_inst $pin]
   if {![[$inst getMaster] isBlock]} {
-    return [resize $inst $why]
+    if {[resize $inst $why]} {
+      return 1
+    }
+    set iterm [$inst findITerm [lindex [split $pin /] end]]
+    lassign [$inst getLocation] x y
+    set n $::eco_antenna_buffers
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta_pin $iterm] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_antenna_buffer_$n -net_name eco_antenna_net_$n
+    puts "eco: buffer eco_antenna_buffer_$n in front of $pin for $why"
+    incr ::eco_antenna_buffers
+    return 1
   }
   set block [ord::get_db_block]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
