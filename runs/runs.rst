@@ -386,6 +386,17 @@ runs/signoff.csv holds the figures of the last recorded sign-off run and is writ
      - 1,201,516 of cells at the floorplan and 53.00% (first form); the final RTL gives 1,206,561 and 53.14% there
      - config_timeout_repair.rst
 
+   * - r4, the repaired RTL (config order, TID restart, FIFO read clear) on the released die
+     - 1cc1e64
+     - GDS (global route +0.12, no overflow)
+     - +0.03 (flow report, own extraction)
+     - 0.0
+     - -0.07 (flow report, SRAM inputs)
+     - 0
+     - 0 (detailed route 25 min at 8 threads)
+     - 2,175,741 (flow report, cells and SRAMs), 53.01% at the floorplan
+     - release13_layout.rst
+
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count), chip_trial.rst
 (the views of r3_eco placed, routed and timed in a chip top, ``make chip-trial``), chip_trial_drc.rst (the kit's DRC
 on that chip top with the block's GDS merged in, ``make chip-trial-drc``), mutant_survivors.rst (the two

@@ -27,7 +27,7 @@ functional ECO no longer runs in the build: its scripts, patch, checks and sign-
 and early timing models at three corners, the constraints of each mode and the scan chain description, which it
 writes from the chains traced in the handed-off database. It also times every port group on the models against
 flat timing at slow, typical and fast. The abstract and the models are committed in `views/` as generated files
-(release 1.2's until release 1.3's are written), and sign-off's `rebuilt` check compares them with the ones just
+(release 1.3's), and sign-off's `rebuilt` check compares them with the ones just
 built. The integration notes (*SRIO link exerciser: integration notes*) describe the views for chip integration.
 
 ![Routed layout of the full design](runs/routed_layout.png)
@@ -61,7 +61,10 @@ The top-level testbench has three new runs, config_after_reset, config_order and
 release 1.2's RTL and passes on this one, and the bench passes 12 of 12 runs. Sign-off of the sources (`signoff run
 --only lock,design,bench,coverage,mutants`) passes with 18 of 18 bench items, 97.39% of lines, 95.81% of branches
 and 29 of 30 and 19 of 20 mutants caught (*Configuration order and the response time-out after TIMEOUT 0*). The
-layout r4, its repair r4_eco, their views and their sign-off have not been completed at this commit.
+layout r4 and its repair r4_eco are built (*Layout of release 1.3*), and views/ holds their abstract and models.
+`signoff run --record` on r4_eco at bbd9a9b gave SIGNOFF FAIL: 29 checks passed and antenna failed at one gate
+(ratio 200.47 against 200, a hold delay cell at an SRAM input), and `make own-antenna-strict` counts 40 items at four
+gates. Both stand in signoff/pending. The repair now puts a buffer ahead of such a gate, but has not been run again.
 
 ### Release 1.2
 
@@ -266,10 +269,12 @@ Closed:
   again for release 1.3.
 
 Open:
-- Release 1.3's layout: r4, its routed repair r4_eco, their hand-off views and their sign-off with the release
-  criteria, the project's checks on them (among them the scan shift simulation through all eight chains on the
-  new netlist) and the release run from a clean checkout have not been completed. views/ still holds release 1.2's
-  abstract and models, which the `rebuilt` check will compare with release 1.3's until they are written again.
+- Release 1.3 is not signed off. On r4_eco sign-off fails antenna at one gate and the strict antenna check counts
+  40 items at four gates (signoff/pending); every other sign-off check, handoff-check (42 of 42), the chain check
+  (11,491 flops in 8 chains), the scan shift simulation through all eight chains and the own simulations pass.
+  The chip trial, the release run and a sign-off with the release criteria have not been run on it. host_in setup
+  margin at slow fell from +1.199 to +0.241 ns at the models, and scan_clk port skew in shift is 39 ps under its
+  limit.
 - Release 1.2 keeps its three faults. Its release run rebuilds it as it was.
 - The new bench runs do not see the order of TIMEOUT and CAPTURE_SELECT against CONTROL, wait about 4 us rather than
   30 us before the core reset of case A, and do not run a real time-out after a change of TIMEOUT (about 0.5 ms),
