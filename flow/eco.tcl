@@ -374,29 +374,53 @@ foreach violator [slew_violators] {
 puts "eco: $slew_resized resizes for slew"
 
 # ANTENNAS
-# A gate over the antenna ratio takes the next drive of its cell, whose larger input gate lowers the ratio
+# A gate near or over the antenna ratio takes the next drive of its cell, whose larger input gate lowers the ratio
 # whatever the wires: on the third layout the router's repair put five diodes on one such net in five rounds and
 # left the ratio at the gate unchanged, since the long Metal2 piece at that gate reached none of them below
 # Metal3.
+# The router's checker sums the metal from Metal2 up and leaves out the Metal1 of the pins, which the kit's deck
+# counts; on r4_eco the deck read each of the four gates that it failed 0.75 to 6.54 above the checker, one gate
+# with 195.22 here and 201.76 there. A gate is therefore repaired once its cumulative ratio reaches
+# ANTENNA_SHARE of the limit, from the checker's full report (every pin of every net, some 220 MB at this size),
+# which awk reads. Only limits with no diffusion credit bind: a gate whose driver joins it below a layer is
+# allowed thousands there.
+set ::antenna_share 0.95
 proc antenna_victims {report} {
-  if {![check_antennas -report_file $report]} {
-    return {}
+  set violations [check_antennas -verbose -report_file $report]
+  if {![file exists $report]} {
+    error "eco: check_antennas wrote no $report"
   }
-  set text [read [set channel [open $report]]]
-  close $channel
-  set pin ""
+  set found [exec awk -v share=$::antenna_share {
+    /^  Pin:/ { pin = $2; next }
+    /Cumulative area ratio:/ {
+      ratio = $4
+      if ((getline line) <= 0) { exit 2 }
+      if (line ~ /Required ratio: +[0-9.]+ \(Cumulative area\)/) {
+        split(line, field, " ")
+        limit = field[3] + 0
+        if (limit > 0 && ratio + 0 >= share * limit) { print pin, ratio, limit }
+      }
+    }
+  } $report]
   set victims {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+  set worst {}
+  foreach {pin ratio limit} $found {
+    if {[dict exists $worst $pin] && [dict get $worst $pin] >= $ratio} {
       continue
     }
-    if {[string match *VIOLATED* $line] && [lsearch -exact $victims $pin] < 0} {
+    if {![dict exists $worst $pin]} {
       lappend victims $pin
     }
+    dict set worst $pin $ratio
   }
-  if {![llength $victims]} {
-    error "eco: check_antennas found violations that $report does not name"
+  foreach pin $victims {
+    puts "eco: antenna ratio [dict get $worst $pin] at $pin"
   }
+  if {$violations > 0 && ![llength $victims]} {
+    error "eco: check_antennas found $violations violations that $report does not name"
+  }
+  # The full report is large; the victims are in the log.
+  file delete $report
   return $victims
 }
 
