@@ -21,9 +21,9 @@ STA                 ?= sta
 # "Clocks"), in block coordinates and ns.
 CHIP_TRIAL_MARGIN  := 60.48
 CHIP_TRIAL_KEEPOUT := 1713.92 1520.24 2113.92 1920.24
-MEAN_ARRIVAL_slow_1p08V_125C := clk_core=2.221 clk_link=1.892 clk_ring=0.855
-MEAN_ARRIVAL_typ_1p20V_25C   := clk_core=1.423 clk_link=1.203 clk_ring=0.541
-MEAN_ARRIVAL_fast_1p32V_m40C := clk_core=0.973 clk_link=0.816 clk_ring=0.364
+MEAN_ARRIVAL_slow_1p08V_125C := clk_core=2.108 clk_link=1.909 clk_ring=0.870
+MEAN_ARRIVAL_typ_1p20V_25C   := clk_core=1.349 clk_link=1.215 clk_ring=0.551
+MEAN_ARRIVAL_fast_1p32V_m40C := clk_core=0.925 clk_link=0.825 clk_ring=0.371
 
 # The chip registers' trees are built against the typical model, whose clock tree arcs tell the tree builder
 # how late the block's own registers see the clock.
