@@ -4,7 +4,7 @@ SRIO link exerciser: design review
 
 The plan was worked through concrete cases before any design work: ordinary traffic, limits and errors, mode changes, area and pins against the floorplan, and every budget recomputed. Cases R1 to R15 failed against the first plan. Cases S1 to S6 came from a second pass over the fixed plan and the specification. Each row gives the failing case, its severity, the fix now in *SRIO link exerciser: plan* and *SRIO link exerciser: external interface*, and the run that covers it.
 
-The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the latest result. Testbench runs pass in sign-off on the frozen RTL and on the synthesized and final netlists of the signed-off layout r3_eco. Every other result is from r3_eco, recorded in *Layout at the outline with the channel-entry clock trunk*, unless the row names an earlier layout. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification, case S10 by the first global route, case S11 by the DRC deck on the first GDS, and cases S12 and S13 by sign-off on the second layout. Cases R20 to R30 were worked through the RTL change of release 1.2, the asynchronous clear of the FIFO positions, from the specification, the plan and the change alone. R20 failed against the first form of the change, which also cleared the write positions at once, and R21 and R22 hold for release 1.1's FIFO as well. The other cases found no fault: a core or a link reset alone in mid-traffic with a pointer about to wrap (R23, R24), both resets at one instant and released in either order (R25), a reset just after a pushing edge (R26), the Gray pointers' one-step rule at the far side (R27), scan shift and capture, where the new reset pins sit on the domain reset that test mode holds inactive (R28), power-up from a reset alone (R29) and the rest of the plan's reset rules (R30). Cases R31 to R35 are faults of release 1.2 seen at the ports or in its netlist, and R33 failed against the first form of the fix of R31 and R32.
+The testbench runs are named by their plusarg, and the other checks by their make target. The run column gives the latest result. Testbench runs pass in sign-off on the RTL and on the synthesized and final netlists of release 1.3's layout r4_eco. Every other result is from r4_eco, recorded in *Layout of release 1.3*, unless the row names an earlier layout. Cases S7 to S9 were found after the RTL was written, by the first integrated bench runs and by reading the RTL against the specification, case S10 by the first global route, case S11 by the DRC deck on the first GDS, and cases S12 and S13 by sign-off on the second layout. Cases R20 to R30 were worked through the RTL change of release 1.2, the asynchronous clear of the FIFO positions, from the specification, the plan and the change alone. R20 failed against the first form of the change, which also cleared the write positions at once, and R21 and R22 hold for release 1.1's FIFO as well. The other cases found no fault: a core or a link reset alone in mid-traffic with a pointer about to wrap (R23, R24), both resets at one instant and released in either order (R25), a reset just after a pushing edge (R26), the Gray pointers' one-step rule at the far side (R27), scan shift and capture, where the new reset pins sit on the domain reset that test mode holds inactive (R28), power-up from a reset alone (R29) and the rest of the plan's reset rules (R30). Cases R31 to R35 are faults of release 1.2 seen at the ports or in its netlist, and R33 failed against the first form of the fix of R31 and R32.
 
 .. list-table::
    :header-rows: 1
@@ -93,19 +93,19 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - serious
      - Every host and PHY output comes straight from a register beside its pin, and host_in_ready is decided a cycle early.
      - sign-off timing of the host and PHY ports
-     - passed in sign-off, with port skew at most 0.119 ns in functional mode
+     - passed in sign-off, with port skew at most 0.133 ns in functional mode
    * - R14
      - Clock to A_DOUT is 5.04 to 5.46 ns at the slow corner (5.73 ns with OCV), so the read budgets are 1.56 ns (core) and 2.03 ns (link), not 1.83 and 2.3 ns. A 5:1 bank mux fed from three channels ahead of the register breaks the plan's own rule.
      - minor
      - The budgets are corrected. Each retry bank's output is registered in its channel and the bank mux follows, adding one replay stage outside the recovery loop.
      - placed timing at the slow corner
-     - -0.97 ns on the first placement, fixed by placing each read register beside its macro pin. Setup +0.091 ns at slow in sign-off
+     - -0.97 ns on the first placement, fixed by placing each read register beside its macro pin. Setup +0.124 ns at slow in sign-off
    * - R15
      - SRAM address and control hold is 0.31 to 1.38 ns at the slow corner and up to 0.64 ns at the fast corner, so about 600 SRAM inputs need delay cells that neither the estimate nor the channels allowed for.
      - minor
      - Hold ranges are corrected, SRAM clock pins are clocked up to 0.3 ns ahead of the registers beside them, and about 1,000 hold cells are counted.
      - hold at the fast and slow corners after the clock tree
-     - passed in sign-off, hold +0.017 ns at fast and +0.074 ns at slow
+     - passed in sign-off, hold +0.023 ns at fast and +0.154 ns at slow
    * - S1
      - Requests and responses share one blocking path. With the partner flooding us with requests, the checker stalls on a full response queue, the link-to-core FIFO backs up behind the requests and the responses that would free the partner's side wait behind them, so the link can deadlock.
      - serious
@@ -123,7 +123,7 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - serious
      - The 2.7 ns insertion limit comes from this budget. The PHY ports are also timed against clk_link at its pin with propagated insertion, at every corner, by our own timing script, and receive hold is fixed with delay cells.
      - make own-phy-timing, sign-off timing
-     - passed, receive hold at the pin +0.179 ns at slow (make own-phy-timing), after -1.162 ns on the first routed layout
+     - passed, receive hold at the pin +0.401 ns at typical (make own-phy-timing), after -1.162 ns on the first routed layout
    * - S4
      - After a link reset alone the receiver expects ackID 0 while the partner continues its sequence, so every packet is refused.
      - serious
@@ -189,7 +189,7 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - serious
      - Only the read positions are cleared asynchronously. The write position, which addresses the memory, keeps its synchronous clear, so a reset can only drop the push, as in release 1.1.
      - make fifo-reset-race (resets swept around pushing and popping edges with the reset skew), make fifo-reset-fanin (no flop on a domain reset in the fan-in of a FIFO memory flop but wr_ready and the far-reset synchronizers)
-     - passed on the final form, 0 wrong words in 8,256 resets, and failed on the first form with 311 (make fifo-reset-race and its self-test); make fifo-reset-fanin passed on r3_reset and failed on the first form at its eight write position flops (*Reset race of the FIFO positions (release 1.2)*)
+     - passed on the final form, 0 wrong words in 8,256 resets, and failed on the first form with 311 (make fifo-reset-race and its self-test); make fifo-reset-fanin passed on r3_reset and on r4_eco, and failed on the first form at its eight write position flops (*Reset race of the FIFO positions (release 1.2)*)
    * - R21
      - After a reset of one side the far side clears through its two-flop synchronizer, so it still pushes or pops until its third edge (7.5 to 15.0 ns on the core side, 8.0 to 16.0 ns on the link side), while the plan said that either reset asserts asynchronously on both sides' pointer logic.
      - minor
@@ -231,4 +231,4 @@ The testbench runs are named by their plusarg, and the other checks by their mak
      - major
      - The layout is built again by the flow from the fixed RTL, which stitches every scan flop, and the chain description of the hand-off is written from the stitched database. The chain rule runs on the handed-off database.
      - make check-chains on the handed-off database, make own-scan-sim
-     - pending
+     - failed on release 1.2's routed database (u_c2l_fifo.rd_position[3] in no chain), passed on r4_eco (11,491 flops in 8 chains, all eight flushed)

@@ -128,7 +128,7 @@ The cell column holds the early estimates, made before the first flat synthesis.
      - wrappers round kit cells
      - 300 planned
 
-The early estimates add up to about 41,100 cells, against the 33,400 first planned, mainly because the checker is twice its estimate. The flat synthesis of the frozen RTL is larger. On the signed-off layout r3_eco, sign-off's size check measures the following.
+The early estimates add up to about 41,100 cells, against the 33,400 first planned, mainly because the checker is twice its estimate. The flat synthesis is larger. On release 1.3's layout r4_eco, sign-off's size and equivalence checks measure the following.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +136,11 @@ The early estimates add up to about 41,100 cells, against the 33,400 first plann
    * - figure
      - measured
    * - logic cells, buffers and ties aside
-     - 56,530
-   * - registers
-     - 11,488
+     - 56,011
+   * - registers (next states proved equal)
+     - 11,509
    * - cells in the synthesized netlist
-     - 120,769
+     - 119,299
 
 The logic cells are within the ceiling of 64,000. The floorplan is sized from the frozen netlist (see Outline).
 
@@ -482,6 +482,6 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/``. It co
 Status
 ======
 
-RTL freeze was at commit 37fe9fe. Two faults found after release 1.2 changed rtl/ again, the order in which the ring sends the run word to the core and the TID time-out after a change of TIMEOUT, and release 1.2's asynchronous clear of the read positions is now in rtl/ as well. A third fault, a register of release 1.2's ECO outside every scan chain, goes with that ECO (cases R31 to R35 of *SRIO link exerciser: design review*). The layout is built again from that RTL by the flow as flow variant r4 on the same die, and its routed repair r4_eco is the layout of release 1.3. Release 1.3 is not signed off yet, and the README gives its state. Releases 1.0 and 1.1 are the layout r3_eco, built from the frozen RTL and signed off by release runs of commits 3f3aa53 and 0aa5438, and release 1.2 is the functional ECO r3_reset on r3_eco's routed database, whose scripts, patch and configuration now lie under eco/release_1.2 and run at commit 37fe38c (*Functional ECO of the FIFO read positions' reset*, *Release sign-off and clean rebuilds*).
+RTL freeze was at commit 37fe9fe. Two faults found after release 1.2 changed rtl/ again, the order in which the ring sends the run word to the core and the TID time-out after a change of TIMEOUT, and release 1.2's asynchronous clear of the read positions is now in rtl/ as well. A third fault, a register of release 1.2's ECO outside every scan chain, goes with that ECO (cases R31 to R35 of *SRIO link exerciser: design review*). The layout is built again from that RTL by the flow as flow variant r4 on the same die, and its routed repair r4_eco is the layout of release 1.3. r4_eco passes sign-off, and the README gives the state of its release run. Releases 1.0 and 1.1 are the layout r3_eco, built from the frozen RTL and signed off by release runs of commits 3f3aa53 and 0aa5438, and release 1.2 is the functional ECO r3_reset on r3_eco's routed database, whose scripts, patch and configuration now lie under eco/release_1.2 and run at commit 37fe38c (*Functional ECO of the FIFO read positions' reset*, *Release sign-off and clean rebuilds*).
 
-The sign-off of r3_eco and the project checks on it are recorded in *Layout at the outline with the channel-entry clock trunk*, and the release run in *Release sign-off and clean rebuilds*. The earlier layouts, what failed on each and the fixes that followed are listed in *Runs*, the table of runs, with a record of each run that decided something.
+The sign-off of r4_eco and the project checks on it are recorded in *Layout of release 1.3*, those of r3_eco in *Layout at the outline with the channel-entry clock trunk*, and the release runs in *Release sign-off and clean rebuilds*. The earlier layouts, what failed on each and the fixes that followed are listed in *Runs*, the table of runs, with a record of each run that decided something.

@@ -396,6 +396,28 @@ runs/signoff.csv holds the figures of the last recorded sign-off run and is writ
      - 0 (detailed route 25 min at 8 threads)
      - 2,175,741 (flow report, cells and SRAMs), 53.01% at the floorplan
      - release13_layout.rst
+   * - r4_eco, the routed repair of r4
+     - bbd9a9b
+     - GDS, views; SIGNOFF FAIL in ``--record`` (29 passed, antenna failed at one gate, 200.47); strict antenna
+       check 40 items
+     - +0.124 in sign-off
+     - 0.0
+     - +0.023 in sign-off
+     - incremental
+     - 0 (router); DRC, LVS and routing pass in sign-off
+     - 1,430,460 cells in sign-off
+     - release13_layout.rst
+   * - r4_eco, the repair run again with gates treated from 95% of the antenna limit
+     - b5444e2
+     - GDS, views; SIGNOFF PASS in ``--record`` (30 passed); strict antenna check 0 items; handoff-check 42 of 42;
+       chip trial 24 of 24 at c88573e
+     - +0.124 in sign-off
+     - 0.0
+     - +0.023 in sign-off
+     - incremental
+     - 0 (router); DRC, LVS, routing and antenna pass in sign-off
+     - 1,430,540 cells in sign-off
+     - release13_layout.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count), chip_trial.rst
 (the views of r3_eco placed, routed and timed in a chip top, ``make chip-trial``), chip_trial_drc.rst (the kit's DRC

@@ -7,15 +7,16 @@ packets for replay in five SRAMs, and a checker compares every response and payl
 block with eight 256x64 SRAMs, four asynchronous clocks (clk_core 133 MHz, clk_link 125 MHz, clk_ring 25 MHz,
 scan_clk), two on-chip clock controllers and three modes (func, shift, capture).
 
-Release 1.2, the last release, is **signed off** at the specification's outline but has three faults, so a chip
-should not take it: a script restarted by a core reset, or programmed by ring frames back to back, can start with
-the wrong SCRIPT_START and DEVICE_ID; a TID taken while TIMEOUT is 0 times out at once when TIMEOUT becomes
-non-zero; and one scan flop of its ECO is in no chain. The RTL at this commit repairs the first two and carries
-release 1.2's asynchronous clear of the FIFO read positions (cases R31 to R35 of *SRIO link exerciser: design
-review*). Release 1.3 builds the layout again from it as flow variant `r4` on the same die (2,113.92 x 1,920.24 um,
-4.059 mm2, 53.01% at the floorplan), and its routed repair `r4_eco` is the layout to hand off. **Release 1.3 is not
-signed off yet**: its layout run is in progress, and the figures below are release 1.2's unless a line says
-otherwise.
+Release 1.3 is the current release. It repairs the three faults of release 1.2: a script restarted by a core
+reset, or programmed by ring frames back to back, could start with the wrong SCRIPT_START and DEVICE_ID; a TID taken
+while TIMEOUT was 0 timed out at once when TIMEOUT became non-zero; and one scan flop of release 1.2's ECO was in no
+chain (cases R31 to R35 of *SRIO link exerciser: design review*). The RTL carries the first two repairs and release
+1.2's asynchronous clear of the FIFO read positions. The layout is a new flow run, variant `r4` on release 1.2's die
+(2,113.92 x 1,920.24 um, 4.059 mm2, 53.01% at the floorplan), and its routed repair `r4_eco` is the layout to hand
+off. `signoff run --record` on r4_eco gives **SIGNOFF PASS** (30 checks passed) with the inputs of commit b5444e2,
+and every project check passes on it. The figures below are from those runs and from the chip-level trial at commit
+c88573e unless a line names another. The release run of release 1.3, `make signoff` from a clean checkout of c88573e
+with an empty build folder, is in progress (section Releases).
 
 `make signoff` with no arguments first looks for every tool that it will call, then builds r4 at 8 threads and its
 routed repair r4_eco, writes the hand-off views and runs side by side sign-off with the release criteria, the
@@ -32,16 +33,15 @@ built. The integration notes (*SRIO link exerciser: integration notes*) describe
 
 ![Routed layout of the full design](runs/routed_layout.png)
 
-*Routed layout (flow variant `r3_eco`, releases 1.1 and 1.2, whose routed database release 1.2 changes as
-runs/eco_layout.png shows): the SRAM column on the east edge under the keep-out, with its channels and their read
-registers, the capture store on the north edge west of the keep-out, the PHY pins along the south
-edge.*
+*Routed layout (flow variant `r4_eco`, release 1.3, `make picture FLOW_VARIANT=r4_eco`): the SRAM column on the
+east edge under the keep-out, with its channels and their read registers, the capture store on the north edge west
+of the keep-out, the PHY pins along the south edge.*
 
 ## Releases
 
 Releases are named by their commit on main.
 
-### Release 1.3 (in progress)
+### Release 1.3
 
 Release 1.3 repairs two faults of the function and carries release 1.2's FIFO change in the RTL, and its layout is
 built again by the flow rather than by an ECO, because the TID table's fix touches an enable in each of its 32
@@ -61,10 +61,21 @@ The top-level testbench has three new runs, config_after_reset, config_order and
 release 1.2's RTL and passes on this one, and the bench passes 12 of 12 runs. Sign-off of the sources (`signoff run
 --only lock,design,bench,coverage,mutants`) passes with 18 of 18 bench items, 97.39% of lines, 95.81% of branches
 and 29 of 30 and 19 of 20 mutants caught (*Configuration order and the response time-out after TIMEOUT 0*). The
-layout r4 and its repair r4_eco are built (*Layout of release 1.3*), and views/ holds their abstract and models.
-`signoff run --record` on r4_eco at bbd9a9b gave SIGNOFF FAIL: 29 checks passed and antenna failed at one gate
-(ratio 200.47 against 200, a hold delay cell at an SRAM input), and `make own-antenna-strict` counts 40 items at four
-gates. Both stand in signoff/pending. The repair now puts a buffer ahead of such a gate, but has not been run again.
+layout r4 and its repair r4_eco are built (*Layout of release 1.3*), and views/ holds their abstract and models. A
+first sign-off of r4_eco at bbd9a9b failed antenna at one gate, a delay cell that the repair had put at an SRAM input
+(ratio 200.47 against 200), and `make own-antenna-strict` counted 40 items at four gates. The router's checker leaves
+out the pins' Metal1, which the kit's deck counts, so the repair now treats a gate from 95% of the ratio limit on.
+Run again, it resized 6 gates and put a buffer ahead of 8 that have no larger drive, among them the pin delay cells
+of host_in_data[47] and [57] (commit b5444e2). On the new r4_eco:
+
+- `signoff run signoff/srio_exerciser.toml -j 8 --record` gave SIGNOFF PASS, 30 checks passed (not applicable:
+  frozen, levels, faults, record), among them antenna, slack 57 of 57, gatesim 24 of 24 (all twelve runs on the
+  synthesized and final netlists) and `rebuilt` 7 of 7. It wrote runs/signoff.csv.
+- `make own-antenna-strict` reports 0 items, `make handoff-check` 42 of 42, and `make check-chains` finds 11,491
+  flops in 8 chains, every scan register once. The scan shift simulation flushes all eight chains (1,410, 1,410,
+  1,410, 1,410, 1,822, 1,822, 1,821 and 386 flops) with no flop error.
+- Every own check and simulation passes, and `make chip-trial` passes 24 of 24 on release 1.3's views with sign-off's
+  mean clock arrivals of r4_eco, and its self-test 10 of 10.
 
 ### Release 1.2
 
@@ -169,48 +180,51 @@ with exit status 0 and gave these results (*Release sign-off and clean rebuilds*
 
 ## Targets
 
-No figure of this table is release 1.3's, whose layout is not yet measured. The figures are release 1.1's, and release 1.2's sign-off (`signoff run
-signoff/srio_exerciser_reset.toml --release` on r3_reset at 776b16d, with its record check of 18 items against
-runs/signoff.csv) and own checks gave the same values, but for power (157.24 mW) and the cell counts of the ECO.
-Sign-off figures come from `signoff run --record` on r3_eco (runs/signoff.csv). The others come from the project's
-own checks on r3_eco at commit 19b1e84 with the same views (*Layout at the outline with the channel-entry clock
-trunk*). The release runs of 3f3aa53 and 0aa5438 gave the same figures.
+The figures are release 1.3's, on r4_eco. Sign-off figures come from `signoff run signoff/srio_exerciser.toml -j 8
+--record` with the inputs of commit b5444e2 (runs/signoff.csv), the others from the project's own checks and the
+hand-off at b5444e2 and the chip-level trial at c88573e (*Layout of release 1.3*).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | die at most 4.06e6 um2, 53% at the floorplan | 4,059,234 um2 and 53.00%, held within 0.02 points | sign-off `die_area_um2`, `make own-utilization` |
-| clk_core and clk_link setup, func and capture, slow corner | slack >= 0 at 7.518 and 8.0 ns | +0.091 ns (RS3 read data to a bank register) | sign-off `slack` |
-| hold, every mode and corner | >= 0 | +0.017 ns at fast (a script store data input), +0.074 ns at slow | sign-off `slack` |
-| shift mode timing | slack >= 0 | setup +2.534 ns, output hold +0.101 ns at fast | sign-off `slack` |
-| skew per fast domain | <= 0.6 ns | clk_core 0.314 ns, clk_link 0.270 ns at slow | `make own-clock-tree` |
-| insertion delay, controller included | <= 2.7 ns | clk_core 2.466 ns, clk_link 2.138 ns at slow | `make own-clock-tree` |
-| clock-pin slew, typical corner | <= 150 ps | 80.7 ps, none over | sign-off `clocks` |
-| port skew | within 500 ps of the mean (1.2 ns for scan_clk and clk_ring) | 0.119 ns worst in func (clk_link, slow), scan_clk in shift 1.160 ns | sign-off `clocks` |
-| PHY ports against clk_link at its pin | slack >= 0 | receive hold +0.179 ns (slow), transmit setup +1.566 ns (slow) | `make own-phy-timing` |
-| electrical rules | none over | none over, worst slew 0.575 ns at slow (limit 0.595 ns), worst capacitance 294.7 fF (limit 300), fanout within 8 | sign-off `electrical` |
+| outline | die at most 4.06e6 um2, 53% at the floorplan | 4,059,234 um2 and 53.01%, held within 0.02 points | sign-off `die_area_um2`, `make own-utilization` |
+| clk_core and clk_link setup, func and capture, slow corner | slack >= 0 at 7.518 and 8.0 ns | +0.124 ns (RS3 read data to a bank register) | sign-off `slack` |
+| hold, every mode and corner | >= 0 | +0.023 ns at fast (retry write data into an SRAM data input), +0.154 ns at slow | sign-off `slack` |
+| shift mode timing | slack >= 0 | setup +2.832 ns, output hold +0.097 ns at fast | sign-off `slack` |
+| skew per fast domain | <= 0.6 ns | clk_core 0.282 ns, clk_link 0.302 ns at slow | `make own-clock-tree` |
+| insertion delay, controller included | <= 2.7 ns | clk_core 2.388 ns, clk_link 2.172 ns at slow | `make own-clock-tree` |
+| clock-pin slew, typical corner | <= 150 ps | 59.5 ps, none over | sign-off `clocks` |
+| port skew | within 500 ps of the mean (1.2 ns for scan_clk and clk_ring) | 0.133 ns worst in func (clk_link, slow), scan_clk in shift 1.162 ns | sign-off `clocks` |
+| PHY ports against clk_link at its pin | slack >= 0 | receive hold +0.401 ns (typical), transmit setup +1.634 ns (slow) | `make own-phy-timing` |
+| electrical rules | none over | none over, worst slew 0.583 ns at slow (limit 0.595 ns), worst capacitance 296 fF (limit 300), fanout within 8 | sign-off `electrical` |
 | antenna | ratio <= 200 | no net over, and no gate over without diode credit for diodes under 0.16 um2 | sign-off `antenna`, `make own-antenna-strict` |
 | transmit and receive throughput | >= 7.9 Gb/s each way | 7.995 and 7.995 Gb/s | bench `test=workload`, sign-off `bench` |
 | recovery response | <= 10 link cycles | 10 | bench `test=recovery` |
-| gate simulation | every run on the synthesized and final netlists | 18 of 18 runs pass (one weak check, see Open) | sign-off `gatesim` |
-| equivalence | final netlist equal to the synthesized one | proved with scan_en at 0 for 165 outputs (the 8 scan_out pins left out), 11,490 register next states, every clock and reset, 2,256 macro inputs | sign-off `equiv` |
+| gate simulation | every run on the synthesized and final netlists | 24 of 24 items, the twelve runs on both netlists (one weak check, see Open) | sign-off `gatesim` |
+| equivalence | final netlist equal to the synthesized one | proved with scan_en at 0 for 165 outputs (the 8 scan_out pins left out), 11,509 register next states, 11,507 clocks and resets, 2,256 macro inputs | sign-off `equiv` |
 | controller pulses | two full-rate pulses per capture request, none under half a period | 47,829 checks passed | `make occ-sim` |
-| known control outputs after reset | no unknown | 33,193 checks passed on the routed netlist | `make xprop-sim` |
-| static IR drop | <= 3% per rail | 0.111% (VDD), 0.100% (VSS) with ideal supplies | sign-off `ir` |
-| power | reported | 157.2 mW on test=workload at typical | sign-off `power` |
-| standard cells | 64,000 (sign-off allows 1.5 times it) | 56,530 logic cells without buffers and ties, 11,488 registers, 120,769 cells with synthesis buffers | sign-off `size` |
-| global route | no overflow | 0 | flow `5_1_grt`, r3 |
-| detailed route | no violation | 0 (90 min at 8 threads), and 0 after the repair's reroutes | flow `5_2_route` of r3, `5_4_eco` of r3_eco |
+| known control outputs after reset | no unknown | 33,193 checks passed on the routed netlist, 9,676 after a power-up reset alone | `make xprop-sim`, `make xprop-powerup` |
+| static IR drop | <= 3% per rail | 0.100% (VDD), 0.099% (VSS) with ideal supplies | sign-off `ir` |
+| power | reported | 155.0 mW on test=workload at typical | sign-off `power` |
+| standard cells | 64,000 (sign-off allows 1.5 times it) | 56,011 logic cells without buffers and ties, 119,299 cells with synthesis buffers | sign-off `size` |
+| global route | no overflow | 0 | flow `5_1_grt`, r4 |
+| detailed route | no violation | 0 (25 min at 8 threads), and 0 after the repair's reroutes | flow `5_2_route` of r4, `5_4_eco` of r4_eco |
 | DRC, the kit's main rules (extra rules left out at over 10,000 cells) | no violation | none, and none in the router's check of the database; density not checked, since the GDS has no fill | sign-off `drc`, `routing` |
-| LVS | every pin on its net | passed, 471,973 instances, 81,858 nets and 357 ports compared | sign-off `lvs` |
-| coverage | 90% of lines and branches | 96.9% of lines, 95.2% of branches | sign-off `coverage` |
+| LVS | every pin on its net | passed, 471,742 instances, 81,373 nets and 357 ports compared | sign-off `lvs` |
+| coverage | 90% of lines and branches | 97.39% of lines, 95.81% of branches | sign-off `coverage` |
 | mutants | 85% of 30 over all modules, 70% of 20 in control logic | 29 of 30 and 19 of 20 caught, one more mutant proved equivalent and replaced | sign-off `mutants` |
-| timing models against flat timing | no port group optimistic | 36 timed items of 42 within 0.01 ps at slow, typical and fast; scan_en and test_mode are constant in func and compare nothing | `make handoff-check` |
-| scan shift through every chain | all chains flush | 8 of 8 chains, 11,472 flops, no flop error; the simulation reads the chain description, so it missed release 1.2's 11,473rd scan flop, which is in no chain (`make check-chains` finds it) | `make own-scan-sim` |
+| timing models against flat timing | no port group optimistic | 42 of 42 items, every timed port group within 0.01 ps at slow, typical and fast; scan_en and test_mode are constant in func and compare nothing | `make handoff-check` |
+| scan chains | every scan register in exactly one chain | 11,491 flops in 8 chains, traced in the handed-off database | `make check-chains` |
+| scan shift through every chain | all chains flush | 8 of 8 chains, 11,491 flops, no flop error | `make own-scan-sim` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 violations | `make own-tm2-spacing` |
+| views at chip level | placed, routed and timed in a chip top | 24 of 24 checks, self-test 10 of 10 | `make chip-trial`, `make chip-trial-selftest` |
 
 ## Status
 
 Closed:
+- Release 1.3's layout r4_eco and its sign-off. `signoff run --record` with the inputs of b5444e2 gives SIGNOFF PASS
+  (30 checks), and every project check passes on it: handoff-check 42 of 42, the chain check, the scan shift
+  simulation through all eight chains, the own checks and simulations, and the chip-level trial of its views
+  (*Layout of release 1.3*). The antenna gates of the first r4_eco are repaired, and signoff/pending is empty.
 - The order of configuration words on the ring and the response time-out after a change of TIMEOUT, repaired in
   rtl/ (cases R31 to R34). The three new bench runs fail on release 1.2's RTL and pass on this one, the bench passes
   12 of 12, and sign-off of the sources passes (*Configuration order and the response time-out after TIMEOUT 0*).
@@ -237,8 +251,8 @@ Closed:
   check passing. The first layout at the outline (r1_eco) failed on hold and slew, and the first repair of r3 on
   the router's patches and one unbuffered scan input. Their causes were fixed in the repair script (*Layout at the
   specification's outline*, *Layout at the outline with the channel-entry clock trunk*).
-- Clock trees. A trunk with one entry per SRAM channel gives clk_core 0.314 ns and clk_link 0.270 ns of skew (0.510
-  and 0.437 ns on r1_eco), 286 and 330 ps inside the limit (*Clock trunk branch points*).
+- Clock trees. A trunk with one entry per SRAM channel gives clk_core 0.282 ns and clk_link 0.302 ns of skew on
+  r4_eco (0.510 and 0.437 ns on r1_eco), 318 and 298 ps inside the limit (*Clock trunk branch points*).
 - Hand-off views with timing models that carry the 5% derates in their arcs, a late and an early view per corner.
   `make handoff-check` finds no port group where a model is optimistic against flat timing at slow, typical and
   fast (42 items), and `make handoff-check-selftest` on r3_eco shows the models of the earlier hand-off failing it
@@ -252,9 +266,10 @@ Closed:
   `make xprop-powerup-release11` saw the same run fail on release 1.1's netlist.
 - Chip-level trial of the views (`make chip-trial`). The committed abstract and models were placed, routed and
   timed in a chip top in OpenROAD and OpenSTA, with a PLL stand-in in the keep-out square, a chip power grid joined
-  to every VDD and VSS shape, and the router's antenna check on the abstract's areas. On the views of 0aa5438, 24
-  checks passed. With the chip registers clocked at the block pin's arrival plus the mean arrival of the
-  integration notes, every port group has positive setup and hold slack, the worst +0.093 ns hold at fast. `make
+  to every VDD and VSS shape, and the router's antenna check on the abstract's areas. On release 1.3's views at
+  c88573e, 24 checks passed (and on release 1.1's at 0aa5438). With the chip registers clocked at the block pin's
+  arrival plus sign-off's mean arrival, every port group has positive setup and hold slack, the worst +0.067 ns hold
+  at fast (phy_tx_data). `make
   chip-trial-selftest` sees ten bad inputs fail, among them release 1.0's abstract and models on each of their gaps
   (*Chip-level trial of the hand-off views*).
 - The kit's DRC on the trial top with the block's GDS merged in (`make chip-trial-drc`, main rules, 51 minutes).
@@ -264,17 +279,17 @@ Closed:
 - Specification (*SRIO link exerciser: external interface*), plan (*SRIO link exerciser: plan*), design review
   (*SRIO link exerciser: design review*) and the Murphi models of the link protocol (`make model`, both pass).
 - Every unit of the plan in RTL at full size, with unit benches. The top-level testbench and reference model have
-  twelve runs, all passing on the RTL. Nine of them passed on release 1.2's synthesized and final netlists, and the
-  three new ones have not yet run on a netlist of release 1.3. The RTL was frozen at commit 37fe9fe and changed
-  again for release 1.3.
+  twelve runs, all passing on the RTL and on r4_eco's synthesized and final netlists (sign-off's gatesim). The RTL
+  was frozen at commit 37fe9fe and changed again for release 1.3.
 
 Open:
-- Release 1.3 is not signed off. On r4_eco sign-off fails antenna at one gate and the strict antenna check counts
-  40 items at four gates (signoff/pending); every other sign-off check, handoff-check (42 of 42), the chain check
-  (11,491 flops in 8 chains), the scan shift simulation through all eight chains and the own simulations pass.
-  The chip trial, the release run and a sign-off with the release criteria have not been run on it. host_in setup
-  margin at slow fell from +1.199 to +0.241 ns at the models, and scan_clk port skew in shift is 39 ps under its
-  limit.
+- The release run of release 1.3 (`make signoff` from a clean checkout of c88573e, with the release criteria) is in
+  progress.
+- The routed repair treats a gate from 95% of the antenna limit on, a margin taken from the four gates of one
+  layout, where the kit's deck read 0.75 to 6.54 above the router's checker. A gate that the deck reads further
+  above would pass the repair and fail `make own-antenna-strict` or sign-off.
+- host_in setup at slow has +0.241 ns at the models (+1.199 ns in release 1.2), since the flow's hold repair put
+  delay cells at host_in pins; the antenna repair put buffers ahead of two of them.
 - Release 1.2 keeps its three faults. Its release run rebuilds it as it was.
 - The new bench runs do not see the order of TIMEOUT and CAPTURE_SELECT against CONTROL, wait about 4 us rather than
   30 us before the core reset of case A, and do not run a real time-out after a change of TIMEOUT (about 0.5 ms),
@@ -332,18 +347,18 @@ Open:
   against the top-level bench only. u_link_tx.status_due without reset takes a zero at the first clock edge of
   every reset, so it behaves as the flop with reset while the clock runs.
 - The resets run's scan_clk check only asks that host_in_ready and phy_tx_data leave their reset values together.
-  On the RTL neither leaves it in 2,048 pulses, and on the final netlist both leave it after 55 to 57 pulses
-  (recorded sign-off run), so the check does not reach the ends of the chains. Every chain of every domain is
+  On the synthesized netlist neither leaves it in 2,048 pulses, and on r4_eco's final netlist both leave it after 11
+  to 17 pulses (recorded sign-off run), so the check does not reach the ends of the chains. Every chain of every domain is
   shifted end to end by the scan shift simulation. The capture run's drain check holds a rate that the
   specification does not state.
 - `make bench-depth8` builds the same design as `make bench`, since the core-to-link FIFO depth of 8 became the
   default.
 
 Narrow margins that pass:
-- hold +17 ps at fast,
-- one SRAM data input slew 20 ps under its limit,
-- scan_clk port skew in shift 40 ps under its limit,
-- PHY receive hold at the clk_link pin +0.179 ns.
+- hold +23 ps at fast,
+- one SRAM data input slew 12 ps under its limit, and one register output 4 fF under its capacitance limit,
+- scan_clk port skew in shift 38 ps under its limit,
+- host_in setup at slow +0.241 ns.
 
 ## Tools
 
