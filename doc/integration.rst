@@ -5,7 +5,7 @@ SRIO link exerciser: integration notes
 Design
 ======
 
-``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over in release 1.3 is flow variant ``r4_eco``. It is the layout ``r4``, built by ``make final FLOW_VARIANT=r4`` at 8 threads with the flow inputs of commit 1cc1e64 on release 1.2's die, and repaired on its routed database by ``make eco FLOW_VARIANT=r4``. Sign-off of r4_eco times setup and hold in functional, shift and capture modes at the slow, typical and fast corners, and checks clock-pin slew and power at the typical corner and static IR drop with ideal supplies. Every check that applies passes except the antenna check, which fails on one net (SIGNOFF FAIL, 29 checks passed), so release 1.3 is not signed off. Section "Limits of the views" gives the antenna results. Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
+``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over in release 1.3 is flow variant ``r4_eco``. It is the layout ``r4``, built by ``make final FLOW_VARIANT=r4`` at 8 threads with the flow inputs of commit 1cc1e64 on release 1.2's die, and repaired on its routed database by ``make eco FLOW_VARIANT=r4`` with the repair script of commit b5444e2. Sign-off of r4_eco times setup and hold in functional, shift and capture modes at the slow, typical and fast corners, and checks clock-pin slew and power at the typical corner and static IR drop with ideal supplies. Every check that applies passes, the antenna check included (SIGNOFF PASS, 30 checks passed), so release 1.3 is signed off on that recorded run. The release run, ``make signoff`` with the release criteria from a clean checkout of commit c88573e with an empty build folder, is in progress. Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
 
 Every figure below names one of these runs on ``r4_eco``, unless it is marked as an earlier release's:
 
@@ -16,21 +16,24 @@ Every figure below names one of these runs on ``r4_eco``, unless it is marked as
      - command
      - record
    * - sign-off
-     - ``signoff run signoff/srio_exerciser.toml -j 8 --record`` at commit bbd9a9b, whose configuration names
-       r4_eco
+     - ``signoff run signoff/srio_exerciser.toml -j 8 --record`` with the inputs of commit b5444e2, whose
+       configuration names r4_eco
      - *Layout of release 1.3*
    * - hand-off
      - ``make handoff FLOW_VARIANT=r4_eco``, which ends with ``make handoff-check``, then ``make handoff-views``, at
-       commit 527edea
+       commit b5444e2
      - *Layout of release 1.3*
    * - own checks
      - ``make own-checks FLOW_VARIANT=r4_eco`` on the hand-off's extraction (the sign-off command's own extractor)
-       with the flow's cell libraries, and ``make own-sims FLOW_VARIANT=r4_eco``, at commit 527edea
+       with the flow's cell libraries, and ``make own-sims FLOW_VARIANT=r4_eco``, at commit b5444e2
      - *Layout of release 1.3*
-   * - chip-level trial of release 1.1's views (r3_eco)
-     - ``make chip-trial`` and ``make chip-trial-selftest`` at commit 0aa5438 on ``views/``, and ``make chip-trial-drc``
-       at commit 6fd570f
-     - *Chip-level trial of the hand-off views*, *Kit DRC of the chip-level trial*
+   * - chip-level trial
+     - ``make chip-trial`` and ``make chip-trial-selftest`` at commit c88573e on release 1.3's ``views/``, with the
+       trial's mean clock arrivals set to sign-off's
+     - *Layout of release 1.3*, *Chip-level trial of the hand-off views*
+   * - kit DRC of the chip-level trial of release 1.1's views (r3_eco)
+     - ``make chip-trial-drc`` at commit 6fd570f
+     - *Kit DRC of the chip-level trial*
 
 The abstract and the six timing models under ``views/`` are release 1.3's, copied from the hand-off of r4_eco by ``make handoff-views``. Sign-off's rebuilt check found them equal to the views that the hand-off built (7 of 7).
 
@@ -48,7 +51,7 @@ For the chip:
 
 - The layout is a new run of the flow on release 1.2's die, not an ECO of release 1.2's layout, so every cell and wire inside the block may have moved.
 - The abstract equals release 1.2's except for the pins' antenna areas. With every ANTENNA line taken out, the two files are byte-equal, so pins, outline, OVERLAP shapes, obstructions and supply shapes are unchanged. The antenna areas differ on 351 of the 355 signal pins. 185 pins carry a diffusion area, against 204 in release 1.2, and scan_out[1] no longer carries a gate area. A chip's antenna check must read the new abstract.
-- The six timing models differ from release 1.2's in 5,067 of 5,553 table values at slow, 5,019 (late) and 5,020 (early) at typical and 5,021 and 5,022 at fast (``scripts/model_compare.py`` against release 1.2's models). The host stream pins move most. At host_in_data[4] against clk_core the setup constraint is 1.63 ns larger (from -0.85 to +0.78 ns) and the hold constraint 1.52 ns smaller at slow, by 0.96 and 0.90 ns at typical and by 0.60 and 0.57 ns at fast. host_in_data[3], host_in_data[5], host_in_data[0] and host_in_valid follow with setup constraints 0.94 to 1.15 ns larger at slow, and the clock-to-output delay of host_out_data[14] is 0.92 ns shorter there (4.03 ns). The recovery arcs of rst_core_n and rst_ring_n move by up to 0.84 ns, the PHY pins by at most 0.57 ns (phy_rx_data) and 0.30 ns (phy_tx_data), and the clock tree arcs by at most 79 ps, all at slow.
+- The six timing models differ from release 1.2's in 5,067 of 5,553 table values at slow, 5,020 at typical and 5,021 (late) and 5,022 (early) at fast (``scripts/model_compare.py`` against release 1.2's models). The host stream pins move most. At host_in_data[4] against clk_core the setup constraint is 1.63 ns larger (from -0.85 to +0.78 ns) and the hold constraint 1.52 ns smaller at slow, by 0.96 and 0.90 ns at typical and by 0.60 and 0.57 ns at fast. host_in_data[3], host_in_data[5], host_in_data[0] and host_in_valid follow with setup constraints 0.94 to 1.15 ns larger at slow, and the clock-to-output delay of host_out_data[14] is 0.92 ns shorter there (4.03 ns). The recovery arcs of rst_core_n and rst_ring_n move by up to 0.84 ns, the PHY pins by at most 0.57 ns (phy_rx_data) and 0.30 ns (phy_tx_data), and the clock tree arcs by at most 79 ps, all at slow.
 - The chain description is written from the chains traced in the handed-off database (section "Hand-off views"). It lists every scan flop, and chains 5 and 7 are longer than in release 1.2 (section "Test").
 
 Release 1.2
@@ -126,17 +129,17 @@ Every signal pin names VDD as its related power pin and VSS as its related groun
 port group          setup, slow  hold, slow   setup, typ   hold, typ    setup, fast  hold, fast
 ==================  ===========  ===========  ===========  ===========  ===========  ===========
 phy_rx_data         +2.052       +2.231       +3.172       +1.554       +3.790       +1.196
-phy_tx_data         +3.642       +0.810       +4.002       +0.634       +4.202       +0.537
+phy_tx_data         +3.643       +0.810       +4.002       +0.634       +4.202       +0.537
 host_in_*           +0.241       +0.956       +1.626       +0.542       +2.364       +0.326
 host_out_*          +0.297       +0.749       +1.592       +0.428       +2.323       +0.253
-ring_in_*           +14.635      +0.284       +16.307      +0.155       +17.233      +0.078
-ring_out_*          +16.148      +2.099       +17.164      +1.287       +17.718      +0.844
+ring_in_*           +14.635      +0.283       +16.306      +0.154       +17.232      +0.078
+ring_out_*          +16.147      +2.099       +17.164      +1.287       +17.718      +0.844
 scan_in             +2.986       +0.726       +3.939       +0.412       +4.454       +0.245
-scan_out            +4.018       +0.499       +4.569       +0.294       +4.830       +0.179
+scan_out            +4.018       +0.495       +4.569       +0.292       +4.833       +0.177
 resets              +7.738       none         +8.617       none         +9.100       none
 ==================  ===========  ===========  ===========  ===========  ===========  ===========
 
-Slacks are in ns against the functional budgets of *SRIO link exerciser: external interface*, section "Ports", which count from the mean clock arrival at the port registers. The resets have no hold check. test_mode and scan_en are held constant by case analysis in functional mode, so neither view times them. The clock arrival at the registers runs from 0.155 to 2.388 ns on clk_core, 0.161 to 2.172 ns on clk_link and 0.683 to 0.934 ns on clk_ring at slow, from 0.098 to 1.529, 0.101 to 1.381 and 0.425 to 0.598 ns at typical, and from 0.066 to 1.052, 0.067 to 0.938 and 0.279 to 0.409 ns at fast, with the driving cell's delay included (hand-off). The method is recorded in *Timing models with on-chip variation*.
+Slacks are in ns against the functional budgets of *SRIO link exerciser: external interface*, section "Ports", which count from the mean clock arrival at the port registers. The resets have no hold check. test_mode and scan_en are held constant by case analysis in functional mode, so neither view times them. The clock arrival at the registers runs from 0.155 to 2.388 ns on clk_core, 0.161 to 2.172 ns on clk_link and 0.691 to 0.942 ns on clk_ring at slow, from 0.098 to 1.529, 0.101 to 1.381 and 0.430 to 0.603 ns at typical, and from 0.066 to 1.052, 0.067 to 0.938 and 0.282 to 0.411 ns at fast, with the driving cell's delay included (hand-off). The method is recorded in *Timing models with on-chip variation*.
 
 Outline and keep-out
 ====================
@@ -200,8 +203,8 @@ clk_core    north, x 1,683.84        core controller beside the   2.388 / 1.529 
                                      pin, whose mux is the root
 clk_link    south, x 646.56          link controller north of     2.172 / 1.381 / 0.938     0.302 / 0.190 / 0.135    1.909 / 1.215 / 0.825
                                      the pin
-clk_ring    west, y 782.04           ring test mux                not measured              not measured             0.862 / 0.546 / 0.368
-scan_clk    west, y 240.66           both controllers and the     not measured              not measured             2.638 / 1.697 / 1.172
+clk_ring    west, y 782.04           ring test mux                not measured              not measured             0.870 / 0.551 / 0.371
+scan_clk    west, y 240.66           both controllers and the     not measured              not measured             2.638 / 1.696 / 1.171
                                      ring test mux                                                                   in shift
 ==========  =======================  ===========================  ========================  =======================  =======================
 
@@ -209,7 +212,9 @@ Insertion is the latest arrival at a register or SRAM clock pin, counted from th
 
 The PHY budgets are met against the mean arrival (sign-off) and also against clk_link at the block pin (own checks). At the pin the worst slacks over the corners are +4.061 ns receive setup and +1.634 ns transmit setup at slow, +0.401 ns receive hold at typical and +1.321 ns transmit hold at fast. A SerDes word clock that reaches the block pin late against the SerDes' own reference edge uses the receive hold margin, 0.40 ns, and an early one uses receive setup and transmit hold margin.
 
-The host and ring budgets count from the mean arrival. The DMA's registers must therefore see clk_core about 2.11 ns (slow) after the block's clk_core pin, and the neighbouring ring nodes clk_ring about 0.86 ns after the block's clk_ring pin. Otherwise the chip times these ports with the timing models, which carry the block's own insertion. An early chip clock costs hold first, because the minimum input delays are 0.
+The host and ring budgets count from the mean arrival. The DMA's registers must therefore see clk_core about 2.11 ns (slow) after the block's clk_core pin, and the neighbouring ring nodes clk_ring about 0.87 ns after the block's clk_ring pin. Otherwise the chip times these ports with the timing models, which carry the block's own insertion. An early chip clock costs hold first, because the minimum input delays are 0.
+
+The chip-level trial timed every pin of release 1.3's views on the models at the three corners, with three clockings of its own registers. Clocked at the block's clock pin plus the mean arrival above, every port group meets setup and hold at every corner, the worst being +0.067 ns hold at phy_tx_data[22] at fast. Clocked at the block's clock pin alone, the host, ring and scan inputs miss hold by up to 0.523, 0.141 and 0.710 ns at slow. The trial's routed clock trees, balanced against the typical model, miss hold by 0.009 ns at phy_tx_data[22] at fast (chip-level trial).
 
 Port timing
 ===========
@@ -220,7 +225,7 @@ Functional and capture budgets are those of *SRIO link exerciser: external inter
 - In shift every port, the resets included, has 0 to 10 ns each way against scan_clk, and scan_en reaches the controllers' synchronizers within 18 ns.
 - Setup uncertainty is 3% of the period and hold uncertainty 50 ps, with derates of 0.95 early and 1.05 late on cell and net delays. Every input, the clock pins included, is driven by sg13g2_buf_4 and every output drives 20 fF.
 
-Every output comes from a flop through a port buffer, and every input except the clocks reaches its logic through a buffer. Sign-off gives +0.124 ns setup in functional and capture modes at slow (A_DOUT[57] of the retry store's u_sram_3 to a bank register) and +2.829 ns setup in shift. Hold is met in every mode and corner, by +0.023 ns at fast (u_link_tx.retry_wr_data[49] to A_DIN[49] of u_retry_store.u_sram_1), and output hold by +0.179 ns in functional mode at scan_out[4] and +0.097 ns in shift at phy_tx_data[22], both at fast. No pin is over its slew, capacitance or fanout limit. The closest are A_DIN[62] of u_retry_store.u_sram_4, 0.583 ns at slow against 0.595 ns, and the Q pin of u_link_tx.retry_wr_data[60], 296.9 fF against 300 fF (sign-off).
+Every output comes from a flop through a port buffer, and every input except the clocks reaches its logic through a buffer. Sign-off gives +0.124 ns setup in functional and capture modes at slow (A_DOUT[57] of the retry store's u_sram_3 to a bank register) and +2.832 ns setup in shift. Hold is met in every mode and corner, by +0.023 ns at fast (u_link_tx.retry_wr_data[49] to A_DIN[49] of u_retry_store.u_sram_1), and output hold by +0.177 ns in functional mode at scan_out[4] and +0.097 ns in shift at phy_tx_data[22], both at fast. No pin is over its slew, capacitance or fanout limit. The closest are A_DIN[62] of u_retry_store.u_sram_4, 0.583 ns at slow against 0.595 ns, and the Q pin of u_link_tx.retry_wr_data[60], 296.0 fF against 300 fF (sign-off).
 
 Resets
 ======
@@ -258,17 +263,17 @@ Limits of the views
 - The single models written by ``write_timing_model`` alone, as handed off before (``srio_exerciser_<corner>.lib``), are optimistic by up to 0.32 ns at the port groups and 2.32 ns at the resets at slow, and 0.20 ns and 1.48 ns at typical (release 1.2's figures, from ``make handoff-check-selftest`` on r3_eco, which sees them fail at all three corners), and must not be used. The self-test was not run on r4_eco.
 - The flat constraints keep ``-reference_pin`` on every port delay. A chip timer that cannot read it must use the models.
 - The timing models give VDD and VSS as ``pg_pin`` groups (``primary_power`` at the corner's voltage, ``primary_ground`` at 0 V) without arcs. The netlist without supplies has no supply ports, and only the netlist with supplies has VDD and VSS as ports.
-- OpenROAD's router ends a chip wire on the outline, touching the pin's outer edge without overlapping it. It did so in our chip-level trial with the obstruction over the pins, and again with the release 1.1 abstract in a probe run outside the repository, in which global and detailed routing reached eight pins (phy_rx_data[0], phy_tx_data[0] and clk_link on the south edge, host_in_data[0], host_out_data[0], ring_out_data[0] and clk_ring on the west edge, clk_core on the north edge) with 0 violations. The shapes merge in the layout, but a check that asks for overlap reports such a pin open.
+- OpenROAD's router ends a chip wire on the outline, touching the pin's outer edge without overlapping it. It did so at all 355 pins in the chip-level trial of release 1.3's views, as in our first trial with the obstruction over the pins, and again with the release 1.1 abstract in a probe run outside the repository, in which global and detailed routing reached eight pins (phy_rx_data[0], phy_tx_data[0] and clk_link on the south edge, host_in_data[0], host_out_data[0], ring_out_data[0] and clk_ring on the west edge, clk_core on the north edge) with 0 violations. The shapes merge in the layout, but a check that asks for overlap reports such a pin open.
 - With the OVERLAP shapes, OpenROAD's legalizer keeps a chip cell in the keep-out square and ``check_placement`` no longer reports it as overlapping the block. Its padding report (DPL-0011) still names the block's whole rectangle, and a chip that cuts its rows under that rectangle must give the square rows of its own, so the chip's placement check must still exempt a cell in the square. Global placement of a free cell in the square has not been tried.
 - The kit gives the SRAM's fast view at -55 C only, and the fast corner pairs it with the standard cells at -40 C.
 - The GDS holds filler cells but no metal or active density fill, so density is left to the chip's fill. Sign-off's DRC ran the kit's main rules without its extra rules.
 - Each signal pin of the abstract carries the metal area of the block's wire behind it on each layer (ANTENNAPARTIALMETALAREA), the area of that wire's via cuts on each cut layer (ANTENNAPARTIALCUTAREA), both taken from the routed wire in the database, and the gate area (inputs) or diffusion area (outputs and antenna diodes) of the cells on its net, taken from the kit's cell abstracts. The metal areas leave out the via landing pads. The block's wires were checked alone, and the chip's wire up to the pin was not part of those checks.
-- Both antenna checks of the block fail on r4_eco. Sign-off's check finds one net over, channel_net_44338785 on Metal2 at the input of the repair's delay cell eco_hold_pin_240229, with a ratio of 200.47 against 200 (sign-off). ``make own-antenna-strict``, which gives no credit to diodes under 0.16 um^2, reports 40 items at 8 gate shapes on the final GDS (own checks). Two of those gates are the delay cells at host_in_data[47] and host_in_data[57], whose nets the chip's wire to the pin extends.
+- Both antenna checks of the block pass on r4_eco. Sign-off's check finds 0 nets over the ratio (sign-off), and ``make own-antenna-strict``, which gives no credit to diodes under 0.16 um^2, reports 0 items on the final GDS (own checks). The routed repair treats every gate whose cumulative ratio in the router's checker reaches 95% of the limit, because the kit's deck also counts the pins' Metal1, which that checker leaves out. It put a sg13g2_buf_2 ahead of the delay cells at host_in_data[47], host_in_data[57], host_in_data[61] and host_in_data[63], whose nets the chip's wire to the pin extends, so these four pins carry a gate area of 0.2132 um^2.
 
 Not checked
 ===========
 
-- Release 1.3's views have not been tried at chip level. The views of release 1.1 (r3_eco), whose pins, outline, obstructions and supply shapes release 1.3's abstract keeps, were used at chip level in a trial top of our own (``make chip-trial``, recorded in *Chip-level trial of the hand-off views*). OpenROAD placed the abstract with a 240 um PLL stand-in in the keep-out square clear of the OVERLAP outline, routed to every pin with no violation, kept every chip wire off the block, joined a chip grid to all 33 VDD and 33 VSS shapes (58 and 59 joins), and found no antenna violation with the pin antenna areas. OpenSTA timed every pin on the models at the three corners. The stand-in has no pins or layout, and the chip grid was drawn as special wires, not by a grid generator.
+- Release 1.3's views have been used at chip level only in a trial top of our own, which passed all 24 of its checks (chip-level trial). OpenROAD placed the abstract with a 240 um PLL stand-in in the keep-out square clear of the OVERLAP outline, routed to every pin with no violation, kept every chip wire off the block, joined a chip grid to all 33 VDD and 33 VSS shapes (58 and 59 joins), and found no antenna violation with the pin antenna areas. The stand-in has no pins or layout, and the chip grid was drawn as special wires, not by a grid generator.
 - The kit's DRC (main rules, without density and extra rules) ran on the trial top with the GDS of releases 1.1 and 1.2 merged in, not with r4_eco's (*Kit DRC of the chip-level trial*). Nothing fired at the outline, the pin openings, the supply joins or in the keep-out square. The only rule that fired, metal1_pin_Offgrid (8,192 markers), comes from Metal1 pin shapes off the 5 nm grid in the kit's own SRAM layout, in all eight copies. Sign-off's DRC of the block takes the kit's macros as black boxes and does not report them. No LVS was run at chip level.
 - The timing models are compared with flat timing at slow, typical and fast in functional mode by ``make handoff-check``, with the specification's budgets, driving cell and load. Other drivers and loads, and shift and capture modes (which have no models), were not compared.
 - IR drop was analysed static only, with ideal supplies on the TopMetal2 pins. No dynamic or electromigration check was signed off.

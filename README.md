@@ -65,8 +65,8 @@ layout r4 and its repair r4_eco are built (*Layout of release 1.3*), and views/ 
 first sign-off of r4_eco at bbd9a9b failed antenna at one gate, a delay cell that the repair had put at an SRAM input
 (ratio 200.47 against 200), and `make own-antenna-strict` counted 40 items at four gates. The router's checker leaves
 out the pins' Metal1, which the kit's deck counts, so the repair now treats a gate from 95% of the ratio limit on.
-Run again, it resized 6 gates and put a buffer ahead of 8 that have no larger drive, among them the pin delay cells
-of host_in_data[47] and [57] (commit b5444e2). On the new r4_eco:
+Run again, it resized 6 gates and put a buffer ahead of 8 that have no larger drive: the pin delay cells of
+host_in_data[47], [57], [61] and [63], a delay cell at an SRAM data input and three o21ai inputs (commit b5444e2). On the new r4_eco:
 
 - `signoff run signoff/srio_exerciser.toml -j 8 --record` gave SIGNOFF PASS, 30 checks passed (not applicable:
   frozen, levels, faults, record), among them antenna, slack 57 of 57, gatesim 24 of 24 (all twelve runs on the
@@ -289,7 +289,7 @@ Open:
   layout, where the kit's deck read 0.75 to 6.54 above the router's checker. A gate that the deck reads further
   above would pass the repair and fail `make own-antenna-strict` or sign-off.
 - host_in setup at slow has +0.241 ns at the models (+1.199 ns in release 1.2), since the flow's hold repair put
-  delay cells at host_in pins; the antenna repair put buffers ahead of two of them.
+  delay cells at host_in pins; the antenna repair put buffers ahead of four of them.
 - Release 1.2 keeps its three faults. Its release run rebuilds it as it was.
 - The new bench runs do not see the order of TIMEOUT and CAPTURE_SELECT against CONTROL, wait about 4 us rather than
   30 us before the core reset of case A, and do not run a real time-out after a change of TIMEOUT (about 0.5 ms),
