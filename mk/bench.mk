@@ -45,7 +45,7 @@ define bench_runs
 	test $$failed = 0
 endef
 
-.PHONY: bench bench-depth8 bench-random bench-selftest
+.PHONY: bench bench-depth8 bench-random bench-selftest bench-timeout-selftest
 
 bench:
 	$(call bench_build,$(BENCH_BUILD)/obj,)
@@ -78,3 +78,19 @@ bench-selftest:
 	  grep -v '^- ' $(BENCH_BUILD)/selftest.log | tail -n 4; \
 	  grep -v '^- ' $(BENCH_BUILD)/selftest.log | tail -n 1 | grep -q '^BENCH PASS$$' \
 	    && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/selftest.log
+
+# The timeouts run against an acknowledgement time-out one link cycle short, whose first link-request comes 2,049
+# cycles after the packet. The run must fail on it.
+TIMEOUT_SELFTEST := $(BENCH_BUILD)/timeout_selftest
+
+bench-timeout-selftest:
+	@rm -rf $(TIMEOUT_SELFTEST) && mkdir -p $(TIMEOUT_SELFTEST)
+	cp -r rtl $(TIMEOUT_SELFTEST)/rtl
+	sed -i 's/ACK_TIMEOUT      = 2048;/ACK_TIMEOUT      = 2047;/' $(TIMEOUT_SELFTEST)/rtl/link_tx.sv
+	grep -q 'ACK_TIMEOUT      = 2047;' $(TIMEOUT_SELFTEST)/rtl/link_tx.sv || { echo "bench-timeout-selftest: edit not taken"; exit 1; }
+	@if $(MAKE) --no-print-directory bench RUN=timeouts RTL_DIR=$(TIMEOUT_SELFTEST)/rtl BENCH_BUILD=$(TIMEOUT_SELFTEST) \
+	    > $(TIMEOUT_SELFTEST)/bench.log 2>&1; then \
+	  echo "bench-timeout-selftest: the timeouts run passed a time-out one cycle short"; exit 1; fi
+	@grep -q 'timeouts: link-request 2049 cycles after the last data column' $(TIMEOUT_SELFTEST)/timeouts.log \
+	  || { echo "bench-timeout-selftest: failed, but not on the first link-request"; tail -5 $(TIMEOUT_SELFTEST)/bench.log; exit 1; }
+	@echo "bench-timeout-selftest: the timeouts run failed on a link-request after 2,049 cycles, as it must"

@@ -2,8 +2,8 @@
 # floorplan and chain checks.
 .PHONY: ci ci-signoff ci-early ci-chains
 
-ci: doc-check signoff-tools-selftest ci-signoff test-units ci-flow ci-early check-floorplan check-floorplan-selftest \
-	ci-chains
+ci: doc-check signoff-tools-selftest ci-signoff bench-timeout-selftest test-units ci-flow ci-early check-floorplan \
+	check-floorplan-selftest ci-chains
 	@echo "ci: all steps passed"
 
 ci-signoff:

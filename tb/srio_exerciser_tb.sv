@@ -639,7 +639,7 @@ module srio_exerciser_tb;
       link_cycles(1);
     end
     interval = u_partner.link_request_cycles[$] - u_partner.held_data_cycle;
-    check(interval inside {[2049:2050]},
+    check(interval inside {[2050:2051]},
           $sformatf("timeouts: link-request %0d cycles after the last data column of the unacknowledged packet",
                     interval));
     note($sformatf("timeouts: link-request %0d cycles after the unacknowledged packet", interval));

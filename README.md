@@ -235,7 +235,9 @@ Closed:
   a clock-compensation sequence starts in the cycle in which it falls due), the scan ports' budgets outside shift,
   when descriptors are read, when a WAIT starts, NREAD spacing against the gap, the gap after run 0, the
   transmitter's held words, a chosen restart-from-retry ahead of the link-request, when LINK_RX_STATUS1 and 2
-  count, the TIMEOUT restart and the order of CONTROL on the ring.
+  count, the TIMEOUT restart and the order of CONTROL on the ring. The timeouts run holds the first link-request of
+  the acknowledgement time-out to 2,050 or 2,051 link cycles (it measures 2,050), and `make
+  bench-timeout-selftest`, in CI, sees it fail on a time-out one cycle short.
 - Release 1.2's ECO and its release run: `make signoff` from a clean checkout of 37fe38c rebuilt r3, r3_eco and
   r3_reset and ended in SIGNOFF PASS with the release criteria, with the [frozen] table against release 1.1's
   database and the ECO's goals met, and every project check passed (*Functional ECO of the FIFO read positions'
@@ -298,9 +300,6 @@ Open:
 - A core reset at the same instant as a ring reset sends the default CONTROL 0 to the core ahead of the other
   defaults. The core has just taken the same defaults, so nothing at the ports changes, but the specification's
   rule reads "after a core reset only after every other core word", and no run checks this case.
-- The timeouts run accepts the first link-request of the acknowledgement time-out at 2,049 or 2,050 link cycles,
-  measured at the partner, while the specification now gives 2,050 or 2,051. It measured 2,050, but it would pass
-  2,049 and fail 2,051.
 - The flow's stitcher keeps only the synchronizers' first stages (``*_sync.stage1``) away from chain ends, while the
   chain check rejects every ``*.stage1`` flop there, the reset synchronizers' among them. No placed or routed
   database has ended a chain on one, but an unplaced trial stitch did.
@@ -373,12 +372,13 @@ signoff-tools-selftest`, which CI runs, shows that check failing on a search pat
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: the document check, the tool check's self-test, sign-off of the sources, bench, coverage and mutants, the unit benches, the flow through placement with its checks, the early sign-off run, the floorplan check with its self-test, and the chain check with its self-test on the placement |
+| `make ci` | the test command of CI: the document check, the tool check's self-test, sign-off of the sources, bench, coverage and mutants, the timeouts run's self-test, the unit benches, the flow through placement with its checks, the early sign-off run, the floorplan check with its self-test, and the chain check with its self-test on the placement |
 | `make signoff` | the tool check, the full flow to GDS of r4 at 8 threads, the routed repair r4_eco and its hand-off views with their chain and model checks, then side by side `signoff run --release` on r4_eco, the chip-level trial with its self-test, and the project's own checks and simulations |
 | `make fifo-reset-race`, `make fifo-reset-fanin` and their `-selftest` | the reset-race sweep of the FIFO with a modelled reset skew, and the check of the reset flops in the FIFO memories' fan-in, each seen to fail on a FIFO that also clears its write position asynchronously |
 | `make fifo-powerup`, `make fifo-powerup-selftest` | the FIFO's power-up unit bench, and the same bench failing on a FIFO whose read position is cleared only at clock edges |
 | `make xprop-powerup` | the four-state run of traffic straight after a power-up reset alone |
 | `make bench`, `make bench RUN=workload` | the top-level testbench |
+| `make bench-timeout-selftest` | the timeouts run failing on an acknowledgement time-out one link cycle short |
 | `make model` | the Murphi models (outside CI) |
 | `make test-infra`, `make test-infra-selftest` | the unit tests of the synchronizer, the FIFO and the register ring, and the synchronizer without its stage 1 reset |
 | `make occ-sim`, `make xprop-sim`, `make xprop-sim-selftest` | the controller simulation, the four-state reset simulation and its planted faults |
