@@ -15,7 +15,7 @@ chain (cases R31 to R35 of *SRIO link exerciser: design review*). The RTL carrie
 (2,113.92 x 1,920.24 um, 4.059 mm2, 53.01% at the floorplan), and its routed repair `r4_eco` is the layout to hand
 off. `signoff run --record` on r4_eco gives **SIGNOFF PASS** (30 checks passed) with the inputs of commit b5444e2,
 and every project check passes on it. The figures below are from those runs and from the chip-level trial at commit
-c88573e unless a line names another. The release run of release 1.3, `make signoff` from a clean checkout of c88573e
+c88573e unless a line names another. The release run of release 1.3, `make signoff` from a clean checkout of ab55ecd
 with an empty build folder, is in progress (section Releases).
 
 `make signoff` with no arguments first looks for every tool that it will call, then builds r4 at 8 threads and its
@@ -285,7 +285,7 @@ Closed:
   was frozen at commit 37fe9fe and changed again for release 1.3.
 
 Open:
-- The release run of release 1.3 (`make signoff` from a clean checkout of c88573e, with the release criteria) is in
+- The release run of release 1.3 (`make signoff` from a clean checkout of ab55ecd, with the release criteria) is in
   progress.
 - The routed repair treats a gate from 95% of the antenna limit on, a margin taken from the four gates of one
   layout, where the kit's deck read 0.75 to 6.54 above the router's checker. A gate that the deck reads further
