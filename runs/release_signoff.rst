@@ -1,6 +1,68 @@
 Release sign-off and clean rebuilds
 ===================================
 
+Release run of release 1.3 at commit ab55ecd
+--------------------------------------------
+
+A fresh clone of commit ab55ecd, with its own empty build folder, ran ``make signoff`` without arguments on
+2026-12-29. The command found every tool, built r4 at 8 threads and its routed repair r4_eco, wrote the hand-off
+views of r4_eco with the chain and model checks, and ran side by side ``signoff run signoff/srio_exerciser.toml -j 8
+--release``, the chip-level trial with its self-test, the own checks and the simulations. Beside it ran, on the
+main build, a sign-off of r4_eco with the release bars at 4 threads until about 05:45 and ``make ci`` in a clone of
+its own at 4 threads from 05:45 to 06:17, so the machine was oversubscribed at times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - time
+   * - r4: synthesis to GDS
+     - 06:22
+     - 63 minutes
+   * - routed repair r4_eco (``make eco``)
+     - 06:57
+     - 35 minutes
+   * - hand-off views of r4_eco (``make handoff``, ``handoff-check: 42 passed, 0 failed``, ``check_chains: clean``)
+     - 07:13
+     - 16 minutes
+   * - side by side: ``signoff run`` with the release bars, the chip-level trial and its self-test, the own checks
+       and the simulations
+     - 07:32
+     - 19 minutes
+
+The command started at 05:19:36 UTC and ended with exit status 0 after 2 hours 13 minutes. The sign-off run (log
+lines as printed):
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  bench        18 of 18 items passed, 118 s
+   PASS  antenna      1 of 1 items passed, 153 s
+   PASS  slack        57 of 57 items passed, 348 s
+   PASS  clocks       27 of 27 items passed, 641 s
+   PASS  gatesim      24 of 24 items passed, 810 s
+   PASS  drc          3 of 3 items passed, 838 s
+   PASS  lvs          10 of 10 items passed, 851 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS srio_exerciser: 31 passed; not applicable: frozen, levels, faults
+
+The other checks (lock, design, size, structure, equiv, placement, crossings, coverage, grid, parasitics,
+electrical, corners, macros, constrained, exceptions, sdc, power, routing, ir, mutants, rtl) passed as well.
+``rebuilt`` found the committed abstract and six timing models equal to those just built, and ``record`` all 18
+figures of runs/signoff.csv equal. The configuration freezes nothing, since r4 is a new run of the flow.
+
+Beside sign-off: ``chip-trial: 24 passed, 0 failed`` and ``chip-trial-selftest: 10 passed, 0 failed``;
+``FIGURE antenna_strict_items 0``; skew 0.282 and 0.302 ns and insertion 2.388 and 2.172 ns at slow, utilization
+53.01%, 0 TopMetal2 spacing violations; the scan shift simulation flushed all eight chains with no flop error; the
+controller simulation (47,829 checks), the four-state runs (33,193 and 9,676 checks), the FIFO reset sweep
+(122,221 checks) and fan-in check, and both Murphi models passed.
+
+6_final.odb, 6_final.v and 1_2_yosys.v of r4 and r4_eco have the same MD5 sums as the main build's, whose recorded
+sign-off wrote runs/signoff.csv, and so have the hand-off netlist, chain description, abstract and functional
+constraints. The commits after ab55ecd change documents and records only.
+
 Release run of release 1.2 at commit 37fe38c
 --------------------------------------------
 

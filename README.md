@@ -15,8 +15,8 @@ chain (cases R31 to R35 of *SRIO link exerciser: design review*). The RTL carrie
 (2,113.92 x 1,920.24 um, 4.059 mm2, 53.01% at the floorplan), and its routed repair `r4_eco` is the layout to hand
 off. `signoff run --record` on r4_eco gives **SIGNOFF PASS** (30 checks passed) with the inputs of commit b5444e2,
 and every project check passes on it. The figures below are from those runs and from the chip-level trial at commit
-c88573e unless a line names another. The release run of release 1.3, `make signoff` from a clean checkout of ab55ecd
-with an empty build folder, is in progress (section Releases).
+c88573e unless a line names another. Release 1.3 is **signed off**: its release run, `make signoff` from a clean
+checkout of ab55ecd with an empty build folder, ended in SIGNOFF PASS with the release criteria (section Releases).
 
 `make signoff` with no arguments first looks for every tool that it will call, then builds r4 at 8 threads and its
 routed repair r4_eco, writes the hand-off views and runs side by side sign-off with the release criteria, the
@@ -76,6 +76,14 @@ host_in_data[47], [57], [61] and [63], a delay cell at an SRAM data input and th
   1,410, 1,410, 1,822, 1,822, 1,821 and 386 flops) with no flop error.
 - Every own check and simulation passes, and `make chip-trial` passes 24 of 24 on release 1.3's views with sign-off's
   mean clock arrivals of r4_eco, and its self-test 10 of 10.
+
+The release run was `make signoff` from a clean checkout of ab55ecd with an empty build folder on 2026-12-29. It
+took 2 hours 13 minutes at 8 threads (05:20 to 07:33 UTC), no target failed, and it gave SIGNOFF PASS with the
+release criteria (31 checks passed, `rebuilt` 7 of 7 with the committed views equal to those built, `record` 18 of
+18), handoff-check 42 of 42, the chain check clean, the chip-level trial 24 of 24 and its self-test 10 of 10, the
+strict antenna check at 0 items and every other project check and simulation passing. r4 and r4_eco were rebuilt
+with the main build's MD5 sums (*Release sign-off and clean rebuilds*). The commits after ab55ecd change documents
+and records only.
 
 ### Release 1.2
 
@@ -221,8 +229,9 @@ hand-off at b5444e2 and the chip-level trial at c88573e (*Layout of release 1.3*
 ## Status
 
 Closed:
-- Release 1.3's layout r4_eco and its sign-off. `signoff run --record` with the inputs of b5444e2 gives SIGNOFF PASS
-  (30 checks), and every project check passes on it: handoff-check 42 of 42, the chain check, the scan shift
+- Release 1.3's layout r4_eco and its sign-off. The release run from a clean checkout of ab55ecd ended in SIGNOFF
+  PASS with the release criteria, and `signoff run --record` with the inputs of b5444e2 gave SIGNOFF PASS
+  (30 checks). Every project check passes on it: handoff-check 42 of 42, the chain check, the scan shift
   simulation through all eight chains, the own checks and simulations, and the chip-level trial of its views
   (*Layout of release 1.3*). The antenna gates of the first r4_eco are repaired, and signoff/pending is empty.
 - The order of configuration words on the ring and the response time-out after a change of TIMEOUT, repaired in
@@ -285,8 +294,6 @@ Closed:
   was frozen at commit 37fe9fe and changed again for release 1.3.
 
 Open:
-- The release run of release 1.3 (`make signoff` from a clean checkout of ab55ecd, with the release criteria) is in
-  progress.
 - The routed repair treats a gate from 95% of the antenna limit on, a margin taken from the four gates of one
   layout, where the kit's deck read 0.75 to 6.54 above the router's checker. A gate that the deck reads further
   above would pass the repair and fail `make own-antenna-strict` or sign-off.
