@@ -40,10 +40,7 @@ The abstract and the six timing models under ``views/`` are release 1.3's, copie
 Release 1.3
 ===========
 
-Release 1.3 repairs two faults of release 1.2 in the RTL. *SRIO link exerciser: external interface* states the repaired behaviour:
-
-- A CONTROL word reaches the core only after every core word written before it, and after a core reset only after every other core word (section "Register map").
-- A change of TIMEOUT restarts the period of every busy and held TID (section "TIDs").
+Release 1.3 repairs two faults of release 1.2 in the RTL, the order in which the ring sends CONTROL to the core and the response time-out after a change of TIMEOUT. *SRIO link exerciser: external interface* states the repaired behaviour in sections "Register map" and "TIDs".
 
 The RTL also carries release 1.2's asynchronous clear of the FIFO read positions, so what each reset clears at the ports is as in release 1.2.
 

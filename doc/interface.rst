@@ -618,7 +618,7 @@ The transmitter gives each new packet the next ackID (mod 32) and keeps at most 
 - In output-error-stopped, packet-accepted for the oldest packet still releases it, and every other acknowledgement and packet-not-accepted is dropped.
 - The link-response is taken only while one is awaited. It gives the ackID that the partner expects. Every packet before it in the window is released, and the transmitter resends the rest in order, the first of them with the returned ackID. A returned ackID outside the window and not equal to the next ackID empties the window, and the transmitter takes it as its next one.
 
-Both time-outs are 2,048 link cycles. When the oldest packet has no acknowledgement, the link-request appears at ``phy_tx_data`` 2,050 link cycles after that packet's last data column, or 2,051 when a clock-compensation sequence starts in the cycle in which the link-request falls due. A link-request that has no link-response is sent again 2,049 link cycles after it went out, and nothing else repeats it. A started clock-compensation sequence can delay the repeat by one cycle.
+Both time-outs are 2,048 link cycles. When the oldest packet has no acknowledgement, the link-request appears at ``phy_tx_data`` 2,050 link cycles after that packet's last data column, or 2,051 when a clock-compensation sequence starts 2,049 link cycles after that column. A link-request that has no link-response is sent again 2,049 link cycles after it went out, and nothing else repeats it. A started clock-compensation sequence can delay the repeat by one cycle.
 
 Replays send whole packets. A packet cut by a restart-from-retry or a link-request is resent whole from its start.
 
@@ -826,7 +826,7 @@ All registers have 16 bits. Bits not listed read 0 and ignore writes, and so do 
 
 The default CAPTURE_SELECT captures bad ends, unexpected or late responses and payload mismatches. The default TIMEOUT is 65,536 clk_core cycles (about 0.49 ms).
 
-The ring side sends every configuration word to its domain over a toggle handshake. A written value reaches its domain within 32 clk_ring cycles of the frame's data word. When writes come faster, intermediate values of one register may be skipped, but its last value always arrives. A CONTROL word reaches the core only after every core word written before it, and after a core reset only after every other core word. A core or link register takes its default at its own domain's reset and keeps it until a word arrives.
+The ring side sends every configuration word to its domain over a toggle handshake. A written value reaches its domain within 32 clk_ring cycles of the frame's data word. When writes come faster, intermediate values of one register may be skipped, but its last value always arrives. A CONTROL word written on the ring reaches the core only after every core word written before it, and after a core reset only after every other core word. A core or link register takes its default at its own domain's reset and keeps it until a word arrives.
 
 A write to SNAPSHOT, while no snapshot is in progress, asks the core and the link to copy their live status words at once into held registers, which the ring side then copies. SNAPSHOT[0] reads 1 until both have answered, which takes at most 8 clk_ring cycles from the edge that takes the frame's data word while neither is in reset. A snapshot goes ahead of configuration words that wait to be sent. A write while a snapshot is in progress is ignored. After a ring reset the status registers read 0 until the first snapshot.
 

@@ -47,12 +47,12 @@ Release 1.3 repairs two faults of the function and carries release 1.2's FIFO ch
 built again by the flow rather than by an ECO, because the TID table's fix touches an enable in each of its 32
 entries and the ring fix adds a register set to each sender:
 
-- The ring sends the run word (CONTROL) to the core only after the core words written before it, and after a core
-  reset only after every other core word, so a restarted or newly programmed run starts with its own SCRIPT_START and
-  DEVICE_ID. After the ring's own reset the default CONTROL 0 goes first and stops a running script before the other
-  defaults arrive.
-- A change of TIMEOUT restarts the period of every busy and held TID, so a TID taken under TIMEOUT 0 no longer times
-  out when TIMEOUT becomes non-zero.
+- The ring holds a written run word (CONTROL) back behind the core words, as section "Register map" of *SRIO link
+  exerciser: external interface* states, so a restarted or newly programmed run starts with its own SCRIPT_START
+  and DEVICE_ID. After the ring's own reset the default CONTROL 0 goes first and stops a running script before the
+  other defaults arrive.
+- A change of TIMEOUT restarts the period of every busy and held TID (section "TIDs"), so a TID taken under
+  TIMEOUT 0 no longer times out when TIMEOUT becomes non-zero.
 - Every scan flop is stitched by the flow, the hand-off's chain description is written from the chains traced in
   the handed-off database, and `make check-chains` holds that database to the description. On release 1.2's routed
   database it fails: `u_c2l_fifo.rd_position[3]` is in no chain, its SCD tied to its own Q (11,472 of 11,473).
@@ -240,13 +240,13 @@ Closed:
 - The chain rule on the handed-off database: `make handoff` writes the chain description from the traced chains
   and `make handoff-check` checks it again (`make check-chains`). It fails on release 1.2's routed database, naming
   the register in no chain, and its self-test fails four planted faults. CI runs both on the placement.
-- Corrections of the specification: the acknowledgement time-out's first link-request (2,050 link cycles, 2,051 when
-  a clock-compensation sequence starts in the cycle in which it falls due), the scan ports' budgets outside shift,
-  when descriptors are read, when a WAIT starts, NREAD spacing against the gap, the gap after run 0, the
-  transmitter's held words, a chosen restart-from-retry ahead of the link-request, when LINK_RX_STATUS1 and 2
-  count, the TIMEOUT restart and the order of CONTROL on the ring. The timeouts run holds the first link-request of
-  the acknowledgement time-out to 2,050 or 2,051 link cycles (it measures 2,050), and `make
-  bench-timeout-selftest`, in CI, sees it fail on a time-out one cycle short.
+- Corrections of the specification: the acknowledgement time-out's first link-request and the clock-compensation
+  sequence that delays it by one cycle, the scan ports' budgets outside shift, when descriptors are read, when a WAIT
+  starts, NREAD spacing against the gap, the gap after run 0, the transmitter's held words, a chosen
+  restart-from-retry ahead of the link-request, when LINK_RX_STATUS1 and 2 count, the TIMEOUT restart and the order of
+  CONTROL on the ring, which holds back a written CONTROL word. The timeouts run holds the first link-request of the
+  acknowledgement time-out to 2,050 or 2,051 link cycles (it measures 2,050), and `make bench-timeout-selftest`, in
+  CI, sees it fail on a time-out one cycle short.
 - Release 1.2's ECO and its release run: `make signoff` from a clean checkout of 37fe38c rebuilt r3, r3_eco and
   r3_reset and ended in SIGNOFF PASS with the release criteria, with the [frozen] table against release 1.1's
   database and the ECO's goals met, and every project check passed (*Functional ECO of the FIFO read positions'
@@ -304,9 +304,6 @@ Open:
   30 us before the core reset of case A, and do not run a real time-out after a change of TIMEOUT (about 0.5 ms),
   held TIDs across a change, a change between two non-zero values or the wrap of an old deadline. They ran at one
   seed and the default FIFO depth only.
-- A core reset at the same instant as a ring reset sends the default CONTROL 0 to the core ahead of the other
-  defaults. The core has just taken the same defaults, so nothing at the ports changes, but the specification's
-  rule reads "after a core reset only after every other core word", and no run checks this case.
 - The flow's stitcher keeps only the synchronizers' first stages (``*_sync.stage1``) away from chain ends, while the
   chain check rejects every ``*.stage1`` flop there, the reset synchronizers' among them. No placed or routed
   database has ended a chain on one, but an unplaced trial stitch did.
