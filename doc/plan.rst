@@ -453,7 +453,7 @@ The specification, the review table and a transaction-level reference model in S
    * - test=recovery
      - retry and not-accepted, with clock compensation forced before the symbol, retry in mid-packet, FIGURE recovery_cycles
    * - test=timeouts
-     - lost acknowledgement, damaged packet-retry and link-request, each recovered by link-request exactly one time-out later, and answers overtaken by the time-out
+     - lost acknowledgement, damaged packet-retry and link-request, each recovered by link-request exactly one time-out later, answers overtaken by the time-out, and a lost acknowledgement whose link-request a clock-compensation sequence delays
    * - test=flood
      - partner floods requests and retries ours, every request answered once
    * - test=outstanding

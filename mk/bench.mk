@@ -80,8 +80,10 @@ bench-selftest:
 	    && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/selftest.log
 
 # The timeouts run against an acknowledgement time-out one link cycle short, whose first link-request comes 2,049
-# cycles after the packet. The run must fail on it.
-TIMEOUT_SELFTEST := $(BENCH_BUILD)/timeout_selftest
+# cycles after the packet, and against a link-request that cuts into a started clock-compensation sequence instead
+# of waiting for its second half. The run must fail on both.
+TIMEOUT_SELFTEST      := $(BENCH_BUILD)/timeout_selftest
+COMPENSATION_SELFTEST := $(BENCH_BUILD)/compensation_selftest
 
 bench-timeout-selftest:
 	@rm -rf $(TIMEOUT_SELFTEST) && mkdir -p $(TIMEOUT_SELFTEST)
@@ -94,3 +96,17 @@ bench-timeout-selftest:
 	@grep -q 'timeouts: link-request 2049 cycles after the last data column' $(TIMEOUT_SELFTEST)/timeouts.log \
 	  || { echo "bench-timeout-selftest: failed, but not on the first link-request"; tail -5 $(TIMEOUT_SELFTEST)/bench.log; exit 1; }
 	@echo "bench-timeout-selftest: the timeouts run failed on a link-request after 2,049 cycles, as it must"
+	@rm -rf $(COMPENSATION_SELFTEST) && mkdir -p $(COMPENSATION_SELFTEST)
+	cp -r rtl $(COMPENSATION_SELFTEST)/rtl
+	sed -i 's/((recovery != RECOVERY_NONE) \& ~compensation_second);/(recovery != RECOVERY_NONE);/' \
+	  $(COMPENSATION_SELFTEST)/rtl/link_tx.sv
+	grep -q '| (recovery != RECOVERY_NONE);' $(COMPENSATION_SELFTEST)/rtl/link_tx.sv \
+	  || { echo "bench-timeout-selftest: edit not taken"; exit 1; }
+	@if $(MAKE) --no-print-directory bench RUN=timeouts RTL_DIR=$(COMPENSATION_SELFTEST)/rtl \
+	    BENCH_BUILD=$(COMPENSATION_SELFTEST) > $(COMPENSATION_SELFTEST)/bench.log 2>&1; then \
+	  echo "bench-timeout-selftest: the timeouts run passed a link-request that splits a clock-compensation sequence"; \
+	  exit 1; fi
+	@grep -q 'timeouts: no clock-compensation sequence started at' $(COMPENSATION_SELFTEST)/timeouts.log \
+	  || { echo "bench-timeout-selftest: failed, but not on the delayed link-request"; \
+	       tail -5 $(COMPENSATION_SELFTEST)/bench.log; exit 1; }
+	@echo "bench-timeout-selftest: the timeouts run failed on a link-request that splits a sequence, as it must"

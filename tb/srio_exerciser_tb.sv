@@ -612,7 +612,8 @@ module srio_exerciser_tb;
   // TIME-OUTS
   // An acknowledgement that never comes, a packet-retry damaged on the wire, and a link-request damaged
   // on the wire. Each is recovered by our link-request, which must come exactly one time-out after the
-  // packet's last data column or after the previous link-request. Last, answers overtaken by the time-out.
+  // packet's last data column or after the previous link-request. Then answers overtaken by the time-out,
+  // and last a lost acknowledgement whose link-request a clock-compensation sequence delays by one cycle.
   task automatic run_timeouts();
     logic [127:0] script [$];
     int           requests;
@@ -620,6 +621,14 @@ module srio_exerciser_tb;
     int           ackid_errors;
     int           wait_count;
     longint       interval;
+    longint       expected;
+    longint       launch;
+    longint       due;
+    longint       period;
+    longint       last_start;
+    int           anchors;
+    int           delay;
+    bit           delayed;
 
     script.push_back(send_descriptor(FTYPE_NWRITE, TTYPE_NWRITE, PARTNER_ID, 64, 32'h0400_0000, 31'h0000_2468, 60,
                                      300));
@@ -639,9 +648,14 @@ module srio_exerciser_tb;
       link_cycles(1);
     end
     interval = u_partner.link_request_cycles[$] - u_partner.held_data_cycle;
-    check(interval inside {[2050:2051]},
-          $sformatf("timeouts: link-request %0d cycles after the last data column of the unacknowledged packet",
-                    interval));
+    expected = 2050;
+    foreach (u_partner.cc_cycles[i]) begin
+      if (u_partner.cc_cycles[i] == u_partner.held_data_cycle + 2049) begin
+        expected = 2051;
+      end
+    end
+    check(interval == expected,
+          $sformatf("timeouts: link-request %0d cycles after the last data column, %0d due", interval, expected));
     note($sformatf("timeouts: link-request %0d cycles after the unacknowledged packet", interval));
 
     // Damaged packet-retry
@@ -700,6 +714,82 @@ module srio_exerciser_tb;
 
     wait_done(100);
     check_status(1, 0);
+
+    // Acknowledgement time-out beside a clock-compensation sequence
+    // Sequences that cut into a stream of long packets give their period and phase. A lone packet is then
+    // started again until its last data column comes 49 link cycles before a sequence is due, so that the
+    // next sequence is due 2,049 cycles after it. An attempt that misses is ended by releasing the held
+    // acknowledgement, so no recovery moves the sequences.
+    script = {};
+    script.push_back(send_descriptor(FTYPE_NWRITE, TTYPE_NWRITE, PARTNER_ID, 256, 32'h0410_0000, 31'h0000_1357, 16));
+    script.push_back(loop_descriptor(8'd0, 1000));
+    script.push_back(halt_descriptor());
+    anchors = u_partner.cc_in_packet.size();
+    run_script(script);
+    while (u_partner.cc_in_packet.size() < anchors + 2) begin
+      link_cycles(100);
+    end
+    last_start = u_partner.cc_in_packet[$];
+    period = last_start - u_partner.cc_in_packet[$ - 1];
+    u_ring.write(REG_CONTROL, 16'h0000);
+    link_cycles(1500);
+    check(u_partner.idle(), {"timeouts: partner not idle after the stream stopped: ", u_partner.state()});
+    u_scoreboard.expected = {};
+
+    delayed = 0;
+    delay = 30;
+    for (int attempt = 0; attempt < 12 && !delayed; attempt++) begin
+      script = {};
+      script.push_back(wait_descriptor(delay));
+      script.push_back(send_descriptor(FTYPE_NWRITE, TTYPE_NWRITE, PARTNER_ID, 64, 32'h0420_0000, 31'h0000_2469, 1));
+      script.push_back(halt_descriptor());
+      load_script(8'd0, script);
+      due = last_start;
+      while (due - 130 < u_partner.rx_pin_cycle + 100) begin
+        due += period;
+      end
+      launch = due - 130;
+      while (u_partner.rx_pin_cycle < launch) begin
+        link_cycles(1);
+      end
+      u_scoreboard.predict(8'd0);
+      u_partner.plan_ack(ACK_ACCEPT, 0, 1);
+      requests = u_partner.link_requests_received;
+      u_ring.write(REG_CONTROL, 16'h0001);
+      while (u_partner.held_acks() == 0) begin
+        link_cycles(1);
+      end
+      if (u_partner.held_data_cycle != due - 49) begin
+        note($sformatf("timeouts: attempt %0d, WAIT %0d, last data column %0d cycles before a sequence is due",
+                       attempt, delay, due - u_partner.held_data_cycle));
+        delay -= int'(u_partner.held_data_cycle - (due - 49));
+        if (delay < 1) begin
+          delay += 10;
+        end
+        u_partner.release_held(u_partner.cycle);
+      end else begin
+        while (u_partner.link_requests_received == requests) begin
+          link_cycles(1);
+        end
+        interval = u_partner.link_request_cycles[$] - u_partner.held_data_cycle;
+        expected = 2050;
+        foreach (u_partner.cc_cycles[i]) begin
+          if (u_partner.cc_cycles[i] == u_partner.held_data_cycle + 2049) begin
+            expected = 2051;
+          end
+        end
+        check(interval == expected,
+              $sformatf("timeouts: link-request %0d cycles after the last data column, %0d due", interval, expected));
+        check(expected == 2051, $sformatf("timeouts: no clock-compensation sequence started at %0d, as due",
+                                          u_partner.held_data_cycle + 2049));
+        note($sformatf("timeouts: attempt %0d, sequence due 2,049 cycles after the column, link-request after %0d",
+                       attempt, interval));
+        delayed = 1;
+      end
+      wait_done(50);
+      u_ring.write(REG_CONTROL, 16'h0000);
+    end
+    check(delayed, "timeouts: no packet ended 2,049 link cycles before a clock-compensation sequence was due");
   endtask
 
   // REQUEST FLOOD

@@ -244,9 +244,11 @@ Closed:
   sequence that delays it by one cycle, the scan ports' budgets outside shift, when descriptors are read, when a WAIT
   starts, NREAD spacing against the gap, the gap after run 0, the transmitter's held words, a chosen
   restart-from-retry ahead of the link-request, when LINK_RX_STATUS1 and 2 count, the TIMEOUT restart and the order of
-  CONTROL on the ring, which holds back a written CONTROL word. The timeouts run holds the first link-request of the
-  acknowledgement time-out to 2,050 or 2,051 link cycles (it measures 2,050), and `make bench-timeout-selftest`, in
-  CI, sees it fail on a time-out one cycle short.
+  CONTROL on the ring, which holds back a written CONTROL word. The timeouts run checks the first link-request of the
+  acknowledgement time-out against section "Acknowledgement and the window", once where no sequence starts 2,049 link
+  cycles after the last data column (2,050 cycles) and once at a packet placed so that one does (2,051). `make
+  bench-timeout-selftest`, in CI, sees it fail on a time-out one cycle short and on a link-request that cuts into a
+  started sequence.
 - Release 1.2's ECO and its release run: `make signoff` from a clean checkout of 37fe38c rebuilt r3, r3_eco and
   r3_reset and ended in SIGNOFF PASS with the release criteria, with the [frozen] table against release 1.1's
   database and the ECO's goals met, and every project check passed (*Functional ECO of the FIFO read positions'
@@ -382,7 +384,7 @@ signoff-tools-selftest`, which CI runs, shows that check failing on a search pat
 | `make fifo-powerup`, `make fifo-powerup-selftest` | the FIFO's power-up unit bench, and the same bench failing on a FIFO whose read position is cleared only at clock edges |
 | `make xprop-powerup` | the four-state run of traffic straight after a power-up reset alone |
 | `make bench`, `make bench RUN=workload` | the top-level testbench |
-| `make bench-timeout-selftest` | the timeouts run failing on an acknowledgement time-out one link cycle short |
+| `make bench-timeout-selftest` | the timeouts run failing on an acknowledgement time-out one link cycle short and on a link-request that cuts into a started clock-compensation sequence |
 | `make model` | the Murphi models (outside CI) |
 | `make test-infra`, `make test-infra-selftest` | the unit tests of the synchronizer, the FIFO and the register ring, and the synchronizer without its stage 1 reset |
 | `make occ-sim`, `make xprop-sim`, `make xprop-sim-selftest` | the controller simulation, the four-state reset simulation and its planted faults |
