@@ -98,7 +98,8 @@
       "+test=resets",
       "+test=config_after_reset",
       "+test=config_order",
-      "+test=timeout_restart"
+      "+test=timeout_restart",
+      "+test=timeout_periods"
     ]
   },
   "spec": "doc/interface.rst",

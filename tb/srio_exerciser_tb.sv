@@ -131,6 +131,8 @@ module srio_exerciser_tb;
   srio_packet last_script_packet;    // newest of our packets other than responses
   int         script_packets_seen = 0;
   longint     tid_request_cycle [32];  // partner cycle of the newest request with each TID
+  int         request_tids [$];        // every request that takes a TID, in the order the partner took them
+  longint     request_cycles [$];
 
   always @(posedge clk_link) begin
     srio_packet    packet;
@@ -143,6 +145,8 @@ module srio_exerciser_tb;
       if (packet.ftype == FTYPE_NREAD || (packet.ftype == FTYPE_NWRITE && packet.ttype == TTYPE_NWRITE_R)) begin
         tid_used[packet.tid[4:0]] = 1'b1;
         tid_request_cycle[packet.tid[4:0]] = u_partner.cycle;
+        request_tids.push_back(int'(packet.tid));
+        request_cycles.push_back(u_partner.cycle);
       end
       if (packet.ftype == FTYPE_NWRITE && packet.ttype == TTYPE_NWRITE_R) begin
         tid_used_write[packet.tid[4:0]] = 1'b1;
@@ -1738,6 +1742,336 @@ module srio_exerciser_tb;
                     slowest_answer));
   endtask
 
+  // TIME-OUT PERIODS
+  // TIMEOUT is 8 or 32 units of 64 clk_core cycles (60.1 link cycles), and every time is a partner cycle. A
+  // request is timed from its arrival at the partner, which comes after its TID was taken, and an answer from the
+  // partner's start of the response, which comes before the TID table sees it. An answer later than TIMEOUT + 1
+  // units is therefore late with no margin. For an answer that must be good, and for a TID that must be free by a
+  // given time, we allow one unit from the take to the partner and one unit from the partner to the table. A
+  // written TIMEOUT counts as changed from the start of its frame until 160 link cycles (32 clk_ring cycles) after
+  // the frame, and a snapshot copies the counters within 60 link cycles of its start.
+  localparam int     PERIOD_SHORT = 8;     // TIMEOUT units
+  localparam int     PERIOD_LONG = 32;
+  localparam longint RING_DELAY = 160;     // link cycles
+  localparam longint SNAPSHOT_DELAY = 60;
+  localparam int     HOLD = 1000000;       // answer held until the run releases it
+  localparam int     QUICK = 10;
+
+  int          period_batches = 0;
+  logic [15:0] period_good = 16'h0000;     // CHECKER_STATUS0 and 2 at the start of each step
+  logic [15:0] period_status2 = 16'h0000;
+
+  function automatic longint unit_span(input real units, input bit round_up = 1);
+    real cycles;
+
+    cycles = units * 64.0 * core_period / 8.0;
+    return round_up ? longint'($ceil(cycles)) : longint'($floor(cycles));
+  endfunction
+
+  function automatic longint later(input longint first, input longint second);
+    return (first > second) ? first : second;
+  endfunction
+
+  task automatic wait_cycle(input longint cycle);
+    while (u_partner.cycle < cycle) begin
+      link_cycles(1);
+    end
+  endtask
+
+  task automatic start_requests(input int count, input int gap, output int first);
+    logic [127:0] script [$];
+
+    script.push_back(send_descriptor(FTYPE_NWRITE, TTYPE_NWRITE_R, PARTNER_ID, 8,
+                                     32'h0B00_0000 + 32'(period_batches * 4096), 31'(period_batches + 11), count, gap));
+    script.push_back(halt_descriptor());
+    period_batches++;
+    first = request_tids.size();
+    run_script(script);
+  endtask
+
+  task automatic wait_requests(input int first, input int count, input string what);
+    int waited = 0;
+
+    while (request_tids.size() < first + count && waited < 20000) begin
+      link_cycles(1);
+      waited++;
+    end
+    check(request_tids.size() >= first + count,
+          $sformatf("timeout_periods: %s, %0d of %0d requests reached the partner", what, request_tids.size() - first,
+                    count));
+  endtask
+
+  function automatic longint answered_at(input int request);
+    int tid = request_tids[request];
+
+    if (u_partner.response_sent_cycle.exists(tid) && u_partner.response_sent_cycle[tid] >= request_cycles[request]) begin
+      return u_partner.response_sent_cycle[tid];
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_answered(input int first, input int count, input string what, output longint last);
+    int waited = 0;
+
+    last = -1;
+    for (int i = first; i < first + count; i++) begin
+      while (answered_at(i) < 0 && waited < 50000) begin
+        link_cycles(1);
+        waited++;
+      end
+      check(answered_at(i) >= 0, $sformatf("timeout_periods: %s, TID %0d never answered", what, request_tids[i]));
+      last = later(last, answered_at(i));
+    end
+  endtask
+
+  function automatic void release_answer(input int request, input longint cycle);
+    bit found = 0;
+
+    foreach (u_partner.outbound[i]) begin
+      if (u_partner.outbound[i].packet.ftype == FTYPE_RESPONSE &&
+          int'(u_partner.outbound[i].packet.tid) == request_tids[request]) begin
+        u_partner.outbound[i].ready_cycle = cycle;
+        found = 1;
+      end
+    end
+    check(found, $sformatf("timeout_periods: no answer held for TID %0d", request_tids[request]));
+  endfunction
+
+  // A snapshot that must show the counters as they were before some time must start by latest_start.
+  task automatic expect_checker(input string what, input int good, input int timeouts, input int late,
+                                input longint latest_start = -1);
+    int good_seen;
+    int timeouts_seen;
+    int late_seen;
+
+    check(latest_start < 0 || u_partner.cycle <= latest_start,
+          $sformatf("timeout_periods: %s, snapshot at cycle %0d, it had to start by %0d", what, u_partner.cycle,
+                    latest_start));
+    u_ring.snapshot();
+    good_seen = int'(16'(u_ring.status[4] - period_good));
+    timeouts_seen = int'(8'(u_ring.status[6][7:0] - period_status2[7:0]));
+    late_seen = int'(8'(u_ring.status[6][15:8] - period_status2[15:8]));
+    note($sformatf("timeout_periods: %s, %0d good, %0d time-outs, %0d late", what, good_seen, timeouts_seen, late_seen));
+    check((good < 0 || good_seen == good) && timeouts_seen == timeouts && late_seen == late,
+          {$sformatf("timeout_periods: %s, CHECKER_STATUS0 and 2 count %0d good, %0d time-outs and %0d late, ", what,
+                     good_seen, timeouts_seen, late_seen),
+           $sformatf("expected %s, %0d and %0d", (good < 0) ? "any" : $sformatf("%0d", good), timeouts, late)});
+  endtask
+
+  function automatic void rebase_checker();
+    period_good = u_ring.status[4];
+    period_status2 = u_ring.status[6];
+  endfunction
+
+  task automatic run_timeout_periods();
+    logic [127:0] script [$];
+    longint       margin;
+    longint       delivered;
+    longint       answer_delay;
+    longint       last;
+    longint       change_start;
+    longint       change_end;
+    longint       good_at;
+    longint       late_at;
+    longint       quiet_until;
+    longint       earliest;
+    longint       latest;
+    longint       widest;
+    int           first;
+    int           found;
+    int           probes;
+    int           scanned;
+    string        what;
+
+    margin = unit_span(1);
+    u_partner.response_delay = QUICK;
+    u_ring.snapshot();
+    rebase_checker();
+
+    // Unanswered request, TIMEOUT 8
+    u_partner.drop_responses = 1;
+    start_requests(1, 0, first);
+    wait_requests(first, 1, "unanswered request");
+    delivered = request_cycles[first];
+    quiet_until = delivered + unit_span(PERIOD_SHORT, 0) - margin - SNAPSHOT_DELAY - 1;
+    wait_cycle(quiet_until);
+    expect_checker($sformatf("unanswered request, %0d link cycles after it", quiet_until - delivered), 0, 0, 0,
+                   quiet_until);
+    wait_cycle(delivered + unit_span(PERIOD_SHORT + 1) + 1);
+    expect_checker($sformatf("unanswered request, %0d link cycles after it", u_partner.cycle - delivered), 0, 1, 0);
+    rebase_checker();
+
+    // Answers inside the period
+    answer_delay = unit_span(PERIOD_SHORT, 0) - 2 * margin - 2;
+    u_partner.response_delay = int'(answer_delay);
+    start_requests(4, 100, first);
+    wait_requests(first, 4, "answers inside the period");
+    u_partner.response_delay = QUICK;
+    wait_answered(first, 4, "answers inside the period", last);
+    for (int i = first; i < first + 4; i++) begin
+      check(answered_at(i) - request_cycles[i] <= answer_delay + 2,
+            $sformatf("timeout_periods: TID %0d answered after %0d link cycles, the check needs at most %0d",
+                      request_tids[i], answered_at(i) - request_cycles[i], answer_delay + 2));
+    end
+    wait_cycle(last + margin + 1);
+    expect_checker($sformatf("4 answers %0d link cycles after the request", answer_delay), 4, 0, 0);
+    rebase_checker();
+
+    // Answers after TIMEOUT + 1 units, six just after and two 2 units later
+    u_partner.late_responses = 8;
+    u_partner.late_delay = int'(unit_span(PERIOD_SHORT + 1) + 2);
+    start_requests(8, 100, first);
+    wait_requests(first, 6, "late answers");
+    u_partner.late_delay = int'(unit_span(PERIOD_SHORT + 3));
+    wait_requests(first, 8, "late answers");
+    wait_answered(first, 8, "late answers", last);
+    wait_cycle(last + margin + 1);
+    expect_checker($sformatf("8 answers %0d and %0d link cycles after the request", unit_span(PERIOD_SHORT + 1) + 2,
+                             unit_span(PERIOD_SHORT + 3)), 0, 8, 8);
+    rebase_checker();
+
+    // Every TID free again, two periods after the last take
+    wait_cycle(request_cycles[first + 7] + unit_span(2 * PERIOD_SHORT + 2) + 1);
+
+    // TID 0 held across two changes
+    // TID 0 times out at TIMEOUT 8 and is held. TIMEOUT becomes 32 and, 4 units after that has arrived, 8 again,
+    // which must free TID 0 8 to 9 units later. Requests answered at once follow each other every 28 clk_core
+    // cycles and take TIDs from 1 up until TID 0 is free.
+    script = {};
+    script.push_back(send_descriptor(FTYPE_NWRITE, TTYPE_NWRITE_R, PARTNER_ID, 8, 32'h0C00_0000, 31'h0000_0C00));
+    script.push_back(send_descriptor(FTYPE_NWRITE, TTYPE_NWRITE_R, PARTNER_ID, 8, 32'h0C10_0000, 31'h0000_0C10, 400,
+                                     24));
+    script.push_back(halt_descriptor());
+    u_partner.drop_responses = 1;
+    first = request_tids.size();
+    run_script(script);
+    wait_requests(first, 1, "held TID");
+    check(request_tids[first] == 0,
+          $sformatf("timeout_periods: the first request with every TID free carries TID %0d", request_tids[first]));
+    delivered = request_cycles[first];
+    wait_cycle(delivered + unit_span(PERIOD_SHORT + 1) + 1);
+    u_ring.write(REG_TIMEOUT, 16'(PERIOD_LONG));
+    change_end = u_partner.cycle;
+    wait_cycle(change_end + RING_DELAY + unit_span(4));
+    change_start = u_partner.cycle;
+    u_ring.write(REG_TIMEOUT, 16'(PERIOD_SHORT));
+    change_end = u_partner.cycle;
+    earliest = change_start + unit_span(PERIOD_SHORT, 0);
+    latest = change_end + RING_DELAY + unit_span(PERIOD_SHORT + 1) + margin;
+    found = -1;
+    scanned = first + 1;
+    while (found < 0 && u_partner.cycle < latest + unit_span(4)) begin
+      link_cycles(1);
+      while (found < 0 && scanned < request_tids.size()) begin
+        if (request_tids[scanned] == 0) begin
+          found = scanned;
+        end
+        scanned++;
+      end
+    end
+    u_ring.write(REG_CONTROL, 16'h0000);
+
+    widest = 0;
+    for (int i = first + 2; i < request_tids.size() && (found < 0 || i <= found); i++) begin
+      widest = later(widest, request_cycles[i] - request_cycles[i - 1]);
+    end
+    if (found < 0) begin
+      fail($sformatf("timeout_periods: TID 0 still held %0d link cycles after TIMEOUT went from 32 back to 8",
+                     u_partner.cycle - change_start));
+    end else begin
+      what = $sformatf("TID 0 sent again %0d link cycles after TIMEOUT went from 32 back to 8",
+                       request_cycles[found] - change_start);
+      note($sformatf("timeout_periods: %s, %0d after its time-out, requests at most %0d apart", what,
+                     request_cycles[found] - delivered - unit_span(PERIOD_SHORT + 1), widest));
+      check(request_cycles[found] >= earliest,
+            $sformatf("timeout_periods: %s, it must stay held for %0d", what, earliest - change_start));
+      check(request_cycles[found - 1] <= latest,
+            {$sformatf("timeout_periods: TID %0d sent %0d link cycles after TIMEOUT went from 32 back to 8, ",
+                       request_tids[found - 1], request_cycles[found - 1] - change_start),
+             $sformatf("TID 0 had to be free by %0d", latest - change_start)});
+    end
+    check(widest <= margin, $sformatf("timeout_periods: requests of the held-TID step up to %0d link cycles apart",
+                                      widest));
+
+    // Run stopped, every request answered
+    repeat (34) @(posedge clk_ring);
+    link_cycles(200);
+    probes = request_tids.size() - first - 1;
+    wait_answered(first + 1, probes, "held TID", last);
+    wait_cycle(last + margin + 1);
+    check(u_partner.idle() && request_tids.size() == first + 1 + probes,
+          {"timeout_periods: traffic after the held-TID step stopped: ", u_partner.state()});
+    u_scoreboard.expected = {};
+    expect_checker($sformatf("held TID 0 and %0d requests answered at once", probes), probes, 1, 0);
+    rebase_checker();
+
+    // Busy TIDs, TIMEOUT from 32 to 8
+    // The requests are 4 units old at the change, so they are older than the new period when the good answer comes.
+    u_ring.write(REG_TIMEOUT, 16'(PERIOD_LONG));
+    u_partner.drop_responses = 1;
+    u_partner.late_responses = 1;
+    u_partner.late_delay = HOLD;
+    u_partner.response_delay = HOLD;
+    start_requests(3, 0, first);
+    wait_requests(first, 3, "TIMEOUT from 32 to 8");
+    u_partner.response_delay = QUICK;
+    wait_cycle(request_cycles[first + 2] + unit_span(4));
+    change_start = u_partner.cycle;
+    u_ring.write(REG_TIMEOUT, 16'(PERIOD_SHORT));
+    change_end = u_partner.cycle;
+    good_at = later(request_cycles[first + 2] + unit_span(PERIOD_SHORT + 1) + 2, change_end + RING_DELAY + 2);
+    late_at = change_end + RING_DELAY + unit_span(PERIOD_SHORT + 1) + 2;
+    release_answer(first + 2, good_at);
+    release_answer(first + 1, late_at);
+    quiet_until = change_start + unit_span(PERIOD_SHORT, 0) - SNAPSHOT_DELAY - 1;
+    wait_cycle(quiet_until);
+    check(answered_at(first + 2) >= 0 && answered_at(first + 2) + margin < quiet_until,
+          $sformatf("timeout_periods: answer %0d link cycles after TIMEOUT went from 32 to 8, the check needs it by %0d",
+                    answered_at(first + 2) - change_start, quiet_until - margin - change_start));
+    what = $sformatf("TIMEOUT from 32 to 8, an answer %0d link cycles after the change to a request %0d old",
+                     good_at - change_start, good_at - request_cycles[first + 2]);
+    expect_checker(what, 1, 0, 0, quiet_until);
+    wait_answered(first + 1, 1, "TIMEOUT from 32 to 8", last);
+    wait_cycle(later(change_end + RING_DELAY + unit_span(PERIOD_SHORT + 1) + 1, last + margin + 1));
+    what = $sformatf("TIMEOUT from 32 to 8, no answer and an answer %0d link cycles after the change",
+                     late_at - change_start);
+    expect_checker(what, 1, 2, 1);
+    rebase_checker();
+
+    // Busy TIDs, TIMEOUT from 8 to 32
+    // TIMEOUT 32 reaches the core before the oldest request can time out at 8. One answer comes 9 units after its
+    // request, one just inside the new period and one after it.
+    u_partner.drop_responses = 1;
+    u_partner.late_responses = 1;
+    u_partner.late_delay = HOLD;
+    u_partner.response_delay = HOLD;
+    start_requests(4, 0, first);
+    wait_requests(first, 4, "TIMEOUT from 8 to 32");
+    u_partner.response_delay = QUICK;
+    change_start = u_partner.cycle;
+    u_ring.write(REG_TIMEOUT, 16'(PERIOD_LONG));
+    change_end = u_partner.cycle;
+    check(change_end + RING_DELAY < request_cycles[first] - margin + unit_span(PERIOD_SHORT, 0),
+          $sformatf("timeout_periods: TIMEOUT 32 written %0d link cycles after the first request, too late",
+                    change_start - request_cycles[first]));
+    release_answer(first + 2, request_cycles[first + 2] + unit_span(PERIOD_SHORT + 1) + 2);
+    release_answer(first + 3, change_start + unit_span(PERIOD_LONG, 0) - margin - 2);
+    late_at = change_end + RING_DELAY + unit_span(PERIOD_LONG + 1) + 2;
+    release_answer(first + 1, late_at);
+    quiet_until = change_start + unit_span(PERIOD_LONG, 0) - SNAPSHOT_DELAY - 1;
+    wait_cycle(quiet_until);
+    expect_checker("TIMEOUT from 8 to 32, 31 units after the change", -1, 0, 0, quiet_until);
+    wait_answered(first + 1, 3, "TIMEOUT from 8 to 32", last);
+    wait_cycle(later(change_end + RING_DELAY + unit_span(PERIOD_LONG + 1) + 1, last + margin + 1));
+    what = $sformatf("TIMEOUT from 8 to 32, answers %0d, %0d and %0d link cycles after the change and no answer",
+                     request_cycles[first + 2] + unit_span(PERIOD_SHORT + 1) + 2 - change_start,
+                     unit_span(PERIOD_LONG, 0) - margin - 2, late_at - change_start);
+    expect_checker(what, 2, 2, 1);
+
+    wait_done(50);
+    check_status();
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1749,6 +2083,9 @@ module srio_exerciser_tb;
     end
     if (test == "timeout_restart") begin
       timeout_units = 0;
+    end
+    if (test == "timeout_periods") begin
+      timeout_units = 8;
     end
     power_up();
     case (test)
@@ -1764,6 +2101,7 @@ module srio_exerciser_tb;
       "config_after_reset": run_config_after_reset();
       "config_order":       run_config_order();
       "timeout_restart":    run_timeout_restart();
+      "timeout_periods":    run_timeout_periods();
       default:              fail($sformatf("no run named %s", test));
     endcase
     finish_run();

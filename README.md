@@ -248,7 +248,7 @@ Closed:
   acknowledgement time-out against section "Acknowledgement and the window", once where no sequence starts 2,049 link
   cycles after the last data column (2,050 cycles) and once at a packet placed so that one does (2,051). `make
   bench-timeout-selftest`, in CI, sees it fail on a time-out one cycle short and on a link-request that cuts into a
-  started sequence.
+  started sequence (*Acknowledgement time-out beside a clock-compensation sequence*).
 - Release 1.2's ECO and its release run: `make signoff` from a clean checkout of 37fe38c rebuilt r3, r3_eco and
   r3_reset and ended in SIGNOFF PASS with the release criteria, with the [frozen] table against release 1.1's
   database and the ECO's goals met, and every project check passed (*Functional ECO of the FIFO read positions'
