@@ -98,8 +98,7 @@
       "+test=resets",
       "+test=config_after_reset",
       "+test=config_order",
-      "+test=timeout_restart",
-      "+test=timeout_periods"
+      "+test=timeout_restart"
     ]
   },
   "spec": "doc/interface.rst",

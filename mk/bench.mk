@@ -5,7 +5,7 @@ BENCH_JOBS    := 3
 BENCH_PERIOD  := 7.518
 BENCH_SEEDS   ?= 1 2 3
 BENCH_RUNS    := workload recovery timeouts flood outstanding link_reset errors capture resets \
-                 config_after_reset config_order timeout_restart timeout_periods
+                 config_after_reset config_order timeout_restart
 RUN           ?= $(BENCH_RUNS)
 
 RTL_DIR       ?= rtl

@@ -1740,6 +1740,8 @@ module srio_exerciser_tb;
     check(slowest_answer > 0 && slowest_answer <= 300,
           $sformatf("timeout_restart: the partner took up to %0d link cycles to answer, the run needs at most 300",
                     slowest_answer));
+
+    timeout_periods();
   endtask
 
   // TIME-OUT PERIODS
@@ -1863,7 +1865,8 @@ module srio_exerciser_tb;
     period_status2 = u_ring.status[6];
   endfunction
 
-  task automatic run_timeout_periods();
+  // Runs last in timeout_restart, which leaves every TID free and TIMEOUT at its default.
+  task automatic timeout_periods();
     logic [127:0] script [$];
     longint       margin;
     longint       delivered;
@@ -1883,6 +1886,9 @@ module srio_exerciser_tb;
     int           scanned;
     string        what;
 
+    u_ring.write(REG_TIMEOUT, 16'(PERIOD_SHORT));
+    repeat (34) @(posedge clk_ring);
+    u_scoreboard.timeout_cycles = PERIOD_SHORT * 64 * 7518 / 8000;
     margin = unit_span(1);
     u_partner.response_delay = QUICK;
     u_ring.snapshot();
@@ -2084,9 +2090,6 @@ module srio_exerciser_tb;
     if (test == "timeout_restart") begin
       timeout_units = 0;
     end
-    if (test == "timeout_periods") begin
-      timeout_units = 8;
-    end
     power_up();
     case (test)
       "workload":           run_workload();
@@ -2101,7 +2104,6 @@ module srio_exerciser_tb;
       "config_after_reset": run_config_after_reset();
       "config_order":       run_config_order();
       "timeout_restart":    run_timeout_restart();
-      "timeout_periods":    run_timeout_periods();
       default:              fail($sformatf("no run named %s", test));
     endcase
     finish_run();
