@@ -1,6 +1,74 @@
 Release sign-off and clean rebuilds
 ===================================
 
+Release run of release 1.3 at commit b738d9e
+--------------------------------------------
+
+The machine had been replaced, so nothing of the earlier builds was left. A fresh clone of commit b738d9e, with its
+own empty build folder, ran ``make signoff`` without arguments on 2026-12-29, after rumur, time, bc, patch,
+python3-docutils and iverilog were installed from Debian's packages. Beside it ran testbench builds at 3 threads
+and, from 16:40 until before 17:35, ``make ci`` in a clone of its own at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - time
+   * - r4: synthesis to GDS
+     - 17:37
+     - 57 minutes
+   * - routed repair r4_eco (``make eco``)
+     - 18:13
+     - 36 minutes
+   * - hand-off views of r4_eco (``handoff-check: 42 passed, 0 failed``, ``check_chains: clean``)
+     - 18:28
+     - 15 minutes
+   * - side by side: ``signoff run`` with the release bars, the chip-level trial and its self-test, the own checks
+       and the simulations
+     - 18:47
+     - 19 minutes
+
+The command started at 16:40:22 UTC and ended with exit status 0 after 2 hours 7 minutes: SIGNOFF PASS with the
+release bars, 31 passed (not applicable: frozen, levels, faults), with ``rebuilt`` 7 of 7 and ``record`` 18 of 18,
+so every figure of runs/signoff.csv was measured again at the same value. Beside it ``chip-trial: 24 passed, 0
+failed``, ``chip-trial-selftest: 10 passed, 0 failed``, the strict antenna check at 0 items and ``own-checks: all
+passed``, with every simulation passing. The scan chain check traced 11,491 flops in 8 chains.
+
+MD5 sums of this build, for later rebuilds to compare against:
+
+.. code-block:: text
+
+   db4d36e020ab76343bde5d28a8fcaf86  r4/6_final.odb
+   47a761f76cea4b01b6edc58fe8c524e7  r4/6_final.v
+   a1c956c560a3182cb04b33706c6e236f  r4/1_2_yosys.v
+   c98711586f6ed80d847818b3f2801c08  r4_eco/6_final.odb
+   edb5cf880d8902ea3dd8b9e28ab87441  r4_eco/6_final.v
+
+The builds of earlier sessions were gone with the old machine, so these sums were not compared with the release
+run of ab55ecd. ``record`` and ``rebuilt`` are the comparison that was made.
+
+Commit b20e972 changes only the testbench, the plan and the records, none of them an input of the layout. The same
+clone was checked out at b20e972 and ran ``signoff run signoff/srio_exerciser.toml -j 8 --release`` on the same
+build:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        18 of 18 items passed, 190 s
+   PASS  coverage     3 of 3 items passed, 299 s
+   PASS  slack        57 of 57 items passed, 504 s
+   PASS  gatesim      24 of 24 items passed, 917 s
+   PASS  mutants      2 of 2 items passed, 1058 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS srio_exerciser: 31 passed; not applicable: frozen, levels, faults
+
+Every other check passed as well. Lines 97.39%, branches 95.81%, mutants 29 of 30 and 19 of 20 with the two
+survivors of earlier runs, setup +0.124 ns and hold +0.023 ns, as before.
+
+An earlier form of the commit, with the time-out periods as a thirteenth bench run (51ab2aa), failed that sign-off
+at its design check (``fail bench/runs: 13 runs (at most 12)``) and was stopped there.
+
 Release run of release 1.3 at commit ab55ecd
 --------------------------------------------
 

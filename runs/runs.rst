@@ -429,6 +429,18 @@ runs/signoff.csv holds the figures of the last recorded sign-off run and is writ
      - 0 (router); DRC, LVS, routing and antenna pass in sign-off
      - r4 and r4_eco equal to the main build's MD5 sums
      - release_signoff.rst
+   * - release run of release 1.3 on a replaced machine: ``make signoff`` from a clean checkout, r4 and r4_eco
+       rebuilt
+     - b738d9e
+     - GDS, views; SIGNOFF PASS with the release bars (31 passed, rebuilt 7 of 7, record 18 of 18); chip trial 24 of
+       24; own checks pass; 2 h 7 min; ``signoff run --release`` of b20e972 on the same build also PASS (31)
+     - +0.124 in sign-off
+     - 0.0
+     - +0.023 in sign-off
+     - 0 (as r4)
+     - 0 (router); DRC, LVS, routing and antenna pass in sign-off
+     - 1,430,541.9 cells in sign-off (record 18 of 18)
+     - release_signoff.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count), chip_trial.rst
 (the views of r3_eco placed, routed and timed in a chip top, ``make chip-trial``), chip_trial_drc.rst (the kit's DRC

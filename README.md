@@ -16,7 +16,8 @@ chain (cases R31 to R35 of *SRIO link exerciser: design review*). The RTL carrie
 off. `signoff run --record` on r4_eco gives **SIGNOFF PASS** (30 checks passed) with the inputs of commit b5444e2,
 and every project check passes on it. The figures below are from those runs and from the chip-level trial at commit
 c88573e unless a line names another. Release 1.3 is **signed off**: its release run, `make signoff` from a clean
-checkout of ab55ecd with an empty build folder, ended in SIGNOFF PASS with the release criteria (section Releases).
+checkout of b738d9e with an empty build folder, ended in SIGNOFF PASS with the release criteria, and so did
+`signoff run --release` on that build with the testbench of commit b20e972 (section Releases).
 
 `make signoff` with no arguments first looks for every tool that it will call, then builds r4 at 8 threads and its
 routed repair r4_eco, writes the hand-off views and runs side by side sign-off with the release criteria, the
@@ -77,13 +78,14 @@ host_in_data[47], [57], [61] and [63], a delay cell at an SRAM data input and th
 - Every own check and simulation passes, and `make chip-trial` passes 24 of 24 on release 1.3's views with sign-off's
   mean clock arrivals of r4_eco, and its self-test 10 of 10.
 
-The release run was `make signoff` from a clean checkout of ab55ecd with an empty build folder on 2026-12-29. It
-took 2 hours 13 minutes at 8 threads (05:20 to 07:33 UTC), no target failed, and it gave SIGNOFF PASS with the
-release criteria (31 checks passed, `rebuilt` 7 of 7 with the committed views equal to those built, `record` 18 of
-18), handoff-check 42 of 42, the chain check clean, the chip-level trial 24 of 24 and its self-test 10 of 10, the
-strict antenna check at 0 items and every other project check and simulation passing. r4 and r4_eco were rebuilt
-with the main build's MD5 sums (*Release sign-off and clean rebuilds*). The commits after ab55ecd change documents
-and records only.
+The release run was `make signoff` from a clean checkout of b738d9e with an empty build folder on 2026-12-29, on a
+replaced machine. It took 2 hours 7 minutes at 8 threads (16:40 to 18:47 UTC), no target failed, and it gave SIGNOFF
+PASS with the release criteria (31 checks passed, `rebuilt` 7 of 7 with the committed views equal to those built,
+`record` 18 of 18), handoff-check 42 of 42, the chain check clean, the chip-level trial 24 of 24 and its self-test
+10 of 10, the strict antenna check at 0 items and every other project check and simulation passing. Commit b20e972
+changes only the testbench, the plan and the records. `signoff run --release` of b20e972 on the same build gave
+SIGNOFF PASS, 31 passed, with the same figures (*Release sign-off and clean rebuilds*). The commits after b20e972
+change documents and records only. The release run of ab55ecd, on the earlier machine, had passed the same way.
 
 ### Release 1.2
 
@@ -229,8 +231,8 @@ hand-off at b5444e2 and the chip-level trial at c88573e (*Layout of release 1.3*
 ## Status
 
 Closed:
-- Release 1.3's layout r4_eco and its sign-off. The release run from a clean checkout of ab55ecd ended in SIGNOFF
-  PASS with the release criteria, and `signoff run --record` with the inputs of b5444e2 gave SIGNOFF PASS
+- Release 1.3's layout r4_eco and its sign-off. The release run from a clean checkout of b738d9e ended in SIGNOFF
+  PASS with the release criteria, as did `signoff run --release` of b20e972 on its build, and `signoff run --record` with the inputs of b5444e2 gave SIGNOFF PASS
   (30 checks). Every project check passes on it: handoff-check 42 of 42, the chain check, the scan shift
   simulation through all eight chains, the own checks and simulations, and the chip-level trial of its views
   (*Layout of release 1.3*). The antenna gates of the first r4_eco are repaired, and signoff/pending is empty.
@@ -240,6 +242,10 @@ Closed:
 - The chain rule on the handed-off database: `make handoff` writes the chain description from the traced chains
   and `make handoff-check` checks it again (`make check-chains`). It fails on release 1.2's routed database, naming
   the register in no chain, and its self-test fails four planted faults. CI runs both on the placement.
+- The response time-out at non-zero TIMEOUT: timeout_restart now ends with a real time-out at TIMEOUT 8, answers
+  inside the period and after TIMEOUT + 1 units, changes from 32 to 8 and from 8 to 32 with TIDs busy, and a held
+  TID freed one period after a change. It passes at seeds 1 to 12, and fails on a TID table whose time-out is one
+  unit late or which restarts only held TIDs at a change (*Response time-out periods at non-zero TIMEOUT*).
 - Corrections of the specification: the acknowledgement time-out's first link-request and the clock-compensation
   sequence that delays it by one cycle, the scan ports' budgets outside shift, when descriptors are read, when a WAIT
   starts, NREAD spacing against the gap, the gap after run 0, the transmitter's held words, a chosen
@@ -302,10 +308,15 @@ Open:
 - host_in setup at slow has +0.241 ns at the models (+1.199 ns in release 1.2), since the flow's hold repair put
   delay cells at host_in pins; the antenna repair put buffers ahead of four of them.
 - Release 1.2 keeps its three faults. Its release run rebuilds it as it was.
-- The new bench runs do not see the order of TIMEOUT and CAPTURE_SELECT against CONTROL, wait about 4 us rather than
-  30 us before the core reset of case A, and do not run a real time-out after a change of TIMEOUT (about 0.5 ms),
-  held TIDs across a change, a change between two non-zero values or the wrap of an old deadline. They ran at one
+- The bench runs of release 1.3 do not see the order of TIMEOUT and CAPTURE_SELECT against CONTROL, wait about 4 us
+  rather than 30 us before the core reset of case A, and do not run the wrap of an old deadline. They ran at one
   seed and the default FIFO depth only.
+- The time-out periods part of timeout_restart catches a time-out one unit late with only one or two of its six
+  answers near the boundary at each seed, catches no time-out one unit early, knows the moment of a TIMEOUT change
+  only to within 32 clk_ring cycles, and rests on its own margin of one TIMEOUT unit each way between the TID
+  table and the ports (*Response time-out periods at non-zero TIMEOUT*).
+- The repeated link-request, which a started clock-compensation sequence can delay by one cycle, is not placed
+  beside a sequence, so its check accepts 2,049 or 2,050 cycles.
 - The flow's stitcher keeps only the synchronizers' first stages (``*_sync.stage1``) away from chain ends, while the
   chain check rejects every ``*.stage1`` flop there, the reset synchronizers' among them. No placed or routed
   database has ended a chain on one, but an unplaced trial stitch did.
