@@ -27,7 +27,7 @@ model: model-selftest
 	test -n "$(MODEL_SOURCES)" || { echo "model: no models found"; exit 1; }; \
 	exit $$failed
 
-model-tool:
+model-tool: packages
 	@command -v rumur > /dev/null || { echo "model: rumur is missing, install it with apt-get install rumur"; exit 1; }
 	@command -v cc > /dev/null || { echo "model: no C compiler"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)

@@ -1,5 +1,5 @@
 # Full rebuild to GDS, the sign-off command and the project's own checks beyond it.
-.PHONY: signoff signoff-tools signoff-tools-selftest signoff-run chip-trial-checks own-sims own-signoff picture
+.PHONY: signoff packages signoff-tools signoff-tools-selftest signoff-run chip-trial-checks own-sims own-signoff picture
 
 # The released layout is RELEASE_VARIANT, the routed repair of the flow's run. Its hand-off views are written
 # first, since sign-off's rebuilt check compares them with the committed ones. The release bars apply, at a
@@ -8,7 +8,8 @@ SIGNOFF_ARGS ?= -j 8 --release
 
 # After the views, sign-off, the chip-level trial and the own checks run side by side. The own checks read
 # sign-off's extraction as make handoff wrote it, the same files that sign-off's run writes again.
-signoff: signoff-tools
+signoff: packages
+	$(MAKE) --no-print-directory signoff-tools
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory handoff FLOW_VARIANT=$(RELEASE_VARIANT)
@@ -40,6 +41,28 @@ own-signoff:
 	exit $$status
 
 # TOOLS
+# The programs that come from Debian packages, as program:package, installed with apt-get where one is missing.
+# PACKAGES_INSTALL=0 leaves the machine as it is, and the tool check then names what is missing.
+DEBIAN_TOOLS     := rumur:rumur bc:bc patch:patch /usr/bin/time:time
+PACKAGES_INSTALL ?= 1
+
+packages:
+	@need=""; \
+	for pair in $(DEBIAN_TOOLS); do \
+	  tool=$${pair%%:*}; package=$${pair#*:}; \
+	  case $$tool in /*) test -x $$tool ;; *) command -v $$tool > /dev/null ;; esac || need="$$need $$package"; \
+	done; \
+	if [ -z "$$need" ]; then echo "packages: every Debian package present"; exit 0; fi; \
+	if [ "$(PACKAGES_INSTALL)" != 1 ]; then echo "packages: not installing$$need (PACKAGES_INSTALL=$(PACKAGES_INSTALL))"; exit 0; fi; \
+	if [ "$$(id -u)" = 0 ]; then sudo=""; \
+	elif command -v sudo > /dev/null && sudo -n true 2> /dev/null; then sudo="sudo -n"; \
+	else echo "packages: cannot install$$need without root; run apt-get install$$need as root"; exit 1; fi; \
+	command -v apt-get > /dev/null || { echo "packages: no apt-get to install$$need"; exit 1; }; \
+	echo "packages: installing$$need with apt-get"; \
+	$$sudo env DEBIAN_FRONTEND=noninteractive apt-get update -qq \
+	  && $$sudo env DEBIAN_FRONTEND=noninteractive apt-get install -y -qq$$need > /dev/null \
+	  || { echo "packages: apt-get failed to install$$need"; exit 1; }
+
 # Every program that the rebuild, sign-off and the project's checks call, looked for before the hours of the flow
 SIGNOFF_TOOLS := signoff openroad sta yosys yosys-abc klayout magic verilator iverilog vvp rumur cc tclsh python3 \
                  git md5sum prlimit timeout bc patch

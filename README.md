@@ -381,16 +381,18 @@ Narrow margins that pass:
 The project needs the installed `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off),
 OpenROAD-flow-scripts with the ihp-sg13g2 platform (`FLOW_HOME`) and the kit (`PDK_ROOT`), OpenROAD and OpenSTA,
 Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python module (`PYTHON_EXE`), Magic, a C compiler,
-Python 3.11 or later, and for `make model` the Debian package `rumur`. `make signoff` first looks for every program
-that it will call (`make signoff-tools`) and stops within a second, naming each one that is missing. `make
-signoff-tools-selftest`, which CI runs, shows that check failing on a search path without rumur.
+Python 3.11 or later, and the Debian packages `rumur` (for `make model`), `bc`, `patch` and `time`. `make signoff`
+and `make model` first install those Debian packages that are missing with apt-get (`make packages`, as root or
+through sudo; `PACKAGES_INSTALL=0` installs nothing). `make signoff` then looks for every program that it will call
+(`make signoff-tools`) and stops within a second, naming each one that is missing. `make signoff-tools-selftest`,
+which CI runs, shows that check failing on a search path without rumur.
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: the document check, the tool check's self-test, sign-off of the sources, bench, coverage and mutants, the timeouts run's self-test, the unit benches, the flow through placement with its checks, the early sign-off run, the floorplan check with its self-test, and the chain check with its self-test on the placement |
-| `make signoff` | the tool check, the full flow to GDS of r4 at 8 threads, the routed repair r4_eco and its hand-off views with their chain and model checks, then side by side `signoff run --release` on r4_eco, the chip-level trial with its self-test, and the project's own checks and simulations |
+| `make signoff` | the missing Debian packages installed, the tool check, the full flow to GDS of r4 at 8 threads, the routed repair r4_eco and its hand-off views with their chain and model checks, then side by side `signoff run --release` on r4_eco, the chip-level trial with its self-test, and the project's own checks and simulations |
 | `make fifo-reset-race`, `make fifo-reset-fanin` and their `-selftest` | the reset-race sweep of the FIFO with a modelled reset skew, and the check of the reset flops in the FIFO memories' fan-in, each seen to fail on a FIFO that also clears its write position asynchronously |
 | `make fifo-powerup`, `make fifo-powerup-selftest` | the FIFO's power-up unit bench, and the same bench failing on a FIFO whose read position is cleared only at clock edges |
 | `make xprop-powerup` | the four-state run of traffic straight after a power-up reset alone |
@@ -408,6 +410,7 @@ signoff-tools-selftest`, which CI runs, shows that check failing on a search pat
 | `make own-checks` | skew, insertion, PHY pin timing, TopMetal2 spacing, antennas without diode credit, utilization and the scan shift simulation |
 | `make chip-trial`, `make chip-trial-selftest` | the committed abstract and models placed with a PLL stand-in, joined to a chip power grid, routed, antenna-checked and timed in a chip top, and its bad inputs, release 1.0's views among them (after `make handoff`) |
 | `make chip-trial-drc` | the kit's DRC on the routed trial top with the block's GDS merged in (after `make chip-trial`, about 50 minutes) |
+| `make packages` | rumur, bc, patch and time installed from Debian's packages where missing, as `make signoff` and `make model` do first |
 | `make signoff-tools`, `make signoff-tools-selftest` | the tool check that `make signoff` runs first, and the same check on a search path without rumur |
 | `make picture` | the routed layout picture in runs/ |
 
