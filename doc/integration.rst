@@ -5,7 +5,7 @@ SRIO link exerciser: integration notes
 Design
 ======
 
-``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over in release 1.3 is flow variant ``r4_eco``. It is the layout ``r4``, built by ``make final FLOW_VARIANT=r4`` at 8 threads with the flow inputs of commit 1cc1e64 on release 1.2's die, and repaired on its routed database by ``make eco FLOW_VARIANT=r4`` with the repair script of commit b5444e2. Sign-off of r4_eco times setup and hold in functional, shift and capture modes at the slow, typical and fast corners, and checks clock-pin slew and power at the typical corner and static IR drop with ideal supplies. Every check that applies passes, the antenna check included (SIGNOFF PASS, 30 checks passed), so release 1.3 is signed off on that recorded run. The release run, ``make signoff`` with the release criteria from a clean checkout of commit b738d9e with an empty build folder, ended in SIGNOFF PASS (31 checks passed) with every recorded sign-off figure measured again at the same value (*Release sign-off and clean rebuilds*). Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
+``srio_exerciser`` is one flat block in IHP SG13G2 with eight 256x64 SRAMs, three functional clock domains and a scan test mode. The layout handed over in release 1.3 is flow variant ``r4_eco``. It is the layout ``r4``, built by ``make final FLOW_VARIANT=r4`` at 8 threads with the flow inputs of commit 1cc1e64 on release 1.2's die, and repaired on its routed database by ``make eco FLOW_VARIANT=r4`` with the repair script of commit b5444e2. Sign-off of r4_eco times setup and hold in functional, shift and capture modes at the slow, typical and fast corners, and checks clock-pin slew and power at the typical corner and static IR drop with ideal supplies. Every check that applies passes, the antenna check included (SIGNOFF PASS, 30 checks passed), so release 1.3 is signed off on that recorded run. The release run, ``make signoff`` with the release criteria from a clean checkout of commit 499726c with an empty build folder, ended in SIGNOFF PASS (31 checks passed) with every recorded sign-off figure measured again at the same value (*Release sign-off and clean rebuilds*). Port behaviour is specified in *SRIO link exerciser: external interface*, and the floorplan, power grid and clock trees are derived in *SRIO link exerciser: plan*.
 
 Every figure below names one of these runs on ``r4_eco``, unless it is marked as an earlier release's:
 

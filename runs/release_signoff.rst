@@ -1,6 +1,63 @@
 Release sign-off and clean rebuilds
 ===================================
 
+Release run of release 1.3 at commit 499726c, on a machine without rumur
+------------------------------------------------------------------------
+
+The machine had been replaced again and had no rumur, the program that the protocol models need. A fresh clone of
+commit 499726c, with its own empty build folder, ran ``make signoff`` without arguments on 2026-12-30, with nothing
+installed by hand. Its first step, ``make packages``, printed ``packages: installing rumur with apt-get``; the tool
+check then printed ``signoff: every tool found``. Beside it, from 00:45 to 01:55, ``.ci/run`` ran in a clone of its
+own with an empty HOME at 4 threads and ended with exit status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - time
+   * - r4: synthesis to GDS (CI beside it for 70 minutes)
+     - 02:28
+     - 1 hour 43 minutes
+   * - routed repair r4_eco (``make eco``)
+     - 03:17
+     - 49 minutes
+   * - hand-off views of r4_eco (``handoff-check: 42 passed, 0 failed``, ``check_chains: clean``)
+     - 03:38
+     - 21 minutes
+   * - side by side: ``signoff run`` with the release bars, the chip-level trial and its self-test, the own checks
+       and the simulations, the protocol models among them
+     - 04:09
+     - 31 minutes
+
+The command started at 00:44:42 UTC and ended with exit status 0 after 3 hours 24 minutes: SIGNOFF PASS with the
+release bars, 31 passed (not applicable: frozen, levels, faults), with ``rebuilt`` 7 of 7 and ``record`` 18 of 18,
+so every figure of runs/signoff.csv was measured again at the same value. Beside it ``chip-trial: 24 passed, 0
+failed``, ``chip-trial-selftest: 10 passed, 0 failed``, the strict antenna check at 0 items, ``own-checks: all
+passed``, and every simulation passing, the protocol models with ``pass link_messages: 465801 states`` and ``pass
+tx_pipeline: 1436720 states``. The scan chain check traced 11,491 flops in 8 chains.
+
+.. code-block:: text
+
+   figures: bench_tx_gbps=7.995 bench_rx_gbps=7.995 bench_recovery_cycles=10 synth_cells=1.193e+05
+     die_area_um2=4.0592e+06 core_area_um2=3.8189e+06 cell_area_um2=1.4305e+06 wire_length_um=4.6154e+06
+     power_mw=155.02 period_ns=7.518 setup_slack_ns=0.12361 hold_slack_ns=0.023103 timed_endpoints=87729
+     exceptions=39 excepted_endpoints=3718 max_delays_ns=89.518
+   SIGNOFF PASS srio_exerciser: 31 passed; not applicable: frozen, levels, faults
+
+MD5 sums of this build, the same as those of the release run of b738d9e below:
+
+.. code-block:: text
+
+   db4d36e020ab76343bde5d28a8fcaf86  r4/6_final.odb
+   47a761f76cea4b01b6edc58fe8c524e7  r4/6_final.v
+   a1c956c560a3182cb04b33706c6e236f  r4/1_2_yosys.v
+   c98711586f6ed80d847818b3f2801c08  r4_eco/6_final.odb
+   edb5cf880d8902ea3dd8b9e28ab87441  r4_eco/6_final.v
+
+The log also holds one ``SIGNOFF PARTIAL`` line: the extraction alone (``--only parasitics``), which ``make eco`` runs
+on r4's routed database to time its repair, and not a sign-off.
+
 Release run of release 1.3 at commit b738d9e
 --------------------------------------------
 

@@ -441,6 +441,18 @@ runs/signoff.csv holds the figures of the last recorded sign-off run and is writ
      - 0 (router); DRC, LVS, routing and antenna pass in sign-off
      - 1,430,541.9 cells in sign-off (record 18 of 18)
      - release_signoff.rst
+   * - release run of release 1.3 on a machine without rumur: ``make signoff`` from a clean checkout, which
+       installs rumur first, r4 and r4_eco rebuilt
+     - 499726c
+     - GDS, views; SIGNOFF PASS with the release bars (31 passed, rebuilt 7 of 7, record 18 of 18); chip trial 24 of
+       24; own checks and both protocol models pass; 3 h 24 min
+     - +0.124 in sign-off
+     - 0.0
+     - +0.023 in sign-off
+     - 0 (as r4)
+     - 0 (router); DRC, LVS, routing and antenna pass in sign-off
+     - r4 and r4_eco equal to the MD5 sums of the release run of b738d9e
+     - release_signoff.rst
 
 Records of single findings: l2c_fifo_depth.rst (bench), first_synthesis.rst (synthesis count), chip_trial.rst
 (the views of r3_eco placed, routed and timed in a chip top, ``make chip-trial``), chip_trial_drc.rst (the kit's DRC

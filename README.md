@@ -16,10 +16,11 @@ chain (cases R31 to R35 of *SRIO link exerciser: design review*). The RTL carrie
 off. `signoff run --record` on r4_eco gives **SIGNOFF PASS** (30 checks passed) with the inputs of commit b5444e2,
 and every project check passes on it. The figures below are from those runs and from the chip-level trial at commit
 c88573e unless a line names another. Release 1.3 is **signed off**: its release run, `make signoff` from a clean
-checkout of b738d9e with an empty build folder, ended in SIGNOFF PASS with the release criteria, and so did
-`signoff run --release` on that build with the testbench of commit b20e972 (section Releases).
+checkout of 499726c with an empty build folder on a machine without rumur, ended in SIGNOFF PASS with the release
+criteria (section Releases).
 
-`make signoff` with no arguments first looks for every tool that it will call, then builds r4 at 8 threads and its
+`make signoff` with no arguments first installs the Debian packages rumur, bc, patch and time where they are missing,
+then looks for every tool that it will call, then builds r4 at 8 threads and its
 routed repair r4_eco, writes the hand-off views and runs side by side sign-off with the release criteria, the
 chip-level trial of the views with its self-test, the project's own checks and simulations. Release 1.2's
 functional ECO no longer runs in the build: its scripts, patch, checks and sign-off configuration are kept under
@@ -78,14 +79,15 @@ host_in_data[47], [57], [61] and [63], a delay cell at an SRAM data input and th
 - Every own check and simulation passes, and `make chip-trial` passes 24 of 24 on release 1.3's views with sign-off's
   mean clock arrivals of r4_eco, and its self-test 10 of 10.
 
-The release run was `make signoff` from a clean checkout of b738d9e with an empty build folder on 2026-12-29, on a
-replaced machine. It took 2 hours 7 minutes at 8 threads (16:40 to 18:47 UTC), no target failed, and it gave SIGNOFF
+The release run was `make signoff` from a clean checkout of 499726c with an empty build folder on 2026-12-30, on a
+machine without rumur. It installed rumur with apt-get, found every tool, and took 3 hours 24 minutes at 8 threads
+(00:44 to 04:09 UTC, with CI's 4 threads beside it for the first 70 minutes). No target failed, and it gave SIGNOFF
 PASS with the release criteria (31 checks passed, `rebuilt` 7 of 7 with the committed views equal to those built,
 `record` 18 of 18), handoff-check 42 of 42, the chain check clean, the chip-level trial 24 of 24 and its self-test
-10 of 10, the strict antenna check at 0 items and every other project check and simulation passing. Commit b20e972
-changes only the testbench, the plan and the records. `signoff run --release` of b20e972 on the same build gave
-SIGNOFF PASS, 31 passed, with the same figures (*Release sign-off and clean rebuilds*). The commits after b20e972
-change documents and records only. The release run of ab55ecd, on the earlier machine, had passed the same way.
+10 of 10, the strict antenna check at 0 items, both protocol models passing and every other project check and
+simulation passing. r4 and r4_eco have the same MD5 sums as the release run of b738d9e (*Release sign-off and clean
+rebuilds*). The commits after 499726c change records and documents only. The release runs of b738d9e and ab55ecd
+had passed the same way.
 
 ### Release 1.2
 
@@ -231,8 +233,8 @@ hand-off at b5444e2 and the chip-level trial at c88573e (*Layout of release 1.3*
 ## Status
 
 Closed:
-- Release 1.3's layout r4_eco and its sign-off. The release run from a clean checkout of b738d9e ended in SIGNOFF
-  PASS with the release criteria, as did `signoff run --release` of b20e972 on its build, and `signoff run --record` with the inputs of b5444e2 gave SIGNOFF PASS
+- Release 1.3's layout r4_eco and its sign-off. The release run from a clean checkout of 499726c, on a machine
+  without rumur, ended in SIGNOFF PASS with the release criteria, and `signoff run --record` with the inputs of b5444e2 gave SIGNOFF PASS
   (30 checks). Every project check passes on it: handoff-check 42 of 42, the chain check, the scan shift
   simulation through all eight chains, the own checks and simulations, and the chip-level trial of its views
   (*Layout of release 1.3*). The antenna gates of the first r4_eco are repaired, and signoff/pending is empty.
